@@ -7,7 +7,9 @@ under the plan as first written, with its severity, the fix now in the plan
 (or the reason for none), the run that covers it and where that run stands.
 The top-level testbench has two runs, workload and modes, described in the
 Vitrel-DEM specification, section "Verification". The unit testbenches are
-those that the unit sections of the specification report.
+those that the unit sections of the specification report. They were run while
+the units were written and are not kept in the repository, so a row that
+names only a unit testbench rests on a run that can't be repeated here.
 
 In the status column, "passes" means that the last named run met the case.
 A change to the RTL or the placement needs the run again. "Open, needs

@@ -1402,26 +1402,366 @@ run, and the static drop by its IR check.
 Verification
 ------------
 
-The self-checking top-level testbench is written from this specification by
-someone other than the RTL's authors. It has two runs.
+The top-level testbench (``vitrel_dem_tb``) drives ``vitrel_dem`` through its
+pins only. Its own transmitter builds the signal bit by bit, and every TS
+packet and ring byte that leaves the block is checked against what was sent.
+The bench has two runs, selected with ``+test=workload`` and ``+test=modes``.
+Sign-off builds it with Verilator and runs both from the project's root, with
+``+period_ns`` set to the clk_core period. A run passes when its last line is
+``BENCH PASS`` and no assertion in the RTL has fired. You can run both with
+``make check-function``, which also runs the lock, design and mutant checks.
 
-The workload run carries TC8PSK in all 48 slots of one stream. It starts
-1,436 symbols before the sync word of the last frame of a superframe, so
-frame sync declares lock in the header of the next frame, a frame 0, and finds
-that frame's W2. That superframe's TMCC gives the first map, the frames of the
-next superframe are the first decoded, and the first TS packet leaves 15
-frames after the lock frame. After 4 packets to settle it
-measures 384 packets (8 frames), which ends about 24 frames after the start
-(2.8 million core cycles). It prints ``FIGURE ts_mbps``, the TS rate counted
-in whole packets between TS_SYNC markers over the measured frames, against
-the target of 52.0 Mb/s. The run then goes on through a ring reset with a
-write in flight, a 20 us stop of clk_adc and a forced relock. The same run
-gives the activity for the power check.
+Testbench
+~~~~~~~~~
 
-The modes run carries all seven modulations over three streams, with a
-change of stream select, a stream map change, an uncorrectable and several
-corrected codewords, a change to QPSK 7/8 in every slot at a 60 ppm fast
-symbol clock, and then an ADC reset and a core reset in traffic.
+.. list-table:: Testbench parts
+   :header-rows: 1
+
+   * - Part
+     - Pins
+     - Function
+   * - ``transmitter_pkg``
+     - ADC_I, ADC_Q
+     - Builds the signal of "Signal format": TS packets of known content,
+       RS(204,188), energy dispersal, the inter-frame interleaver, TMCC in
+       RS(64,48) coded at rate 1/2 with its tail, the punctured K = 7 code,
+       BPSK, QPSK and TC8PSK mapping, bursts and header. Its modulator shapes
+       the symbols with the root-raised-cosine pulse at two samples a symbol,
+       applies a symbol clock offset, a carrier offset and phase and Gaussian
+       noise, and rounds to 8-bit codes. It can corrupt chosen data and TMCC
+       codewords and announce a reserved modulation code.
+   * - Clock process of ``vitrel_dem_tb``
+     - clk_core, clk_adc, clk_ring
+     - clk_core at the period given by ``+period_ns`` (12.0 ns by default),
+       clk_adc at 17.325 ns and clk_ring at 50 ns. New ADC data and ring
+       input are driven inside the port budgets of the Vitrel-DEM interface
+       specification, on a clk_core edge where the window holds one, because
+       every separate time step costs an evaluation of the whole design. The
+       falling edges of clk_adc and clk_ring, which the interfaces leave
+       free, are placed the same way.
+   * - ``stream_memory``
+     - SM\_
+     - 32,768 words, filled at the start with pseudo-random data so that a
+       word that was never written is never valid data. Read data is driven
+       for the second clk_core edge after the address, as the interface
+       specification requires, and changing pseudo-random data in every
+       other cycle. A read and a write of one word at one edge return the
+       old word.
+   * - ``ts_receiver``
+     - TS\_
+     - Collects each packet of 188 bytes and compares bytes 3 to 187 with the
+       packet that the transmitter made for its stream and number. It holds
+       the TS outputs to the host's setup and hold at rising TS_CLK, and
+       fails on TS_SYNC without TS_VALID, on TS_VALID low inside a packet, on
+       TS_VALID high outside one and on TS_SYNC before a packet is complete.
+       A packet cut by a core reset is discarded.
+   * - ``ring_master``
+     - RING\_
+     - Sends frames of four bytes (header, address, data, status) to the block,
+       which is node 5. Every byte that leaves the ring must repeat the byte
+       that arrived eight cycles before it, with only the changes that the ring
+       allows: the response field of a header for node 5 (01 or 11, and 11 for
+       commands 00 and 11), the data byte of a read answered 01, and the
+       interrupt bit of the status byte. RING_OUT_STROBE must stay low during a
+       ring reset.
+
+Every TS packet carries the sync byte 0x47, the PID 0x100 plus its stream
+number, a packet number in bytes 4 to 7 and a payload derived from stream and
+number. The receiver can therefore tell which packet it holds and whether it
+arrived whole. A run checks that the packets of each stream are whole, carry
+no transport_error_indicator except where a codeword was made uncorrectable,
+and are numbered without a gap.
+
+Both runs poll STATUS and INTERRUPT over the ring in turn, about 0.8 us apart
+plus the ring time, and hold every read against the levels that the run expects
+over spans of time. Where a STATUS bit changes at a known symbol, it must in
+most cases keep its old value until 1 us before the ADC delivers that symbol
+and show the new one from 3 us after it. A span that covers several polls but
+was never polled fails. The interrupt bit of each ring status byte is checked
+against INTERRUPT and INTERRUPT_ENABLE. Polling is paused around the ring and
+core resets, whose accesses need exact timing.
+
+The top module also checks the ports around a core reset. While rst_core_n
+is low, SM_WR_EN, SM_RD_EN, TS_VALID, TS_SYNC and TS_CLK must be low. After a
+core reset the run names a span in which no stream memory access and no
+TS_VALID may appear. TS_CLK must be high and low for four clk_core cycles
+each, and its first high phase after a core reset for three. After the
+initial reset and after every core reset, all registers are read at their
+reset values, writes to ID, STATUS and an unused address are checked to
+change nothing, a frame for node 3 must pass, and a frame for node 5 with
+command 00 must be answered 11 with its data unchanged.
+
+The RTL carries immediate assertions on its internal hazards, among them the
+sample FIFO and step FIFO occupancy, the traceback's read and overwrite
+rules, the deinterleaver's codeword queue and the RS decoder's error list.
+They are active in both runs. Each run also has a watchdog at a fixed frame
+of the signal, which ``+limit_ns`` can move. The first error stops a run with
+``BENCH FAIL`` unless ``+keep_going`` is given, and the first 30 errors are
+printed in full. At its end a run prints the counts of TS packets, ring
+frames, checked ring bytes, status polls, stream memory accesses and clipped
+ADC samples.
+
+.. list-table:: Signal of each run
+   :header-rows: 1
+
+   * - Setting
+     - Workload run
+     - Modes run
+   * - First frame sent
+     - 6
+     - -4
+   * - ADC start
+     - 1,436 symbols before the sync word of frame 7
+     - 1,436 symbols before the sync word of frame -3
+   * - Symbol clock
+     - 20 ppm fast
+     - 60 ppm fast
+   * - Carrier offset and phase
+     - 3 kHz, 25 degrees
+     - 15 kHz, 140 degrees
+   * - Noise on each of I and Q (standard deviation)
+     - none
+     - 1.5 codes, raised to 17 codes (about 9 dB Es/N0) at frame 25
+   * - Stream select
+     - 0
+     - 1, and 2 from frame 24
+   * - Watchdog
+     - frame 34
+     - frame 49
+
+Frames are numbered as the transmitter counts them, so that superframe n
+holds frames 8n to 8n + 7. In both runs rst_adc_n and rst_ring_n are
+released 600 ns after the start and rst_core_n 100 ns later.
+
+Workload run
+~~~~~~~~~~~~
+
+The workload run carries TC8PSK in all 48 slots of stream 0 without noise.
+The ADC starts shortly before frame 7, the last frame of superframe 0, so
+frame sync confirms lock on frame 8 and finds it to be the start of
+superframe 1. The TMCC of superframe 1 gives the first map, superframe 2 is
+the first decoded, and its codewords leave while frame 23 arrives.
+
+.. list-table:: Workload run
+   :header-rows: 1
+
+   * - Frames
+     - Stimulus
+     - Checks
+   * - 7 to 8
+     - Resets released
+     - Register reset values and access rules. STATUS reads 0 until the sync
+       word of frame 8, then frame lock, superframe lock at its
+       identification, and carrier lock at burst 16. INTERRUPT stays 0 for
+       the whole run.
+   * - 8 to 23
+     - TMCC of superframe 1, deinterleaver fill
+     - Slot map valid from the first symbol of frame 16. Output valid when
+       the first TMCC byte of frame 23 leaves the Viterbi decoder. The first
+       packet is the first of frame 16 in stream 0 and leaves during frame
+       23.
+   * - 23 on
+     - Steady traffic
+     - TS rate, as described below.
+   * - after the measurement
+     - Ring reset with a write of INTERRUPT_ENABLE in flight, then a read of
+       ID whose header arrives at the first clk_ring edge after the release
+     - The read is answered 01 with 0xD5. INTERRUPT_ENABLE holds the old or
+       the written value, and CONTROL is unchanged.
+   * -
+     - Second ring reset, with a write of CONTROL that arrives in its last
+       cycles
+     - The write is answered 11 and not performed. Packets keep leaving.
+   * -
+     - clk_adc stopped for 20 us, with an ADC reset of 30 ns while it stands
+     - Packets keep leaving. RS_FAILURES, RS_CORRECTED and INTERRUPT read 0,
+       and STATUS has all five bits set.
+   * -
+     - Relock written to CONTROL bit 7
+     - Frame lock, superframe lock and slot map valid read 0 at once, and
+       carrier lock falls. At most 21 packets (the smoothing FIFO's content)
+       leave in the next quarter frame, and none in the eighth frame after
+       it. RS_FAILURES and INTERRUPT read 0.
+
+From the first packet the run skips 4 packets and times the next eight
+frames of packets from TS_SYNC to TS_SYNC, as "Transport stream rate"
+requires. It prints the rate in Mb/s on a line ``FIGURE ts_mbps``, which
+sign-off takes as the figure bench_ts_mbps and holds to the target, and the
+run itself fails below the target. At its end the run checks every packet it
+received, across the ring resets, the clock stop and the relock, as one
+unbroken sequence of stream 0 without transport_error_indicator. The
+workload run also gives the switching activity for the power check.
+
+The clock stop lets the sample FIFO empty and refill. The ADC reset drops the
+sample that the pin registers hold (see "ADC capture"), and the first sample
+written after it is the one on the pins at the third clk_adc edge after the
+restart. The bench sends the dropped sample again at that edge, so the
+samples continue without a gap, and the counters and the packet check show
+that the stop and the reset lose nothing.
+
+Modes run
+~~~~~~~~~
+
+The modes run carries all seven modulations over streams 0 to 2, with light
+noise from the start and a symbol clock 60 ppm fast throughout. Before the
+acquisition that the rest of the run follows, it loses and regains lock three
+times, after an ADC reset, a core reset and a relock. The host selects stream 1
+and enables the interrupts for lock lost, uncorrectable codeword and TMCC
+failure.
+
+.. list-table:: Slot maps of the modes run
+   :header-rows: 1
+
+   * - Superframes
+     - Slots, modulation and stream
+   * - up to 2
+     - 0 to 7 TC8PSK stream 1, 8 to 11 QPSK 3/4 stream 0, 12 and 13 QPSK 1/2
+       stream 1, 14 to 16 QPSK 2/3 stream 2, 17 to 22 QPSK 5/6 stream 1,
+       23 to 30 QPSK 7/8 stream 1, 31 to 34 BPSK 1/2 stream 1, 35 to 40
+       TC8PSK stream 2, 41 to 47 TC8PSK stream 1
+   * - 3
+     - the same modulations, with streams 1 and 2 exchanged in slots 0 to 7
+       and 35 to 40
+   * - 4 to 6
+     - QPSK 7/8 in every slot, stream 2. The TMCC of superframe 4 announces
+       the reserved code for slot 47 and is rejected, so superframe 5 keeps
+       the map. The TMCC of superframe 5 carries 12 byte errors and can't be
+       corrected, so superframe 6 has no map.
+
+.. list-table:: Codeword errors of the modes run
+   :header-rows: 1
+
+   * - Frame
+     - Slots
+     - Byte errors
+     - Result
+   * - 16
+     - 2
+     - 12
+     - uncorrectable, its packet (stream 1) carries transport_error_indicator
+   * - 16
+     - 5 and 9
+     - 8 and 3
+     - corrected, 11 bytes in RS_CORRECTED
+   * - 17
+     - 2 to 47
+     - 7 in every data codeword
+     - corrected, RS_CORRECTED saturates
+
+.. list-table:: Modes run
+   :header-rows: 1
+
+   * - Frames
+     - Stimulus
+     - Checks
+   * - -3 to -2
+     - Resets released, CONTROL and INTERRUPT_ENABLE written
+     - Register reset values and access rules. Frame lock at the sync word
+       of frame -2, which is frame 6 of its superframe, so superframe lock
+       stays low. Carrier lock at burst 18.
+   * - -2 to 4
+     - ADC reset of 1 us in frame -2 while locked
+     - The dropped samples break the symbol count. Frame lock holds through
+       three missed sync words and falls at the fourth, in frame 2, with
+       INTERRUPT bit 0 alone. STATUS reads 0 until frame lock returns at the
+       sync word of frame 4.
+   * - 4 to 6
+     - Core reset in frame 4, asserted 3 ns after a clk_core edge
+     - A read and a write during the reset are answered 11. A write of
+       CONTROL whose header arrives at the first clk_ring edge after the
+       release is answered 01 and performed. Registers read their reset
+       values. No stream memory access and no TS_VALID until frame 6. Frame
+       lock at frame 6, from a carrier frequency of zero, and carrier lock at
+       burst 18. INTERRUPT shows no lock lost and no TS FIFO overflow from
+       here to frame 46.
+   * - 6 to 8
+     - Relock written in frame 6, with stream select 1
+     - STATUS reads 0 from the relock to the sync word of frame 8. Frame
+       lock and superframe lock return at frame 8, the first of
+       superframe 1, and carrier lock at burst 16, because the relock keeps
+       the carrier frequency.
+   * - 8 to 23
+     - Acquisition
+     - Slot map valid from frame 16, output valid in frame 23, and the first
+       packet is the first of frame 16 in stream 1.
+   * - 24
+     - Stream select 2, written at symbol 20,000
+     - Before the write, RS_FAILURES reads 1 and then 0, RS_CORRECTED reads
+       11, and INTERRUPT holds bit 1 alone, which a write of 1 clears. No
+       further uncorrectable codeword is flagged up to frame 46.
+   * - 25 to 26
+     - Noise raised to 17 codes
+     - In frame 26 RS_CORRECTED reads 255 and RS_FAILURES 0.
+   * - 31 to 39
+     - Map change at superframe 4 (frame 32)
+     - Frame, superframe and carrier lock and slot map valid hold. Output
+       valid falls at frame 32 and returns in frame 39.
+   * - 40
+     - Reserved code in the TMCC of superframe 4
+     - INTERRUPT reads 0, STATUS has all five bits set with the kept map,
+       RS_FAILURES reads 0 and RS_CORRECTED is not 0. The packets of stream
+       1 up to the select change and of stream 2 after it are whole and
+       numbered without a gap, apart from the flagged packet. The last packet
+       before the map change is the last of frame 24, and the next is the
+       first of frame 32.
+   * - 46
+     - ADC reset of 1 us in traffic
+     - Before the reset, RS_FAILURES reads 0, RS_CORRECTED at most 8 for the
+       six frames of QPSK 7/8 at 9 dB, and at least six frames of 42 packets
+       of stream 2 in QPSK 7/8 are whole and numbered without a gap. After
+       it, frame lock and superframe lock hold and no lock lost is flagged
+       for two frames, and the packets of the next third of a frame are
+       whole or carry transport_error_indicator, in order.
+   * - 47 to 48
+     - Uncorrectable TMCC of superframe 5
+     - INTERRUPT bit 3 is set. Slot map valid and output valid hold until
+       frame 48, where the map, already kept once, is dropped and output
+       valid falls. Frame lock and superframe lock hold.
+   * - 48
+     - Core reset in traffic
+     - As in frame 4, and then no stream memory access and no TS_VALID for
+       the 30 us until the run ends.
+
+The select change falls in frame 24, while superframe 3 arrives with streams
+1 and 2 exchanged and packets of superframe 2 still leave. The stream of
+every packet therefore shows that the TS FIFO selects with the map of the
+superframe being output. The map change restarts the deinterleaver, so the
+packets of frames 25 to 31 are never sent.
+
+Limits of the testbench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench sees the block only at its pins. Internal hazards, such as an
+overflow of the sample FIFO or the step FIFO, show only through the RTL's own
+assertions, and only when the stimulus reaches them. The bench doesn't
+measure the symbol spacing at the step FIFO, and it judges timing recovery
+and carrier recovery only by the bursts at which lock is shown and by the
+decoded packets. STATUS is seen only through the polls, so a bit that
+changes and returns between two polls is not seen.
+
+The RTL runs at zero delay, with zero-delay models of the SRAM macros, and
+each input is driven at one point of its window, so port and internal timing
+is left to sign-off. test_mode, scan_en and scan_in stay at 0 and clk_scan
+doesn't toggle, so shift mode is covered only by the scan shift check.
+ACS_WIDTH keeps its default of 64.
+
+The stimulus is fixed. The noise generator has one seed, both runs use
+positive symbol clock and carrier offsets, and the lowest Es/N0 is about
+9 dB. Only streams 0 to 2 are carried.
+
+Some rules of the interface specification are not checked by the bench. The
+stream memory model counts reads and writes of one word at one edge but
+doesn't fail on them. The TS receiver doesn't check TS_DATA between packets
+or the gap of at least one TS_CLK cycle between them. No run overflows the TS
+FIFO, so INTERRUPT bit 2 is only checked to stay clear. The modes run ends
+30 us after its second core reset, so the reacquisition after it is not
+watched.
+
+The unit testbenches whose figures the unit sections quote (the front-end,
+traceback, branch_metric, deinterleaver, frame_sync and carrier_recovery
+testbenches) were run while the units were written and are not kept in this
+repository. Their figures can't be reproduced from a checkout, and only the
+top-level runs above and the sign-off checks stand behind the RTL as it is.
 
 Besides the sign-off checks, the project's own scripts measure the starting
 utilization, clock insertion and skew, the hold-buffer share (under 8% of the

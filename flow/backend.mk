@@ -85,3 +85,27 @@ check-routed: $(FINAL_ODB)
 	    $(OPENROAD) -exit -no_init -no_splash scripts/hold_share.tcl > $(CHECK_DIR)/hold_share.log 2>&1 || status=1; \
 	grep -E "^(hold_share|ok|FAIL)" $(CHECK_DIR)/hold_share.log; \
 	exit $$status
+
+# Collect the hand-off views: GDS, abstract LEF, Liberty for each mode and corner, netlist, SPEF and SDC
+HANDOFF_DIR := $(FLOW_OUT)/handoff
+.PHONY: handoff check-scan-routed signoff
+handoff: $(FINAL_ODB) $(TIMING_VIEWS)
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_GDS) $(FINAL_DIR)/vitrel_dem.lef $(FINAL_DIR)/vitrel_dem.v $(FINAL_DIR)/vitrel_dem_*.spef $(TIMING_VIEWS) $(HANDOFF_DIR)/
+	cp constraints/vitrel_dem_func.sdc constraints/vitrel_dem_shift.sdc $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR) | sed 's/^/  /'
+
+# Shift a pattern through every chain of the routed netlist
+check-scan-routed: $(FINAL_ODB)
+	$(PYTHON) scripts/scan_shift_check.py $(FINAL_DIR)/vitrel_dem.v $(FLOW_OUT)/place/scan_chains.txt --work $(FLOW_OUT)/scan_check_routed
+
+# Build to GDS and the hand-off views, run the whole sign-off and the project's own checks, and fail if any of them failed
+SIGNOFF_OUT := build/signoff/vitrel_dem
+signoff: handoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) > $(FLOW_OUT)/signoff_run.log 2>&1 || status=1; \
+	tail -n 40 $(FLOW_OUT)/signoff_run.log; \
+	for check in check-floorplan check-power-sources check-routed check-scan-routed reset-x; do \
+	    $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	exit $$status

@@ -80,14 +80,14 @@ proc leaf_master {count} {
     return sky130_fd_sc_hd__clkbuf_16
 }
 
-# Clone the clock gates and buffer their leaves
-# Every gate takes the strongest drive and a clone for each region of its registers, and each region's clusters get
-# one leaf, so a gated register always sits two stages below a lightly loaded gate. An SRAM write gate hangs on its
-# macro's own leaf instead, and its clones drive their registers directly, one stage behind the macro's clock pins.
-set region_size 64
-set region_span [expr {400 * $dbu}]
-set cluster_size 32
-set cluster_span [expr {250 * $dbu}]
+# Clone the clock gates
+# Every gate takes the strongest drive and a clone for each small group of its registers, which it drives directly, so
+# a gated register sits one stage below the tree like any other. An SRAM write gate hangs on its macro's own leaf
+# instead, and its clones drive their registers one stage behind the macro's clock pins.
+set region_size 16
+set region_span [expr {150 * $dbu}]
+set cluster_size 16
+set cluster_span [expr {150 * $dbu}]
 set write_size 12
 set write_span [expr {100 * $dbu}]
 set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
@@ -135,13 +135,9 @@ foreach gate $gates {
         }
         $driver setLocation {*}[pin_centroid $region]
         $driver setPlacementStatus PLACED
-        if {$write_stage} continue
-        foreach group [split_sinks $region $cluster_size $cluster_span] {
-            buffer_pins $group [leaf_master [llength $group]] clock_leaf_[incr leaf_count]
-        }
     }
 }
-puts "cts: [llength $gates] clock gates, $clone_count clones, $leaf_count leaves"
+puts "cts: [llength $gates] clock gates, $clone_count clones"
 
 # Find a pin's driving register
 proc driving_register {iterm} {
@@ -161,10 +157,12 @@ proc driving_register {iterm} {
 }
 
 # Give each SRAM a leaf of its own
-# The leaf drives clk0, clk1, the write gate and the register that drives csb0, which is the wrapper's write enable
-# unless synthesis merged it with an equal register.
+# The leaf drives the write gate and its clones, and a buffer for clk0, clk1 and the register that drives csb0, which
+# is the wrapper's write enable unless synthesis merged it with an equal register. The leaf stands one level up in the
+# core tree, so that the write registers and the macro's clock pins come out level with the other registers.
 set core_net [tree_root_net core]
 set macro_count 0
+set macro_leaves {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set wrapper [string range [$inst getName] 0 end-[string length .macro]]
@@ -184,7 +182,10 @@ foreach inst [$block getInsts] {
             error "clock: [pin_name $iterm] is not on the core root net"
         }
     }
-    buffer_pins $pins sky130_fd_sc_hd__clkbuf_16 clock_macro_[incr macro_count] [$gate getLocation]
+    set leaf [buffer_pins $pins sky130_fd_sc_hd__clkbuf_16 clock_macro_[incr macro_count] [$gate getLocation]]
+    buffer_pins [lrange $pins 0 1] sky130_fd_sc_hd__clkbuf_8 clock_macro_pins_$macro_count
+    buffer_pins [list [lindex $pins 3]] sky130_fd_sc_hd__clkbuf_2 clock_macro_enable_$macro_count
+    lappend macro_leaves [$leaf getName]
     puts "cts: [$inst getName] clocked with [$gate getName] and [$enable getName]"
 }
 
@@ -230,51 +231,91 @@ set tap_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
 set tap_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
 
 # Lay the clk_core trunk
-# It runs north along the west strip and east through the band to the centre of the core sinks' bounding box. The
-# first buffer stands beside the mux, whose drive is too weak for a segment. The tree builder moves the buffer that
-# drives the tap net onto the tap and puts its root buffer beside it, so the trunk ends one segment short of the tap.
-set trunk_reach 1000.0
-set trunk_master [$db findMaster $trunk_buffer]
-set north [expr {abs($tap_y - $mux_y)}]
-set east [expr {abs($tap_x - $mux_x)}]
-set length [expr {$north + $east}]
-set segments [expr {max(1, int(ceil(double($length) / ($trunk_reach * $dbu))))}]
+# One clkbuf_16 beside the root mux drives a single wire north along the west strip and east through the band to the
+# tap buffer at the centre of the core sinks' bounding box. Repeaters on the way cost more in their own delay than
+# they saved on the wire.
 set sinks [net_loads $core_net]
 set driver_net $core_net
-for {set stage 0} {$stage < $segments} {incr stage} {
-    set along [expr {$length * $stage / $segments}]
-    if {$along <= $north} {
-        set x $mux_x
-        set y [expr {$mux_y + ($tap_y > $mux_y ? $along : -$along)}]
-    } else {
-        set x [expr {$mux_x + ($tap_x > $mux_x ? 1 : -1) * ($along - $north)}]
-        set y $tap_y
-    }
-    set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$stage]
+foreach {name x y} [list clock_trunk $mux_x [expr {$mux_y + round(10 * $dbu)}] clock_tap $tap_x $tap_y] {
+    set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_trunk_${stage}_out]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $driver_net
     [$buffer findITerm X] connect $net
     set driver_net $net
 }
+set tap_net $driver_net
 foreach iterm $sinks {
     $iterm disconnect
-    $iterm connect $driver_net
+    $iterm connect $tap_net
 }
-set tap_net [$driver_net getName]
-puts [format "cts: trunk of %d %s over %.0f um to the tap at (%.0f, %.0f) um" $segments $trunk_buffer \
-    [expr {$length / double($dbu)}] [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
+puts [format "cts: trunk over %.0f um to the tap at (%.0f, %.0f) um" \
+    [expr {(abs($tap_x - $mux_x) + abs($tap_y - $mux_y)) / double($dbu)}] [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
+
+# Give the ungated core registers leaves
+set items {}
+set plain_registers {}
+foreach iterm [net_loads $tap_net] {
+    if {[string match *__sdf* [[[$iterm getInst] getMaster] getName]]} {
+        lappend plain_registers $iterm
+    } else {
+        lappend items $iterm
+    }
+}
+set leaves_before $leaf_count
+foreach group [split_sinks $plain_registers $cluster_size $cluster_span] {
+    set leaf [buffer_pins $group [leaf_master [llength $group]] clock_leaf_[incr leaf_count]]
+    lappend items [$leaf findITerm A]
+}
+puts "cts: [llength $plain_registers] ungated core registers on [expr {$leaf_count - $leaves_before}] leaves"
+
+# Build the core tree below the tap
+# The tap drives one buffer for each quadrant of the sinks' box, and each quadrant groups its gates and leaves by
+# location in two levels, with the SRAM leaves joining at the upper one. Every register then sits four stages below
+# the tap, and no buffer drives more than a few short branches.
+set quadrants [dict create]
+foreach iterm $items {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    dict lappend quadrants [expr {$x >= $tap_x ? "east" : "west"}]_[expr {$y >= $tap_y ? "north" : "south"}] $iterm
+}
+set buffer_count 0
+dict for {quadrant pins} $quadrants {
+    set upper {}
+    set lower {}
+    foreach iterm $pins {
+        if {[[$iterm getInst] getName] in $macro_leaves} {
+            lappend upper $iterm
+        } else {
+            lappend lower $iterm
+        }
+    }
+    set regions {}
+    foreach group [split_sinks $lower 8 [expr {400 * $dbu}]] {
+        set buffer [buffer_pins $group $trunk_buffer clock_core_group_[incr buffer_count]]
+        lappend regions [$buffer findITerm A]
+    }
+    set branches {}
+    foreach group [split_sinks [concat $regions $upper] 12 [expr {1100 * $dbu}]] {
+        set buffer [buffer_pins $group $trunk_buffer clock_core_region_[incr buffer_count]]
+        lappend branches [$buffer findITerm A]
+    }
+    buffer_pins $branches $trunk_buffer clock_core_$quadrant
+    puts "cts: core tree $quadrant quadrant, [llength $regions] groups, [llength $branches] regions, [llength $upper] SRAM leaves"
+}
 
 # Legalize the new cells
 global_connect
 detailed_placement
 
-# Build the trees below the tap and the adc and ring roots
+# Build the adc and ring trees
 # The tree builder counts the gates as macro sinks. Its groups of ten within 400 um keep its own leaves light.
 estimate_parasitics -placement
-set tree_nets [list $tap_net [[tree_root_net adc] getName] [[tree_root_net ring] getName]]
+set tree_nets [list [[tree_root_net adc] getName] [[tree_root_net ring] getName]]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $tree_buffers -root_buf $trunk_buffer \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 150 \
     -macro_clustering_size 10 -macro_clustering_max_diameter 400 -apply_ndr none -dont_use_dummy_load

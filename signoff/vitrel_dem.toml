@@ -1,4 +1,5 @@
-include = "signoff/vitrel_dem.limits.toml"
+# The feed points follow the power grid, so they are generated beside it
+include = ["signoff/vitrel_dem.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -17,16 +18,22 @@ sdc = ["constraints/vitrel_dem_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# the layout is made with a copy of the kit LEF that gives every input pin a gate area, for antenna repair
+lef = "build/vitrel_dem/views/sky130_sram_1kbyte_1rw1r_32x256_8.antenna.lef"
 # zero-delay model: the kit's model adds simulator steps every cycle and doubles the bench time
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+# the layout is made with a copy of the kit LEF that gives every input pin a gate area, for antenna repair
+lef = "build/vitrel_dem/views/sky130_sram_1kbyte_1rw1r_8x1024_8.antenna.lef"
 # zero-delay model: the kit's model adds simulator steps every cycle and doubles the bench time
 model = ["tb/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# the layout is made with a copy of the kit LEF that gives every input pin a gate area, for antenna repair
+lef = "build/vitrel_dem/views/sky130_sram_2kbyte_1rw1r_32x512_8.antenna.lef"
 # zero-delay model: the kit's model adds simulator steps every cycle and doubles the bench time
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 

@@ -14,6 +14,15 @@ clk_adc edge after both are released, and that edge also captures the first
 sample that the FIFO will take. Samples on the pins during either reset are
 never written, so no sample from before or during a reset reaches the core.
 
+A reset also drops the sample that the pin registers hold at the moment it is
+asserted. That sample was taken at the last clk_adc edge and would be written
+to the FIFO at the next one, but the reset synchronizers assert their outputs
+at once, so ``capture_valid`` is already low at that edge. Because each
+synchronizer releases two clk_adc edges after its pin (rst_adc_n or
+rst_core_n) rises, the first sample written after a reset is the one on the
+pins at the third clk_adc edge after the later pin is released, or the fourth
+when the release falls close to an edge.
+
 .. list-table:: Ports
    :header-rows: 1
 

@@ -19,7 +19,10 @@ synchronizer's first stage resolves late.
 The write side has no full flag. The read side is faster and never waits, so
 the FIFO holds at most 4 words (measured in the front-end testbench, counted
 from the write to the delivery to the filter). An assertion on the read side
-fails if it ever sees more than 16 words outstanding.
+fails if it ever sees more than 16 words outstanding. The assertion is
+evaluated at every clk_core edge without regard to reset, and from a start
+state of all ones it sees 22 words outstanding and fails, so it is meaningful
+only after a reset has cleared both pointers.
 
 Reset
 ^^^^^
