@@ -35,4 +35,4 @@ reset-x:
 # Run the sign-off of the RTL and bench beside the flow, which uses four threads
 ci:
 	$(MAKE) model-selftest reset-x
-	$(MAKE) -j 3 --output-sync=target check-function flow-ci check-early check-scan
+	$(MAKE) -j 3 --output-sync=target check-function flow-ci check-early check-scan check-power-sources

@@ -1221,6 +1221,20 @@ The core is recomputed from the first synthesis, snapped to whole rows and
 sites, and fixed at RTL freeze. Macros are then placed from the snapped core
 edges. The coordinates below are on the estimated core.
 
+.. list-table:: Outline at RTL freeze (RTL commit 332a4ab, run r06)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells after scan replacement
+     - 445,156.9 um2
+   * - Core
+     - 2,468.36 x 1,645.60 um, 4,061,933 um2 (605 rows, 5,366 sites), 44.06%
+   * - Core origin in the die
+     - (9.66, 10.88) um
+   * - Die
+     - 2,487.68 x 1,667.36 um, 4,147,858 um2
+
 Macros
 ~~~~~~
 

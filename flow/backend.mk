@@ -101,9 +101,10 @@ check-scan-routed: $(FINAL_ODB)
 
 # Build to GDS and the hand-off views, run the whole sign-off and the project's own checks, and fail if any of them failed
 SIGNOFF_OUT := build/signoff/vitrel_dem
+SIGNOFF_ARGS ?=
 signoff: handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) > $(FLOW_OUT)/signoff_run.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(FLOW_OUT)/signoff_run.log 2>&1 || status=1; \
 	tail -n 40 $(FLOW_OUT)/signoff_run.log; \
 	for check in check-floorplan check-power-sources check-routed check-scan-routed reset-x; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \

@@ -97,6 +97,15 @@ proc split_sinks {iterms max_count max_span} {
     return [concat [split_sinks $low $max_count $max_span] [split_sinks $high $max_count $max_span]]
 }
 
+# Return a buffer's or an inverter's output pin
+proc output_iterm {inst} {
+    set iterm [$inst findITerm X]
+    if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm Y]
+    }
+    return $iterm
+}
+
 # Insert a buffer that takes the given pins off their net, placed at a point or at their centroid
 # The new net's name differs from the buffer's, because parasitics files can't tell a net's node from a cell's pin.
 proc buffer_pins {iterms master_name name {location {}} {sig_type CLOCK}} {
@@ -115,7 +124,7 @@ proc buffer_pins {iterms master_name name {location {}} {sig_type CLOCK}} {
     set net [odb::dbNet_create $block ${name}_out]
     $net setSigType $sig_type
     [$buffer findITerm A] connect $source
-    [$buffer findITerm X] connect $net
+    [output_iterm $buffer] connect $net
     foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $net
@@ -206,7 +215,7 @@ proc tree_groups {tree} {
                     dict lappend plain $root $name
                 }
             } else {
-                set output [$inst findITerm X]
+                set output [output_iterm $inst]
                 if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
                 set inst_name [$inst getName]
                 set next_root [expr {[string match clkbuf_regs_* $inst_name] || [string match clock_macro_* $inst_name] ? $inst : $root}]

@@ -231,19 +231,21 @@ set tap_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
 set tap_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
 
 # Lay the clk_core trunk
-# One clkbuf_16 beside the root mux drives a single wire north along the west strip and east through the band to the
-# tap buffer at the centre of the core sinks' bounding box. Repeaters on the way cost more in their own delay than
-# they saved on the wire.
+# One clkinv_16 beside the root mux drives a single wire north along the west strip and east through the band to the
+# tap inverter at the centre of the core sinks' bounding box. Repeaters on the way cost more in their own delay than
+# they saved on the wire. The trunk, tap, quadrant and region stages are inverters, four on every path, because an
+# inverter stage at ss is about 0.1 ns faster than a clkbuf_16 at the same load.
+set tree_inverter sky130_fd_sc_hd__clkinv_16
 set sinks [net_loads $core_net]
 set driver_net $core_net
 foreach {name x y} [list clock_trunk $mux_x [expr {$mux_y + round(10 * $dbu)}] clock_tap $tap_x $tap_y] {
-    set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] $name]
+    set buffer [odb::dbInst_create $block [$db findMaster $tree_inverter] $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $driver_net
-    [$buffer findITerm X] connect $net
+    [output_iterm $buffer] connect $net
     set driver_net $net
 }
 set tap_net $driver_net
@@ -301,10 +303,10 @@ dict for {quadrant pins} $quadrants {
     }
     set branches {}
     foreach group [split_sinks [concat $regions $upper] 12 [expr {1100 * $dbu}]] {
-        set buffer [buffer_pins $group $trunk_buffer clock_core_region_[incr buffer_count]]
+        set buffer [buffer_pins $group $tree_inverter clock_core_region_[incr buffer_count]]
         lappend branches [$buffer findITerm A]
     }
-    buffer_pins $branches $trunk_buffer clock_core_$quadrant
+    buffer_pins $branches $tree_inverter clock_core_$quadrant
     puts "cts: core tree $quadrant quadrant, [llength $regions] groups, [llength $branches] regions, [llength $upper] SRAM leaves"
 }
 

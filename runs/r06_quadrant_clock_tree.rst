@@ -1,0 +1,76 @@
+r06 Quadrant clock tree for clk_core
+====================================
+
+The back end was run on the r04 placement (RTL commit 332a4ab, unchanged
+since) with ``make cts``, 8 threads. Four versions of the clk_core tree were
+built one after another, each from the same placed database, and timed at
+ss_100C_1v60 without derates on the placement's wire estimate (the kit flow's
+correlated layer values). The insertion is read from the clock port to every
+register and SRAM clock pin of the core tree.
+
+.. list-table:: clk_core tree versions, placement estimate, ss_100C_1v60
+   :header-rows: 1
+
+   * - Version
+     - Structure below the root mux
+     - Gated mean (ns)
+     - Insertion (ns)
+     - Skew (ns)
+   * - A (as in r05)
+     - two-buffer trunk, tree builder below the tap, gate, leaf
+     - 4.062
+     - 3.715 to 4.389
+     - 0.674
+   * - B
+     - three-buffer trunk, three levels grouped by location, gate only
+     - 4.465
+     - 4.316 to 5.306
+     - 0.990
+   * - C
+     - strongest mux driving the trunk wire, halves, quadrants, two levels
+     - 4.094
+     - 3.778 to 5.007
+     - 1.230
+   * - D (kept)
+     - one trunk buffer, tap, quadrants, two levels, gate only
+     - 3.852
+     - 3.702 to 4.326
+     - 0.624
+
+The tool's own lines of version A's slowest branch show where the time went::
+
+    0.540    0.869 ^ clock_trunk_0/X (sky130_fd_sc_hd__clkbuf_16)        0.299 pF
+    0.727    2.756 ^ clkbuf_2_2_0_clock_trunk_1_out/X (clkbuf_16)        0.472 pF, slew 0.710
+    0.603    3.359 ^ clkbuf_leaf_34_clock_trunk_1_out/X (clkbuf_16)
+    0.374    3.733 ^ u_ts_fifo.map[1].map_gate.gate_cell/GCLK (sdlclkp_4)
+    0.321    4.055 ^ clock_leaf_563/X (sky130_fd_sc_hd__clkbuf_8)
+
+The tree builder had put eleven branches on one buffer, and the slow edge cost
+the next stage too. A leaf behind every gate added a stage. Version B took
+the leaves away, with gates cloned for each group of up to 16 registers within
+150 um, but its top buffer drove 17 branches (1.056 pF, 1.364 ns). Version C
+let the mux drive the trunk wire and put halves above the quadrants, and the
+mux's slow edge (0.692 ns) cost more than the buffer it saved.
+
+Version D has the root mux, one clkbuf_16 beside it driving the trunk wire to
+the tap at the centre of the sinks' box (1,964 um), the tap buffer, one
+buffer for each quadrant, and two levels grouped by location (at most 8
+gates or leaves within 400 um, then at most 12 groups within 1,100 um). The
+SRAM leaves join at the upper level, and behind each of them the write gate
+and a buffer for clk0 and clk1 stand level with the other gates. Its slowest
+branch::
+
+    0.312    0.336 ^ u_clock_reset.core_root.mux_cell/X (mux2_2)
+    0.540    0.876 ^ clock_trunk/X (clkbuf_16)             0.297 pF
+    0.847    1.723 ^ clock_tap/X (clkbuf_16)               0.407 pF
+    0.827    2.549 ^ clock_core_east_north/X (clkbuf_16)   0.347 pF
+    0.510    3.060 ^ clock_core_region_190/X (clkbuf_16)
+    0.295    3.355 ^ clock_core_group_137/X (clkbuf_16)
+    0.355    3.709 ^ ...octant_stage_gate.gate_cell_clone727/GCLK (sdlclkp_4)
+
+Every stage of a clkbuf_16 costs at least 0.27 ns at ss, and the tap and
+quadrant buffers, which drive the long wires to the quadrants and the regions,
+take 0.85 ns each. Splitting them further adds a stage for each split and
+gains less than 0.1 ns by the same arithmetic. The tree therefore stays above
+the plan's 3.3 ns on the placement estimate, and design review R8 calls for a
+floorplan change that this run did not make (see "Open" below).
