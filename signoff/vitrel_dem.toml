@@ -47,3 +47,58 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the scan ports and ties scan_out low"
+
+# Clock-domain crossings, functional mode
+# scan_out is read only in shift mode, where every chain stays inside one clock tree
+[[crossing]]
+scheme = "other"
+from = ["u_ring_interface.line_data[*]_reg", "u_sample_fifo.words[*].word_data[*]_reg"]
+to = ["scan_out[*]"]
+modes = ["func"]
+reason = "the last flop of the ring and adc chains drives scan_out, which is timed against clk_core but is only read in shift mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge_reg", "interrupt_reg", "request_reg", "u_sample_fifo.write_gray[*]_reg"]
+modes = ["func"]
+reason = "ring handshake request and acknowledge, the interrupt level to the ring, and the sample FIFO's Gray write pointer, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_clock_reset.ring_reset.stage1_reg", "u_clock_reset.ring_reset.stage2_reg", "u_clock_reset.ring_reset_in_core.stage1_reg", "u_clock_reset.ring_reset_in_core.stage2_reg"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a reset synchronizer in the ring and in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n"]
+to = ["u_clock_reset.adc_reset.stage1_reg", "u_clock_reset.adc_reset.stage2_reg", "u_clock_reset.adc_reset_in_core.stage1_reg", "u_clock_reset.adc_reset_in_core.stage2_reg"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a reset synchronizer in the adc and in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the core reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_data[*]_reg"]
+to = ["u_ring_interface.read_data[*]_reg"]
+modes = ["func"]
+reason = "read value held while acknowledge is high; the ring side takes it after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_data[*]_reg", "request_address[*]_reg", "request_write_reg"]
+modes = ["func"]
+reason = "access held while request is high; the core side acts on it after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.words[*].word_data[*]_reg"]
+to = ["sample_i[*]_reg", "sample_q[*]_reg"]
+modes = ["func"]
+reason = "FIFO words are read only after the synchronized Gray write pointer shows them written"
