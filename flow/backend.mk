@@ -9,6 +9,7 @@ MODES := func shift
 CTS_ODB := $(FLOW_OUT)/cts/vitrel_dem.odb
 GRT_ODB := $(FLOW_OUT)/grt/vitrel_dem.odb
 ROUTED_ODB := $(FLOW_OUT)/route/vitrel_dem.odb
+ECO_ODB := $(FLOW_OUT)/eco/vitrel_dem.odb
 FINAL_DIR := $(FLOW_OUT)/final
 FINAL_ODB := $(FINAL_DIR)/vitrel_dem.odb
 FINAL_GDS := $(FINAL_DIR)/vitrel_dem.gds
@@ -21,11 +22,12 @@ KIT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds 
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 PYTHON_EXE ?= python3
 
-.PHONY: cts grt route finish views check-routed
+.PHONY: cts grt route eco finish views check-routed
 
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTED_ODB)
+eco: $(ECO_ODB)
 finish: $(FINAL_ODB)
 views: $(TIMING_VIEWS)
 
@@ -57,12 +59,21 @@ $(FLOW_OUT)/route/inputs.sha256: $(GRT_ODB) flow/route.tcl $(BACKEND_COMMON) FOR
 $(ROUTED_ODB): $(FLOW_OUT)/route/inputs.sha256
 	$(call run_stage,route,INPUT_ODB=$(GRT_ODB) ROUTE_STEP=detailed $(BACKEND_RUN) flow/route.tcl)
 
+# Electrical ECO on the routed database, from its extracted wires at ss
+$(FLOW_OUT)/eco/inputs.sha256: $(ROUTED_ODB) flow/eco.tcl flow/extract.tcl $(BACKEND_COMMON) FORCE
+	$(call input_stamp,eco)
+
+$(ECO_ODB): $(FLOW_OUT)/eco/inputs.sha256
+	$(call run_stage,extract,INPUT_ODB=$(ROUTED_ODB) EXTRACT_CORNER=ss_100C_1v60 SPEF_FILE=$(@D)/route_ss.spef $(OPENROAD_RUN) flow/extract.tcl)
+	$(call run_stage,eco,INPUT_ODB=$(ROUTED_ODB) SPEF_FILE=$(@D)/route_ss.spef $(BACKEND_RUN) flow/eco.tcl)
+	@grep "^eco:" $(@D)/eco.log | sed "s/^/  /"
+
 # Fill, final database, DEF, netlist, abstract, parasitics and GDS
-$(FINAL_DIR)/inputs.sha256: $(ROUTED_ODB) flow/finish.tcl flow/stream.py $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
+$(FINAL_DIR)/inputs.sha256: $(ECO_ODB) flow/finish.tcl flow/stream.py $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
 	$(call input_stamp,finish)
 
 $(FINAL_ODB): $(FINAL_DIR)/inputs.sha256
-	$(call run_stage,finish,INPUT_ODB=$(ROUTED_ODB) $(BACKEND_RUN) flow/finish.tcl)
+	$(call run_stage,finish,INPUT_ODB=$(ECO_ODB) $(BACKEND_RUN) flow/finish.tcl)
 	$(call run_stage,stream,DESIGN_NAME=vitrel_dem DEF_FILE=$(@D)/vitrel_dem.def GDS_FILE=$(FINAL_GDS) LEF_FILES="$(KIT_LEFS) $(SRAM_ANTENNA_LEFS)" CELL_GDS="$(KIT_GDS)" KLAYOUT_TECH=$(KLAYOUT_TECH) $(PYTHON_EXE) flow/stream.py)
 
 # Timing views, one session for each mode and corner
@@ -102,9 +113,10 @@ check-scan-routed: $(FINAL_ODB)
 # Build to GDS and the hand-off views, run the whole sign-off and the project's own checks, and fail if any of them failed
 SIGNOFF_OUT := build/signoff/vitrel_dem
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
 signoff: handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(FLOW_OUT)/signoff_run.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(FLOW_OUT)/signoff_run.log 2>&1 || status=1; \
 	tail -n 40 $(FLOW_OUT)/signoff_run.log; \
 	for check in check-floorplan check-power-sources check-routed check-scan-routed reset-x; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \

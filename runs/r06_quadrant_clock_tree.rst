@@ -84,3 +84,54 @@ stay as they were. That took 0.46 ns off the gated mean.
 
 Version D was routed and taken through sign-off first, while version E was
 built. Version E is the one in the flow.
+
+Version D routed and signed off
+-------------------------------
+
+Version D was taken through global routing (0 overflow), detailed routing
+(0 violations after the antenna rounds), fill and GDS on 8 threads, and the
+whole sign-off was run on it (``make signoff`` in a copy of this commit).
+The verdict was ``SIGNOFF FAIL``: 23 checks passed and 7 failed.
+
+.. list-table:: Sign-off of version D
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause found
+   * - crossings
+     - 636 crossings with no entry
+     - no ``[[crossing]]`` entries yet; they were added, and the check then
+       passed 10 of 10 items on this layout
+   * - electrical
+     - 2,152 pins over the 0.75 ns slew limit at ss, SRAM dout1 at 72 fF
+       against 27.56 fF
+     - 1,284 are SCE pins: the gate clones were hung on the scan enable
+       leaves after that tree was built, and the placer leaves the net alone
+       because it is under case analysis. The SRAM write masks hang on one
+       shared tie cell (5.9 ns). The reset ports and two SRAM outputs drive
+       long nets unbuffered.
+   * - clocks
+     - clock pin slew 249.7 ps at tt against 150, 1,611 of 8,653 pins
+     - gate clones with up to 16 registers over 150 um
+   * - drc
+     - 15 npc.2 markers
+     - not located in this run; the likely cause is a tie cell legalized
+       without its padding in the shift-mode stage, which sets none
+   * - gatesim
+     - two runs of the final netlist from random state (seed2) fail at 0 ns
+     - the testbench's TS receiver checked setup at a TS_CLK edge that the
+       random start state made during reset
+   * - rtl
+     - 611 of 8,567 registers differ or have no partner
+     - the flat synthesis renames the deinterleaver's history bits and merges
+       equal registers, so the check could not pair them (not solved)
+   * - record
+     - no row in runs/signoff.csv yet
+     - a first recorded run is needed
+
+Setup slack was +0.394 ns and hold slack +0.007 ns over all modes and corners
+(sign-off's figures), and power 75.5 mW. The project's clock script measured
+the clk_core tree at 3.737 to 4.864 ns with a skew of 1.126 ns at ss and
+2.069 to 2.752 ns with 0.683 ns at tt, extracted. The slow gate clones that
+broke the clock slew limit are also the late end of the insertion.

@@ -33,7 +33,8 @@ module ts_receiver (
         count = 0;
     end
 
-    always @(posedge ts_clk) begin
+    // Check setup and framing at the rising edge; the core reset holds the outputs low, which the top checks
+    always @(posedge ts_clk) if (!in_reset) begin
         if ($realtime - last_change < SETUP)
             fail($sformatf("TS output changed %0.2f ns before TS_CLK rose, setup is %0.0f ns", $realtime - last_change, SETUP));
         last_rise = $realtime;

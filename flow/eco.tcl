@@ -1,0 +1,261 @@
+# Vitrel-DEM electrical ECO
+
+source flow/config.tcl
+source flow/report.tcl
+source flow/backend.tcl
+set_thread_count $::env(THREADS)
+set stage_dir $::env(STAGE_DIR)
+
+read_db $::env(INPUT_ODB)
+read_corners [list $setup_corner]
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_layer_parasitics
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+carry_hold_buffers $::env(INPUT_ODB) $stage_dir
+
+# Return the clock output of a buffer, an inverter or a clock gate
+proc output_iterm_or_gclk {inst} {
+    set iterm [$inst findITerm GCLK]
+    if {$iterm eq "NULL"} {
+        set iterm [output_iterm $inst]
+    }
+    return $iterm
+}
+
+# Count the slew and capacitance violations into a report
+proc count_violations {file} {
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set in [open $file]
+    set count [regexp -all {VIOLATED} [read $in]]
+    close $in
+    return $count
+}
+
+# Release the test ports
+# repair_design leaves nets under case analysis alone, but sign-off holds the scan enable, test mode and scan input
+# nets to the same slew and capacitance limits as any other.
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+
+# Read the routed wires at the slow corner
+# They are extracted in a session of their own, because extraction changes the routed wires that the router reads.
+read_spef $::env(SPEF_FILE)
+puts "eco: [count_violations $stage_dir/electrical_before.rpt] slew and capacitance violations before"
+
+
+# Remember the cells and their places
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Give each group of distant loads of a tie cell a tie cell of its own
+# Synthesis shares one tie cell among pins far apart, such as an SRAM's write mask, and its weak output then gives
+# those pins a slew of several nanoseconds.
+set tie_master [[ord::get_db] findMaster $tie_cell]
+set tie_count 0
+set split_nets {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tie_master} continue
+    foreach pin {HI LO} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} continue
+        set loads [net_loads $net]
+        if {[llength $loads] <= 1} continue
+        set groups [split_sinks $loads 4 [expr {60 * $dbu}]]
+        if {[llength $groups] > 1} {
+            lappend split_nets $net
+        }
+        foreach group [lrange $groups 1 end] {
+            set tie [odb::dbInst_create $block $tie_master eco_tie_[incr tie_count]]
+            $tie setLocation {*}[pin_centroid $group]
+            $tie setPlacementStatus PLACED
+            set tie_net [odb::dbNet_create $block eco_tie_${tie_count}_$pin]
+            [$tie findITerm $pin] connect $tie_net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $tie_net
+            }
+        }
+    }
+}
+puts "eco: $tie_count tie cells added"
+
+# Split the clock gates and upsize the leaves whose registers see slow clock edges
+# Sign-off holds every clock pin to 150 ps at the typical corner, and 0.22 ns at ss keeps a margin to it. A gate
+# clone takes half of its registers, so that they stay one stage below the tree, and a leaf takes the strongest
+# clkbuf.
+set clock_slew_limit 0.22
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set gate_splits 0
+set leaf_sizes 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set gate [string match *__sdlclkp_* $master]
+    if {!$gate && ![string match clock_leaf_* [$inst getName]]} continue
+    set net [[output_iterm_or_gclk $inst] getNet]
+    if {$net eq "NULL"} continue
+    set loads [net_loads $net]
+    set slowest 0.0
+    foreach iterm $loads {
+        set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+        if {$slew ne "" && $slew > $slowest} {
+            set slowest $slew
+        }
+    }
+    if {$slowest <= $clock_slew_limit} continue
+    if {!$gate} {
+        if {$master ne "sky130_fd_sc_hd__clkbuf_16"} {
+            $inst swapMaster $leaf_master
+            incr leaf_sizes
+        }
+        continue
+    }
+    if {[llength $loads] < 2} continue
+    set half [split_sinks $loads [expr {([llength $loads] + 1) / 2}] [expr {100000 * $dbu}]]
+    lappend split_nets $net
+    set clone [odb::dbInst_create $block $gate_master [$inst getName]_eco[incr gate_splits]]
+    foreach pin {CLK GATE SCE} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block [$clone getName]_out]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach iterm [lindex $half end] {
+        $iterm disconnect
+        $iterm connect $clone_net
+    }
+    $clone setLocation {*}[pin_centroid [lindex $half end]]
+    $clone setPlacementStatus PLACED
+}
+puts "eco: $gate_splits clock gates split and $leaf_sizes leaves upsized"
+
+# Repair slew and capacitance
+foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+set_dont_use [lsearch -all -inline -not -glob $repair_dont_use *dlygate*]
+repair_design
+
+# Legalize the new and resized cells around the old ones
+# Tie cells move too, so that their padding clears the npc.2 spacing that cells placed beside them can break.
+set added {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend added $inst
+    } elseif {[[$inst getMaster] getName] ne [lindex [dict get $before $name] 1]} {
+        lappend added $inst
+    } elseif {[[$inst getMaster] getName] ne $tie_cell && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+global_connect
+puts "eco: [llength $added] cells added"
+
+# Reroute every net that touches a new or resized cell
+set touched {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set changed $added
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} continue
+    if {[$inst getLocation] ne [lindex [dict get $before [$inst getName]] 0]} {
+        lappend changed $inst
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+foreach net $split_nets {
+    dict set touched [$net getName] $net
+}
+
+# Reroute the nets of the new and moved cells' neighbours too
+# A new cell beside an old one can leave that cell's pins without an access point among the old wires, which stops
+# the router (DRT-1231).
+set bucket_size [expr {20 * $dbu}]
+set margin [expr {2 * $dbu}]
+set buckets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend buckets [expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}] $inst
+}
+set neighbours 0
+foreach inst $changed {
+    set box [$inst getBBox]
+    set column [expr {[$box xMin] / $bucket_size}]
+    set row [expr {[$box yMin] / $bucket_size}]
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key [expr {$column + $dx}],[expr {$row + $dy}]
+            if {![dict exists $buckets $key]} continue
+            foreach other [dict get $buckets $key] {
+                set other_box [$other getBBox]
+                if {[$other_box xMin] > [$box xMax] + $margin || [$other_box xMax] < [$box xMin] - $margin} continue
+                if {[$other_box yMin] > [$box yMax] + $margin || [$other_box yMax] < [$box yMin] - $margin} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+                        dict set touched [$net getName] $net
+                        incr neighbours
+                    }
+                }
+            }
+        }
+    }
+}
+puts "eco: $neighbours nets of neighbouring cells to reroute"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to reroute"
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+
+# Route in detail and repair antennas
+set route_args [list -output_drc $stage_dir/drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$round <= 3 && [check_antennas -report_file $stage_dir/antennas_$round.rpt]} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    global_connect
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $stage_dir/antennas.rpt
+check_placement -verbose
+
+# Save the checkpoint
+write_db $stage_dir/$design_name.odb
+
+# Report
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [dict get $extraction_rules $setup_corner]
+write_spef $stage_dir/${design_name}_after.spef
+read_spef $stage_dir/${design_name}_after.spef
+puts "eco: [count_violations $stage_dir/electrical_after.rpt] slew and capacitance violations after"
+write_stage_reports $stage_dir 0
+write_layout_image $stage_dir/eco.png
