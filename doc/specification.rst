@@ -1356,7 +1356,21 @@ eastern sinks see the same insertion and no branch is longer than about
      - 3.5 ns
 
 The margin is 0.09 ns with the derate, so the first placement run includes a
-trial clock tree, and a result above 3.3 ns moves the floorplan. Insertion
+trial clock tree, and a result above 3.3 ns moves the floorplan.
+
+The tree as built differs from this budget (runs r06 and r07). One clkinv_16
+beside the root multiplexer drives the trunk as a single wire to a clkinv_16
+on the tap. The tap drives one clkinv_16 for each quadrant of the sinks' box,
+and each quadrant drives up to 12 region inverters, each region up to 8 group
+buffers (clkbuf_16) within 400 um. Each group buffer drives up to 8 clock
+gates or leaves, and every gate is cloned so that each clone drives at most 16
+registers within 150 um directly. Every path therefore passes four inverters,
+a group buffer and a gate or leaf. Each SRAM's leaf joins at the group level
+and drives its write gate and a buffer for clk0 and clk1, so that the macro
+pins and the write registers come out level with the other registers. The
+ECO stage after routing splits the gate clones whose registers see slow clock
+edges. The tree stays above the 3.3 ns at which the plan moves the floorplan,
+and that move has not been made (see the design review, R8). Insertion
 (3.5 ns or less for clk_core) and skew (0.7 ns or less for clk_core, 0.5 ns or
 less for the other clocks) are measured from the clock port to every register
 and macro clock pin, at every corner with extracted parasitics, without

@@ -45,6 +45,13 @@ read_spef $::env(SPEF_FILE)
 puts "eco: [count_violations $stage_dir/electrical_before.rpt] slew and capacitance violations before"
 
 
+# Start incremental global routing ahead of every edit
+# In the last run it started after the tie cells were added, and their new nets were left without any wire.
+foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 # Remember the cells and their places
 set before {}
 foreach inst [$block getInsts] {
@@ -134,10 +141,6 @@ foreach inst [$block getInsts] {
 puts "eco: $gate_splits clock gates split and $leaf_sizes leaves upsized"
 
 # Repair slew and capacitance
-foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 
 set_dont_use [lsearch -all -inline -not -glob $repair_dont_use *dlygate*]
 repair_design
