@@ -128,8 +128,10 @@ Findings
        moves.
      - trial clock tree (``make cts_trial``), insertion and skew script at
        every corner
-     - open. The trial on the present placement reaches about 4.4 ns of
-       insertion and 1.4 ns of skew at ss. The script needs routing
+     - open. The routed tree of run r07 (quadrants of clkinv_16 below one
+       trunk wire) gives 3.247 to 5.282 ns and a skew of 2.035 ns at ss,
+       extracted. 8,202 of 8,252 pins arrive between 3.2 and 3.9 ns, and
+       the late tail is the SRAM leaves. The floorplan has not been moved
    * - R9
      - After a core reset or relock the deinterleaver read 7 frames of stale
        stream memory, up to 336 codewords output as valid, some miscorrected
@@ -152,7 +154,9 @@ Findings
        (or clk_scan from a core-tree leaf), all four trees within about
        0.3 ns, functional insertion unchanged.
      - sign-off clocks check in shift mode, insertion script per tree
-     - open, needs routing
+     - passes for the tree means: in run r07 the adc, ring and ts means lie
+       within 0.21 ns of the core tree's at ss, tt and ff. The sign-off
+       clocks check fails on clock slew at tt, not on the window
    * - R11
      - The LEF puts port 0 on the south and west macro edges, so with every
        macro's read port facing the band the write nets ran about 1.8 mm
@@ -163,7 +167,8 @@ Findings
        of each port 0, clocked from clk0's leaf.
      - floorplan check (``make check-floorplan``), placed timing and hold
        into the macros
-     - floorplan check passes. Timing into the macros is open, needs routing
+     - floorplan check passes. Hold into survivor_odd misses by up to
+       0.257 ns in run r07 (signoff/pending)
    * - R12
      - Choosing ACS_WIDTH by cell count could pick 32, which can't sustain
        QPSK 3/4 to 7/8 (58,464 to 68,208 steps a frame against 57,658).

@@ -345,8 +345,8 @@ proc balance_group {root pin_sets target label} {
 }
 
 # Balance the register trees and SRAM leaves
-# The target is the mean of the gated registers. An SRAM's clock pins lead it and its write registers trail it by the
-# same amount.
+# The target is the mean of the gated registers. The buffers for an SRAM's clock pins and for its write enable
+# register are delayed to it like any other group.
 set delay_count 0
 foreach tree {core adc ring} {
     lassign [tree_groups $tree] gated plain macros writes

@@ -7,7 +7,27 @@ uncertainty). SRAM timing rests on the typical-only views, so every figure
 that includes a macro path is an estimate. The records below the table keep
 the runs that decided something.
 
-.. list-table::
+The RTL is frozen at commit 332a4ab, the RTL of r04 to r07. The outline
+that the 44% starting utilization gives on that synthesis (445,156.9 um2 of
+cells after scan replacement, 1,344,487.8 um2 of macros) is:
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core, at (9.66, 10.88) um
+     - 2,468.36
+     - 1,645.60
+     - 4,061,933
+   * - Die
+     - 2,487.68
+     - 1,667.36
+     - 4,147,858
+
+.. list-table:: Runs
    :header-rows: 1
 
    * - Run
@@ -67,6 +87,26 @@ the runs that decided something.
      - 0
      - 473,616
 
+   * - r06 quadrant clock tree (version D), routed
+     - 332a4ab
+     - clock trees, repair, global and detailed route, fill, GDS, whole sign-off
+     - +0.394 (sign-off)
+     - 0
+     - +0.007 (sign-off, all modes and corners)
+     - 0
+     - 0 router markers, 15 npc.2 in the kit's DRC
+     - 523,867
+
+   * - r07 inverter clock tree, ECO, sign-off
+     - 332a4ab
+     - clock trees, repair, global and detailed route, fill, GDS, views, whole sign-off (ECO tried, not kept)
+     - +0.415 (sign-off)
+     - 0
+     - -0.257 (sign-off, tt, into survivor_odd)
+     - 0
+     - 0 router markers, 16 npc.2 in the kit's DRC
+     - 524,355
+
 Records
 -------
 
@@ -77,3 +117,5 @@ Records
    r03_trial_clock_tree
    r04_placement_after_timing_fixes
    r05_trial_route
+   r06_quadrant_clock_tree
+   r07_signoff
