@@ -59,22 +59,23 @@ $(FLOW_OUT)/route/inputs.sha256: $(GRT_ODB) flow/route.tcl $(BACKEND_COMMON) FOR
 $(ROUTED_ODB): $(FLOW_OUT)/route/inputs.sha256
 	$(call run_stage,route,INPUT_ODB=$(GRT_ODB) ROUTE_STEP=detailed $(BACKEND_RUN) flow/route.tcl)
 
-# Electrical ECO on the routed database, from its extracted wires at ss
-# It is kept out of the path to the final database: its last run left the new tie cells' nets unrouted (run r07).
+# ECO on the routed database: tie and clock gate splits, slew repair and the last hold misses, from extracted wires
 $(FLOW_OUT)/eco/inputs.sha256: $(ROUTED_ODB) flow/eco.tcl flow/extract.tcl $(BACKEND_COMMON) FORCE
 	$(call input_stamp,eco)
 
 $(ECO_ODB): $(FLOW_OUT)/eco/inputs.sha256
-	$(call run_stage,extract,INPUT_ODB=$(ROUTED_ODB) EXTRACT_CORNER=ss_100C_1v60 SPEF_FILE=$(@D)/route_ss.spef $(OPENROAD_RUN) flow/extract.tcl)
-	$(call run_stage,eco,INPUT_ODB=$(ROUTED_ODB) SPEF_FILE=$(@D)/route_ss.spef $(BACKEND_RUN) flow/eco.tcl)
+	$(call run_stage,extract_ss,INPUT_ODB=$(ROUTED_ODB) EXTRACT_CORNER=ss_100C_1v60 SPEF_FILE=$(@D)/route_ss_100C_1v60.spef $(OPENROAD_RUN) flow/extract.tcl)
+	$(call run_stage,extract_tt,INPUT_ODB=$(ROUTED_ODB) EXTRACT_CORNER=tt_025C_1v80 SPEF_FILE=$(@D)/route_tt_025C_1v80.spef $(OPENROAD_RUN) flow/extract.tcl)
+	$(call run_stage,extract_ff,INPUT_ODB=$(ROUTED_ODB) EXTRACT_CORNER=ff_n40C_1v95 SPEF_FILE=$(@D)/route_ff_n40C_1v95.spef $(OPENROAD_RUN) flow/extract.tcl)
+	$(call run_stage,eco,INPUT_ODB=$(ROUTED_ODB) SPEF_DIR=$(@D) $(BACKEND_RUN) flow/eco.tcl)
 	@grep "^eco:" $(@D)/eco.log | sed "s/^/  /"
 
 # Fill, final database, DEF, netlist, abstract, parasitics and GDS
-$(FINAL_DIR)/inputs.sha256: $(ROUTED_ODB) flow/finish.tcl flow/stream.py $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
+$(FINAL_DIR)/inputs.sha256: $(ECO_ODB) flow/finish.tcl flow/stream.py $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
 	$(call input_stamp,finish)
 
 $(FINAL_ODB): $(FINAL_DIR)/inputs.sha256
-	$(call run_stage,finish,INPUT_ODB=$(ROUTED_ODB) $(BACKEND_RUN) flow/finish.tcl)
+	$(call run_stage,finish,INPUT_ODB=$(ECO_ODB) $(BACKEND_RUN) flow/finish.tcl)
 	$(call run_stage,stream,DESIGN_NAME=vitrel_dem DEF_FILE=$(@D)/vitrel_dem.def GDS_FILE=$(FINAL_GDS) LEF_FILES="$(KIT_LEFS) $(SRAM_ANTENNA_LEFS)" CELL_GDS="$(KIT_GDS)" KLAYOUT_TECH=$(KLAYOUT_TECH) $(PYTHON_EXE) flow/stream.py)
 
 # Timing views, one session for each mode and corner

@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
     }
     lappend macros $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-report [expr {[llength $macros] / 2 == [llength $macro_plan] / 4}] "[expr {[llength $macros] / 2}] of [expr {[llength $macro_plan] / 4}] planned macros placed"
+report [expr {[llength $macros] / 2 == [llength $macro_plan] / 5}] "[expr {[llength $macros] / 2}] of [expr {[llength $macro_plan] / 5}] planned macros placed"
 
 # Check the standard cells' legality
 set legal [expr {![catch {check_placement} message]}]

@@ -69,29 +69,54 @@ set scan_trees {
     ts   u_clock_reset.ts_root.mux_cell   1
 }
 
-# Floorplan: core sized from the netlist's cells and macros, rows and sites whole
+# Floorplan: the outline frozen at RTL freeze (44.06% starting utilization, 1.5:1, long side east-west)
 set start_utilization 0.44
 set utilization_tolerance 0.005
 set aspect_ratio 1.5
+set core_x0 9.66
+set core_y0 10.88
+set core_width 2468.36
+set core_height 1645.60
 set die_margin_x 9.66
 set die_margin_y 10.88
-set macro_edge_margin 100.0
-set macro_channel 80.0
+set macro_channel 60.0
 set macro_halo 10.0
 set tap_distance 14
 
-# Macro places on the estimated 2,460 x 1,640 um core: label, instance, row, x of the lower left
-set plan_core_width 2460.0
-set plan_core_height 1640.0
-set macro_plan {
-    M1 u_carrier_recovery.symbol_buffer.macro south 354.0
-    M5 u_ts_fifo.packet_buffer_low.macro      south 914.0
-    M6 u_ts_fifo.packet_buffer_high.macro     south 1677.0
-    M2 u_traceback.survivor_even.macro        north 600.0
-    M3 u_traceback.survivor_odd.macro         north 1160.0
-    M4 u_rs_decoder.codeword_buffer.macro     north 1905.0
+# Macro places from the core origin: label, instance, x and y of the lower left, orientation
+# Each candidate keeps the data flow (ADC west, stream memory north, TS east, ring south). The chosen one is the
+# default; FLOORPLAN selects another for a trial.
+set floorplans {
+    L {
+        M1 u_carrier_recovery.symbol_buffer.macro  45.54 1185.92 MX
+        M2 u_traceback.survivor_even.macro        585.58 1185.92 MX
+        M3 u_traceback.survivor_odd.macro        1125.62 1185.92 MX
+        M5 u_ts_fifo.packet_buffer_low.macro     1725.00   59.84 R0
+        M6 u_ts_fifo.packet_buffer_high.macro    1725.00  576.64 MX
+        M4 u_rs_decoder.codeword_buffer.macro    1952.70 1093.44 R0
+    }
+    east {
+        M1 u_carrier_recovery.symbol_buffer.macro  402.04   59.84 R0
+        M5 u_ts_fifo.packet_buffer_low.macro      961.86   59.84 R0
+        M6 u_ts_fifo.packet_buffer_high.macro    1725.00   59.84 R0
+        M2 u_traceback.survivor_even.macro        833.06 1185.92 MX
+        M3 u_traceback.survivor_odd.macro        1392.88 1185.92 MX
+        M4 u_rs_decoder.codeword_buffer.macro    1952.70 1136.96 MX
+    }
+    grid {
+        M1 u_carrier_recovery.symbol_buffer.macro 1144.94   59.84 R0
+        M5 u_ts_fifo.packet_buffer_low.macro     1725.00   59.84 R0
+        M2 u_traceback.survivor_even.macro       1144.94  576.64 MX
+        M6 u_ts_fifo.packet_buffer_high.macro    1725.00  576.64 MX
+        M3 u_traceback.survivor_odd.macro        1144.94 1093.44 R0
+        M4 u_rs_decoder.codeword_buffer.macro    1952.70 1093.44 R0
+    }
 }
-set macro_orientation {south R0 north MX}
+set floorplan_name L
+if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) ne ""} {
+    set floorplan_name $::env(FLOORPLAN)
+}
+set macro_plan [dict get $floorplans $floorplan_name]
 
 # Pins: edge, layer, span along the edge as fractions of the core side, then the ports
 set pin_layer {north met2 south met2 east met3 west met3}

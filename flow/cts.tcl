@@ -18,25 +18,6 @@ set dbu [$block getDbUnitsPerMicron]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
-# Buffer the scan enable
-# The port reaches every register, and placement leaves the net alone because it is under case analysis. Unbuffered,
-# it stalls antenna repair after global routing. It is constant in both modes, so the tree only keeps slew in limits.
-set scan_port [$block findBTerm $scan_enable_port]
-set loads [net_loads [$scan_port getNet]]
-set scan_buffers 0
-foreach {group_size group_span master} {24 200 sky130_fd_sc_hd__buf_4 16 800 sky130_fd_sc_hd__buf_8 8 2500 sky130_fd_sc_hd__buf_16} {
-    if {[llength $loads] <= 4} break
-    set inputs {}
-    foreach group [split_sinks $loads $group_size [expr {$group_span * $dbu}]] {
-        set buffer [buffer_pins $group $master scan_enable_[incr scan_buffers] {} SIGNAL]
-        lappend inputs [$buffer findITerm A]
-    }
-    set loads $inputs
-}
-set port_box [[lindex [$scan_port getBPins] 0] getBBox]
-buffer_pins $loads sky130_fd_sc_hd__buf_16 scan_enable_[incr scan_buffers] [list [$port_box xMin] [$port_box yMax]] SIGNAL
-puts "cts: scan enable tree of $scan_buffers buffers"
-
 # Move the TS divider and its root mux to the TS registers
 set ts_net [tree_root_net ts]
 set ts_mux [[$ts_net getFirstOutput] getInst]
@@ -84,11 +65,11 @@ proc leaf_master {count} {
 # Every gate takes the strongest drive and a clone for each small group of its registers, which it drives directly, so
 # a gated register sits one stage below the tree like any other. An SRAM write gate hangs on its macro's own leaf
 # instead, and its clones drive their registers one stage behind the macro's clock pins.
-set region_size 16
-set region_span [expr {150 * $dbu}]
-set cluster_size 16
-set cluster_span [expr {150 * $dbu}]
-set write_size 12
+set region_size 8
+set region_span [expr {100 * $dbu}]
+set cluster_size 12
+set cluster_span [expr {120 * $dbu}]
+set write_size 8
 set write_span [expr {100 * $dbu}]
 set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 set write_gates {}
@@ -139,6 +120,27 @@ foreach gate $gates {
 }
 puts "cts: [llength $gates] clock gates, $clone_count clones"
 
+# Buffer the scan enable
+# The port reaches every register and every clock gate, and placement leaves the net alone because it is under case
+# analysis. It is built once the gates are cloned, so that every clone hangs on the tree and not on a leaf of it. It
+# is constant in both modes, so the tree only keeps slew in limits.
+set scan_port [$block findBTerm $scan_enable_port]
+set loads [net_loads [$scan_port getNet]]
+set scan_buffers 0
+foreach {group_size group_span master} {24 200 sky130_fd_sc_hd__buf_4 16 800 sky130_fd_sc_hd__buf_8 8 2500 sky130_fd_sc_hd__buf_16} {
+    if {[llength $loads] <= 4} break
+    set inputs {}
+    foreach group [split_sinks $loads $group_size [expr {$group_span * $dbu}]] {
+        set buffer [buffer_pins $group $master scan_enable_[incr scan_buffers] {} SIGNAL]
+        lappend inputs [$buffer findITerm A]
+    }
+    set loads $inputs
+}
+set port_box [[lindex [$scan_port getBPins] 0] getBBox]
+buffer_pins $loads sky130_fd_sc_hd__buf_16 scan_enable_[incr scan_buffers] [list [$port_box xMin] [$port_box yMax]] SIGNAL
+puts "cts: scan enable tree of $scan_buffers buffers"
+
+
 # Find a pin's driving register
 proc driving_register {iterm} {
     set net [$iterm getNet]
@@ -157,9 +159,10 @@ proc driving_register {iterm} {
 }
 
 # Give each SRAM a leaf of its own
-# The leaf drives the write gate and its clones, and a buffer for clk0, clk1 and the register that drives csb0, which
-# is the wrapper's write enable unless synthesis merged it with an equal register. The leaf stands one level up in the
-# core tree, so that the write registers and the macro's clock pins come out level with the other registers.
+# The leaf drives the write gate and its clones, the register that drives csb0 (the wrapper's write enable unless
+# synthesis merged it with an equal register) and a buffer beside clk0. clk1 lies on the far edge of the macro, so it
+# gets a buffer of its own that joins the register tree beside the read registers. Every macro clock pin is then one
+# stage below the tree like a register, and no buffer drives both edges of a macro.
 set core_net [tree_root_net core]
 set macro_count 0
 set macro_leaves {}
@@ -171,20 +174,23 @@ foreach inst [$block getInsts] {
         error "clock: no write gate beside [$inst getName]"
     }
     set enable [driving_register [$inst findITerm csb0]]
-    set pins [list [$inst findITerm clk0] [$inst findITerm clk1] [$gate findITerm CLK] [$enable findITerm CLK]]
+    set write_pin [$inst findITerm clk0]
+    set read_pin [$inst findITerm clk1]
+    set pins [list $write_pin [$gate findITerm CLK] [$enable findITerm CLK]]
     if {[dict exists $clones [$gate getName]]} {
         foreach clone [dict get $clones [$gate getName]] {
             lappend pins [$clone findITerm CLK]
         }
     }
-    foreach iterm $pins {
+    foreach iterm [concat $pins [list $read_pin]] {
         if {[$iterm getNet] ne $core_net} {
             error "clock: [pin_name $iterm] is not on the core root net"
         }
     }
     set leaf [buffer_pins $pins sky130_fd_sc_hd__clkbuf_16 clock_macro_[incr macro_count] [$gate getLocation]]
-    buffer_pins [lrange $pins 0 1] sky130_fd_sc_hd__clkbuf_8 clock_macro_pins_$macro_count
-    buffer_pins [list [lindex $pins 3]] sky130_fd_sc_hd__clkbuf_2 clock_macro_enable_$macro_count
+    buffer_pins [list $write_pin] sky130_fd_sc_hd__clkbuf_8 clock_macro_write_$macro_count
+    buffer_pins [list [$enable findITerm CLK]] sky130_fd_sc_hd__clkbuf_2 clock_macro_enable_$macro_count
+    buffer_pins [list $read_pin] sky130_fd_sc_hd__clkbuf_8 clock_macro_read_$macro_count
     lappend macro_leaves [$leaf getName]
     puts "cts: [$inst getName] clocked with [$gate getName] and [$enable getName]"
 }
@@ -345,9 +351,11 @@ proc balance_group {root pin_sets target label} {
 }
 
 # Balance the register trees and SRAM leaves
-# The target is the mean of the gated registers. The buffers for an SRAM's clock pins and for its write enable
-# register are delayed to it like any other group.
+# The target is the mean of the gated registers. An SRAM leaf is delayed until its write registers reach it, and the
+# buffers for the read clock pin and the write enable register like any other group. The write clock pin is held a
+# little ahead of its write registers, so that the macro's input hold keeps a margin at the fast corner.
 set delay_count 0
+set write_clock_lead 0.05
 foreach tree {core adc ring} {
     lassign [tree_groups $tree] gated plain macros writes
     set target [mean_arrival $gated $setup_corner]
@@ -359,12 +367,20 @@ foreach tree {core adc ring} {
         }
         balance_group $root [list $pins] $target "$tree [$root getName]"
     }
+    dict for {root pins} $writes {
+        balance_group $root [list $pins] $target "$tree [$root getName]"
+    }
+    lassign [tree_groups $tree] gated plain macros writes
     dict for {root pins} $macros {
-        set sets [list $pins]
-        if {[dict exists $writes $root]} {
-            lappend sets [dict get $writes $root]
+        set goal $target
+        if {[string match clock_macro_write_* [$root getName]]} {
+            set leaf [$block findInst clock_macro_[string range [$root getName] [string length clock_macro_write_] end]]
+            if {![dict exists $writes $leaf]} {
+                error "clock: no write registers below [$leaf getName]"
+            }
+            set goal [expr {[mean_arrival [dict get $writes $leaf] $setup_corner] - $write_clock_lead}]
         }
-        balance_group $root $sets $target "$tree [$root getName]"
+        balance_group $root [list $pins] $goal "$tree [$root getName]"
     }
 }
 

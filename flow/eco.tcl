@@ -7,7 +7,7 @@ set_thread_count $::env(THREADS)
 set stage_dir $::env(STAGE_DIR)
 
 read_db $::env(INPUT_ODB)
-read_corners [list $setup_corner]
+read_corners $corners
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_layer_parasitics
@@ -39,9 +39,11 @@ proc count_violations {file} {
 # nets to the same slew and capacitance limits as any other.
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 
-# Read the routed wires at the slow corner
-# They are extracted in a session of their own, because extraction changes the routed wires that the router reads.
-read_spef $::env(SPEF_FILE)
+# Read the routed wires at each corner
+# They are extracted in sessions of their own, because extraction changes the routed wires that the router reads.
+foreach corner $corners {
+    read_spef -corner $corner $::env(SPEF_DIR)/route_$corner.spef
+}
 puts "eco: [count_violations $stage_dir/electrical_before.rpt] slew and capacitance violations before"
 
 
@@ -144,6 +146,10 @@ puts "eco: $gate_splits clock gates split and $leaf_sizes leaves upsized"
 
 set_dont_use [lsearch -all -inline -not -glob $repair_dont_use *dlygate*]
 repair_design
+
+# Repair the last hold misses at every corner
+set hold_buffers [instances_added {repair_timing -hold -hold_margin 0.03}]
+record_hold_buffers $stage_dir/hold_buffers.txt $hold_buffers
 
 # Legalize the new and resized cells around the old ones
 # Tie cells move too, so that their padding clears the npc.2 spacing that cells placed beside them can break.
@@ -251,6 +257,20 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file $stage_dir/antenn
 check_antennas -report_file $stage_dir/antennas.rpt
 check_placement -verbose
 
+# Fail on any net that the incremental routing left open
+set open_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend open_nets [$net getName]
+    }
+}
+if {[llength $open_nets]} {
+    error "eco: [llength $open_nets] nets have no wire, among them [lrange $open_nets 0 9]"
+}
+puts "eco: every connected net is routed"
+
 # Save the checkpoint
 write_db $stage_dir/$design_name.odb
 
@@ -258,7 +278,7 @@ write_db $stage_dir/$design_name.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [dict get $extraction_rules $setup_corner]
 write_spef $stage_dir/${design_name}_after.spef
-read_spef $stage_dir/${design_name}_after.spef
+read_spef -corner $setup_corner $stage_dir/${design_name}_after.spef
 puts "eco: [count_violations $stage_dir/electrical_after.rpt] slew and capacitance violations after"
 write_stage_reports $stage_dir 0
 write_layout_image $stage_dir/eco.png

@@ -10,19 +10,12 @@ read_timing_views $setup_corner
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Size the core from the scan netlist's cells and the macros
+# Take the frozen outline and record the netlist's cell area against it
 lassign [cell_areas] cell_area macro_area
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
-set rows [expr {int(round(sqrt($core_target / $aspect_ratio) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_height * $aspect_ratio / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_x0 $die_margin_x
-set core_y0 $die_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows, %d sites), utilization %.2f%%" \
-    $cell_area $macro_area $core_width $core_height $rows $sites [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: %s, cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
+    $floorplan_name $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 [expr {$core_x1 + $die_margin_x}] [expr {$core_y1 + $die_margin_y}]] \
@@ -39,9 +32,9 @@ make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
 make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
 make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
 
-# Check that every macro of the netlist has a place
+# Place every macro of the netlist at its planned place
 set planned {}
-foreach {label name row plan_x} $macro_plan {
+foreach {label name x y orientation} $macro_plan {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "floorplan: $label $name is not in the netlist"
@@ -49,57 +42,15 @@ foreach {label name row plan_x} $macro_plan {
     if {[[$inst getMaster] getName] ni $sram_masters} {
         error "floorplan: $label $name is a [[$inst getMaster] getName], not one of the SRAMs"
     }
+    place_macro -macro_name $name -location [list [expr {$core_x0 + $x}] [expr {$core_y0 + $y}]] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %s %s at (%.2f, %.2f) %s" $label $name [expr {$core_x0 + $x}] [expr {$core_y0 + $y}] $orientation]
     lappend planned $name
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [$inst getName] ni $planned} {
         error "floorplan: macro [$inst getName] has no place in macro_plan"
     }
-}
-
-# Place each row from the east, keeping the edge margin and the listed gaps scaled to the core
-proc snap {value origin pitch direction} {
-    set steps [expr {($value - $origin) / $pitch}]
-    set steps [expr {$direction eq "down" ? floor($steps + 1e-6) : ceil($steps - 1e-6)}]
-    return [expr {$origin + $steps * $pitch}]
-}
-
-set scale [expr {$core_width / $plan_core_width}]
-foreach row {south north} {
-    set members {}
-    foreach {label name macro_row plan_x} $macro_plan {
-        if {$macro_row eq $row} {
-            set master [[$block findInst $name] getMaster]
-            lappend members [list $plan_x $label $name [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
-        }
-    }
-    set members [lsort -real -index 0 $members]
-
-    set right [snap [expr {$core_x1 - $macro_edge_margin}] $core_x0 $site_width down]
-    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
-        lassign [lindex $members $index] plan_x label name width height
-        set x [snap [expr {$right - $width}] $core_x0 $site_width down]
-        if {$row eq "south"} {
-            set y [snap [expr {$core_y0 + $macro_edge_margin}] $core_y0 $row_height up]
-        } else {
-            set y [snap [expr {$core_y1 - $macro_edge_margin - $height}] $core_y0 $row_height down]
-        }
-        place_macro -macro_name $name -location [list $x $y] -orientation [dict get $macro_orientation $row] -exact
-        puts [format "floorplan: %s %s at (%.2f, %.2f) %s" $label $name $x $y [dict get $macro_orientation $row]]
-
-        if {$index > 0} {
-            lassign [lindex $members [expr {$index - 1}]] west_plan_x west_label west_name west_width
-            set plan_gap [expr {$plan_x - $west_plan_x - $west_width}]
-            set right [expr {$x - max($macro_channel, $plan_gap * $scale)}]
-        } elseif {$x - $core_x0 < $macro_edge_margin} {
-            error "floorplan: the $row row leaves [format %.1f [expr {$x - $core_x0}]] um at the west edge"
-        }
-    }
-}
-
-# Fix the macros
-foreach {label name row plan_x} $macro_plan {
-    [$block findInst $name] setPlacementStatus FIRM
 }
 
 # Insert taps, cutting the rows around each macro by its halo

@@ -2,6 +2,7 @@
 
 source flow/config.tcl
 source flow/report.tcl
+source flow/backend.tcl
 set_thread_count $thread_count
 set stage_dir $::env(STAGE_DIR)
 
@@ -17,20 +18,29 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_use $repair_dont_use
 
 # Keep logic out of the narrow channels between macros, which routing needs at their mouths
-set rows {}
-foreach {label name row plan_x} $macro_plan {
+set boxes {}
+foreach {label name x y orientation} $macro_plan {
     set box [[$block findInst $name] getBBox]
-    dict lappend rows $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-dict for {row boxes} $rows {
-    set boxes [lsort -integer -index 0 $boxes]
-    for {set index 1} {$index < [llength $boxes]} {incr index} {
-        lassign [lindex $boxes [expr {$index - 1}]] west_x0 west_y0 west_x1 west_y1
-        lassign [lindex $boxes $index] east_x0 east_y0 east_x1 east_y1
-        if {$east_x0 - $west_x1 > $channel_blockage_max_width * $dbu} continue
-        set blockage [odb::dbBlockage_create $block $west_x1 [expr {max($west_y0, $east_y0)}] $east_x0 [expr {min($west_y1, $east_y1)}]]
+set limit [expr {$channel_blockage_max_width * $dbu}]
+foreach first $boxes {
+    foreach second $boxes {
+        lassign $first x0 y0 x1 y1
+        lassign $second u0 v0 u1 v1
+        set overlap_y [expr {min($y1, $v1) - max($y0, $v0)}]
+        set overlap_x [expr {min($x1, $u1) - max($x0, $u0)}]
+        if {$u0 > $x1 && $u0 - $x1 <= $limit && $overlap_y > 0} {
+            set blockage [odb::dbBlockage_create $block $x1 [expr {max($y0, $v0)}] $u0 [expr {min($y1, $v1)}]]
+        } elseif {$v0 > $y1 && $v0 - $y1 <= $limit && $overlap_x > 0} {
+            set blockage [odb::dbBlockage_create $block [expr {max($x0, $u0)}] $y1 [expr {min($x1, $u1)}] $v0]
+        } else {
+            continue
+        }
         $blockage setSoft
-        puts [format "place: soft blockage %.1f um wide in the %s row" [expr {double($east_x0 - $west_x1) / $dbu}] $row]
+        set box [$blockage getBBox]
+        puts [format "place: soft blockage %.1f x %.1f um at (%.1f, %.1f)" [expr {[$box getDX] / double($dbu)}] \
+            [expr {[$box getDY] / double($dbu)}] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     }
 }
 
@@ -44,6 +54,48 @@ source flow/scan_stitch.tcl
 set out [open $stage_dir/chains.rpt w]
 puts $out [join $scan_chain_summary \n]
 close $out
+
+# Give each group of distant loads of a tie cell a tie cell of its own
+# Synthesis shares one tie cell among pins far apart, such as the SRAMs' write masks, and its weak output then gives
+# those pins a slew of several nanoseconds.
+set tie_master [[ord::get_db] findMaster $tie_cell]
+set tie_count 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tie_master} continue
+    foreach pin {HI LO} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} continue
+        set loads [net_loads $net]
+        if {[llength $loads] <= 1} continue
+        set groups [split_sinks $loads 4 [expr {60 * $dbu}]]
+        $inst setLocation {*}[pin_centroid [lindex $groups 0]]
+        foreach group [lrange $groups 1 end] {
+            set tie [odb::dbInst_create $block $tie_master tie_[incr tie_count]]
+            $tie setLocation {*}[pin_centroid $group]
+            $tie setPlacementStatus PLACED
+            set tie_net [odb::dbNet_create $block tie_${tie_count}_$pin]
+            [$tie findITerm $pin] connect $tie_net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $tie_net
+            }
+        }
+    }
+}
+puts "place: $tie_count tie cells added"
+
+# Buffer the reset and test inputs at their pins
+# Their nets cross the block, and the scan inputs and test mode are under case analysis, which repair leaves alone.
+# Sign-off holds them to the same limits as any other net, so they are released for repair. The scan enable keeps its
+# own tree, built with the clock trees.
+foreach port [concat {rst_core_n rst_adc_n rst_ring_n test_mode} [lmap bterm [$block getBTerms] {
+        expr {[string match {scan_in\[*} [$bterm getName]] ? [$bterm getName] : [continue]}}]] {
+    set bterm [$block findBTerm $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    buffer_pins [net_loads [$bterm getNet]] sky130_fd_sc_hd__buf_8 port_[string map {[ _ ] {}} $port] $location SIGNAL
+}
+unset_case_analysis [get_ports {test_mode scan_in[*]}]
 
 # Repair slew, capacitance and fanout, then connect the new cells' supplies
 estimate_parasitics -placement

@@ -1,6 +1,7 @@
 # Vitrel-DEM floorplan check
 
 source flow/config.tcl
+set frozen_outline [list $core_x0 $core_y0 $core_width $core_height]
 set failures 0
 
 proc report {ok message} {
@@ -77,6 +78,10 @@ report [expr {abs($utilization - $start_utilization) <= $utilization_tolerance}]
 report [expr {$cell_area >= $start_area}] [format "placed cells %.0f um2 hold at least the netlist's %.0f um2" $cell_area $start_area]
 
 # Check the outline
+lassign $frozen_outline frozen_x0 frozen_y0 frozen_width frozen_height
+report [expr {abs($core_x0 - $frozen_x0) < 0.005 && abs($core_y0 - $frozen_y0) < 0.005 && abs($core_width - $frozen_width) < 0.005 && abs($core_height - $frozen_height) < 0.005}] \
+    [format "core %.2f x %.2f um at (%.2f, %.2f), the outline frozen at %.2f x %.2f um at (%.2f, %.2f)" \
+        $core_width $core_height $core_x0 $core_y0 $frozen_width $frozen_height $frozen_x0 $frozen_y0]
 set ratio [expr {$core_width / $core_height}]
 report [expr {abs($ratio - $aspect_ratio) <= 0.01 && $core_width > $core_height}] \
     [format "core %.2f x %.2f um, %.3f:1, long side east-west" $core_width $core_height $ratio]
@@ -85,10 +90,11 @@ set rows_whole [expr {abs($core_height / $row_height - round($core_height / $row
 set sites_whole [expr {abs($core_width / $site_width - round($core_width / $site_width)) < 1e-6}]
 report [expr {$rows_whole && $sites_whole}] "core is whole rows ($row_height um) and sites ($site_width um)"
 
-# Check the macros: place, orientation, margins, grid and overlap
+# Check the macros: place, orientation, grid and channels
 set boxes {}
 set planned {}
-foreach {label name row plan_x} $macro_plan {
+report [expr {[llength $macro_plan] == 30}] "floorplan $floorplan_name places [expr {[llength $macro_plan] / 5}] macros"
+foreach {label name x y orientation} $macro_plan {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         report 0 "$label $name is in the database"
@@ -101,20 +107,13 @@ foreach {label name row plan_x} $macro_plan {
     set y0 [microns [$box yMin]]
     set x1 [microns [$box xMax]]
     set y1 [microns [$box yMax]]
-    dict lappend boxes $row [list $x0 $y0 $x1 $y1 $label]
-    set expected [dict get $macro_orientation $row]
+    lappend boxes [list $x0 $y0 $x1 $y1 $label]
     report [expr {$master in $sram_masters}] "$label $name is an SRAM ($master)"
-    report [expr {[$inst getOrient] eq $expected}] "$label orientation [$inst getOrient] (the $row row needs $expected)"
+    report [expr {[$inst getOrient] eq $orientation}] "$label orientation [$inst getOrient] (planned $orientation)"
     report [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$label is fixed ([$inst getPlacementStatus])"
-    report [expr {$x0 - $core_x0 >= $macro_edge_margin - 0.01 && $core_x1 - $x1 >= $macro_edge_margin - 0.01}] \
-        [format "%s lies %.1f and %.1f um inside the west and east core edges" $label [expr {$x0 - $core_x0}] [expr {$core_x1 - $x1}]]
-    if {$row eq "south"} {
-        set margin [expr {$y0 - $core_y0}]
-    } else {
-        set margin [expr {$core_y1 - $y1}]
-    }
-    report [expr {$margin >= $macro_edge_margin - 0.01 && $margin < $macro_edge_margin + $row_height}] \
-        [format "%s lies %.2f um inside the %s core edge" $label $margin $row]
+    report [expr {abs($x0 - $core_x0 - $x) < 0.005 && abs($y0 - $core_y0 - $y) < 0.005}] \
+        [format "%s at (%.2f, %.2f) from the core origin (planned %.2f, %.2f)" $label [expr {$x0 - $core_x0}] [expr {$y0 - $core_y0}] $x $y]
+    report [expr {$x0 >= $core_x0 && $y0 >= $core_y0 && $x1 <= $core_x1 && $y1 <= $core_y1}] "$label lies inside the core"
     set on_sites [expr {abs(($x0 - $core_x0) / $site_width - round(($x0 - $core_x0) / $site_width)) < 1e-6}]
     set on_rows [expr {abs(($y0 - $core_y0) / $row_height - round(($y0 - $core_y0) / $row_height)) < 1e-6}]
     report [expr {$on_sites && $on_rows}] [format "%s at (%.2f, %.2f) sits on the site and row grid" $label $x0 $y0]
@@ -124,24 +123,23 @@ foreach inst [$block getInsts] {
         report 0 "macro [$inst getName] is in macro_plan"
     }
 }
-dict for {row members} $boxes {
-    set members [lsort -real -index 0 $members]
-    for {set index 1} {$index < [llength $members]} {incr index} {
-        set west [lindex $members [expr {$index - 1}]]
-        set east [lindex $members $index]
-        set channel [expr {[lindex $east 0] - [lindex $west 2]}]
-        report [expr {$channel >= $macro_channel - 0.5}] [format "channel %s to %s is %.1f um" [lindex $west 4] [lindex $east 4] $channel]
+for {set first 0} {$first < [llength $boxes]} {incr first} {
+    for {set second [expr {$first + 1}]} {$second < [llength $boxes]} {incr second} {
+        lassign [lindex $boxes $first] ax0 ay0 ax1 ay1 alabel
+        lassign [lindex $boxes $second] bx0 by0 bx1 by1 blabel
+        set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+        set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+        set gap [expr {max($gap_x, $gap_y)}]
+        report [expr {$gap >= $macro_channel - 0.5}] [format "channel %s to %s is %.1f um" $alabel $blabel $gap]
     }
 }
 
 # Check the halos: no row and no standard cell within the halo of a macro
 set keepouts {}
-dict for {row members} $boxes {
-    foreach member $members {
-        lassign $member x0 y0 x1 y1 label
-        set margin [expr {$macro_halo - 0.01}]
-        lappend keepouts [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] $label
-    }
+foreach member $boxes {
+    lassign $member x0 y0 x1 y1 label
+    set margin [expr {$macro_halo - 0.01}]
+    lappend keepouts [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] $label
 }
 set row_hits {}
 foreach db_row [$block getRows] {
