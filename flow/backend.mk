@@ -13,7 +13,7 @@ ECO_ODB := $(FLOW_OUT)/eco/vitrel_dem.odb
 FINAL_DIR := $(FLOW_OUT)/final
 FINAL_ODB := $(FINAL_DIR)/vitrel_dem.odb
 FINAL_GDS := $(FINAL_DIR)/vitrel_dem.gds
-TIMING_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FINAL_DIR)/views/vitrel_dem_$(mode)_$(corner).lib))
+TIMING_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FLOW_OUT)/handoff_work/vitrel_dem_$(mode)_$(corner).lib))
 CHECK_DIR := $(FLOW_OUT)/checks
 
 SRAM_ANTENNA_LEFS := $(foreach master,$(SRAM_MASTERS),$(FLOW_VIEWS)/$(master).antenna.lef)
@@ -77,11 +77,6 @@ $(FINAL_ODB): $(FINAL_DIR)/inputs.sha256
 	$(call run_stage,finish,INPUT_ODB=$(ROUTED_ODB) $(BACKEND_RUN) flow/finish.tcl)
 	$(call run_stage,stream,DESIGN_NAME=vitrel_dem DEF_FILE=$(@D)/vitrel_dem.def GDS_FILE=$(FINAL_GDS) LEF_FILES="$(KIT_LEFS) $(SRAM_ANTENNA_LEFS)" CELL_GDS="$(KIT_GDS)" KLAYOUT_TECH=$(KLAYOUT_TECH) $(PYTHON_EXE) flow/stream.py)
 
-# Timing views, one session for each mode and corner
-$(FINAL_DIR)/views/vitrel_dem_%.lib: $(FINAL_ODB) flow/views.tcl
-	@mkdir -p $(@D)
-	$(call run_stage,$*,FINAL_DIR=$(FINAL_DIR) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(patsubst $(word 1,$(subst _, ,$*))_%,%,$*) $(OPENROAD_RUN) flow/views.tcl)
-
 # Hold the routed design to the clock and hold-buffer targets
 check-routed: $(FINAL_ODB)
 	@echo "== check-routed"
@@ -98,14 +93,47 @@ check-routed: $(FINAL_ODB)
 	grep -E "^(hold_share|ok|FAIL)" $(CHECK_DIR)/hold_share.log; \
 	exit $$status
 
-# Collect the hand-off views: GDS, abstract LEF, Liberty for each mode and corner, netlist, SPEF and SDC
+# Hand-off views, from the flow's final database or from another run's final folder (make handoff FINAL_DIR=...)
+# A final folder given on the command line is taken as it stands, so that none of its stages is rebuilt.
 HANDOFF_DIR := $(FLOW_OUT)/handoff
-.PHONY: handoff check-scan-routed signoff
-handoff: $(FINAL_ODB) $(TIMING_VIEWS)
+HANDOFF_WORK := $(FLOW_OUT)/handoff_work
+HANDOFF_FINAL := $(if $(filter command line,$(origin FINAL_DIR)),,$(FINAL_ODB))
+HANDOFF_SDC := $(foreach mode,$(MODES),$(HANDOFF_WORK)/vitrel_dem_$(mode).sdc)
+SCAN_DEFINITION := $(HANDOFF_WORK)/vitrel_dem_scan_chains.txt
+PLACED_CHAINS ?= $(FLOW_OUT)/place/scan_chains.txt
+COMMITTED_VIEWS := vitrel_dem.lef $(notdir $(TIMING_VIEWS) $(HANDOFF_SDC) $(SCAN_DEFINITION))
+STA ?= sta
+.PHONY: handoff views-update check-scan-routed signoff
+
+# Constraints of each mode written out whole, then read back in a fresh timer and compared
+$(HANDOFF_WORK)/vitrel_dem_%.sdc: $(HANDOFF_FINAL) $(SRAM_VIEWS) flow/views.tcl flow/config.tcl flow/backend.tcl constraints/vitrel_dem_%.sdc
+	@mkdir -p $(@D)
+	$(call run_stage,sdc_$*,FINAL_DIR=$(FINAL_DIR) VIEW=sdc VIEW_MODE=$* $(OPENROAD_RUN) flow/views.tcl)
+	$(call run_stage,sdc_check_$*,FINAL_DIR=$(FINAL_DIR) VIEW=sdc_check VIEW_MODE=$* VIEWS_DIR=$(FLOW_VIEWS) STAGE_DIR=$(@D) $(STA) -exit -no_init -no_splash flow/views.tcl)
+	@grep -E "^views: (wrote|same|source|readback|.*reads back)" $(@D)/sdc_$*.log $(@D)/sdc_check_$*.log | sed 's/^[^:]*:/  /'
+
+# Timing views from the written constraints, one session for each mode and corner
+$(HANDOFF_WORK)/vitrel_dem_%.lib: $(HANDOFF_SDC) flow/views.tcl
+	$(call run_stage,$*,FINAL_DIR=$(FINAL_DIR) VIEW=liberty VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(patsubst $(word 1,$(subst _, ,$*))_%,%,$*) $(OPENROAD_RUN) flow/views.tcl)
+
+# Scan chains traced through the final netlist
+$(SCAN_DEFINITION): $(HANDOFF_FINAL) flow/scan_trace.tcl flow/config.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,scan_trace,INPUT_ODB=$(FINAL_DIR)/vitrel_dem.odb PLACED_CHAINS=$(PLACED_CHAINS) SCAN_CHAIN_FILE=$@ $(OPENROAD_RUN) flow/scan_trace.tcl)
+	@grep "^scan:" $(@D)/scan_trace.log | sed 's/^/  /'
+
+# Collect GDS, abstract LEF, Liberty for each mode and corner, netlist, chain definition, SPEF for each corner and SDC
+handoff: $(HANDOFF_FINAL) $(TIMING_VIEWS) $(HANDOFF_SDC) $(SCAN_DEFINITION)
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_GDS) $(FINAL_DIR)/vitrel_dem.lef $(FINAL_DIR)/vitrel_dem.v $(FINAL_DIR)/vitrel_dem_*.spef $(TIMING_VIEWS) $(HANDOFF_DIR)/
-	cp constraints/vitrel_dem_func.sdc constraints/vitrel_dem_shift.sdc $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR) | sed 's/^/  /'
+	cp $(FINAL_DIR)/vitrel_dem.gds $(FINAL_DIR)/vitrel_dem.lef $(FINAL_DIR)/vitrel_dem.v $(HANDOFF_DIR)/
+	cp $(foreach corner,$(CORNERS),$(FINAL_DIR)/vitrel_dem_$(corner).spef) $(HANDOFF_DIR)/
+	cp $(TIMING_VIEWS) $(HANDOFF_SDC) $(SCAN_DEFINITION) $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR) | tail -n +2 | awk '{printf "  %-40s %12d\n", $$9, $$5}'
+
+# Refresh the committed views from the hand-off
+views-update: handoff
+	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/
+	@echo "views-update: copied $(words $(COMMITTED_VIEWS)) views from $(FINAL_DIR) into views/"
 
 # Shift a pattern through every chain of the routed netlist
 check-scan-routed: $(FINAL_ODB)

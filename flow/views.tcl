@@ -1,33 +1,186 @@
-# Vitrel-DEM timing views
+# Vitrel-DEM hand-off views
 
 source flow/config.tcl
 source flow/report.tcl
 source flow/backend.tcl
 set stage_dir $::env(STAGE_DIR)
 set final_dir $::env(FINAL_DIR)
-set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
-
-read_db $final_dir/$design_name.odb
-read_corners [list $corner]
-
-# Read the mode's constraints without the input driving cells
-# The model would otherwise count the driving cell into every input arc, which hides hold at the chip level.
-set in [open [dict get [list func $sdc_func shift $sdc_shift] $mode]]
-set lines [split [read $in] \n]
-close $in
-set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-if {[llength $kept] != [llength $lines] - 1} {
-    error "views: expected one set_driving_cell line in the $mode constraints, found [expr {[llength $lines] - [llength $kept]}]"
+set view $::env(VIEW)
+set handoff_sdc $stage_dir/${design_name}_$mode.sdc
+if {$mode ni {func shift} || $view ni {sdc sdc_check liberty}} {
+    error "views: unknown mode $mode or view $view"
 }
-set view_sdc $stage_dir/${mode}_$corner.sdc
-set out [open $view_sdc w]
-puts -nonewline $out [join $kept \n]
-close $out
-set ::clock_tree_built 1
-read_constraints $view_sdc
-read_spef $final_dir/${design_name}_$corner.spef
 
-# Write the model
-write_timing_model -library_name ${design_name}_${mode}_$corner -cell_name $design_name $stage_dir/${design_name}_${mode}_$corner.lib
-puts "views: wrote $stage_dir/${design_name}_${mode}_$corner.lib"
+# Write the clocks and the slack at each loaded corner, for comparing two readings of the constraints
+proc write_timing_record {file} {
+    global corners
+    sta::worst_slack_cmd max
+    set out [open $file w]
+    foreach clock [lsort -command {apply {{a b} {string compare [get_property $a name] [get_property $b name]}}} [all_clocks]] {
+        puts $out [format "clock %s period %.4f waveform {%s} generated %s propagated %s sources {%s}" \
+            [get_property $clock name] [get_property $clock period] \
+            [join [lmap time [$clock waveform] {format %.4f [sta::time_sta_ui $time]}]] \
+            [get_property $clock is_generated] [get_property $clock is_propagated] \
+            [lsort [lmap pin [get_property $clock sources] {get_full_name $pin}]]]
+    }
+    foreach corner $corners {
+        puts $out [format "slack %s setup %.3f %.3f hold %.3f %.3f" $corner \
+            [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+            [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+    }
+    close $out
+}
+
+switch $view {
+    sdc {
+        # Read the routed design at every corner with its parasitics
+        # The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is
+        # read, so the parasitics come first and all three corners are loaded to pick one register for all.
+        read_db $final_dir/$design_name.odb
+        read_corners $corners
+        foreach corner $corners {
+            read_spef -corner $corner $final_dir/${design_name}_$corner.spef
+        }
+        set ::clock_tree_built 1
+        set source_sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]
+        read_constraints $source_sdc
+        if {[llength $::sdc_warnings]} {
+            error "views: $source_sdc read with warnings"
+        }
+
+        # Write the constraints as read
+        write_sdc -no_timestamp $stage_dir/${mode}_written.sdc
+
+        # Drop the SRAM derates that repeat for each corner's copy of the SRAM library, and add a title
+        set in [open $stage_dir/${mode}_written.sdc]
+        set lines [split [string trimright [read $in]] \n]
+        close $in
+        set kept {}
+        set seen {}
+        foreach line $lines {
+            if {[string match set_timing_derate* $line]} {
+                if {[dict exists $seen $line]} continue
+                dict set seen $line 1
+            }
+            lappend kept $line
+        }
+        if {[llength [lsearch -all -regexp $kept {^\s*source\s}]]} {
+            error "views: the written constraints source another file"
+        }
+        set out [open $handoff_sdc w]
+        puts $out "# Vitrel-DEM $mode mode constraints for the final layout"
+        puts $out "# Written by make handoff from $source_sdc, whose comments give the reason for each exception."
+        puts $out "# Port budgets count from the named reference register, chosen on this layout."
+        puts $out [join $kept \n]
+        close $out
+        write_timing_record $stage_dir/${mode}_source.rpt
+        puts "views: wrote $handoff_sdc, [llength $kept] lines"
+    }
+
+    sdc_check {
+        # Read the written constraints in a fresh timer, without the sign-off helpers
+        set in [open $handoff_sdc]
+        set sourcing [lsearch -all -inline -regexp [split [read $in] \n] {^\s*source\s}]
+        close $in
+        if {[llength $sourcing]} {
+            error "views: $handoff_sdc sources another file: [lindex $sourcing 0]"
+        }
+        read_corners $corners
+        read_verilog $final_dir/$design_name.v
+        link_design $design_name
+        foreach corner $corners {
+            read_spef -corner $corner $final_dir/${design_name}_$corner.spef
+        }
+        sta::redirect_string_begin
+        read_sdc $handoff_sdc
+        set messages [string trim [sta::redirect_string_end]]
+        if {$messages ne ""} {
+            puts $messages
+            error "views: $handoff_sdc reads back with messages"
+        }
+        puts "views: $handoff_sdc reads back without messages"
+
+        # Compare the clocks and slacks with those of the source constraints
+        write_timing_record $stage_dir/${mode}_readback.rpt
+        set in [open $stage_dir/${mode}_source.rpt]
+        set source_lines [split [string trim [read $in]] \n]
+        close $in
+        set in [open $stage_dir/${mode}_readback.rpt]
+        set readback_lines [split [string trim [read $in]] \n]
+        close $in
+        set differences 0
+        foreach source_line $source_lines readback_line $readback_lines {
+            if {$source_line ne $readback_line} {
+                puts "views: source   $source_line"
+                puts "views: readback $readback_line"
+                incr differences
+            } else {
+                puts "views: same     $readback_line"
+            }
+        }
+        if {$differences} {
+            error "views: $differences lines of clocks and slack differ between $handoff_sdc and its source"
+        }
+    }
+
+    liberty {
+        read_db $final_dir/$design_name.odb
+        set corner $::env(VIEW_CORNER)
+        read_corners [list $corner]
+
+        # Read the written constraints without the input driving cells
+        # The model would otherwise count the driving cell into every input arc, which hides hold at the chip level.
+        set in [open $handoff_sdc]
+        set lines [split [read $in] \n]
+        close $in
+        set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+        if {[llength $kept] == [llength $lines]} {
+            error "views: no set_driving_cell line in $handoff_sdc"
+        }
+        set view_sdc $stage_dir/${mode}_${corner}_model.sdc
+        set out [open $view_sdc w]
+        puts -nonewline $out [join $kept \n]
+        close $out
+        read_constraints $view_sdc
+        if {[llength $::sdc_warnings]} {
+            error "views: $view_sdc read with warnings"
+        }
+        read_spef $final_dir/${design_name}_$corner.spef
+
+        # Write the model
+        set model $stage_dir/${design_name}_${mode}_$corner.lib
+        write_timing_model -library_name ${design_name}_${mode}_$corner -cell_name $design_name $model
+
+        # Sort each pin's timing groups by their text
+        # The writer's order of the groups on one pin changes from run to run, and a fixed order lets the
+        # committed copy be compared with a rebuilt one.
+        set in [open $model]
+        set lines [split [read $in] \n]
+        close $in
+        set sorted {}
+        set groups {}
+        set group {}
+        foreach line $lines {
+            if {[llength $group]} {
+                lappend group $line
+                if {$line eq "      \}"} {
+                    lappend groups [join $group \n]
+                    set group {}
+                }
+            } elseif {$line eq "      timing() \{"} {
+                set group [list $line]
+            } else {
+                lappend sorted {*}[lsort $groups] $line
+                set groups {}
+            }
+        }
+        if {[llength $group] || [llength $groups]} {
+            error "views: unterminated timing group in $model"
+        }
+        set out [open $model w]
+        puts -nonewline $out [join $sorted \n]
+        close $out
+        puts "views: wrote $model"
+    }
+}
