@@ -102,3 +102,20 @@ from = ["u_sample_fifo.words[*].word_data[*]_reg"]
 to = ["sample_i[*]_reg", "sample_q[*]_reg"]
 modes = ["func"]
 reason = "FIFO words are read only after the synchronized Gray write pointer shows them written"
+
+# Committed hand-off views, which make views-update copies from the hand-off that make handoff builds
+[[rebuilt]]
+committed = "views/vitrel_dem.lef"
+built = "build/vitrel_dem/handoff/vitrel_dem.lef"
+
+[[rebuilt]]
+committed = "views/vitrel_dem_*.lib"
+built = "build/vitrel_dem/handoff/vitrel_dem_*.lib"
+
+[[rebuilt]]
+committed = "views/vitrel_dem_*.sdc"
+built = "build/vitrel_dem/handoff/vitrel_dem_*.sdc"
+
+[[rebuilt]]
+committed = "views/vitrel_dem_scan_chains.txt"
+built = "build/vitrel_dem/handoff/vitrel_dem_scan_chains.txt"
