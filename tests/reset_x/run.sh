@@ -72,8 +72,23 @@ yosys -q -l "$build/yosys.log" -p "
     proc
     chformal -remove
     opt_clean
-    write_verilog -noattr $build/vitrel_dem_elaborated.v" > /dev/null 2>&1 \
+    write_verilog -noattr $build/vitrel_dem_elaborated.v
+    flatten
+    opt_dff
+    opt_clean -purge
+    select -set outputs o:TS_VALID o:TS_SYNC o:TS_CLK o:SM_WR_EN o:SM_RD_EN o:RING_OUT_STROBE o:scan_out %u %u %u %u %u %u
+    select -set cone @outputs %ci*:-\$dff,\$dffe,\$adff,\$adffe,\$sdff,\$sdffe,\$sdffce,\$aldff,\$aldffe,\$dffsr,\$dffsre,\$dlatch,\$adlatch[D,CLK,EN,ARST,SRST,AD,ALOAD,SET,CLR]
+    tee -q -o $build/unreset.txt select -list @cone t:\$dff t:\$dffe t:\$dlatch %u %u %i" > /dev/null 2>&1 \
     || { tail -20 "$build/yosys.log"; fail "yosys could not elaborate the RTL"; }
+
+# Fail on a register without reset that drives a control output through logic alone
+# The simulation can miss one: a derived clock that leaves X at reset makes an edge that loads a known value.
+[ -f "$build/unreset.txt" ] || fail "yosys wrote no list of registers ahead of the control outputs"
+if [ -s "$build/unreset.txt" ]; then
+    sed 's/^/reset_x: no reset: /' "$build/unreset.txt"
+    fail "a register without reset drives a control output ($(wc -l < "$build/unreset.txt") found)"
+fi
+echo "reset_x: every register ahead of a control output has a reset"
 
 # Compile; the cell library comes last because it sets default_nettype none
 iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s reset_x_tb -o "$build/reset_x.vvp" \
