@@ -106,7 +106,7 @@ STA ?= sta
 .PHONY: handoff views-update check-scan-routed signoff
 
 # Constraints of each mode written out whole, then read back in a fresh timer and compared
-$(HANDOFF_WORK)/vitrel_dem_%.sdc: $(HANDOFF_FINAL) $(SRAM_VIEWS) flow/views.tcl flow/config.tcl flow/backend.tcl constraints/vitrel_dem_%.sdc
+$(HANDOFF_WORK)/vitrel_dem_%.sdc: $(HANDOFF_FINAL) $(SRAM_VIEWS) flow/views.tcl flow/config.tcl flow/report.tcl flow/backend.tcl constraints/vitrel_dem_%.sdc
 	@mkdir -p $(@D)
 	$(call run_stage,sdc_$*,FINAL_DIR=$(FINAL_DIR) VIEW=sdc VIEW_MODE=$* $(OPENROAD_RUN) flow/views.tcl)
 	$(call run_stage,sdc_check_$*,FINAL_DIR=$(FINAL_DIR) VIEW=sdc_check VIEW_MODE=$* VIEWS_DIR=$(FLOW_VIEWS) STAGE_DIR=$(@D) $(STA) -exit -no_init -no_splash flow/views.tcl)
