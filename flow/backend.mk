@@ -137,8 +137,8 @@ views-update: handoff
 	@echo "views-update: copied $(words $(COMMITTED_VIEWS)) views from $(FINAL_DIR) into views/"
 
 # Shift a pattern through every chain of the routed netlist
-check-scan-routed: $(FINAL_ODB)
-	$(PYTHON) scripts/scan_shift_check.py $(FINAL_DIR)/vitrel_dem.v $(FLOW_OUT)/place/scan_chains.txt --work $(FLOW_OUT)/scan_check_routed
+check-scan-routed: $(FINAL_ODB) $(SCAN_DEFINITION)
+	$(PYTHON) scripts/scan_shift_check.py $(FINAL_DIR)/vitrel_dem.v $(SCAN_DEFINITION) --work $(FLOW_OUT)/scan_check_routed
 
 # Build to GDS and the hand-off views, run the whole sign-off and the project's own checks, and fail if any of them failed
 SIGNOFF_OUT := build/signoff/vitrel_dem
