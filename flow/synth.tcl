@@ -22,8 +22,23 @@ read_liberty -lib -ignore_miss_func $liberty
 read_slang --top $design_name -G ACS_WIDTH=$acs_width --ignore-assertions {*}$rtl_files
 hierarchy -check -top $design_name
 
-# Flatten and optimize
-synth -top $design_name -flatten -run begin:fine
+# Flatten, without case ROMs, so that decoded outputs stay in their registers
+yosys proc -norom
+flatten
+opt_expr
+opt_clean
+
+# Map arrays to one flop per word and bit, named as the RTL names them
+memory_collect
+memory_map
+opt_clean
+
+# Keep every register through optimization
+# opt_merge would otherwise fold equal registers into one, such as a write enable and the first stage of a read delay.
+setattr -set keep 1 {t:$*dff*} {t:$*dlatch*}
+
+# Optimize coarsely, without recoding state machines
+synth -top $design_name -flatten -nofsm -nordff -run coarse:fine
 opt_clean -purge
 
 # Map multipliers to Booth form and carries to a Kogge-Stone tree, which keep arithmetic paths short
@@ -32,6 +47,10 @@ techmap -map +/techmap.v -map +/choices/kogge-stone.v
 
 # Finish the generic mapping
 synth -top $design_name -run fine:check
+
+# Release the registers, so that those left without a load are removed
+setattr -unset keep {t:$_*DFF*} {t:$_DLATCH*}
+opt_clean -purge
 
 # Name every flop after the net it drives, so that scan and equivalence see the RTL registers
 splitnets -driver
