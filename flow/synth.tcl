@@ -22,8 +22,8 @@ read_liberty -lib -ignore_miss_func $liberty
 read_slang --top $design_name -G ACS_WIDTH=$acs_width --ignore-assertions {*}$rtl_files
 hierarchy -check -top $design_name
 
-# Flatten, without case ROMs, so that decoded outputs stay in their registers
-yosys proc -norom
+# Flatten
+yosys proc
 flatten
 opt_expr
 opt_clean
