@@ -28,16 +28,18 @@ flatten
 opt_expr
 opt_clean
 
-# Map arrays to one flop per word and bit, named as the RTL names them
+# Map arrays to flops word by word
+# Mapping before memory_share keeps every bit under its RTL name (history[5][3]), which widened words would renumber.
 memory_collect
 memory_map
 opt_clean
 
 # Keep every register through optimization
-# opt_merge would otherwise fold equal registers into one, such as a write enable and the first stage of a read delay.
+# Without keep, opt_merge folds equal registers into one, such as a write enable and the first stage of a read delay.
 setattr -set keep 1 {t:$*dff*} {t:$*dlatch*}
 
-# Optimize coarsely, without recoding state machines
+# Optimize coarsely
+# FSM recoding and read-port merging stay off, so that state bits and read registers keep their RTL names.
 synth -top $design_name -flatten -nofsm -nordff -run coarse:fine
 opt_clean -purge
 
