@@ -22,8 +22,25 @@ read_liberty -lib -ignore_miss_func $liberty
 read_slang --top $design_name -G ACS_WIDTH=$acs_width --ignore-assertions {*}$rtl_files
 hierarchy -check -top $design_name
 
-# Flatten and optimize
-synth -top $design_name -flatten -run begin:fine
+# Flatten
+yosys proc
+flatten
+opt_expr
+opt_clean
+
+# Map arrays to flops word by word
+# Mapping before memory_share keeps every bit under its RTL name (history[5][3]), which widened words would renumber.
+memory_collect
+memory_map
+opt_clean
+
+# Keep every register through optimization
+# Without keep, opt_merge folds equal registers into one, such as a write enable and the first stage of a read delay.
+setattr -set keep 1 {t:$*dff*} {t:$*dlatch*}
+
+# Optimize coarsely
+# FSM recoding and read-port merging stay off, so that state bits and read registers keep their RTL names.
+synth -top $design_name -flatten -nofsm -nordff -run coarse:fine
 opt_clean -purge
 
 # Map multipliers to Booth form and carries to a Kogge-Stone tree, which keep arithmetic paths short
@@ -32,6 +49,10 @@ techmap -map +/techmap.v -map +/choices/kogge-stone.v
 
 # Finish the generic mapping
 synth -top $design_name -run fine:check
+
+# Release the registers, so that those left without a load are removed
+setattr -unset keep {t:$_*DFF*} {t:$_DLATCH*}
+opt_clean -purge
 
 # Name every flop after the net it drives, so that scan and equivalence see the RTL registers
 splitnets -driver
