@@ -2,6 +2,7 @@
 
 import numpy as np
 
+import stream_memory as sm
 import transmitter as tx
 
 CORE_PERIOD_NS = 12.0
@@ -17,17 +18,15 @@ STEPS_PER_SYMBOL_7_8 = (1, 2, 2, 2)
 SYMBOL_SAMPLES = 6
 
 
-def slot_words():
-    """Stream memory words of one slot: each word holds bytes of one residue b mod 8."""
-    interleave = tx.FRAMES_PER_SUPERFRAME
-    counts = [len(range(r, tx.SLOT_BYTES, interleave)) for r in range(interleave)]
-    return sum(-(-count // 4) for count in counts)
-
-
-def stream_memory_words():
-    """Words addressed by the deinterleaver: eight frame buffers of 48 slots, and the TMCC words."""
-    tmcc_words = tx.FRAMES_PER_SUPERFRAME * 2 * (tx.TMCC_BYTES // tx.FRAMES_PER_SUPERFRAME // 4)
-    return tx.FRAMES_PER_SUPERFRAME * tx.SLOTS * slot_words() + tmcc_words
+def stream_memory_figures():
+    """Words that the deinterleaver addresses, and its writes and reads of one frame."""
+    tmcc_per_frame = sm.TMCC_FRAME_BYTES
+    return {
+        "stream_memory_bytes": tx.FRAMES_PER_SUPERFRAME * sm.FRAME_BYTES,
+        "stream_memory_words": sm.top_word() + 1,
+        "stream_writes_per_frame": sm.FRAME_BYTES // 4 + tmcc_per_frame // 4 + sm.slot_end_writes(),
+        "stream_reads_per_frame": sm.FRAME_BYTES + tmcc_per_frame,
+    }
 
 
 def frame_steps(code):
@@ -53,9 +52,6 @@ def rates():
         "rs_bytes_per_second": tx.SLOTS * 204 / frame_seconds,
         "rs_bytes_per_cycle": tx.SLOTS * 204 / frame_cycles,
         "stream_bytes_per_frame": tx.SLOTS * tx.SLOT_BYTES,
-        "stream_words_per_frame": tx.SLOTS * slot_words() + tx.TMCC_BYTES // tx.FRAMES_PER_SUPERFRAME // 4,
-        "stream_memory_bytes": tx.FRAMES_PER_SUPERFRAME * tx.SLOTS * tx.SLOT_BYTES,
-        "stream_memory_words": stream_memory_words(),
         "ts_bits_per_frame": tx.SLOTS * tx.PACKET_BYTES * 8,
         "ts_rate": tx.SLOTS * tx.PACKET_BYTES * 8 / frame_seconds,
         "ts_clock_hz": core / TS_DIVIDE,
@@ -63,8 +59,10 @@ def rates():
         "packet_interval_cycles": frame_cycles / tx.SLOTS,
         "packet_cycles": tx.PACKET_BYTES * TS_DIVIDE,
     }
-    figures["stream_words_per_second"] = figures["stream_words_per_frame"] / frame_seconds
-    figures["stream_words_per_cycle"] = figures["stream_words_per_frame"] / frame_cycles
+    figures.update(stream_memory_figures())
+    for way in ("writes", "reads"):
+        figures["stream_%s_per_second" % way] = figures["stream_%s_per_frame" % way] / frame_seconds
+        figures["stream_%s_per_cycle" % way] = figures["stream_%s_per_frame" % way] / frame_cycles
     figures["packet_gap_cycles"] = figures["packet_interval_cycles"] - figures["packet_cycles"]
     figures["packet_gap_ts_clocks"] = figures["packet_gap_cycles"] / TS_DIVIDE
     steps = {}
@@ -96,9 +94,13 @@ def print_rates(log=print):
                                                 row["per_cycle_frame"], row["per_cycle_block"]))
     log("ACS_WIDTH 32 capacity %.0f steps a frame" % figures["acs32_steps_per_frame"])
     log("RS bytes %.3f MB/s, %.4f a cycle" % (figures["rs_bytes_per_second"] / 1e6, figures["rs_bytes_per_cycle"]))
-    log("stream memory %d words a frame, %.3f Mword/s each way, %.4f a cycle, %d bytes for eight frames in %d words"
-        % (figures["stream_words_per_frame"], figures["stream_words_per_second"] / 1e6,
-           figures["stream_words_per_cycle"], figures["stream_memory_bytes"], figures["stream_memory_words"]))
+    log("stream memory %d bytes for eight frames, %d words up to word %d of %d"
+        % (figures["stream_memory_bytes"], figures["stream_memory_words"], figures["stream_memory_words"] - 1,
+           sm.MEMORY_WORDS))
+    for way in ("writes", "reads"):
+        log("stream memory %s %d a frame, %.3f M/s, %.4f a cycle"
+            % (way, figures["stream_%s_per_frame" % way], figures["stream_%s_per_second" % way] / 1e6,
+               figures["stream_%s_per_cycle" % way]))
     log("TS %.3f Mb/s nominal, capacity %.3f Mb/s, packet every %.1f cycles, gap %.1f cycles (%.1f TS clocks)"
         % (figures["ts_rate"] / 1e6, figures["ts_capacity"] / 1e6, figures["packet_interval_cycles"],
            figures["packet_gap_cycles"], figures["packet_gap_ts_clocks"]))

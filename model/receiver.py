@@ -3,6 +3,7 @@
 import numpy as np
 
 import coding
+import stream_memory as sm
 import transmitter as tx
 
 SYMBOL_RADIUS = 64.0
@@ -259,14 +260,17 @@ class Receiver:
                 self.log("receiver: superframe %d decoded, %d frames, %d trellis steps a frame"
                          % (superframe, len(members), slot_map.steps()))
 
-        # Deinterleave, descramble and correct
+        # Deinterleave through the stream memory, descramble and correct
         packets = {}
-        for f in sorted(received):
+        memory = sm.StreamMemory()
+        for g in sorted(received):
+            memory.write_frame(g % 8, received[g])
+            f = g - 7
             window = list(range(f, f + 8))
-            if any(g not in received or frame_maps[g] != frame_maps[f] for g in window):
+            if any(h not in received or frame_maps[h] != frame_maps[f] for h in window):
                 continue
             for s in sorted(received[f]):
-                codeword = np.array([received[f + b % 8][s][b] for b in range(tx.SLOT_BYTES)], dtype=np.uint8)
+                codeword = memory.codeword(f % 8, s)
                 codeword ^= tx.SCRAMBLE
                 full = np.concatenate([[0x47], codeword]).astype(np.uint8)
                 data, corrected, ok = coding.rs_decode(full)

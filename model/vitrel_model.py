@@ -14,6 +14,7 @@ import budgets
 import coding
 import depth_loss
 import receiver as rx
+import stream_memory as sm
 import transmitter as tx
 
 
@@ -148,8 +149,15 @@ def selftest():
     check(abs(figures["ts_rate"] / 1e6 - 52.17) < 0.005, "nominal TS rate %.3f Mb/s" % (figures["ts_rate"] / 1e6))
     check(round(figures["packet_gap_cycles"]) == 898, "gap between packets %.1f cycles" % figures["packet_gap_cycles"])
     check(figures["steps"][5]["steps_per_frame"] == 68208, "QPSK 7/8 gives 68,208 steps a frame")
-    check(figures["stream_memory_words"] == 21536 and figures["stream_words_per_frame"] == 2690,
-          "deinterleaver addresses 21,536 stream memory words and moves 2,690 a frame each way")
+    check(figures["stream_memory_words"] == 19520 and figures["stream_memory_words"] <= sm.MEMORY_WORDS,
+          "deinterleaver addresses stream memory words 0 to 19,519 of 19,968")
+    check(figures["stream_writes_per_frame"] == 2474 and figures["stream_reads_per_frame"] == 9752,
+          "deinterleaver writes 2,474 and reads 9,752 stream memory words a frame")
+
+    # Stream memory map, with dummy slots
+    mismatches, memory = sm.check_map(rng)
+    check(mismatches == 0, "stream memory map deinterleaves 20 frames and 2 TMCC codewords exactly, "
+          "%d writes and %d reads" % (memory.writes, memory.reads))
 
     # Symbol spacing and step FIFO, two short trials
     study = budgets.spacing_study(trials=2, samples=60000, log=lambda message: None)

@@ -30,15 +30,17 @@ module deinterleaver (
     output logic        output_valid
 );
 
-    localparam logic [1:0] KIND_TMCC       = 2'd1;
-    localparam logic [1:0] KIND_DATA       = 2'd2;
-    localparam logic [5:0] TMCC_SLOT       = 6'd48;
-    localparam logic [7:0] LAST_DATA_BYTE  = 8'd202;
-    localparam logic [7:0] FIRST_TAIL_WORD = 8'd195;
-    localparam logic [7:0] LAST_TMCC_BYTE  = 8'd7;
-    localparam logic [7:0] OUTPUT_STEP     = 8'd3;
-    localparam logic [7:0] DATA_END_STEP   = 8'd205;
-    localparam logic [7:0] TMCC_END_STEP   = 8'd66;
+    localparam logic [1:0]  KIND_TMCC      = 2'd1;
+    localparam logic [1:0]  KIND_DATA      = 2'd2;
+    localparam logic [5:0]  SLOTS          = 6'd48;
+    localparam logic [7:0]  LAST_DATA_BYTE = 8'd202;
+    localparam logic [7:0]  LAST_TMCC_BYTE = 8'd7;
+    localparam logic [7:0]  OUTPUT_STEP    = 8'd3;
+    localparam logic [7:0]  DATA_END_STEP  = 8'd205;
+    localparam logic [7:0]  TMCC_END_STEP  = 8'd66;
+    localparam logic [16:0] FRAME_BYTES    = 17'd9744;
+    localparam logic [16:0] SLOT_BYTES     = 17'd203;
+    localparam logic [9:0]  TMCC_AREA      = 10'd609;
 
     // Classify input bytes
     logic tmcc_byte;
@@ -46,7 +48,7 @@ module deinterleaver (
     logic frame_start;
 
     assign tmcc_byte   = byte_valid && byte_kind == KIND_TMCC;
-    assign data_byte   = byte_valid && byte_kind == KIND_DATA;
+    assign data_byte   = byte_valid && byte_kind == KIND_DATA && byte_slot < SLOTS;
     assign frame_start = tmcc_byte && byte_first;
 
     // Check the frame sequence
@@ -84,9 +86,9 @@ module deinterleaver (
 
     assign output_valid = written_frames[3];
 
-    // Keep the last 24 bytes for word packing
+    // Keep the last three bytes for word packing
     logic       history_clk;
-    logic [7:0] history [24];
+    logic [7:0] history [3];
 
     clock_gate history_gate (
         .clk        (clk),
@@ -97,46 +99,27 @@ module deinterleaver (
 
     always_ff @(posedge history_clk) begin
         history[0] <= byte_data;
-        for (int i = 1; i < 24; i++) begin
-            history[i] <= history[i - 1];
-        end
+        history[1] <= history[0];
+        history[2] <= history[1];
     end
 
-    // Pack a word on its last byte
-    logic [1:0]  data_lane;
-    logic        data_word_done;
-    logic        tmcc_word_done;
+    // Place each byte in the frame buffer of its frame position
+    logic [16:0] data_address;
+    logic [16:0] write_address;
+    logic [1:0]  write_lane;
+
+    assign data_address  = FRAME_BYTES * 17'(position) + SLOT_BYTES * 17'(byte_slot) + 17'(byte_index);
+    assign write_address = tmcc_byte ? {TMCC_AREA, superframe[0], position, byte_index[2:0]} : data_address;
+    assign write_lane    = write_address[1:0];
+
+    // Write a word on its lane 3 byte or on the last byte of a slot
     logic        word_done;
     logic [31:0] word_data;
     logic [14:0] word_address;
 
-    assign data_lane      = byte_index[4:3];
-    assign data_word_done = data_byte && (data_lane == 2'd3 || byte_index >= FIRST_TAIL_WORD);
-    assign tmcc_word_done = tmcc_byte && byte_index[1:0] == 2'd3;
-    assign word_done      = data_word_done || tmcc_word_done;
-
-    // A data word holds bytes b, b+8, b+16 and b+24 of a slot, so its earlier
-    // lanes come from 8, 16 and 24 bytes back. The last word of a residue r
-    // holds only bytes 192+r and 200+r and is written on byte 195 to 202.
-    // A TMCC word holds four consecutive bytes.
-    always_comb begin
-        word_data[31:24] = byte_data;
-        if (tmcc_byte) begin
-            word_data[23:16] = history[0];
-            word_data[15:8]  = history[1];
-            word_data[7:0]   = history[2];
-            word_address     = {position, TMCC_SLOT, 4'b0000, superframe[0], byte_index[2]};
-        end else begin
-            word_data[23:16] = history[7];
-            word_data[15:8]  = data_lane == 2'd1 ? byte_data : history[15];
-            case (data_lane)
-                2'd0:    word_data[7:0] = byte_data;
-                2'd1:    word_data[7:0] = history[7];
-                default: word_data[7:0] = history[23];
-            endcase
-            word_address = {position, byte_slot, byte_index[2:0], byte_index[7:5]};
-        end
-    end
+    assign word_done    = (tmcc_byte || data_byte) && (write_lane == 2'd3 || data_byte && byte_index == LAST_DATA_BYTE);
+    assign word_data    = {byte_data, history[0], history[1], history[2]} >> {~write_lane, 3'b000};
+    assign word_address = write_address[16:2];
 
     // Register the write port
     logic write_clk;
@@ -296,16 +279,17 @@ module deinterleaver (
         end
     end
 
-    // Read each word three steps before its first byte leaves
+    // Read each byte three steps before it leaves
     logic        read_issue;
-    logic [2:0]  read_residue;
-    logic [14:0] read_address;
+    logic [2:0]  read_buffer;
+    logic [16:0] data_read_address;
+    logic [16:0] read_address;
     logic        read_clk;
 
-    assign read_issue   = advance && (current_tmcc ? step[1:0] == 2'd0 && !step[6] : step[4:3] == 2'd0);
-    assign read_residue = current_tmcc ? step[4:2] : step[2:0];
-    assign read_address = current_tmcc ? {step[5:3], TMCC_SLOT, 4'b0000, current_superframe[0], step[2]}
-                                       : {current_base + step[2:0], current_slot, step[2:0], step[7:5]};
+    assign read_issue        = advance && (current_tmcc ? !step[6] : step <= LAST_DATA_BYTE);
+    assign read_buffer       = current_base + step[2:0];
+    assign data_read_address = FRAME_BYTES * 17'(read_buffer) + SLOT_BYTES * 17'(current_slot) + 17'(step);
+    assign read_address      = current_tmcc ? {TMCC_AREA, current_superframe[0], step[5:0]} : data_read_address;
 
     clock_gate read_gate (
         .clk        (clk),
@@ -318,64 +302,65 @@ module deinterleaver (
         if (!rst_n) begin
             sm_rd_addr <= '0;
         end else begin
-            sm_rd_addr <= read_address;
+            sm_rd_addr <= read_address[16:2];
         end
     end
 
     // Track reads in flight
     logic       return_valid;
-    logic [2:0] issued_residue;
-    logic [2:0] return_residue;
+    logic [1:0] issued_lane;
+    logic [1:0] issued_entry;
+    logic [1:0] return_lane;
+    logic [1:0] return_entry;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sm_rd_en       <= 1'b0;
-            issued_residue <= '0;
-            return_valid   <= 1'b0;
-            return_residue <= '0;
+            sm_rd_en     <= 1'b0;
+            return_valid <= 1'b0;
         end else begin
-            sm_rd_en       <= read_issue;
-            issued_residue <= read_residue;
-            return_valid   <= sm_rd_en;
-            return_residue <= issued_residue;
+            sm_rd_en     <= read_issue;
+            return_valid <= sm_rd_en;
         end
     end
 
-    // Register returned words by residue
-    logic [7:0]       buffer_load;
-    logic [7:0][31:0] read_buffer;
+    always_ff @(posedge clk) begin
+        issued_lane  <= read_address[1:0];
+        issued_entry <= step[1:0];
+        return_lane  <= issued_lane;
+        return_entry <= issued_entry;
+    end
 
-    assign buffer_load = return_valid ? 8'd1 << return_residue : 8'd0;
+    // Hold returned bytes until they leave, four entries by step
+    logic [3:0]      entry_load;
+    logic [3:0][7:0] byte_buffer;
+    logic [7:0]      returned_byte;
 
-    for (genvar residue = 0; residue < 8; residue++) begin : buffer
-        logic        buffer_clk;
-        logic [31:0] word;
+    assign entry_load    = return_valid ? 4'd1 << return_entry : 4'd0;
+    assign returned_byte = sm_rd_data[8 * return_lane +: 8];
 
-        clock_gate buffer_gate (
+    for (genvar n = 0; n < 4; n++) begin : buffer
+        logic       entry_clk;
+        logic [7:0] entry;
+
+        clock_gate entry_gate (
             .clk        (clk),
-            .enable     (buffer_load[residue]),
+            .enable     (entry_load[n]),
             .test_enable(scan_en),
-            .gated_clk  (buffer_clk)
+            .gated_clk  (entry_clk)
         );
 
-        always_ff @(posedge buffer_clk) begin
-            word <= sm_rd_data;
+        always_ff @(posedge entry_clk) begin
+            entry <= returned_byte;
         end
 
-        assign read_buffer[residue] = word;
+        assign byte_buffer[n] = entry;
     end
 
-    // Pick the outgoing byte
-    logic [4:0]  out_index;
-    logic [2:0]  out_residue;
-    logic [1:0]  out_lane;
-    logic [31:0] out_word;
-    logic        data_out_clk;
+    // Send the byte read three steps back
+    logic [1:0] out_entry;
+    logic       data_out_clk;
 
-    assign out_index   = step[4:0] - OUTPUT_STEP[4:0];
-    assign out_residue = current_tmcc ? out_index[4:2] : out_index[2:0];
-    assign out_lane    = current_tmcc ? out_index[1:0] : out_index[4:3];
-    assign out_word    = read_buffer[out_residue];
+    assign out_entry = step[1:0] - OUTPUT_STEP[1:0];
 
     clock_gate data_out_gate (
         .clk        (clk),
@@ -385,7 +370,7 @@ module deinterleaver (
     );
 
     always_ff @(posedge data_out_clk) begin
-        codeword_data <= out_word[8 * out_lane +: 8];
+        codeword_data <= byte_buffer[out_entry];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
