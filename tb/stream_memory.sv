@@ -9,19 +9,23 @@ module stream_memory (
     output logic [31:0] read_data
 );
 
-    logic [31:0] words [1 << 15];
+    import bench_pkg::*;
+
+    // 78 KB of 32-bit words
+    localparam int WORDS = 19968;
+
+    logic [31:0] words [WORDS];
     logic        read_pending;
     logic [31:0] read_word;
     logic [31:0] filler;
     int          writes;
     int          reads;
-    int          collisions;
 
     // Fill with noise so that a read of a word never written is never valid data
     initial begin
         logic [31:0] x;
         x = 32'h3C6E_F372;
-        for (int i = 0; i < (1 << 15); i++) begin
+        for (int i = 0; i < WORDS; i++) begin
             x = x ^ (x << 13);
             x = x ^ (x >> 17);
             x = x ^ (x << 5);
@@ -32,23 +36,31 @@ module stream_memory (
         read_data = '0;
         writes = 0;
         reads = 0;
-        collisions = 0;
     end
 
     // Take requests at the falling edge, clear of the design's own edge.
     // A request driven after rising edge n is taken by the memory at edge n + 1,
-    // and its read data must be stable for edge n + 2. A read and a write of one
-    // word at the same edge return the old word.
+    // and its read data must be stable for edge n + 2.
     always @(negedge clk) begin
         filler = {filler[30:0], filler[31] ^ filler[21] ^ filler[1] ^ filler[0]};
         read_data <= read_pending ? read_word : filler;
         read_pending <= read_enable;
-        read_word <= words[read_address];
-        if (read_enable) reads++;
+        read_word <= filler;
+
+        // Check both addresses in every cycle once the core reset has acted
+        if ($realtime > 50.0) begin
+            if (int'(write_address) >= WORDS) fail($sformatf("SM_WR_ADDR %0d is outside the %0d-word stream memory", write_address, WORDS));
+            if (int'(read_address) >= WORDS) fail($sformatf("SM_RD_ADDR %0d is outside the %0d-word stream memory", read_address, WORDS));
+            if (write_enable && read_enable && write_address == read_address) fail($sformatf("read and write of stream memory word %0d at one edge", write_address));
+        end
+
+        if (read_enable) begin
+            reads++;
+            if (int'(read_address) < WORDS) read_word <= words[read_address];
+        end
         if (write_enable) begin
-            words[write_address] <= write_data;
             writes++;
-            if (read_enable && read_address == write_address) collisions++;
+            if (int'(write_address) < WORDS) words[write_address] <= write_data;
         end
     end
 
