@@ -124,20 +124,19 @@ Stream memory
 -------------
 
 The deinterleaver keeps eight frames, 77,952 bytes, in the chip's stream
-memory, packed into 21,536 words (86,144 bytes) because some words are partly
-filled. It writes and reads at most one word a cycle each, about 0.023 words
-a cycle each way on average. The memory is on clk_core, with a 32-bit write
-port and a 32-bit read port at 15-bit word addresses, and must:
+memory, packed from address 0, with the TMCC bytes of two superframes after
+them. It uses word addresses 0 to 19,519, so a memory of 78 KB (19,968
+words) is enough. It writes and reads at most one word a cycle each, on
+average about 0.021 writes and 0.085 reads a cycle. The memory is on
+clk_core, with a 32-bit write port and a 32-bit read port at 15-bit word
+addresses, and must:
 
 * write SM_WR_DATA to SM_WR_ADDR at the clk_core edge that ends a cycle with
   SM_WR_EN high,
 * drive the word addressed in a cycle with SM_RD_EN high on SM_RD_DATA for
   the second clk_core edge after that address was driven,
 * return for a read the word as left by every write taken at an earlier edge,
-* decode all 15 address bits and hold a word at every address the block
-  uses, because the deinterleaver spreads its 21,536 words over the address
-  space up to address 31,747 (frame position in bits 14:12, slot in bits
-  11:6). A memory of 78 KB at contiguous addresses is not enough.
+* hold a word at every address from 0 to 19,519.
 
 A read and a write of the same word at the same edge never occur. The block
 drives its SM\_ outputs from flops and needs them valid at the memory within

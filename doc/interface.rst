@@ -248,10 +248,10 @@ Stream memory port
 ------------------
 
 The stream memory is the chip's RAM of 32-bit words at 15-bit addresses, on
-clk_core. The deinterleaver uses 21,536 of its words (86,144 bytes), spread
-over the whole address range up to address 31,747 (frame position in bits
-14:12, slot in bits 11:6), so the memory must decode all 15 address bits and
-hold a word at each of these addresses.
+clk_core. The deinterleaver uses words 0 to 19,519 (78,080 bytes), so a
+memory of 19,968 words (78 KB) at addresses 0 to 19,967 is enough. The block
+never drives SM_WR_ADDR or SM_RD_ADDR at 19,520 or above, and the memory need
+not decode the addresses above its size.
 
 * A write is one cycle with SM_WR_EN high. SM_WR_ADDR and SM_WR_DATA are
   valid in that cycle, and the memory writes the word at the clk_core edge
@@ -263,12 +263,12 @@ hold a word at each of these addresses.
 * A read must return the word as left by every write that the memory took at
   an earlier edge.
 * The block never presents a read and a write of the same word at the same
-  edge. A word is read only after the frame that completes it has been
-  written, and written again only when the same slot arrives eight frames
-  later. The memory's result for a read and a write of one word at one edge
-  is therefore free.
+  edge. A word is read only after the bytes that the read needs have been
+  written, and the words written while a codeword is read are never words
+  that the codeword reads. The memory's result for a read and a write of one
+  word at one edge is therefore free.
 * The block writes at most one word and reads at most one word a cycle, on
-  average 0.023 words a cycle each way.
+  average 0.021 writes and 0.085 reads a cycle.
 
 During rst_core_n both enables are low. The memory needs no reset, because
 the block never passes a word to the RS decoder as data until it has written

@@ -84,10 +84,14 @@ and the rest are the 192-symbol header and 192 bursts of 4 symbols.
      - 9,792
      - 7.076 MB/s
      - 0.085
-   * - Stream memory words, each way (TC8PSK, 48 slots)
-     - 2,690
-     - 1.944 Mword/s
-     - 0.023
+   * - Stream memory word writes (TC8PSK, 48 slots)
+     - 2,474
+     - 1.788 M/s
+     - 0.021
+   * - Stream memory word reads (TC8PSK, 48 slots)
+     - 9,752
+     - 7.047 M/s
+     - 0.085
    * - TS bytes (TC8PSK, all slots one stream)
      - 9,024
      - 6.521 MB/s
@@ -147,20 +151,17 @@ The Viterbi decoder's slowest stage is the traceback, which sustains 0.636
 steps a cycle against 0.606 inside a QPSK 7/8 block (see "Traceback timing").
 The RS decoder accepts back-to-back codewords, far above the 0.085 bytes a
 cycle needed, and the stream memory port takes one word a cycle each way
-against 0.023.
+against 0.021 writes and 0.085 reads.
 
 The deinterleaver holds eight frames of 48 slots of 203 bytes (77,952 bytes)
-in the chip's stream memory. Each word holds bytes of one residue b mod 8 of
-one slot, so a slot takes 56 words, eight of them partly filled (see
-"Deinterleaver"). With two TMCC words a frame it moves 2,690 words a frame
-each way, and it addresses 21,536 words in all: eight frame buffers of 48
-slots of 56 words, and 32 TMCC words. The address holds the frame position in
-bits 14:12 and the slot in bits 11:6, so these words are spread over the whole
-15-bit space, up to address 31,747. The chip's stream memory must therefore
-decode all 15 address bits and hold a word at every address the block uses,
-which is 86,144 bytes scattered over 128 KB of address space. A memory of
-78 KB at contiguous addresses is not enough. The rates and the word count come
-from the model's ``rates`` command.
+in the chip's stream memory. They are packed without gaps from address 0, four
+bytes to a word in arrival order, in eight frame buffers of 2,436 words (see
+"Deinterleaver"). The TMCC bytes of two superframes follow in 32 words, so
+the block drives word addresses 0 to 19,519 only, and a memory of 78 KB
+(19,968 words at contiguous addresses from 0) is enough. A frame takes 2,474
+writes, of which 36 rewrite a word that two slots share, and 9,752 reads of
+one byte each. The rates and the word counts come from the model's ``rates``
+command.
 
 Transport stream rate
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1469,12 +1470,13 @@ Testbench
        free, are placed the same way.
    * - ``stream_memory``
      - SM\_
-     - 32,768 words, filled at the start with pseudo-random data so that a
-       word that was never written is never valid data. Read data is driven
-       for the second clk_core edge after the address, as the interface
-       specification requires, and changing pseudo-random data in every
-       other cycle. A read and a write of one word at one edge return the
-       old word.
+     - 19,968 words (78 KB), filled at the start with pseudo-random data so
+       that a word that was never written is never valid data. Read data is
+       driven for the second clk_core edge after the address, as the
+       interface specification requires, and changing pseudo-random data in
+       every other cycle. The run fails when SM_WR_ADDR or SM_RD_ADDR is
+       19,968 or more in any cycle from 50 ns on, and when a read and a write
+       of one word are taken at one edge.
    * - ``ts_receiver``
      - TS\_
      - Collects each packet of 188 bytes and compares bytes 3 to 187 with the
@@ -1778,12 +1780,10 @@ positive symbol clock and carrier offsets, and the lowest Es/N0 is about
 9 dB. Only streams 0 to 2 are carried.
 
 Some rules of the interface specification are not checked by the bench. The
-stream memory model counts reads and writes of one word at one edge but
-doesn't fail on them. The TS receiver doesn't check TS_DATA between packets
-or the gap of at least one TS_CLK cycle between them. No run overflows the TS
-FIFO, so INTERRUPT bit 2 is only checked to stay clear. The modes run ends
-30 us after its second core reset, so the reacquisition after it is not
-watched.
+TS receiver doesn't check TS_DATA between packets or the gap of at least one
+TS_CLK cycle between them. No run overflows the TS FIFO, so INTERRUPT bit 2
+is only checked to stay clear. The modes run ends 30 us after its second core
+reset, so the reacquisition after it is not watched.
 
 The unit testbenches whose figures the unit sections quote (the front-end,
 traceback, branch_metric, deinterleaver, frame_sync and carrier_recovery
@@ -1808,9 +1808,10 @@ carrier and sampling offsets, noise and 8-bit ADC quantization). Its receiver
 has the matched filter, ideal timing or a Gardner loop, an ideal carrier or
 one estimated from the bursts and interpolated between them, frame sync by
 differential correlation, TMCC decoding, a Viterbi decoder whose trace depth,
-decode block and start state are parameters, the deinterleaver, the
-descrambler and the RS decoder. Its loops are its own and don't model the
-RTL's gains or latencies.
+decode block and start state are parameters, the deinterleaver (through a
+model of the stream memory map and its word packing), the descrambler and
+the RS decoder. Its loops are its own and don't model the RTL's gains or
+latencies.
 
 .. list-table:: Model commands and results
    :header-rows: 1
@@ -1819,11 +1820,13 @@ RTL's gains or latencies.
      - Run time
      - Result
    * - ``python3 model/vitrel_model.py --selftest``
-     - 16 s
+     - 19 s
      - Passes. RS(204,188) corrects 8 byte errors and reports 9 and 16 as
        uncorrectable, RS(64,48) corrects 5, the PRBS repeats after 32,767
        bits, the Viterbi decoder at depth 88 decodes every rate without
-       noise, and the rates below hold. Two short spacing trials give at
+       noise, and the rates below hold. The stream memory map deinterleaves
+       20 random frames with seven dummy slots, and two TMCC codewords,
+       exactly within words 0 to 19,519. Two short spacing trials give at
        most 2 symbols in any 3 cycles and at most 3 step FIFO entries, within
        the bound. End to end, with all seven
        modulations in one map and two streams, at Es/N0 12 dB, 25 kHz
@@ -1835,8 +1838,8 @@ RTL's gains or latencies.
    * - ``python3 model/vitrel_model.py rates``
      - 1 s
      - The figures of "Rates and throughput": 115,315.3 cycles a frame,
-       52.170 Mb/s, a gap of 898.4 cycles between packets, 2,690 stream
-       memory words a frame and 21,536 in all.
+       52.170 Mb/s, a gap of 898.4 cycles between packets, and 2,474 stream
+       memory writes and 9,752 reads a frame within words 0 to 19,519.
    * - ``python3 model/vitrel_model.py spacing``
      - 26 s
      - The figures of "Symbol spacing and the step FIFO" and "Traceback

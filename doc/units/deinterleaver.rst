@@ -6,47 +6,52 @@ b of the slot s codeword of frame f arrives as byte b of slot s in frame
 f + (b mod 8), so the unit writes every decoded byte to the chip's stream
 memory and reads each codeword back once slot s of frame f + 7 is complete.
 The last eight received frames are held in the memory, and the unit keeps
-only a few words in flip-flops.
+only a few bytes in flip-flops.
 
-Word packing
-^^^^^^^^^^^^
+Stream memory map
+^^^^^^^^^^^^^^^^^
 
-Bytes are packed four to a word, so that every word belongs to exactly one
-output codeword. For residue r = b mod 8 and block q = b / 32, a data word
-holds bytes 32q + r, 32q + r + 8, 32q + r + 16 and 32q + r + 24 of one slot of
-one received frame, in lanes 0 to 3 (lane j in bits 8j + 7 to 8j). The
-seventh word of a residue (q = 6) holds only byte 192 + r in lane 0 and, for r
-of 2 or less, byte 200 + r in lane 1. Its other lanes are written with
-undefined values and never read. A slot therefore takes 56 words, 51 of them
-full.
+Each received frame is written into one of eight frame buffers, chosen by its
+frame position p (0 to 7). A buffer holds the 48 slots of 203 bytes of one
+frame, 9,744 bytes, without gaps, and the buffers follow each other from
+address 0. The 8 TMCC bytes of every frame go above them, into one of two
+TMCC buffers chosen by bit 0 of the superframe count c. Every byte has a byte
+address A. It sits in word A / 4, in lane A mod 4 (lane j in bits 8j + 7 to
+8j).
 
-A word is written in the cycle after its last byte arrives. The earlier lanes
-come from a 24-byte shift register of the incoming bytes, because they
-arrived 8, 16 and 24 bytes before. In the same way a TMCC word holds four
-consecutive TMCC bytes.
-
-.. list-table:: Stream memory word address
+.. list-table:: Stream memory byte address
    :header-rows: 1
 
-   * - Bits
-     - Data word
-     - TMCC word
-   * - 14:12
-     - frame position of the frame that carried the bytes (the frame buffer)
-     - frame position of the frame that carried the bytes
-   * - 11:6
-     - slot (0 to 47)
-     - 48
-   * - 5:3
-     - residue r
-     - 0
-   * - 2:0
-     - block q (0 to 6)
-     - bit 1: superframe count bit 0, bit 0: TMCC byte index bit 2
+   * - Byte
+     - Byte address A
+     - Words
+   * - Data byte b of slot s, frame position p
+     - 9,744p + 203s + b
+     - 0 to 19,487 (2,436 a buffer, buffer p from word 2,436p)
+   * - TMCC byte i, frame position p, superframe count c
+     - 77,952 + 64 (c mod 2) + 8p + i
+     - 19,488 to 19,519
 
-The unit uses 21,504 data words (8 buffers of 48 slots of 56 words) and 32
-TMCC words. Because the frame buffer is the frame position, the eight buffers
-are reused in turn as long as frames arrive in sequence.
+The unit therefore drives word addresses 0 to 19,519 only. The eight frames
+take 77,952 bytes, and with the TMCC buffers the unit needs 19,520 words
+(78,080 bytes), within the 19,968 words of a 78 KB memory. Data bytes with a
+slot number above 47 are ignored, so no input can move an address beyond
+word 19,519.
+
+Writes
+^^^^^^
+
+Bytes are packed four to a word as they arrive. A word is written in the
+cycle after the byte that fills its lane 3, or after byte 202 of a slot. The
+lower lanes come from a three-byte shift register of the incoming bytes. The
+lanes above the last byte are written as zero.
+
+A slot is 203 bytes, so unless s mod 4 is 3, the last word of slot s also
+holds the first bytes of slot s + 1. That word is written at byte 202 of slot
+s and again when slot s + 1 fills it, with the same bytes of slot s taken
+from the shift register. If slot s + 1 is a dummy slot, the first write
+stands. The lanes of a dummy slot, or of a slot before which a slot was cut
+short, hold undefined values, and no complete codeword is read from them.
 
 Codeword output
 ^^^^^^^^^^^^^^^
@@ -55,15 +60,13 @@ When byte 202 of slot s of frame g is written, the data codeword of slot s of
 frame g - 7 is complete and joins a queue of two entries. An entry holds the
 slot, the superframe count of frame g - 7 (the count of frame g, less one
 unless g is at position 7) and the buffer of frame g - 7 (position of g plus
-one). Residue r of the codeword is read from buffer (g - 7 + r) mod 8.
+one). Byte b of the codeword is read from buffer (g - 7 + b) mod 8.
 
 The sequencer takes one codeword at a time, waiting data codewords first and
 the TMCC codeword when no data codeword waits. It steps once a cycle. At step
-k it reads the word that holds byte k when k is in lane 0, and at step k + 3
-it sends byte k from one of eight 32-bit word registers, one for each residue
-(for TMCC, one for each word modulo 8). Every word register is loaded at the
-clock edge where its read data arrives, and is loaded again only after its
-last lane has been sent.
+k it reads the word that holds byte k, and at step k + 3 it sends byte k from
+one of four byte registers, chosen by k mod 4. Each byte register is loaded
+at the clock edge where its read data arrives, with the lane of byte k.
 
 Step 3 waits until ``rs_ready`` is high, so the first byte of a codeword
 (``codeword_first``) leaves in the cycle after a cycle with ``rs_ready``
@@ -81,14 +84,14 @@ codeword. A TMCC codeword has slot 0.
      - 6 cycles
    * - Gap between two codewords sent back to back
      - 4 cycles
-   * - Stream memory words a slot
-     - 56 written, 56 read
+   * - Stream memory accesses of a data slot
+     - 51 or 52 writes, 203 reads
    * - Stream memory rate, TC8PSK, 48 slots a frame
-     - 0.023 words a cycle each way
+     - 0.021 writes and 0.085 reads a cycle
    * - Queue
      - 2 waiting data codewords, plus the one being sent
    * - Cells (Yosys, tt library)
-     - 1,282, of which 589 flip-flops and 15 clock gates
+     - 914, of which 199 flip-flops and 11 clock gates
 
 The queue overflows only if ``rs_ready`` holds a codeword for more than about
 two slot times, which a simulation assertion flags as a design error.
@@ -96,13 +99,24 @@ two slot times, which a simulation assertion flags as a design error.
 Ordering in the stream memory
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
+The unit writes at most one word and reads at most one word a cycle. Bytes
+arrive at most one in four cycles, so writes are at least four cycles apart,
+and a read is issued only in a cycle where the sequencer steps.
+
 A data codeword is queued in the cycle that writes its last word, and its
 first read is driven two cycles later, so a word is never read before it is
-written. A word of buffer (g - 7) mod 8 is overwritten only when slot s of
-frame g + 1 arrives, a frame later. A TMCC codeword is read the same way
-after byte 7 of frame position 7, and the next superframe writes the other
-TMCC buffer. The unit never drives a read and a write of the same word at the
-same edge.
+written. While frame g is received, writes go to buffer g mod 8 only. The
+codeword of slot s of frame g - 7 reads that buffer only for the bytes with
+b mod 8 = 7, of which byte 199 is the last. Their words lie wholly inside
+slot s, because a word that holds byte 199 ends at byte 202 at the latest.
+The writes that follow in frame g belong to slot s + 1 and later, and the
+word that slot s shares with slot s + 1 holds bytes 200 to 202 at most, which
+are read only in frames g + 5 to g + 7. A word of buffer (g - 7) mod 8 is
+overwritten only when slot s of frame g + 1 arrives, a frame later. A TMCC
+codeword is read after byte 7 of frame position 7, and the next superframe
+writes the other TMCC buffer. The unit therefore never drives a read and a
+write of the same word at the same edge, as long as ``rs_ready`` never holds
+a codeword long enough to overflow the queue.
 
 Restart and fill
 ^^^^^^^^^^^^^^^^
