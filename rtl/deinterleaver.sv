@@ -103,26 +103,27 @@ module deinterleaver (
         history[2] <= history[1];
     end
 
-    // Place each byte in the frame buffer of its frame position
-    logic [16:0] data_address;
-    logic [16:0] write_address;
+    // Find the byte's place in its frame buffer, or in the TMCC buffers
+    logic [13:0] byte_offset;
     logic [1:0]  write_lane;
 
-    assign data_address  = FRAME_BYTES * 17'(position) + SLOT_BYTES * 17'(byte_slot) + 17'(byte_index);
-    assign write_address = tmcc_byte ? {TMCC_AREA, superframe[0], position, byte_index[2:0]} : data_address;
-    assign write_lane    = write_address[1:0];
+    assign byte_offset = tmcc_byte ? 14'({superframe[0], position, byte_index[2:0]})
+                                   : SLOT_BYTES[13:0] * 14'(byte_slot) + 14'(byte_index);
+    assign write_lane  = byte_offset[1:0];
 
-    // Write a word on its lane 3 byte or on the last byte of a slot
+    // Pack a word on its lane 3 byte or on the last byte of a slot
     logic        word_done;
     logic [31:0] word_data;
-    logic [14:0] word_address;
 
-    assign word_done    = (tmcc_byte || data_byte) && (write_lane == 2'd3 || data_byte && byte_index == LAST_DATA_BYTE);
-    assign word_data    = {byte_data, history[0], history[1], history[2]} >> {~write_lane, 3'b000};
-    assign word_address = write_address[16:2];
+    assign word_done = (tmcc_byte || data_byte) && (write_lane == 2'd3 || data_byte && byte_index == LAST_DATA_BYTE);
+    assign word_data = {byte_data, history[0], history[1], history[2]} >> {~write_lane, 3'b000};
 
-    // Register the write port
-    logic write_clk;
+    // Register the word and its place
+    logic        write_clk;
+    logic        write_pending;
+    logic        write_tmcc;
+    logic [2:0]  write_buffer;
+    logic [13:0] write_offset;
 
     clock_gate write_gate (
         .clk        (clk),
@@ -133,19 +134,55 @@ module deinterleaver (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sm_wr_en <= 1'b0;
+            write_pending <= 1'b0;
         end else begin
-            sm_wr_en <= word_done;
+            write_pending <= word_done;
+            assert (!(word_done && write_pending)) else $error("stream memory words packed in consecutive cycles");
         end
     end
 
     always_ff @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
-            sm_wr_addr <= '0;
             sm_wr_data <= '0;
         end else begin
-            sm_wr_addr <= word_address;
             sm_wr_data <= word_data;
+        end
+    end
+
+    always_ff @(posedge write_clk) begin
+        write_tmcc   <= tmcc_byte;
+        write_buffer <= position;
+        write_offset <= byte_offset;
+    end
+
+    // Add the frame buffer one cycle later, to split the address sum over two
+    // cycles. SM_WR_DATA leads the address by a cycle, which is safe because
+    // words are at least four cycles apart.
+    logic [16:0] write_address;
+    logic        address_clk;
+
+    assign write_address = write_tmcc ? {TMCC_AREA, write_offset[6:0]} : FRAME_BYTES * 17'(write_buffer) + 17'(write_offset);
+
+    clock_gate address_gate (
+        .clk        (clk),
+        .enable     (write_pending),
+        .test_enable(scan_en),
+        .gated_clk  (address_clk)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sm_wr_en <= 1'b0;
+        end else begin
+            sm_wr_en <= write_pending;
+        end
+    end
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sm_wr_addr <= '0;
+        end else begin
+            sm_wr_addr <= write_address[16:2];
         end
     end
 
@@ -220,17 +257,18 @@ module deinterleaver (
     end
 
     // Step through one codeword
-    logic       busy;
-    logic       current_tmcc;
-    logic [7:0] step;
-    logic [2:0] current_base;
-    logic [5:0] current_slot;
-    logic [1:0] current_superframe;
-    logic       current_clk;
-    logic       advance;
-    logic       emit;
-    logic       final_step;
-    logic       cancel;
+    logic        busy;
+    logic        current_tmcc;
+    logic [7:0]  step;
+    logic [2:0]  current_base;
+    logic [5:0]  current_slot;
+    logic [1:0]  current_superframe;
+    logic [13:0] current_offset;
+    logic        current_clk;
+    logic        advance;
+    logic        emit;
+    logic        final_step;
+    logic        cancel;
 
     assign start_data = !busy && queue_count != 2'd0 && !(frame_start && restart);
     assign start_tmcc = !busy && queue_count == 2'd0 && tmcc_pending;
@@ -271,11 +309,13 @@ module deinterleaver (
             current_base       <= '0;
             current_slot       <= '0;
             current_superframe <= '0;
+            current_offset     <= '0;
         end else if (start_tmcc) begin
             current_slot       <= '0;
             current_superframe <= tmcc_superframe;
         end else begin
             {current_base, current_slot, current_superframe} <= queue_entry[0];
+            current_offset <= SLOT_BYTES[13:0] * 14'(queue_entry[0][7:2]);
         end
     end
 
@@ -288,7 +328,7 @@ module deinterleaver (
 
     assign read_issue        = advance && (current_tmcc ? !step[6] : step <= LAST_DATA_BYTE);
     assign read_buffer       = current_base + step[2:0];
-    assign data_read_address = FRAME_BYTES * 17'(read_buffer) + SLOT_BYTES * 17'(current_slot) + 17'(step);
+    assign data_read_address = FRAME_BYTES * 17'(read_buffer) + 17'(current_offset) + 17'(step);
     assign read_address      = current_tmcc ? {TMCC_AREA, current_superframe[0], step[5:0]} : data_read_address;
 
     clock_gate read_gate (

@@ -41,10 +41,14 @@ word 19,519.
 Writes
 ^^^^^^
 
-Bytes are packed four to a word as they arrive. A word is written in the
-cycle after the byte that fills its lane 3, or after byte 202 of a slot. The
-lower lanes come from a three-byte shift register of the incoming bytes. The
-lanes above the last byte are written as zero.
+Bytes are packed four to a word as they arrive. A word is complete with the
+byte that fills its lane 3, or with byte 202 of a slot. The lower lanes come
+from a three-byte shift register of the incoming bytes, and the lanes above
+the last byte are written as zero. The word and the byte's offset in its
+buffer (203s + b) are registered, the buffer's base is added in the next
+cycle, and SM_WR_EN is high in the cycle after that, two cycles after the
+byte. SM_WR_DATA is loaded one cycle ahead of SM_WR_ADDR, which is safe
+because bytes arrive at most one in four cycles.
 
 A slot is 203 bytes, so unless s mod 4 is 3, the last word of slot s also
 holds the first bytes of slot s + 1. That word is written at byte 202 of slot
@@ -91,7 +95,7 @@ codeword. A TMCC codeword has slot 0.
    * - Queue
      - 2 waiting data codewords, plus the one being sent
    * - Cells (Yosys, tt library)
-     - 914, of which 199 flip-flops and 11 clock gates
+     - 1,084, of which 230 flip-flops and 12 clock gates
 
 The queue overflows only if ``rs_ready`` holds a codeword for more than about
 two slot times, which a simulation assertion flags as a design error.
@@ -103,20 +107,21 @@ The unit writes at most one word and reads at most one word a cycle. Bytes
 arrive at most one in four cycles, so writes are at least four cycles apart,
 and a read is issued only in a cycle where the sequencer steps.
 
-A data codeword is queued in the cycle that writes its last word, and its
-first read is driven two cycles later, so a word is never read before it is
-written. While frame g is received, writes go to buffer g mod 8 only. The
-codeword of slot s of frame g - 7 reads that buffer only for the bytes with
-b mod 8 = 7, of which byte 199 is the last. Their words lie wholly inside
-slot s, because a word that holds byte 199 ends at byte 202 at the latest.
-The writes that follow in frame g belong to slot s + 1 and later, and the
-word that slot s shares with slot s + 1 holds bytes 200 to 202 at most, which
-are read only in frames g + 5 to g + 7. A word of buffer (g - 7) mod 8 is
-overwritten only when slot s of frame g + 1 arrives, a frame later. A TMCC
-codeword is read after byte 7 of frame position 7, and the next superframe
-writes the other TMCC buffer. The unit therefore never drives a read and a
-write of the same word at the same edge, as long as ``rs_ready`` never holds
-a codeword long enough to overflow the queue.
+A data codeword is queued with byte 202 of its slot in frame g. The word that
+holds that byte is written two cycles later, and the codeword's first read of
+the same buffer (byte 7) is driven at least eight cycles after the write, so a
+word is never read before it is written. While frame g is received, writes go
+to buffer g mod 8 only. The codeword of slot s of frame g - 7 reads that
+buffer only for the bytes with b mod 8 = 7, of which byte 199 is the last.
+Their words lie wholly inside slot s, because a word that holds byte 199 ends
+at byte 202 at the latest. The writes that follow in frame g belong to slot
+s + 1 and later, and the word that slot s shares with slot s + 1 holds bytes
+200 to 202 at most, which are read only in frames g + 5 to g + 7. A word of
+buffer (g - 7) mod 8 is overwritten only when slot s of frame g + 1 arrives, a
+frame later. A TMCC codeword is read after byte 7 of frame position 7, and the
+next superframe writes the other TMCC buffer. The unit therefore never drives
+a read and a write of the same word at the same edge, as long as ``rs_ready``
+never holds a codeword long enough to overflow the queue.
 
 Restart and fill
 ^^^^^^^^^^^^^^^^
@@ -169,8 +174,9 @@ output.
 The unit expects bytes 0 to 202 of every slot in order, and the 8 TMCC bytes
 of every frame. A slot that stops early is never queued. A missing byte inside
 a slot shifts the packing of that slot, and the RS decoder will then flag the
-codeword as uncorrectable. Simulation assertions flag a queue overflow and a
-TMCC codeword overwritten before it was sent.
+codeword as uncorrectable. Simulation assertions flag a queue overflow, a
+TMCC codeword overwritten before it was sent and two words packed in
+consecutive cycles.
 
 Ports
 ^^^^^
