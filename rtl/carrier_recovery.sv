@@ -6,7 +6,9 @@ module carrier_recovery (
     input  logic        in_valid,
     input  logic [7:0]  in_i,
     input  logic [7:0]  in_q,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [15:0] in_tag,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [6:0]  frame_fields,
     output logic        out_valid,
     output logic [7:0]  out_i,
@@ -16,6 +18,8 @@ module carrier_recovery (
 );
 
     localparam logic [2:0] KIND_SYNC = 3'd1;
+    localparam logic [2:0] KIND_TMCC = 3'd2;
+    localparam logic [2:0] KIND_IDENTIFICATION = 3'd3;
     localparam logic [2:0] KIND_DATA = 3'd4;
     localparam logic [2:0] KIND_BURST = 3'd5;
 
@@ -46,7 +50,14 @@ module carrier_recovery (
     // Read each symbol 13 cycles after its write. The loop needs that long to finish the burst
     // that ends just before the block's first data symbol.
     localparam int READ_DELAY = 13;
-    localparam logic [7:0] READ_START = 8'd49;
+    localparam logic [8:0] READ_START = 9'd305;
+
+    // Frame layout as symbols
+    localparam logic [7:0] SYNC_LAST = 8'd31;
+    localparam logic [7:0] TMCC_LAST = 8'd171;
+    localparam logic [7:0] HEADER_LAST = 8'd191;
+    localparam logic [7:0] DATA_LAST = 8'd202;
+    localparam logic [7:0] BLOCK_LAST = 8'd206;
 
     localparam logic [14:0] PRBS_SEED = 15'b100101010000000;
     localparam logic [4:0] APPLY_INDEX = 5'd15;
@@ -180,17 +191,23 @@ module carrier_recovery (
     assign input_restart = in_valid && input_kind == 3'd0;
     assign header_start = input_kind == KIND_SYNC && in_tag[12];
 
-    // Delay the stream by one block in M1
-    logic [7:0]              write_pointer;
-    logic [7:0]              read_pointer;
-    logic [READ_DELAY - 1:0] read_delay;
-    logic                    read_request;
-    logic                    buffer_full;
-    logic                    read_enable;
-    logic                    read_pending;
-    logic [31:0]             read_data;
+    // Delay the stream by one block in M1, two symbols to a word
+    logic [8:0]          write_pointer;
+    logic [8:0]          read_pointer;
+    logic [READ_DELAY:0] read_delay;
+    logic                read_request;
+    logic                read_step;
+    logic                buffer_full;
+    logic                read_enable;
+    logic                read_pending;
+    logic                half_pending;
+    logic                read_half;
+    logic [31:0]         read_data;
+    logic [15:0]         even_symbol;
+    logic                even_clk;
 
     assign read_request = read_delay[READ_DELAY - 1];
+    assign read_step = read_delay[READ_DELAY];
     assign read_enable = read_request && buffer_full;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -200,30 +217,46 @@ module carrier_recovery (
             read_delay <= '0;
             buffer_full <= 1'b0;
             read_pending <= 1'b0;
+            half_pending <= 1'b0;
+            read_half <= 1'b0;
         end else begin
-            read_delay <= {read_delay[READ_DELAY - 2:0], in_valid};
+            read_delay <= {read_delay[READ_DELAY - 1:0], in_valid};
             read_pending <= read_enable;
+            half_pending <= read_pointer[0];
+            read_half <= half_pending;
             if (in_valid) begin
-                write_pointer <= write_pointer + 8'd1;
+                write_pointer <= write_pointer + 9'd1;
             end
             if (read_request) begin
-                read_pointer <= read_pointer + 8'd1;
+                read_pointer <= read_pointer + 9'd1;
             end
-            if (read_request && read_pointer == 8'd255) begin
+            if (read_request && read_pointer == 9'd511) begin
                 buffer_full <= 1'b1;
             end
         end
+    end
+
+    // Hold each even symbol until its odd partner completes the word
+    clock_gate even_gate (
+        .clk        (clk),
+        .enable     (in_valid && !write_pointer[0]),
+        .test_enable(scan_en),
+        .gated_clk  (even_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+        even_symbol <= {in_i, in_q};
     end
 
     sram_256x32 symbol_buffer (
         .clk          (clk),
         .rst_n        (rst_n),
         .test_enable  (scan_en),
-        .write_enable (in_valid),
-        .write_address(write_pointer),
-        .write_data   ({in_tag, in_i, in_q}),
+        .write_enable (in_valid && write_pointer[0]),
+        .write_address(write_pointer[8:1]),
+        .write_data   ({in_i, in_q, even_symbol}),
         .read_enable  (read_enable),
-        .read_address (read_pointer),
+        .read_address (read_pointer[8:1]),
         .read_data    (read_data)
     );
 
@@ -264,6 +297,108 @@ module carrier_recovery (
             if (input_data) begin
                 data_count <= data_index == INDEX_LIMIT ? INDEX_LIMIT : data_index + 5'd1;
             end
+        end
+    end
+
+    // Note where frames open and close in the buffer. A frame opens at its first sync symbol and
+    // closes at the first symbol with tag 0. Both can be pending at once, when a frame fails its
+    // confirmation in the sync word, but a second open or close comes a frame later at the soonest.
+    logic       input_open;
+    logic       frame_opens;
+    logic       frame_closes;
+    logic       open_pending;
+    logic       close_pending;
+    logic [8:0] open_address;
+    logic [8:0] close_address;
+    logic       open_match;
+    logic       close_match;
+    logic       open_found;
+    logic       close_found;
+
+    assign frame_opens = in_valid && header_start;
+    assign frame_closes = input_restart && input_open;
+    assign open_found = read_request && open_pending && read_pointer == open_address;
+    assign close_found = read_request && close_pending && read_pointer == close_address;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_open <= 1'b0;
+            open_pending <= 1'b0;
+            close_pending <= 1'b0;
+            open_match <= 1'b0;
+            close_match <= 1'b0;
+        end else begin
+            open_match <= open_found;
+            close_match <= close_found;
+            if (frame_opens) begin
+                input_open <= 1'b1;
+            end else if (frame_closes) begin
+                input_open <= 1'b0;
+            end
+            if (frame_opens) begin
+                open_pending <= 1'b1;
+            end else if (open_found) begin
+                open_pending <= 1'b0;
+            end
+            if (frame_closes) begin
+                close_pending <= 1'b1;
+            end else if (close_found) begin
+                close_pending <= 1'b0;
+            end
+            assert (!(frame_opens && open_pending && !open_found)) else $error("carrier_recovery: frame opened twice within the buffer");
+            assert (!(frame_closes && close_pending && !close_found)) else $error("carrier_recovery: frame closed twice within the buffer");
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (frame_opens) begin
+            open_address <= write_pointer;
+        end
+        if (frame_closes) begin
+            close_address <= write_pointer;
+        end
+    end
+
+    // Keep the data fields of the last two blocks, by block parity. A block's first data symbol
+    // gives its first flag and code, and its second symbol shows whether the fields stay, which
+    // they do not when frame_sync drops the slot map after that first symbol.
+    logic       input_parity;
+    logic [5:0] fields_even;
+    logic [5:0] fields_odd;
+    logic       head_fields;
+    logic       rest_fields;
+    logic       block_head;
+    logic       block_second;
+
+    assign head_fields = in_tag[12:3] != '0;
+    assign rest_fields = in_tag[11:3] != '0;
+    assign block_head = in_valid && input_data && data_index == '0;
+    assign block_second = in_valid && input_data && data_index == 5'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_parity <= 1'b0;
+        end else begin
+            if (block_head) begin
+                input_parity <= !input_parity;
+            end
+            assert (!(block_second && rest_fields && in_tag[11:9] != (input_parity ? fields_odd[3:1] : fields_even[3:1])))
+                else $error("carrier_recovery: code changed within a block");
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (block_head && !input_parity) begin
+            fields_odd[5:1] <= {head_fields, in_tag[12:9]};
+        end
+        if (block_head && input_parity) begin
+            fields_even[5:1] <= {head_fields, in_tag[12:9]};
+        end
+        if (block_second && input_parity) begin
+            fields_odd[0] <= rest_fields;
+        end
+        if (block_second && !input_parity) begin
+            fields_even[0] <= rest_fields;
         end
     end
 
@@ -583,6 +718,8 @@ module carrier_recovery (
     logic                           restart_pending;
     logic                           restart_now;
     logic                           restart_late;
+    logic                           error_load;
+    logic                           update_load;
     logic                           error_clk;
     logic                           gain_clk;
     logic                           update_clk;
@@ -591,6 +728,8 @@ module carrier_recovery (
 
     // The angle already holds the prediction, so its top bits are the phase error
     assign angle_error = cordic_z[13:2];
+    assign error_load = loop_state == ERROR;
+    assign update_load = loop_state == UPDATE;
     assign error_207 = {error_207_high, error_207_middle, error_fifteen[5:0]};
 
     always_comb begin
@@ -665,7 +804,7 @@ module carrier_recovery (
 
     clock_gate error_gate (
         .clk        (clk),
-        .enable     (loop_state == ERROR),
+        .enable     (error_load),
         .test_enable(scan_en),
         .gated_clk  (error_clk)
     );
@@ -711,7 +850,7 @@ module carrier_recovery (
 
     clock_gate update_gate (
         .clk        (clk),
-        .enable     (loop_state == UPDATE),
+        .enable     (update_load),
         .test_enable(scan_en),
         .gated_clk  (update_clk)
     );
@@ -798,7 +937,7 @@ module carrier_recovery (
             end else if (apply) begin
                 armed <= 1'b0;
             end
-            if (loop_state == UPDATE) begin
+            if (update_load) begin
                 next_valid <= 1'b1;
             end else if (output_load) begin
                 next_valid <= 1'b0;
@@ -807,9 +946,10 @@ module carrier_recovery (
         end
     end
 
-    // Register the symbol one block old
+    // Register the word that holds the symbol one block old
     logic        read_valid;
-    logic [31:0] read_symbol;
+    logic [31:0] read_word;
+    logic [15:0] read_symbol;
     logic        read_clk;
 
     clock_gate read_gate (
@@ -820,11 +960,78 @@ module carrier_recovery (
     );
 
     always_ff @(posedge read_clk) begin
-        read_symbol <= read_data;
+        read_word <= read_data;
     end
 
+    assign read_symbol = read_half ? read_word[31:16] : read_word[15:0];
+
+    // Follow the frame position of the symbol read, so that its tag can be made again. The
+    // position moves at every read, also before the buffer is full, and starts again where a
+    // frame opens. The kind is kept in a register to keep the derotator's decode short.
+    logic [2:0] output_kind;
+    logic       output_first;
+    logic [7:0] output_position;
+    logic [7:0] output_block;
+    logic       output_parity;
+    logic [5:0] output_fields;
+    logic       header_end;
+    logic       block_end;
+    logic       block_enter;
+
+    assign header_end = output_kind == KIND_IDENTIFICATION && output_position == HEADER_LAST;
+    assign block_end = output_kind == KIND_BURST && output_position == BLOCK_LAST;
+    assign block_enter = read_step && !open_match && !close_match && (header_end || block_end);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            output_kind <= '0;
+            output_first <= 1'b0;
+            output_position <= '0;
+            output_block <= '0;
+            output_parity <= 1'b0;
+        end else if (read_step) begin
+            output_first <= open_match || block_enter;
+            if (open_match) begin
+                output_kind <= KIND_SYNC;
+                output_position <= '0;
+            end else begin
+                output_position <= header_end || block_end ? '0 : output_position + 8'd1;
+                if (header_end) begin
+                    output_block <= '0;
+                end else if (block_end) begin
+                    output_block <= output_block + 8'd1;
+                end
+                if (close_match) begin
+                    output_kind <= '0;
+                end else if (header_end || block_end) begin
+                    output_kind <= KIND_DATA;
+                end else if (output_kind == KIND_SYNC && output_position == SYNC_LAST) begin
+                    output_kind <= KIND_TMCC;
+                end else if (output_kind == KIND_TMCC && output_position == TMCC_LAST) begin
+                    output_kind <= KIND_IDENTIFICATION;
+                end else if (output_kind == KIND_DATA && output_position == DATA_LAST) begin
+                    output_kind <= KIND_BURST;
+                end
+            end
+            if (block_enter) begin
+                output_parity <= !output_parity;
+            end
+        end
+    end
+
+    // Take the block's fields as it starts, because the input writes that parity again a block later
+    always_ff @(posedge clk) begin
+        if (block_enter) begin
+            output_fields <= output_parity ? fields_even : fields_odd;
+        end
+    end
+
+    // Send the kind, the first flag and whether the fields apply down the pipeline
+    logic [4:0] output_mark;
+
+    assign output_mark = {output_kind, output_first, output_first ? output_fields[5] : output_fields[0]};
+
     // Advance the derotator NCO, restarting it at each block from the loop's start phase
-    logic [2:0]                     output_kind;
     logic                           output_data;
     logic                           previous_output_data;
     logic                           output_header;
@@ -837,12 +1044,12 @@ module carrier_recovery (
     logic signed [SLOPE_BITS - 1:0] output_slope;
     logic signed [SLOPE_BITS - 1:0] slope_used;
     logic                           phase_valid;
-    logic [31:0]                    phase_symbol;
+    logic [15:0]                    phase_symbol;
+    logic [4:0]                     phase_mark;
     logic                           phase_clk;
 
-    assign output_kind = read_symbol[31:29];
     assign output_data = output_kind == KIND_DATA;
-    assign output_header = output_kind == KIND_SYNC && read_symbol[28];
+    assign output_header = output_kind == KIND_SYNC && output_first;
     assign output_load = read_valid && output_data && !previous_output_data && next_valid;
     assign slope_used = output_header ? SLOPE_BITS'(frequency) : output_slope;
 
@@ -893,6 +1100,7 @@ module carrier_recovery (
 
     always_ff @(posedge phase_clk) begin
         phase_symbol <= read_symbol;
+        phase_mark <= output_mark;
     end
 
     // Look up the rotation within a quarter turn
@@ -909,7 +1117,7 @@ module carrier_recovery (
     logic [1:0]         turn_quadrant;
     logic signed [9:0]  cosine;
     logic signed [9:0]  sine;
-    logic [15:0]        turn_tag;
+    logic [4:0]         turn_mark;
     logic               turn_clk;
 
     // Round the phase to 1/512 turn, adding the carries still held below the top ten bits
@@ -935,7 +1143,7 @@ module carrier_recovery (
         turn_quadrant <= quadrant;
         cosine <= odd_octant ? 10'(trig[8:0]) : 10'(trig[17:9]);
         sine <= odd_octant ? 10'(trig[17:9]) : 10'(trig[8:0]);
-        turn_tag <= phase_symbol[31:16];
+        turn_mark <= phase_mark;
     end
 
     // Multiply 8-bit symbols, which fit the cycle where a negated 9-bit one does not
@@ -945,7 +1153,7 @@ module carrier_recovery (
     logic signed [17:0] product_qc;
     logic signed [17:0] product_is;
     logic [1:0]         product_quadrant;
-    logic [15:0]        product_tag;
+    logic [4:0]         product_mark;
     logic               product_clk;
 
     clock_gate product_gate (
@@ -961,7 +1169,7 @@ module carrier_recovery (
         product_qc <= turn_q * cosine;
         product_is <= turn_i * sine;
         product_quadrant <= turn_quadrant;
-        product_tag <= turn_tag;
+        product_mark <= turn_mark;
     end
 
     // Give the products the signs of the quarter turn, add, round and limit
@@ -975,7 +1183,10 @@ module carrier_recovery (
     logic signed [19:0] rounded_q;
     logic signed [19:0] sum_out_i;
     logic signed [19:0] sum_out_q;
+    logic [2:0]         product_kind;
+    logic               product_first;
     logic               product_header;
+    logic [12:0]        product_tag;
     logic               output_clk;
 
     assign negate_first_i = product_quadrant[1];
@@ -990,7 +1201,21 @@ module carrier_recovery (
     assign rounded_q = 20'(signed'(product_qc ^ {18{negate_first_q}})) + 20'(signed'(product_is ^ {18{negate_second_q}})) + round_q;
     assign sum_out_i = rounded_i >>> 8;
     assign sum_out_q = rounded_q >>> 8;
-    assign product_header = product_tag[15:13] == KIND_SYNC && product_tag[12];
+    assign product_kind = product_mark[4:2];
+    assign product_first = product_mark[1];
+    assign product_header = product_kind == KIND_SYNC && product_first;
+
+    // Make the tag with the code and slot time of the block in the tracker. Every block ends with
+    // four bursts, so the tracker enters the next block only after the last data symbol has left.
+    always_comb begin
+        product_tag = {product_kind, 10'b0};
+        if (product_header) begin
+            product_tag[9] = 1'b1;
+        end
+        if (product_kind == KIND_DATA && product_mark[0]) begin
+            product_tag[9:0] = {product_first && output_fields[4], output_fields[3:1], output_block[7:2]};
+        end
+    end
 
     clock_gate output_gate (
         .clk        (clk),
@@ -1002,7 +1227,7 @@ module carrier_recovery (
     always_ff @(posedge output_clk) begin
         out_i <= saturate(sum_out_i);
         out_q <= saturate(sum_out_q);
-        out_tag <= product_tag;
+        out_tag <= {product_tag, 3'b000};
         // Fill in the frame fields, which frame_sync decides only after this symbol has passed it
         if (product_header) begin
             out_tag[11:10] <= frame_fields[6:5];
