@@ -799,6 +799,7 @@ module carrier_recovery (
                 restart_pending <= 1'b0;
             end
             assert (!(cordic_load && loop_state != IDLE)) else $error("carrier_recovery: burst during a loop update");
+            assert (update_load == $past(error_load, 2)) else $error("carrier_recovery: derotator update not 2 cycles after its phase error");
         end
     end
 
