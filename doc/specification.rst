@@ -980,8 +980,8 @@ sides. Pin sides are taken from the LEF of each macro, never assumed.
      - sky130_sram_1kbyte_1rw1r_32x256_8
      - 479.78 x 397.5
      - carrier symbol buffer
-     - 256 symbols, each a word of tag, I and Q, against a one-block delay
-       of 207 symbols
+     - 512 symbols of 8-bit I and Q, two a word, against a one-block delay
+       of 207 symbols (tags are made again after the delay)
    * - M2, M3
      - sky130_sram_1kbyte_1rw1r_32x256_8
      - 479.78 x 397.5

@@ -6,20 +6,97 @@ tagged symbols of ``frame_sync``. A second-order loop measures the phase of
 every burst, and a numerically controlled oscillator (NCO) derotates the
 symbols. The symbol stream is delayed by one block (207 symbols) in M1, so that
 each data symbol is derotated with the phase interpolated between the burst
-before it and the burst after it. Tags pass through unchanged, except that the
-frame fields of every first sync symbol are filled in from ``frame_sync`` on
-the way out. Symbols keep their radius (64 nominal).
+before it and the burst after it. M1 holds I and Q only. The tag of each symbol
+is made again as the symbol leaves the delay, from its place in the frame and
+the data fields of its block, and the frame fields of every first sync symbol
+are filled in from ``frame_sync``. Symbols keep their radius (64 nominal).
 
 Symbol buffer
 ^^^^^^^^^^^^^
 
-Every incoming symbol is written to M1 (``symbol_buffer``, a ``sram_256x32``)
-as one word of tag, I and Q. The word 207 symbols older is read 13 cycles after
-the write, so a symbol leaves the unit 207 symbols plus 19 cycles after it
-arrives. The read waits for the loop to finish the burst just received. The
-buffer has 256 words, so the word read is still 49 writes away from being
-overwritten. The first 207 symbols after reset fill the buffer and give no
-output.
+M1 (``symbol_buffer``, a ``sram_256x32``) holds 512 symbols of 8-bit I and Q,
+two to a word. Symbol n goes to word n / 2 (modulo 256), the even symbol in
+bits 15:0 and the odd one in bits 31:16, each with I in its upper byte. The
+even symbol waits in a register and is written with its odd partner.
+
+The symbol 207 places older is read 13 cycles after each write, so a symbol
+leaves the unit 207 symbols plus 19 cycles after it arrives. The read waits for
+the loop to finish the burst just received. Each read fetches the whole word,
+which is registered as it arrives from the macro, and the half is chosen after
+that register, so every word is read twice. The word read is still at least
+305 writes away from being overwritten. The first 207 symbols after reset fill
+the buffer and give no output.
+
+Tags
+^^^^
+
+The tag of a symbol follows from its place in the frame, so the unit keeps
+only what places the symbols and what the slot map adds. This takes about 80
+flip-flops, where a 16-bit tag for each of the 512 symbols would take 8,192.
+
+At the input two kinds of record are kept:
+
+* The write addresses of the last first sync symbol (kind 1, first set), where
+  a frame opens, and of the first symbol with tag 0 after it, where the frame
+  closes (a relock, a lost frame or a failed confirmation). A frame can open
+  and close within one block, but two opens or two closes are at least a
+  frame apart, so one address of each is enough.
+* The fields of each block, taken from its first two data symbols: the first
+  flag and code of the first symbol, whether that symbol's fields are set, and
+  whether the second symbol's are. The fields of two blocks are kept, by block
+  parity.
+
+At the output a position counter follows every read, also before the buffer is
+full. It starts at header symbol 0 when the read reaches the address where a
+frame opens, counts the 192 header symbols and then blocks of 207 symbols from
+block 0. The block's fields are copied when the count enters the block, because
+the block after next writes its parity again and can do so before the block's
+last data symbol has been read. The tag is then made as the table gives. Every
+tag is 0 from the address where a frame closes to the next one where a frame
+opens, and from reset to the first frame.
+
+.. list-table:: Tags made after the delay
+   :header-rows: 1
+
+   * - Place in the frame
+     - Kind
+     - Other fields
+   * - header symbol 0
+     - 1
+     - first set
+   * - header symbols 1 to 31
+     - 1
+     - zero
+   * - header symbols 32 to 171
+     - 2
+     - zero
+   * - header symbols 172 to 191
+     - 3
+     - zero
+   * - block symbol 0
+     - 4
+     - the first symbol's first flag and code, slot time block / 4, or zero
+       where the first symbol's fields were zero
+   * - block symbols 1 to 202
+     - 4
+     - first clear, the code and slot time block / 4, or zero where the second
+       symbol's fields were zero
+   * - block symbols 203 to 206
+     - 5
+     - zero
+
+Only the kind, the first flag and whether the fields apply travel down the
+derotator pipeline with the symbol. The code and slot time are added as the tag
+is registered at the output. They change only when the count enters the next
+block, and the four bursts at the end of every block keep the last data symbol
+of a block clear of that change by at least one cycle.
+
+The slot time is block / 4, because a slot of 812 data symbols is exactly four
+blocks. The second symbol's fields are kept apart from the first's, because
+``frame_sync`` drops its slot map after the first data symbol of a frame whose
+superframe identification disagrees with the frame count. A slot map can give
+code 0 in slot 0 with the first flag clear, and such fields read as zero. They
+are made again as zero, which is the same tag.
 
 Phase measurement
 ^^^^^^^^^^^^^^^^^
@@ -81,8 +158,10 @@ at its range. A restart happens at every symbol with tag 0, which
 loss of lock.
 
 The phase error is registered 13 cycles after the last burst symbol, and the
-derotator's start phase and slope for the next block are written 2 cycles
-after it. The input NCO takes its correction and the new frequency at data
+derotator's start phase and slope for the next block are written exactly 2
+cycles after it. An assertion checks that every update of the start phase and
+slope comes 2 cycles after a registered phase error, and that no update comes
+otherwise. The input NCO takes its correction and the new frequency at data
 symbol 15 of the next block, which is at least 16 cycles after the burst.
 
 Derotation
@@ -152,9 +231,9 @@ set) with its fields at 0. When the symbol leaves this unit, its bits 11:10
 (decode, map change) and 8:4 (superframe count, frame position) are taken from
 ``frame_fields`` in the cycle that loads ``out_tag``. At that point
 ``frame_sync`` has passed symbol 207 of the same frame and has not reached the
-next frame, so the fields are final. Every other tag bit and every other
-symbol pass unchanged. While ``frame_sync`` searches, no symbol has kind 1
-with first set, so nothing is replaced.
+next frame, so the fields are final. Every other field is made as "Tags"
+gives. While ``frame_sync`` searches, no symbol has kind 1 with first set, so
+nothing is replaced.
 
 Lock
 ^^^^
@@ -194,9 +273,13 @@ Reset and bad input
 After reset both NCOs and the frequency are zero, ``carrier_lock`` is low and
 no output is valid until the buffer is full. A burst of zero amplitude gives an
 arbitrary phase error, which the loop treats as noise. Assertions flag a burst
-that ends while the loop is busy, a correction applied before it is ready and a
-block that reaches the derotator before its burst was measured. The last one
-would fire for a read delay below 13 cycles at one symbol a cycle.
+that ends while the loop is busy, a correction applied before it is ready, a
+block that reaches the derotator before its burst was measured and a start
+phase and slope written other than 2 cycles after a phase error. The third one
+would fire for a read delay below 13 cycles at one symbol a cycle. Further
+assertions flag a frame that opens or closes again before the read reaches the
+address of the last one, and a code that differs between the first two data
+symbols of a block.
 
 Ports
 ^^^^^
@@ -219,7 +302,7 @@ Ports
    * - ``in_valid``, ``in_i``, ``in_q``, ``in_tag``
      - in
      - 1, 8, 8, 16
-     - tagged symbols from ``frame_sync``
+     - tagged symbols from ``frame_sync`` (tag bits 2:0 are not used)
    * - ``frame_fields``
      - in
      - 7
@@ -293,6 +376,16 @@ every cycle once each split sum was complete. The identities behind the split
 sums, the frequency limit and the loop gain were proven with the Yosys SAT
 solver. The quarter turn was simulated for every symbol pair and quadrant with
 72 pairs of cosine and sine values, among them 256 and 0, 181 and 181, and 511
-and 511. Synthesis with the Yosys command of the RTL rules gives 4,640
-cells besides M1 (tt Liberty, before scan), of which 750 are flip-flops, with
-18 clock gates.
+and 511.
+
+The buffer of two symbols a word and the tags made after the delay were
+checked in the block testbench. A simulation copy of the unit kept every
+incoming tag and symbol beside M1 and compared them with the symbol read and
+the tag made for it, at every symbol of the workload and modes runs (about 0.8
+and 2.0 million symbols, with two frame closes). All matched. No run has a
+frame whose slot map is dropped after its first data symbol, so the second
+symbol's flag never differed from the first's. The unit testbench runs above
+were made with one symbol a word in M1 and have not been repeated since.
+
+A synthesis of the unit alone (Yosys, tt Liberty, before scan) gives 4,894
+cells besides M1, of which 802 are flip-flops, with 19 clock gates.
