@@ -2,7 +2,7 @@
 
 # Design and kit
 set design_name vitrel_dem
-set thread_count 4
+set thread_count 8
 set pdk_ref $::env(PDK_ROOT)/sky130A/libs.ref
 set cell_dir $pdk_ref/sky130_fd_sc_hd
 set sram_dir $pdk_ref/sky130_sram_macros
@@ -159,6 +159,7 @@ set repair_dont_use {
 # Clock tree trial for clk_core
 set core_clock_port clk_core
 set core_clock_mux u_clock_reset.core_root.mux_cell
+set core_mux_master sky130_fd_sc_hd__mux2_8
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_spacing 600.0
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

@@ -187,7 +187,7 @@ foreach inst [$block getInsts] {
             error "clock: [pin_name $iterm] is not on the core root net"
         }
     }
-    set leaf [buffer_pins $pins sky130_fd_sc_hd__clkbuf_16 clock_macro_[incr macro_count] [$gate getLocation]]
+    set leaf [buffer_pins $pins sky130_fd_sc_hd__clkbuf_16 clock_macro_[incr macro_count]]
     buffer_pins [list $write_pin] sky130_fd_sc_hd__clkbuf_8 clock_macro_write_$macro_count
     buffer_pins [list [$enable findITerm CLK]] sky130_fd_sc_hd__clkbuf_2 clock_macro_enable_$macro_count
     buffer_pins [list $read_pin] sky130_fd_sc_hd__clkbuf_8 clock_macro_read_$macro_count
@@ -219,6 +219,10 @@ set mux_x [expr {[$pin_box xMax] + round(20 * $dbu)}]
 set mux_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 $mux setLocation $mux_x $mux_y
 $mux setPlacementStatus PLACED
+
+# Upsize the core root mux
+# The wrapper's mux2_2 takes 0.54 ns at ss to drive the trunk inverter's input.
+$mux swapMaster [$db findMaster $core_mux_master]
 
 # Find the tap
 set xs {}
@@ -280,9 +284,9 @@ foreach group [split_sinks $plain_registers $cluster_size $cluster_span] {
 puts "cts: [llength $plain_registers] ungated core registers on [expr {$leaf_count - $leaves_before}] leaves"
 
 # Build the core tree below the tap
-# The tap drives one buffer for each quadrant of the sinks' box, and each quadrant groups its gates and leaves by
-# location in two levels, with the SRAM leaves joining at the upper one. Every register then sits four stages below
-# the tap, and no buffer drives more than a few short branches.
+# The tap drives one inverter for each half of a quadrant of the sinks' box, and each half groups its gates and leaves
+# by location in two levels, with the SRAM leaves joining at the upper one. Every register then sits four stages below
+# the tap. With whole quadrants, the quadrant stage drove up to 0.86 pF and took 0.86 ns at ss.
 set quadrants [dict create]
 foreach iterm $items {
     lassign [$iterm getAvgXY] found x y
@@ -291,7 +295,21 @@ foreach iterm $items {
     }
     dict lappend quadrants [expr {$x >= $tap_x ? "east" : "west"}]_[expr {$y >= $tap_y ? "north" : "south"}] $iterm
 }
+set sectors [dict create]
+dict for {quadrant pins} $quadrants {
+    set halves [split_sinks $pins [expr {([llength $pins] + 1) / 2}] [expr {100000 * $dbu}]]
+    if {[llength $halves] > 2} {
+        set halves [list [lindex $halves 0] [concat {*}[lrange $halves 1 end]]]
+    }
+    foreach half $halves suffix {a b} {
+        if {[llength $half]} {
+            dict set sectors ${quadrant}_$suffix $half
+        }
+    }
+}
+set quadrants $sectors
 set buffer_count 0
+set tap_loads [dict create]
 dict for {quadrant pins} $quadrants {
     set upper {}
     set lower {}
@@ -312,9 +330,36 @@ dict for {quadrant pins} $quadrants {
         set buffer [buffer_pins $group $tree_inverter clock_core_region_[incr buffer_count]]
         lappend branches [$buffer findITerm A]
     }
-    buffer_pins $branches $tree_inverter clock_core_$quadrant
+    set sector [buffer_pins $branches $tree_inverter clock_core_$quadrant]
+    dict lappend tap_loads [string range $quadrant 0 end-2] [$sector findITerm A]
     puts "cts: core tree $quadrant quadrant, [llength $regions] groups, [llength $branches] regions, [llength $upper] SRAM leaves"
 }
+
+# Split the tap into one inverter for each quadrant
+# A single tap inverter drove all eight halves, 0.92 pF at 0.85 ns and a slew of 0.89 ns at ss, which slowed the
+# stage after it too. Four inverters side by side on the trunk wire each drive two halves.
+set tap [$block findInst clock_tap]
+set trunk_net [[$tap findITerm A] getNet]
+set shared_net [[output_iterm $tap] getNet]
+lassign [$tap getLocation] tap_x tap_y
+dict for {quadrant pins} $tap_loads {
+    set inverter [odb::dbInst_create $block [$db findMaster $tree_inverter] clock_tap_$quadrant]
+    $inverter setLocation $tap_x $tap_y
+    $inverter setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_tap_${quadrant}_out]
+    $net setSigType CLOCK
+    [$inverter findITerm A] connect $trunk_net
+    [output_iterm $inverter] connect $net
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+if {[llength [net_loads $shared_net]]} {
+    error "clock: [llength [net_loads $shared_net]] pins left on the shared tap net"
+}
+odb::dbInst_destroy $tap
+odb::dbNet_destroy $shared_net
 
 # Legalize the new cells
 global_connect
