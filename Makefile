@@ -8,7 +8,7 @@ PYTHON ?= python3
 include flow/flow.mk
 -include flow/backend.mk
 
-.PHONY: all ci check-function check-early check-scan model-selftest reset-x
+.PHONY: all ci check-function check-early check-scan model-selftest reset-x unit-tests
 
 all: place
 
@@ -32,7 +32,11 @@ model-selftest:
 reset-x:
 	bash tests/reset_x/run.sh
 
+# Run the unit testbenches
+unit-tests:
+	bash tests/units/run.sh
+
 # Run the sign-off of the RTL and bench beside the flow, which uses four threads
 ci:
-	$(MAKE) model-selftest reset-x
+	$(MAKE) model-selftest reset-x unit-tests
 	$(MAKE) -j 3 --output-sync=target check-function flow-ci check-early check-scan check-power-sources

@@ -1,0 +1,110 @@
+#!/bin/bash
+# Unit testbenches
+#
+# Usage: tests/units/run.sh [UNIT...]
+# Builds each unit testbench with Verilator and runs it once for each of its
+# settings. A run passes when it exits 0 and prints "UNIT: PASS" with no
+# error line. An overload run passes only when the RTL's own assertion stops
+# it, which shows that the assertions are compiled in.
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$root/build/units
+cd "$root" || exit 1
+
+common=(tests/units/common/kit_cells.sv tests/units/common/unit_pkg.sv)
+declare -A sources
+sources[traceback]="rtl/clock_gate.sv rtl/sram_256x32.sv tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv rtl/acs_array.sv rtl/traceback.sv tests/units/traceback/traceback_tb.sv"
+
+# Runs: unit, name, expected outcome, plusargs
+runs=(
+    "traceback|qpsk78_rate106_clean|pass|+code=5 +rate=1.06 +jitter=0.5"
+    "traceback|qpsk78_rate106_noise|pass|+code=5 +rate=1.06 +jitter=0.5 +esn0=6.5 +seed=2"
+    "traceback|tc8psk_noise|pass|+code=6 +rate=1.0 +jitter=0.5 +esn0=9 +slots=16 +seed=3"
+    "traceback|qpsk78_rate108_overload|assertion|+code=5 +rate=1.08 +jitter=0.5"
+)
+
+units=("$@")
+[ "${#units[@]}" -eq 0 ] && units=(traceback)
+
+passed=0
+failed=0
+failures=()
+
+record() {
+    if [ "$1" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$2")
+    fi
+}
+
+if ! command -v verilator > /dev/null; then
+    echo "units: FAIL: verilator not found"
+    echo "0 passed, ${#units[@]} failed"
+    exit 1
+fi
+
+for unit in "${units[@]}"; do
+    if [ -z "${sources[$unit]:-}" ]; then
+        echo "units: $unit: FAIL, no such unit testbench"
+        record fail "$unit"
+        continue
+    fi
+
+    # Build the unit's testbench
+    work=$build/$unit
+    rm -rf "$work"
+    mkdir -p "$work"
+    echo "units: $unit: building"
+    start=$(date +%s)
+    # shellcheck disable=SC2086
+    if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
+            --top-module "${unit}_tb" -Mdir "$work/obj" -o "${unit}_sim" \
+            "${common[@]}" ${sources[$unit]} > "$work/build.log" 2>&1; then
+        grep -m 10 "%Error" "$work/build.log"
+        echo "units: $unit: FAIL, the testbench did not build (log in $work/build.log)"
+        record fail "$unit build"
+        continue
+    fi
+    echo "units: $unit: built in $(($(date +%s) - start)) s"
+
+    # Run each setting
+    for entry in "${runs[@]}"; do
+        IFS='|' read -r run_unit name outcome plusargs <<< "$entry"
+        [ "$run_unit" = "$unit" ] || continue
+        log=$work/$name.log
+        echo "units: $unit $name: running $plusargs"
+        start=$EPOCHREALTIME
+        status=0
+        # shellcheck disable=SC2086
+        timeout 120 "$work/obj/${unit}_sim" $plusargs > "$log" 2>&1 || status=$?
+        seconds=$(awk -v a="$start" -v b="$EPOCHREALTIME" 'BEGIN { printf "%.1f", b - a }')
+        grep "^$unit: " "$log" | grep -v "ERROR" | sed 's/^/    /'
+        grep -m 10 "ERROR\|%Error" "$log" | sed 's/^/    /'
+        if [ "$outcome" = pass ]; then
+            if [ "$status" -eq 0 ] && grep -q "^$unit: PASS$" "$log" && ! grep -q "%Error\|ERROR\|FAIL" "$log"; then
+                echo "units: $unit $name: PASS in $seconds s"
+                record pass
+            else
+                echo "units: $unit $name: FAIL in $seconds s, exit $status (log in $log)"
+                record fail "$unit $name"
+            fi
+        else
+            if [ "$status" -ne 0 ] && [ "$status" -ne 124 ] && grep -q "Assertion failed.*$unit: " "$log"; then
+                echo "units: $unit $name: PASS in $seconds s, stopped by the unit's assertion as required"
+                record pass
+            else
+                echo "units: $unit $name: FAIL in $seconds s, exit $status without the unit's assertion (log in $log)"
+                record fail "$unit $name"
+            fi
+        fi
+    done
+done
+
+for failure in "${failures[@]}"; do
+    echo "units: failed: $failure"
+done
+echo "units: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
