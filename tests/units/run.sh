@@ -15,6 +15,7 @@ cd "$root" || exit 1
 common=(tests/units/common/kit_cells.sv tests/units/common/unit_pkg.sv)
 declare -A sources
 sources[traceback]="rtl/clock_gate.sv rtl/sram_256x32.sv tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv rtl/acs_array.sv rtl/traceback.sv tests/units/traceback/traceback_tb.sv"
+sources[branch_metric]="rtl/clock_gate.sv rtl/branch_metric.sv tests/units/branch_metric/branch_metric_tb.sv"
 
 # Runs: unit, name, expected outcome, plusargs
 runs=(
@@ -22,10 +23,15 @@ runs=(
     "traceback|qpsk78_rate106_noise|pass|+code=5 +rate=1.06 +jitter=0.5 +esn0=6.5 +seed=2"
     "traceback|tc8psk_noise|pass|+code=6 +rate=1.0 +jitter=0.5 +esn0=9 +slots=16 +seed=3"
     "traceback|qpsk78_rate108_overload|assertion|+code=5 +rate=1.08 +jitter=0.5"
+    "branch_metric|modes|pass|+test=modes"
+    "branch_metric|spacing_seed1|pass|+test=spacing +seed=1"
+    "branch_metric|spacing_seed2|pass|+test=spacing +seed=2"
+    "branch_metric|half_ready|pass|+test=half"
+    "branch_metric|qpsk78_half_ready_overload|assertion|+test=overload"
 )
 
 units=("$@")
-[ "${#units[@]}" -eq 0 ] && units=(traceback)
+[ "${#units[@]}" -eq 0 ] && units=(traceback branch_metric)
 
 passed=0
 failed=0
