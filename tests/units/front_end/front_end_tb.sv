@@ -133,7 +133,7 @@ module front_end_tb;
 
     function automatic void fail(input string message);
         errors++;
-        if (errors <= 20) $display("front_end: ERROR at cycle %0d (%0t): %0s", cycle, $realtime, message);
+        if (errors <= 20) $display("front_end: ERROR at cycle %0d: %0s", cycle, message);
     endfunction
 
     // Transmitter: QPSK through the root-raised-cosine pulse, 48 codes at unit symbol magnitude
