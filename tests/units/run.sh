@@ -16,6 +16,7 @@ common=(tests/units/common/kit_cells.sv tests/units/common/unit_pkg.sv)
 declare -A sources
 sources[traceback]="rtl/clock_gate.sv rtl/sram_256x32.sv tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv rtl/acs_array.sv rtl/traceback.sv tests/units/traceback/traceback_tb.sv"
 sources[branch_metric]="rtl/clock_gate.sv rtl/branch_metric.sv tests/units/branch_metric/branch_metric_tb.sv"
+sources[deinterleaver]="rtl/clock_gate.sv rtl/deinterleaver.sv tests/units/deinterleaver/deinterleaver_tb.sv"
 sources[front_end]="rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_sync.sv rtl/sync_2ff.sv rtl/clock_reset.sv rtl/adc_capture.sv rtl/sample_fifo.sv rtl/rrc_filter.sv rtl/timing_recovery.sv tests/units/front_end/front_end_tb.sv"
 
 # Runs: unit, name, expected outcome, plusargs
@@ -31,10 +32,11 @@ runs=(
     "branch_metric|qpsk78_half_ready_overload|assertion|+test=overload"
     "front_end|plus100ppm|pass|+ppm=100 +seed=1"
     "front_end|minus100ppm|pass|+ppm=-100 +seed=2"
+    "deinterleaver|restarts|pass|+seed=1"
 )
 
 units=("$@")
-[ "${#units[@]}" -eq 0 ] && units=(traceback branch_metric front_end)
+[ "${#units[@]}" -eq 0 ] && units=(traceback branch_metric front_end deinterleaver)
 
 passed=0
 failed=0
