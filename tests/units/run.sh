@@ -17,6 +17,7 @@ declare -A sources
 sources[traceback]="rtl/clock_gate.sv rtl/sram_256x32.sv tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv rtl/acs_array.sv rtl/traceback.sv tests/units/traceback/traceback_tb.sv"
 sources[branch_metric]="rtl/clock_gate.sv rtl/branch_metric.sv tests/units/branch_metric/branch_metric_tb.sv"
 sources[deinterleaver]="rtl/clock_gate.sv rtl/deinterleaver.sv tests/units/deinterleaver/deinterleaver_tb.sv"
+sources[frame_carrier]="rtl/clock_gate.sv rtl/sram_256x32.sv tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv rtl/frame_sync.sv rtl/carrier_recovery.sv tests/units/frame_carrier/frame_carrier_tb.sv"
 sources[front_end]="rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_sync.sv rtl/sync_2ff.sv rtl/clock_reset.sv rtl/adc_capture.sv rtl/sample_fifo.sv rtl/rrc_filter.sv rtl/timing_recovery.sv tests/units/front_end/front_end_tb.sv"
 
 # Runs: unit, name, expected outcome, plusargs
@@ -33,10 +34,13 @@ runs=(
     "front_end|plus100ppm|pass|+ppm=100 +seed=1"
     "front_end|minus100ppm|pass|+ppm=-100 +seed=2"
     "deinterleaver|restarts|pass|+seed=1"
+    "frame_carrier|acquire|pass|+test=acquire +seed=1"
+    "frame_carrier|acquire_every_cycle|pass|+test=acquire +spacing=1 +seed=2"
+    "frame_carrier|candidate|pass|+test=candidate +seed=3"
 )
 
 units=("$@")
-[ "${#units[@]}" -eq 0 ] && units=(traceback branch_metric front_end deinterleaver)
+[ "${#units[@]}" -eq 0 ] && units=(traceback branch_metric front_end deinterleaver frame_carrier)
 
 passed=0
 failed=0
@@ -53,9 +57,40 @@ record() {
 
 if ! command -v verilator > /dev/null; then
     echo "units: FAIL: verilator not found"
-    echo "0 passed, ${#units[@]} failed"
+    echo "units: 0 passed, ${#units[@]} failed"
     exit 1
 fi
+
+# Build the testbenches, four at a time with one compile job each
+build_unit() {
+    local unit=$1
+    local work=$build/$unit
+    rm -rf "$work"
+    mkdir -p "$work"
+    local start=$SECONDS
+    # shellcheck disable=SC2086
+    if verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 1 \
+            --top-module "${unit}_tb" -Mdir "$work/obj" -o "${unit}_sim" \
+            "${common[@]}" ${sources[$unit]} > "$work/build.log" 2>&1; then
+        echo "units: $unit: built in $((SECONDS - start)) s"
+    else
+        grep -m 10 "%Error" "$work/build.log"
+        echo "units: $unit: the testbench did not build (log in $work/build.log)"
+    fi
+}
+
+running=0
+for unit in "${units[@]}"; do
+    [ -n "${sources[$unit]:-}" ] || continue
+    echo "units: $unit: building"
+    build_unit "$unit" &
+    running=$((running + 1))
+    if [ "$running" -ge 4 ]; then
+        wait -n
+        running=$((running - 1))
+    fi
+done
+wait
 
 for unit in "${units[@]}"; do
     if [ -z "${sources[$unit]:-}" ]; then
@@ -63,23 +98,12 @@ for unit in "${units[@]}"; do
         record fail "$unit"
         continue
     fi
-
-    # Build the unit's testbench
     work=$build/$unit
-    rm -rf "$work"
-    mkdir -p "$work"
-    echo "units: $unit: building"
-    start=$(date +%s)
-    # shellcheck disable=SC2086
-    if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
-            --top-module "${unit}_tb" -Mdir "$work/obj" -o "${unit}_sim" \
-            "${common[@]}" ${sources[$unit]} > "$work/build.log" 2>&1; then
-        grep -m 10 "%Error" "$work/build.log"
+    if [ ! -x "$work/obj/${unit}_sim" ]; then
         echo "units: $unit: FAIL, the testbench did not build (log in $work/build.log)"
         record fail "$unit build"
         continue
     fi
-    echo "units: $unit: built in $(($(date +%s) - start)) s"
 
     # Run each setting
     for entry in "${runs[@]}"; do
