@@ -6,10 +6,9 @@ plan alone. Each finding below is a concrete case that failed
 under the plan as first written, with its severity, the fix now in the plan
 (or the reason for none), the run that covers it and where that run stands.
 The top-level testbench has two runs, workload and modes, described in the
-Vitrel-DEM specification, section "Verification". The unit testbenches are
-those that the unit sections of the specification report. They were run while
-the units were written and are not kept in the repository, so a row that
-names only a unit testbench rests on a run that can't be repeated here.
+Vitrel-DEM specification, section "Verification". The unit testbenches named
+below are run by ``make unit-tests`` and described in the same section, with
+their figures.
 
 In the status column, "passes" means that the last named run met the case.
 A change to the RTL or the placement needs the run again. "Open, needs
@@ -50,10 +49,11 @@ Findings
      - Pointers one step apart on opposite macros, second word staged one
        cycle, decode from the previous trace's state, L = 88 and D = 56 in
        256 steps, next word chosen by a state bit known ahead.
-     - traceback unit testbench (QPSK 7/8 at 1.06 times the symbol rate,
-       with the same-macro, read-in-write-cycle and overwrite assertions),
-       top-level modes run (QPSK 7/8 in every slot, symbol clock 60 ppm
-       fast)
+     - ``make unit-tests``, traceback (QPSK 7/8 at 1.06 times the symbol
+       rate, 0.642 steps a cycle inside a block, with the same-macro,
+       read-in-write-cycle and overwrite assertions, every byte matched to
+       the model), top-level modes run (QPSK 7/8 in every slot, symbol clock
+       60 ppm fast)
      - passes in both
    * - R3
      - A trace depth of 64 is short of the usual truncation depth at QPSK 5/6
@@ -87,8 +87,10 @@ Findings
        assertion, and M1 read at its write rate. Timing recovery can send two
        symbols one cycle apart (at most 2 in any 3 cycles), which bounds the
        FIFO at 3 entries. It has 8.
-     - model run ``spacing``, front-end testbench, branch_metric unit
-       testbench, top-level modes run in QPSK 7/8
+     - model run ``spacing``, ``make unit-tests`` front_end (at most 2
+       symbols in any 3 cycles) and branch_metric (FIFO peak 2 with spacings
+       of 2 or 3 cycles, 5 and 4 with 5% of them cut to one cycle), top-level
+       modes run in QPSK 7/8
      - passes. The model holds at most 3 entries, and the unit testbench
        reaches 4 with spacings harsher than the RTL gives
    * - R6
@@ -101,9 +103,10 @@ Findings
        are out of reset. The sample popped in the cycle in which an ADC reset
        is asserted may still enter the filter, which timing recovery rides
        out like the gap itself.
-     - front-end chain testbench (ADC reset and core reset alone, first
-       samples after release checked), top-level modes run (ADC reset, then
-       core reset, in traffic)
+     - ``make unit-tests``, front_end (ADC reset and core reset alone in
+       traffic, 1 us and one cycle, every sample into the filter checked in
+       order, the first after each release from the third clk_adc edge),
+       top-level modes run (ADC reset, then core reset, in traffic)
      - passes in both
    * - R7
      - A ring write in flight during a core reset was performed after
@@ -206,8 +209,10 @@ Findings
        of a codeword travels in frame f + (b mod 8)), so eight consecutive
        frames written since any restart make every byte of every output
        codeword fresh, wherever the restart falls.
-     - deinterleaver unit testbench (restarts), top-level workload run
-       (relock in frame position 7), top-level modes run (map change)
+     - ``make unit-tests``, deinterleaver (a restart at each of the eight
+       frame positions, 24 codewords after each, all from the frames written
+       since), top-level workload run (relock in frame position 7), top-level
+       modes run (map change)
      - passes
    * - R15
      - TMCC decoded ahead of the Viterbi and RS decoders that it needs, so
@@ -256,9 +261,12 @@ Findings
        the cycle after the running trace ends. The average block time
        (92.4 cycles) is above the trace time, so the lag stays within 5 to 8
        cycles for a trace of 88 to 91 cycles.
-     - model run ``spacing``, traceback unit testbench (QPSK 7/8 at 1.06
-       times the symbol rate, the assertion on a second waiting period),
-       top-level modes run in QPSK 7/8
+     - model run ``spacing``, ``make unit-tests`` traceback (QPSK 7/8 at
+       1.06 times the symbol rate with the assertion on a second waiting
+       period. At 1.08 times the run must stop on an assertion, and the
+       first to fire is the one on a step written over the block being
+       decoded, 70 cycles after the first wrong byte), top-level modes run
+       in QPSK 7/8
      - passes. At 1.08 times the symbol rate the unit assertion fires, as
        expected
    * - R18
@@ -268,8 +276,8 @@ Findings
      - medium
      - Each trace starts from the best state, which acs_array gives on
        decision_best_state three cycles after the step.
-     - model run ``depth``, traceback unit testbench (best state matched
-       against its model)
+     - model run ``depth``, ``make unit-tests`` traceback (every best state
+       and byte matched to the model, 297 bit errors at Es/N0 = 6.5 dB)
      - passes, loss 0.033 and 0.013 dB
    * - R19
      - The plan made the deinterleaver's output valid only once 8 frames
@@ -281,7 +289,8 @@ Findings
      - TMCC codewords leave the deinterleaver once the eight TMCC fields of
        a superframe are written in sequence, whatever the data fill. The fill
        counts only frames with decode.
-     - both top-level runs, deinterleaver unit testbench
+     - both top-level runs, ``make unit-tests`` deinterleaver (a superframe
+       of frames without decode gives its TMCC codeword alone)
      - passes
    * - R20
      - The plan held the block's own grid to a 3% static drop. The chip
@@ -313,7 +322,8 @@ Findings
      - frame_sync sends the fields on their own port (frame_fields), and
        carrier_recovery writes them into the first sync symbol as it leaves
        the one-block delay, when they are final.
-     - frame_sync and carrier_recovery unit testbenches (acquire and
-       candidate runs, every first sync symbol checked), both top-level runs
-       (first packet from the first decoded frame)
+     - ``make unit-tests``, frame_carrier (the two units together, acquire
+       and candidate runs, every first sync symbol checked, decode from
+       frame 16 after lock in frame 8), both top-level runs (first packet
+       from the first decoded frame)
      - passes

@@ -1785,11 +1785,96 @@ TS_CLK cycle between them. No run overflows the TS FIFO, so INTERRUPT bit 2
 is only checked to stay clear. The modes run ends 30 us after its second core
 reset, so the reacquisition after it is not watched.
 
-The unit testbenches whose figures the unit sections quote (the front-end,
-traceback, branch_metric, deinterleaver, frame_sync and carrier_recovery
-testbenches) were run while the units were written and are not kept in this
-repository. Their figures can't be reproduced from a checkout, and only the
-top-level runs above and the sign-off checks stand behind the RTL as it is.
+The unit testbenches in tests/units are written from this specification and
+run with ``make unit-tests``, which ``make ci`` includes. Each one is built
+with Verilator, drives its units directly and compares them with a model of
+its own, and every run ends with a PASS or FAIL line. Two runs overload a
+unit on purpose and pass only when the RTL's own assertion stops them, which
+shows that the assertions are compiled in. The figures below are from these
+runs.
+
+.. list-table:: Unit testbenches
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Testbench
+     - Runs
+     - Checks and figures
+   * - traceback (``acs_array`` and ``traceback``)
+     - QPSK 7/8 at 1.06 times the symbol rate, symbol times jittered by up
+       to half a cycle, without noise and at Es/N0 = 6.5 dB. TC8PSK at 9 dB.
+       QPSK 7/8 at 1.08 times, which must stop on an assertion.
+     - Every decision, every best state (three cycles after its decisions)
+       and every decoded byte match a model of the path metrics and of
+       traces from the best state, across a frame without decode and its
+       flush and a core reset in mid-stream. 0.642 steps a cycle inside a
+       block, and 9,653 bytes in each QPSK run. Without noise the 77,322 decoded bits are
+       exact, and at 6.5 dB the 297 bit errors are the model's. At 1.08
+       times a slot mark is matched 256 steps early 70 cycles before the
+       assertion on a step written over the block being decoded stops the
+       run, so the overload corrupts bytes before any assertion fires.
+   * - branch_metric
+     - Every modulation in one map, frames without decode, a cut TMCC
+       field and a reset in a flush. QPSK 7/8 with 5% of the symbol
+       spacings cut to one cycle (two seeds). step_ready every other cycle
+       with QPSK 2/3, and with QPSK 7/8, which must stop on the FIFO
+       assertion.
+     - Every step (metrics, restart, octant, marks) matches a model of
+       "Branch metrics", and leaves 5 cycles after its symbol when the FIFO
+       is empty. The FIFO peaks at 2 with spacings of 2 or 3 cycles, and at
+       5 and 4 with 5% of the spacings cut to one cycle, up to three in a
+       row.
+   * - front_end (``clock_reset``, ``adc_capture``, ``sample_fifo``,
+       ``rrc_filter``, ``timing_recovery``)
+     - QPSK at +100 and -100 ppm, each with an ADC reset and a core reset
+       alone in traffic, 1 us and one cycle long.
+     - Every sample reaches the filter in order and none during a reset.
+       The first after each release was on the pins at the third clk_adc
+       edge after it. Every filter output matches the coefficients and
+       comes 4 cycles after its input, and the first symbol after a core
+       reset follows the seventh filtered sample. Over 24,000 symbols a
+       run, about 0.05%, 11.3% and 88.6% of the spacings are 1, 2 and 3
+       cycles, and no window of 1 to 8 cycles holds more than 1, 2, 2, 2,
+       3, 3, 3 and 4 symbols. The FIFO holds at most 3 words, and
+       sample_valid rises 3 cycles after the write. Lock (EVM below 8%)
+       comes within 1,600 symbols of each start, at 2.9 to 5.5% EVM.
+   * - deinterleaver
+     - 137 frames of 8 slots: a superframe without decode, a restart at
+       each of the eight frame positions (core reset, frame without decode,
+       map change with two codewords waiting, frame out of sequence), two
+       codewords held back to back by rs_ready, and a slot number of 52.
+     - Every codeword byte and field matches the frames sent, and
+       output_valid matches the fill. The memory holds every byte at its
+       address of "Stream memory map", no access goes beyond word 19,519
+       and no word is read and written at one edge. 470 data and 12 TMCC
+       codewords. Each restart gives 24 data codewords from the three
+       frames after the fill, and the superframe without decode gives its
+       TMCC codeword alone. The first byte leaves 6 cycles after the last
+       byte of its slot, and codewords held back follow 4 cycles apart.
+   * - frame_carrier (``frame_sync`` and ``carrier_recovery`` as in
+       ``vitrel_dem``)
+     - Acquire, from 1,436 symbols before the sync word of frame 7, with
+       symbols 1 to 4 cycles apart and in every cycle. Candidate, whose
+       confirming sync word in frame 6 keeps only its first symbol. Carrier
+       at 37 degrees and 15 kHz.
+     - The testbench returns a superframe's TMCC once the first sync
+       symbols leaving ``carrier_recovery`` show it whole from position 0.
+       Every output tag matches the frame layout and the map, every first
+       sync symbol carries its frame's fields, and frame_lock,
+       superframe_lock and map_valid change within three symbols of the
+       places that "Frame sync" gives. Lock is
+       declared in frame 8, which leaves with position 0, and decode starts
+       in frame 16. In the candidate run frame 6 leaves with decode 0 and
+       tag 0 after its sync word. carrier_lock comes at burst 18, and the
+       EVM of the data symbols is 1.06%.
+
+These testbenches don't repeat every figure that the unit sections quote. The
+decoded bit error table in "Traceback", the bit-true model comparisons of
+``frame_sync`` and ``carrier_recovery`` with their map, carrier and noise
+runs, and the acquisition trials in "Timing recovery" come from testbenches
+that were run while the units were written and are not kept, so those figures
+can't be reproduced from a checkout. The peak of 4 entries that "Symbol
+spacing and the step FIFO" quotes came from an earlier stimulus.
 
 Besides the sign-off checks, the project's own scripts measure the starting
 utilization, clock insertion and skew, the hold-buffer share (under 8% of the
