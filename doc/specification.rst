@@ -1833,11 +1833,11 @@ runs.
        edge after it. Every filter output matches the coefficients and
        comes 4 cycles after its input, and the first symbol after a core
        reset follows the seventh filtered sample. Over 24,000 symbols a
-       run, about 0.05%, 11.3% and 88.6% of the spacings are 1, 2 and 3
+       run, about 0.06%, 11.3% and 88.6% of the spacings are 1, 2 and 3
        cycles, and no window of 1 to 8 cycles holds more than 1, 2, 2, 2,
        3, 3, 3 and 4 symbols. The FIFO holds at most 3 words, and
        sample_valid rises 3 cycles after the write. Lock (EVM below 8%)
-       comes within 1,600 symbols of each start, at 2.9 to 5.5% EVM.
+       comes within 1,600 symbols of each start, at 2.9 to 5.6% EVM.
    * - deinterleaver
      - 137 frames of 8 slots: a superframe without decode, a restart at
        each of the eight frame positions (core reset, frame without decode,

@@ -2,10 +2,8 @@
 # Unit testbenches
 #
 # Usage: tests/units/run.sh [UNIT...]
-# Builds each unit testbench with Verilator and runs it once for each of its
-# settings. A run passes when it exits 0 and prints "UNIT: PASS" with no
-# error line. An overload run passes only when the RTL's own assertion stops
-# it, which shows that the assertions are compiled in.
+# An overload run passes only when the RTL's own assertion stops it, which
+# shows that the assertions are compiled in.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

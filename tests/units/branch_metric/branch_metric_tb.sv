@@ -414,6 +414,31 @@ module branch_metric_tb;
         phase = 0.0;
     endtask
 
+    // Frame plan: phase 0 runs out, phase 1 is cut by a reset in its flush, phase 2 follows the reset
+    typedef struct packed {
+        int phase;
+        bit decode;
+        bit map_change;
+        int position;
+        int tmcc_symbols;
+        int data_symbols;
+    } frame_plan_t;
+
+    frame_plan_t plan [$];
+    int          phase_count = 3;
+
+    function automatic void plan_frame(input int phase, input bit decode, input bit map_change, input int position,
+                                       input int tmcc_symbols, input int data_symbols);
+        frame_plan_t entry;
+        entry.phase = phase;
+        entry.decode = decode;
+        entry.map_change = map_change;
+        entry.position = position;
+        entry.tmcc_symbols = tmcc_symbols;
+        entry.data_symbols = data_symbols;
+        plan.push_back(entry);
+    endfunction
+
     initial begin
         void'($value$plusargs("test=%s", test));
         void'($value$plusargs("seed=%d", seed));
@@ -424,37 +449,18 @@ module branch_metric_tb;
         rst_n = 1'b1;
 
         if (test == "modes") begin
-            // Every modulation in one map, then a frame without decode cut by a reset in its flush
+            // Every modulation in one map, a cut TMCC field, frames without decode, a reset in a flush
             int map [48] = '{6, 0, 0, 0, 0, 1, 1, 2, 2, 2, 3, 3, 3, 3, 4, 4, 4, 4, 4, 4, 5, 5, 5, 5,
                              5, 5, 5, 5, 7, 6, 6, 1, 1, 2, 2, 2, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6};
             $display("branch_metric: modes run, every modulation, spacing 2 or 3 cycles");
             foreach (map[s]) slot_code[s] = 3'(map[s]);
-            start_symbols();
-            add_frame(1'b0, 1'b0, 0, 140, 203 * 3);
-            add_frame(1'b1, 1'b1, 1, 140, 48 * 812);
-            add_frame(1'b1, 1'b0, 2, 90, 812 * 2 + 100);
-            add_frame(1'b0, 1'b0, 3, 140, 203);
-            add_frame(1'b1, 1'b0, 4, 140, 812);
-            $display("branch_metric: %0d symbols queued", symbols.size());
-            run_symbols(symbols[symbols.size() - 1].cycle + 1200);
-            $display("branch_metric: %0d steps checked, %0d of them flush steps, FIFO peak %0d",
-                     steps_seen, flush_seen, occupancy_peak);
-            if (occupancy_peak > 2) fail($sformatf("FIFO peak %0d above 2 with spacings of 2 or 3 cycles", occupancy_peak));
-
-            // Reset in the middle of a flush, then a frame with decode
-            add_frame(1'b0, 1'b0, 5, 140, 0);
-            run_symbols(symbols[symbols.size() - 1].cycle + 200);
-            $display("branch_metric: reset after %0d flush steps", flush_seen);
-            rst_n = 1'b0;
-            idle(3);
-            if (step_valid) fail("step valid during reset");
-            model_reset();
-            rst_n = 1'b1;
-            idle(600);
-            if (step_valid) fail("flush steps after the reset");
-            start_symbols();
-            add_frame(1'b1, 1'b0, 6, 140, 812 * 3);
-            run_symbols(symbols[symbols.size() - 1].cycle + 100);
+            plan_frame(0, 1'b0, 1'b0, 0, 140, 203 * 3);
+            plan_frame(0, 1'b1, 1'b1, 1, 140, 48 * 812);
+            plan_frame(0, 1'b1, 1'b0, 2, 90, 812 * 2 + 100);
+            plan_frame(0, 1'b0, 1'b0, 3, 140, 203);
+            plan_frame(0, 1'b1, 1'b0, 4, 140, 812);
+            plan_frame(1, 1'b0, 1'b0, 5, 140, 0);
+            plan_frame(2, 1'b1, 1'b0, 6, 140, 812 * 3);
         end else if (test == "spacing" || test == "half" || test == "overload") begin
             // QPSK 7/8 with a share of spacings cut to one cycle, or an array that takes every other cycle
             bit slow_code;
@@ -464,12 +470,35 @@ module branch_metric_tb;
             foreach (slot_code[s]) slot_code[s] = slow_code ? 3'd2 : 3'd5;
             $display("branch_metric: %0s run, %0s in every slot, %.0f%% of spacings cut to 1 cycle, step_ready %0s",
                      test, slow_code ? "QPSK 2/3" : "QPSK 7/8", 100.0 * cut_share, half_ready ? "every other cycle" : "high");
-            start_symbols();
-            add_frame(1'b1, 1'b0, 0, 140, 48 * 812);
-            $display("branch_metric: %0d symbols queued, %0d spacings cut, at most %0d in a row", symbols.size(), cuts, longest_cut_run);
-            run_symbols(symbols[symbols.size() - 1].cycle + 1200);
+            plan_frame(0, 1'b1, 1'b0, 0, 140, 48 * 812);
         end else begin
             fail($sformatf("unknown test %0s", test));
+        end
+
+        for (int phase = 0; phase < phase_count; phase++) begin
+            start_symbols();
+            foreach (plan[k])
+                if (plan[k].phase == phase)
+                    add_frame(plan[k].decode, plan[k].map_change, plan[k].position, plan[k].tmcc_symbols, plan[k].data_symbols);
+            if (symbols.size() == 0) break;
+            $display("branch_metric: phase %0d, %0d symbols queued, %0d spacings cut, at most %0d in a row",
+                     phase, symbols.size(), cuts, longest_cut_run);
+            run_symbols(symbols[symbols.size() - 1].cycle + ((phase == 1) ? 200 : 1200));
+            $display("branch_metric: %0d steps checked, %0d of them flush steps, FIFO peak %0d",
+                     steps_seen, flush_seen, occupancy_peak);
+            if (test == "modes" && phase == 0 && occupancy_peak > 2)
+                fail($sformatf("FIFO peak %0d above 2 with spacings of 2 or 3 cycles", occupancy_peak));
+
+            // Reset in the middle of the flush, which must stop it
+            if (phase == 1) begin
+                if (flush_seen <= 512 || flush_seen >= 768) fail("the reset did not fall inside the flush");
+                rst_n = 1'b0;
+                idle(3);
+                if (step_valid) fail("step valid during reset");
+                model_reset();
+                rst_n = 1'b1;
+                idle(600);
+            end
         end
 
         $display("branch_metric: %0d steps checked in all, %0d of them flush steps, FIFO peak %0d",

@@ -228,9 +228,7 @@ module deinterleaver_tb;
     // Check the stream memory image of a received frame at the addresses of the memory map
     function automatic void check_image(input int frame, input bit decode);
         int position;
-        int checked;
         position = position_of(frame);
-        checked = 0;
         for (int i = 0; i < 8; i++) begin
             int address;
             address = TMCC_BASE + 64 * (superframe_of(frame) % 2) + 8 * position + i;
@@ -249,7 +247,6 @@ module deinterleaver_tb;
                         fail($sformatf("byte %0d of slot %0d of frame %0d is not at byte address %0d", b, slot, frame, address));
                         break;
                     end
-                    checked++;
                 end
             end
         end
@@ -422,78 +419,128 @@ module deinterleaver_tb;
         idle(10);
     endtask
 
-    // Send frames in sequence, from a first frame to a last one
-    task automatic send_run(input int first, input int last, input bit decode);
-        for (int frame = first; frame <= last; frame++) send_frame(frame, decode, 1'b0);
-    endtask
+    // Frame plan: every frame sent, with what happens around it
+    typedef struct packed {
+        int frame;
+        bit decode;
+        bit map_change;
+        bit reset_before;
+        bit hold_last_slot;
+        bit hold_two_slots;
+        bit wide_slots;
+        bit count_start;
+        bit count_end;
+        bit tmcc_alone;
+        int restart_cause;
+    } plan_t;
 
-    initial begin
+    plan_t plan [$];
+
+    function automatic void plan_frame(input int frame, input bit decode);
+        plan_t entry;
+        entry = '0;
+        entry.frame = frame;
+        entry.decode = decode;
+        entry.restart_cause = -1;
+        plan.push_back(entry);
+    endfunction
+
+    function automatic void plan_frames(input int first, input int last, input bit decode);
+        for (int frame = first; frame <= last; frame++) plan_frame(frame, decode);
+    endfunction
+
+    // A superframe without decode, a restart at each of the eight frame positions, then held codewords and slot 52
+    function automatic void make_plan();
         int frame;
         int restart_position [8] = '{3, 0, 6, 1, 7, 4, 2, 5};
+        plan_frames(5, 17, 1'b0);
+        plan[plan.size() - 1].tmcc_alone = 1'b1;
+        frame = 18;
+        for (int r = 0; r < 8; r++) begin
+            int restart;
+            restart = frame + 3 + (restart_position[r] - position_of(frame + 3) + 8) % 8;
+            case (r % 4)
+                0: begin
+                    plan_frames(frame, restart, 1'b1);
+                    plan[plan.size() - 1].reset_before = 1'b1;
+                end
+                1: begin
+                    plan_frames(frame, restart - 1, 1'b1);
+                    plan_frame(restart, 1'b0);
+                    restart++;
+                    plan_frame(restart, 1'b1);
+                end
+                2: begin
+                    plan_frames(frame, restart, 1'b1);
+                    plan[plan.size() - 2].hold_last_slot = 1'b1;
+                    plan[plan.size() - 1].map_change = 1'b1;
+                end
+                3: begin
+                    plan_frames(frame, restart - 3, 1'b1);
+                    plan_frame(restart, 1'b1);
+                end
+            endcase
+            plan[plan.size() - 1].restart_cause = r % 4;
+            plan[plan.size() - 1].count_start = 1'b1;
+            plan_frames(restart + 1, restart + 9, 1'b1);
+            plan[plan.size() - 1].count_end = 1'b1;
+            frame = restart + 10;
+        end
+        plan_frames(frame, frame + 2, 1'b1);
+        plan[plan.size() - 3].hold_two_slots = 1'b1;
+        plan[plan.size() - 2].wide_slots = 1'b1;
+        plan[plan.size() - 1].wide_slots = 1'b1;
+    endfunction
+
+    initial begin
+        int codewords_at_restart;
         string cause [4] = '{"core reset", "frame without decode", "map change", "frame out of sequence"};
         void'($value$plusargs("seed=%d", seed));
         seed_random(seed);
-        slots_in_frame = '{0, 1, 2, 3, 44, 45, 46, 47};
+        make_plan();
         model_reset();
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
         ready_random = 1'b1;
+        $display("deinterleaver: %0d frames planned, frames without decode from position 5 first", plan.size());
 
-        // After reset, frames without decode for a superframe: only the TMCC codeword leaves
-        $display("deinterleaver: frames without decode from position 5, TMCC of superframe 1");
-        send_run(5, 17, 1'b0);
-        $display("deinterleaver: %0d TMCC codewords, %0d data codewords, output_valid %0d", tmcc_codewords, data_codewords, output_valid);
-        if (tmcc_codewords != 1 || data_codewords != 0) fail("the TMCC codeword of superframe 1 did not leave alone");
+        foreach (plan[p]) begin
+            plan_t entry;
+            entry = plan[p];
+            if (entry.reset_before) core_reset();
+            if (entry.restart_cause >= 0)
+                $display("deinterleaver: restart by %0s at frame %0d, position %0d",
+                         cause[entry.restart_cause], entry.frame, position_of(entry.frame));
+            if (entry.map_change && (rs_ready || expected_data.size() != 1))
+                fail("no codeword waits before the map change");
+            if (entry.wide_slots) slots_in_frame = '{0, 1, 2, 3, 44, 45, 46, 47, 52};
+            else slots_in_frame = '{0, 1, 2, 3, 44, 45, 46, 47};
 
-        // A restart at each of the eight frame positions, each followed by ten frames
-        frame = 18;
-        for (int r = 0; r < 8; r++) begin
-            int restart;
-            int codewords_at_restart;
-            restart = frame + 3 + (restart_position[r] - position_of(frame + 3) + 8) % 8;
-            $display("deinterleaver: restart by %0s at frame %0d, position %0d", cause[r % 4], restart, position_of(restart));
-            case (r % 4)
-                0: begin
-                    send_run(frame, restart - 1, 1'b1);
-                    core_reset();
-                    send_frame(restart, 1'b1, 1'b0);
-                end
-                1: begin
-                    send_run(frame, restart - 1, 1'b1);
-                    send_frame(restart, 1'b0, 1'b0);
-                    restart++;
-                    send_frame(restart, 1'b1, 1'b0);
-                end
-                2: begin
-                    // Hold rs_ready low over the restart, so the codewords that wait are dropped
-                    send_run(frame, restart - 2, 1'b1);
-                    hold_ready_frame = 1'b1;
-                    send_frame(restart - 1, 1'b1, 1'b0);
-                    hold_ready_frame = 1'b0;
-                    if (rs_ready || expected_data.size() != 1) fail("no codeword waits before the map change");
-                    send_frame(restart, 1'b1, 1'b1);
-                    rs_ready = 1'b1;
-                    ready_random = 1'b1;
-                end
-                3: begin
-                    send_run(frame, restart - 3, 1'b1);
-                    send_frame(restart, 1'b1, 1'b0);
-                end
-            endcase
-            codewords_at_restart = data_codewords;
-            send_run(restart + 1, restart + 9, 1'b1);
-            frame = restart + 10;
-            $display("deinterleaver: %0d data codewords since the restart, %0d TMCC codewords in all", data_codewords - codewords_at_restart, tmcc_codewords);
-            if (data_codewords - codewords_at_restart != 3 * slots_in_frame.size())
-                fail($sformatf("%0d data codewords after the restart, expected %0d", data_codewords - codewords_at_restart, 3 * slots_in_frame.size()));
+            // Hold rs_ready low from the last slot's end over the map change, so the codeword that waits is dropped
+            hold_ready_frame = entry.hold_last_slot;
+            hold_two_slots = entry.hold_two_slots;
+            send_frame(entry.frame, entry.decode, entry.map_change);
+            hold_ready_frame = 1'b0;
+            hold_two_slots = 1'b0;
+            if (entry.map_change) begin
+                rs_ready = 1'b1;
+                ready_random = 1'b1;
+            end
+
+            if (entry.count_start) codewords_at_restart = data_codewords;
+            if (entry.count_end) begin
+                $display("deinterleaver: %0d data codewords since the restart, %0d TMCC codewords in all",
+                         data_codewords - codewords_at_restart, tmcc_codewords);
+                if (data_codewords - codewords_at_restart != 3 * slots_in_frame.size())
+                    fail($sformatf("%0d data codewords after the restart, expected %0d",
+                                   data_codewords - codewords_at_restart, 3 * slots_in_frame.size()));
+            end
+            if (entry.tmcc_alone) begin
+                $display("deinterleaver: %0d TMCC codewords, %0d data codewords, output_valid %0d",
+                         tmcc_codewords, data_codewords, output_valid);
+                if (tmcc_codewords != 1 || data_codewords != 0) fail("the TMCC codeword of superframe 1 did not leave alone");
+            end
         end
-
-        // Two codewords held by rs_ready leave back to back, and a slot number above 47 is ignored
-        hold_two_slots = 1'b1;
-        send_frame(frame, 1'b1, 1'b0);
-        hold_two_slots = 1'b0;
-        slots_in_frame = '{0, 1, 2, 3, 44, 45, 46, 47, 52};
-        send_run(frame + 1, frame + 2, 1'b1);
         idle(400);
 
         $display("deinterleaver: %0d frames, %0d data and %0d TMCC codewords checked, %0d writes, %0d reads",

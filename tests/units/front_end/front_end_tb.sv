@@ -152,8 +152,8 @@ module front_end_tb;
         return numerator / denominator;
     endfunction
 
-    bit  symbol_sign_i [int];
-    bit  symbol_sign_q [int];
+    bit  symbol_sign_i [$];
+    bit  symbol_sign_q [$];
     real start_phase;
 
     function automatic void adc_sample(input longint number, output logic [7:0] i, output logic [7:0] q);
@@ -167,9 +167,9 @@ module front_end_tb;
         sum_q = 0.0;
         for (int k = nearest - PULSE_SPAN; k <= nearest + PULSE_SPAN + 1; k++) begin
             real weight;
-            if (!symbol_sign_i.exists(k)) begin
-                symbol_sign_i[k] = random_bit();
-                symbol_sign_q[k] = random_bit();
+            while (symbol_sign_i.size() <= k) begin
+                symbol_sign_i.push_back(random_bit());
+                symbol_sign_q.push_back(random_bit());
             end
             weight = pulse(t - real'(k)) * 0.7071067811865476;
             sum_i += symbol_sign_i[k] ? -weight : weight;
@@ -181,13 +181,14 @@ module front_end_tb;
 
     // ADC pins: the value on the pins at edge e is driven 3 ns after edge e - 1
     longint     adc_edges = 0;
-    logic [15:0] pins_at_edge [longint];
-    realtime    edge_time [longint];
+    // Edge e is entry e of each list, entry 0 unused
+    logic [15:0] pins_at_edge [$] = '{16'd0};
+    realtime    edge_time [$] = '{0.0};
 
     always @(posedge clk_adc) begin
         adc_edges++;
-        pins_at_edge[adc_edges] = {adc_i, adc_q};
-        edge_time[adc_edges] = $realtime;
+        pins_at_edge.push_back({adc_i, adc_q});
+        edge_time.push_back($realtime);
         #3;
         adc_sample(adc_edges + 1, adc_i, adc_q);
     end
@@ -327,7 +328,7 @@ module front_end_tb;
                 int offset;
                 offset = 0;
                 for (int k = 3; k <= 4; k++)
-                    if (offset == 0 && pins_at_edge.exists(release_edge + k) && pins_at_edge[release_edge + k] == value)
+                    if (offset == 0 && release_edge + k < pins_at_edge.size() && pins_at_edge[release_edge + k] == value)
                         offset = k;
                 if (offset == 0) fail($sformatf("first sample %h after the reset is not the one at the third or fourth clk_adc edge", value));
                 else begin
@@ -337,7 +338,7 @@ module front_end_tb;
                 end
                 awaiting_first = 1'b0;
             end else begin
-                if (!pins_at_edge.exists(next_sample) || pins_at_edge[next_sample] != value)
+                if (next_sample >= pins_at_edge.size() || pins_at_edge[next_sample] != value)
                     fail($sformatf("sample %h is not the one at clk_adc edge %0d", value, next_sample));
                 next_sample++;
             end

@@ -346,12 +346,11 @@ module traceback_tb;
     logic [63:0] model_decision [$];
     logic [5:0]  model_best [$];
     longint      model_cycle [$];
-    logic [5:0]  trace_state [int];
+    logic [5:0]  trace_state [$];
     int          path_metric [64];
     byte_t       expected [$];
-    int          expected_count;
-    int          bit_errors;
-    longint      bits_checked;
+    int          bit_errors = 0;
+    longint      bits_checked = 0;
 
     // Byte assembly state
     logic [1:0] segment_kind;
@@ -389,7 +388,6 @@ module traceback_tb;
             entry.index = 8'(segment_index);
             entry.frame = segment_frame;
             expected.push_back(entry);
-            expected_count++;
             assembled_bits = 0;
             segment_index++;
             segment_left--;
@@ -466,11 +464,11 @@ module traceback_tb;
             state = model_best[n];
             for (int t = n; t > n - TRACE_DEPTH; t--)
                 state = {state[4:0], (t >= 0) ? model_decision[t][state] : 1'b0};
-            trace_state[n] = state;
-            if (trace_state.exists(n - BLOCK)) begin
+            trace_state.push_back(state);
+            if (trace_state.size() >= 2) begin
                 bit coded [BLOCK];
                 bit uncoded [BLOCK];
-                state = trace_state[n - BLOCK];
+                state = trace_state[trace_state.size() - 2];
                 for (int k = 0; k < BLOCK; k++) begin
                     int t;
                     logic decision;
@@ -567,23 +565,6 @@ module traceback_tb;
         end
     endfunction
 
-    task automatic run_until_drained(input int tail_cycles);
-        longint stop;
-        while (arrivals.size() != 0 || pending.size() != 0) begin
-            @(negedge clk);
-            cycle++;
-            check_outputs();
-            drive_steps();
-        end
-        stop = cycle + tail_cycles;
-        while (cycle < stop) begin
-            @(negedge clk);
-            cycle++;
-            check_outputs();
-            drive_steps();
-        end
-    endtask
-
     task automatic start_stream(input longint start);
         arrivals.delete();
         pending.delete();
@@ -595,6 +576,8 @@ module traceback_tb;
 
     initial begin
         int reset_bytes;
+        int frame_slots [];
+        int phases;
         void'($value$plusargs("code=%d", code));
         void'($value$plusargs("rate=%f", rate));
         void'($value$plusargs("jitter=%f", jitter));
@@ -603,6 +586,8 @@ module traceback_tb;
         noiseless = !$value$plusargs("esn0=%f", esn0);
         sigma = noiseless ? 0.0 : axis_sigma(esn0);
         seed_random(seed);
+        frame_slots = '{0, slots_long, 3, 2, 1};
+        phases = 2;
         if (code != 5 && code != 6) begin
             $fatal(1, "traceback: FAIL, code %0d is not QPSK 7/8 (5) or TC8PSK 2/3 (6)", code);
         end
@@ -610,56 +595,56 @@ module traceback_tb;
                  (code == 6) ? "TC8PSK 2/3" : "QPSK 7/8", rate, jitter,
                  noiseless ? "no noise" : $sformatf("Es/N0 %.1f dB", esn0), slots_long);
 
-        // Reset, then a frame without decode, a full frame with decode and part of the next
+        // Frames 0 to 2 (without decode, a long frame, part of the next) are cut by a reset in the
+        // third slot of frame 2, and frames 3 and 4 follow the reset
         model_reset();
         repeat (5) @(negedge clk);
         cycle = 5;
         rst_n = 1'b1;
-        start_stream(cycle + 10);
-        add_frame(1'b0, 1'b1, 0, 0);
-        add_frame(1'b1, 1'b1, 1, slots_long);
-        $display("traceback: long frame carries %0d data steps in %0d cycles (%.4f a cycle, %.4f inside a block)",
-                 data_steps, data_last_cycle - data_first_cycle + 1,
-                 real'(data_steps) / real'(data_last_cycle - data_first_cycle + 1),
-                 ((code == 6) ? 1.0 : 1.75) * rate / CYCLES_PER_SYMBOL);
-        data_steps = 0;
-        add_frame(1'b1, 1'b0, 2, 3);
-        $display("traceback: %0d symbol arrivals queued, running", arrivals.size());
-
-        // Cut the stream with a reset in the third slot of the last frame
-        begin
-            longint reset_at;
-            reset_at = arrivals[arrivals.size() - 1].cycle - 1000;
-            while (cycle < reset_at) begin
+        for (int phase = 0; phase < phases; phase++) begin
+            longint stop;
+            longint drained;
+            start_stream(cycle + 10);
+            for (int frame = 0; frame < frame_slots.size(); frame++) begin
+                if ((frame >= 3) != (phase == 1)) continue;
+                add_frame(frame != 0, frame == 0 || frame == 1 || frame == 3, frame, frame_slots[frame]);
+                if (frame == 1) begin
+                    $display("traceback: long frame carries %0d data steps in %0d cycles (%.4f a cycle, %.4f inside a block)",
+                             data_steps, data_last_cycle - data_first_cycle + 1,
+                             real'(data_steps) / real'(data_last_cycle - data_first_cycle + 1),
+                             ((code == 6) ? 1.0 : 1.75) * rate / CYCLES_PER_SYMBOL);
+                end
+            end
+            $display("traceback: %0d symbol arrivals queued, running", arrivals.size());
+            stop = (phase == 0) ? arrivals[arrivals.size() - 1].cycle - 1000 : 0;
+            drained = -1;
+            while ((phase == 0) ? cycle < stop : (drained < 0 || cycle < drained + 3000)) begin
                 @(negedge clk);
                 cycle++;
                 check_outputs();
                 drive_steps();
                 if (steps_taken == 20000) $display("traceback: %0d steps taken, %0d bytes checked", steps_taken, bytes_seen);
+                if (drained < 0 && arrivals.size() == 0 && pending.size() == 0) drained = cycle;
             end
-        end
-        $display("traceback: reset at cycle %0d after %0d steps, %0d bytes checked, %0d bytes waiting, %0d bit errors in %0d bits",
-                 cycle, steps_taken, bytes_seen, expected.size(), bit_errors, bits_checked);
-        reset_bytes = bytes_seen;
-        rst_n = 1'b0;
-        repeat (8) begin
-            @(negedge clk);
-            cycle++;
-            if (byte_valid || decision_valid) fail("output valid during reset");
-        end
-        model_reset();
-        decisions_seen = 0;
-        best_due.delete();
-        best_cycle.delete();
-        step_valid = 1'b0;
-        ready_at_edge = 1'b0;
-        rst_n = 1'b1;
+            if (phase == 1) break;
 
-        // After the reset, two frames with decode
-        start_stream(cycle + 3);
-        add_frame(1'b1, 1'b1, 3, 2);
-        add_frame(1'b1, 1'b0, 4, 1);
-        run_until_drained(3000);
+            $display("traceback: reset at cycle %0d after %0d steps, %0d bytes checked, %0d bytes waiting, %0d bit errors in %0d bits",
+                     cycle, steps_taken, bytes_seen, expected.size(), bit_errors, bits_checked);
+            reset_bytes = bytes_seen;
+            rst_n = 1'b0;
+            repeat (8) begin
+                @(negedge clk);
+                cycle++;
+                if (byte_valid || decision_valid) fail("output valid during reset");
+            end
+            model_reset();
+            decisions_seen = 0;
+            best_due.delete();
+            best_cycle.delete();
+            step_valid = 1'b0;
+            ready_at_edge = 1'b0;
+            rst_n = 1'b1;
+        end
 
         $display("traceback: %0d steps taken, %0d bytes checked (%0d after the reset), step queue peak %0d",
                  steps_taken, bytes_seen, bytes_seen - reset_bytes, queue_peak);
