@@ -59,6 +59,8 @@ if ! command -v verilator > /dev/null; then
     exit 1
 fi
 
+echo "units: $(verilator --version)"
+
 # Build the testbenches, four at a time with one compile job each
 build_unit() {
     local unit=$1

@@ -115,16 +115,21 @@ module branch_metric_tb;
 
     // Symbol values: half nominal with noise, half anywhere on the bus
     function automatic void symbol_value(input int kind, input int code, output logic [7:0] i, output logic [7:0] q);
+        real sign_i;
+        real sign_q;
         if (random_bit()) begin
             i = 8'(random_word());
             q = 8'(random_word());
         end else if (kind == 4 && code == 6) begin
             tc8psk_point(int'(random_word() % 8), 12.0, i, q);
         end else if (kind == 4 && code >= 1 && code <= 5) begin
-            i = to_bus((random_bit() ? 45.25 : -45.25) + 12.0 * random_gaussian());
-            q = to_bus((random_bit() ? 45.25 : -45.25) + 12.0 * random_gaussian());
+            sign_i = random_bit() ? 45.25 : -45.25;
+            i = to_bus(sign_i + 12.0 * random_gaussian());
+            sign_q = random_bit() ? 45.25 : -45.25;
+            q = to_bus(sign_q + 12.0 * random_gaussian());
         end else begin
-            i = to_bus((random_bit() ? 64.0 : -64.0) + 12.0 * random_gaussian());
+            sign_i = random_bit() ? 64.0 : -64.0;
+            i = to_bus(sign_i + 12.0 * random_gaussian());
             q = to_bus(12.0 * random_gaussian());
         end
     endfunction

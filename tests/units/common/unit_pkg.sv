@@ -21,7 +21,8 @@ package unit_pkg;
     endfunction
 
     function automatic real random_uniform();
-        return (real'(random_word()) + 0.5) / 4294967296.0;
+        // Take 31 bits, which every simulator converts to a positive real
+        return (real'(int'(random_word() >> 1)) + 0.5) / 2147483648.0;
     endfunction
 
     function automatic real random_gaussian();

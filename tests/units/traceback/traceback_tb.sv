@@ -184,11 +184,15 @@ module traceback_tb;
             step_t entry;
             bit information;
             logic [1:0] coded;
+            logic [4:0] soft_x;
+            logic [4:0] soft_y;
             information = (step < 64) ? random_bit() : 1'b0;
             coded = encoder_output(encoder_state, information);
             encoder_state = encoder_next(encoder_state, information);
             entry = '0;
-            entry.metrics = label_metrics(received_bit(coded[1], 64.0), received_bit(coded[0], 64.0));
+            soft_x = received_bit(coded[1], 64.0);
+            soft_y = received_bit(coded[0], 64.0);
+            entry.metrics = label_metrics(soft_x, soft_y);
             entry.source_coded = information;
             if (step == 0) begin
                 entry.restart   = restart;
