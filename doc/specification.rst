@@ -1873,8 +1873,10 @@ decoded bit error table in "Traceback", the bit-true model comparisons of
 ``frame_sync`` and ``carrier_recovery`` with their map, carrier and noise
 runs, and the acquisition trials in "Timing recovery" come from testbenches
 that were run while the units were written and are not kept, so those figures
-can't be reproduced from a checkout. The peak of 4 entries that "Symbol
-spacing and the step FIFO" quotes came from an earlier stimulus.
+can't be reproduced from a checkout. The step FIFO peak of 4 entries that
+"Symbol spacing and the step FIFO" and "Branch metrics" quote also came from
+the earlier branch_metric testbench, and the present one reaches 5 with one of
+its two seeds.
 
 Besides the sign-off checks, the project's own scripts measure the starting
 utilization, clock insertion and skew, the hold-buffer share (under 8% of the
