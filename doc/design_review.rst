@@ -327,3 +327,62 @@ Findings
        frame 16 after lock in frame 8), both top-level runs (first packet
        from the first decoded frame)
      - passes
+
+.. list-table:: Findings against the requirements after RTL freeze
+   :header-rows: 1
+   :widths: 5 24 7 26 22 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R22
+     - The deinterleaver spread 21,536 words (86,144 bytes) over the whole
+       15-bit stream memory space, up to word 31,747. A chip that provides
+       the contiguous 78 KB of the requirements would lose data.
+     - high
+     - The eight frames (77,952 bytes) are packed from address 0, four bytes
+       to a word in arrival order (2,436 words a frame), with the TMCC bytes
+       in the 32 words above them. Every address the block drives is at most
+       19,519. Each read returns one byte, 0.085 reads a cycle.
+     - both top-level runs, whose stream memory holds 19,968 words and fails
+       the run on an address beyond it or on a read and a write of one word
+       at one edge, ``make unit-tests`` deinterleaver
+     - passes, 52.171 Mb/s. Each of the two bench checks was seen to fail
+       on a copy of the RTL with a wrong frame pitch and with a forced
+       collision
+   * - R23
+     - The carrier symbol buffer M1 held 256 symbols, each with a 16-bit tag,
+       where the requirements have one 256x32 macro hold 512 symbols for the
+       phase interpolation between bursts.
+     - medium
+     - M1 holds 512 symbols of 8-bit I and Q, two to a word. The tag is made
+       again after the one-block delay from the block position and the frame
+       fields, with no tag bits stored per symbol.
+     - both top-level runs, ``make unit-tests`` frame_carrier (every first
+       sync symbol's tag checked)
+     - passes, 52.171 Mb/s
+   * - R24
+     - The requirements bound the carrier loop from burst phase error to
+       derotator update at 8 core cycles. The specification gave 2, and
+       nothing checked it.
+     - low
+     - An assertion in the bench checks that every update of the derotator's
+       start phase and slope comes exactly 2 cycles after a registered burst
+       phase error, and that no update comes otherwise.
+     - both top-level runs
+     - passes. The assertion was seen to fire on a copy that delays the
+       update by one cycle
+   * - R25
+     - One buffer drove clk0 and clk1 of a macro on opposite macro edges and
+       arrived after the write registers once extracted, so macro input hold
+       failed by up to 0.257 ns (run r07).
+     - high
+     - Each SRAM clock pin has its own buffer beside it. clk0's buffer hangs
+       on the macro's leaf with the write gate, delayed to 0.05 ns ahead of
+       its write registers' mean. clk1's buffer joins the register tree
+       beside the read registers and is balanced like a leaf.
+     - insertion and skew script at every corner, sign-off slack check
+     - open until the routed run r09 is signed off
