@@ -369,9 +369,10 @@ Findings
        derotator update at 8 core cycles. The specification gave 2, and
        nothing checked it.
      - low
-     - An assertion in the bench checks that every update of the derotator's
-       start phase and slope comes exactly 2 cycles after a registered burst
-       phase error, and that no update comes otherwise.
+     - An assertion in carrier_recovery, which every simulation runs,
+       checks that every update of the derotator's start phase and slope
+       comes exactly 2 cycles after a registered burst phase error, and that
+       no update comes otherwise.
      - both top-level runs
      - passes. The assertion was seen to fire on a copy that delays the
        update by one cycle
