@@ -67,7 +67,7 @@ echo "reset_x: elaborating ${#rtl[@]} RTL files from $tree"
 yosys -q -l "$build/yosys.log" -p "
     read_liberty -lib $liberty
     read_verilog -lib ${models[*]}
-    read_slang --top vitrel_dem ${rtl[*]}
+    read_slang --top vitrel_dem --ignore-assertions ${rtl[*]}
     hierarchy -top vitrel_dem
     proc
     chformal -remove
