@@ -1218,11 +1218,12 @@ repair) plus the six macros, over the core area.
    * - Snapped core
      - 2,460.08 x 1,640.16 um, 4.035 mm2, 43.98%
 
-The core is recomputed from the first synthesis, snapped to whole rows and
-sites, and fixed at RTL freeze. Macros are then placed from the snapped core
-edges. The coordinates below are on the estimated core.
+The core is recomputed from the synthesis of the frozen RTL, snapped to whole
+rows and sites, and fixed at RTL freeze. The outline below was sized in run
+r04 and is the one that every later run uses. The locked limits hold the die
+area between 4,100,000 and 4,148,000 um2.
 
-.. list-table:: Outline at RTL freeze (RTL commit 332a4ab, run r06)
+.. list-table:: Outline at RTL freeze (RTL commit 332a4ab)
    :header-rows: 1
 
    * - Item
@@ -1239,77 +1240,127 @@ edges. The coordinates below are on the estimated core.
 Macros
 ~~~~~~
 
-The macros stand in two rows 100 um inside the north and south core edges,
-with channels of about 80 um between them and a halo of about 10 um, so that
-the strips and channels hold cells. North-row macros are flipped (MX) and
-south-row macros are upright (R0), so that the read ports face the logic band
-between the rows. The write ports face the strips, where each macro's port 0
-gets a register stage on its outer side, clocked from the same leaf as clk0.
+The macros form an L along the north and east core edges. M1, M2 and M3
+stand in a row along the north edge, all flipped (MX). M5, M6 and M4 stand in
+a column along the east edge, from south to north, with M5 and M4 upright
+(R0) and M6 flipped (MX). The rest of the core is open to the logic. Of the
+three arrangements that were placed and
+taken through the clock tree stage, this one gave the lowest clk_core
+insertion (run r08).
+
+Places are given from the core origin and sit on the site and row grid. The
+flow reads them from the ``L`` entry of ``floorplans`` in
+``flow/config.tcl``, places each macro by its instance name, and stops if a
+macro of the netlist has no place or a named instance is not one of the
+SRAMs.
 
 .. list-table:: Macro placement
    :header-rows: 1
 
    * - Macro
-     - Row, orientation
+     - Instance
+     - Orientation
      - Lower left (um)
      - Extent x (um)
      - Extent y (um)
    * - M1 carrier buffer
-     - south, R0
-     - (354, 100)
-     - 354 to 833.78
-     - 100 to 497.5
-   * - M5 TS FIFO
-     - south, R0
-     - (914, 100)
-     - 914 to 1,597.1
-     - 100 to 516.54
-   * - M6 TS FIFO
-     - south, R0
-     - (1,677, 100)
-     - 1,677 to 2,360.1
-     - 100 to 516.54
+     - ``u_carrier_recovery.symbol_buffer.macro``
+     - MX
+     - (45.54, 1,185.92)
+     - 45.54 to 525.32
+     - 1,185.92 to 1,583.42
    * - M2 survivors, even
-     - north, MX
-     - (600, 1,142.5)
-     - 600 to 1,079.78
-     - 1,142.5 to 1,540
+     - ``u_traceback.survivor_even.macro``
+     - MX
+     - (585.58, 1,185.92)
+     - 585.58 to 1,065.36
+     - 1,185.92 to 1,583.42
    * - M3 survivors, odd
-     - north, MX
-     - (1,160, 1,142.5)
-     - 1,160 to 1,639.78
-     - 1,142.5 to 1,540
+     - ``u_traceback.survivor_odd.macro``
+     - MX
+     - (1,125.62, 1,185.92)
+     - 1,125.62 to 1,605.40
+     - 1,185.92 to 1,583.42
+   * - M5 TS FIFO, low
+     - ``u_ts_fifo.packet_buffer_low.macro``
+     - R0
+     - (1,725.00, 59.84)
+     - 1,725.00 to 2,408.10
+     - 59.84 to 476.38
+   * - M6 TS FIFO, high
+     - ``u_ts_fifo.packet_buffer_high.macro``
+     - MX
+     - (1,725.00, 576.64)
+     - 1,725.00 to 2,408.10
+     - 576.64 to 993.18
    * - M4 RS buffer
-     - north, MX
-     - (1,905, 1,093.5)
-     - 1,905 to 2,360.3
-     - 1,093.5 to 1,539.96
+     - ``u_rs_decoder.codeword_buffer.macro``
+     - R0
+     - (1,952.70, 1,093.44)
+     - 1,952.70 to 2,408.00
+     - 1,093.44 to 1,539.90
 
-The channels are 80.2 um (M1 to M5, M2 to M3) and 79.9 um (M5 to M6), and
-265.2 um between M3 and M4, where the deinterleaver sits under the SM\_ pins.
-The strips are 100 um on the north and south and 99.8 to 100 um on the east.
-The band between the rows is 577 um tall under M4, 626 um under M3 and 645 um
-between M1 and M2.
+The channels are 60.26 um between the north-row macros (M1 to M2, M2 to M3)
+and 100.26 um between the macros of the east column (M5 to M6, M6 to M4).
+M3 ends 119.60 um west of M5 and M6 and 347.30 um west of M4, and the SM\_
+pins lie above that gap. The strips between the macros and the core edges
+are 45.54 um on the west of M1, 62.18 um on the north of the row, 59.84 um on
+the south of M5, 60.26 um on the east of M5 and M6, 60.36 um on the east of
+M4 and 105.70 um on the north of M4.
 
-.. list-table:: Regions
+Every macro has a halo of 10 um that holds no row and no cell. The placement
+stage puts a soft blockage in every channel of 120 um or less between two
+macros that face each other, so that global placement keeps cells out of the
+channels, which routing needs at their mouths. In this floorplan that covers
+the four channels of 60.26 and 100.26 um. M3 and the east column do not face
+each other, so the gap between them is open to cells.
+
+In R0 the LEF puts port 0 on the south and west edges of a macro and port 1
+mostly on the north and east edges. MX mirrors the macro north to south, so
+in the north row the two ports trade the north and south edges. Port 0 only
+writes and port 1 only reads.
+
+.. list-table:: Macro port sides as placed
    :header-rows: 1
 
-   * - Logic
-     - Place
-   * - Front end, frame sync
-     - west of the band and west of M2, next to the ADC pins
-   * - Carrier recovery
-     - band above M1
-   * - Branch metrics, ACS array, traceback
-     - band under M2 and M3, the ACS array as one region near (1,120, 800)
-   * - Deinterleaver, descrambler
-     - under the SM\_ pins, between M3 and M4 (x 1,640 to 1,905)
-   * - RS decoder, TS FIFO control, TS output
-     - east of the band, TS pins on the east edge
-   * - Configuration and status registers
-     - in the band, west of centre
-   * - Ring transport, scan ports
-     - southwest, west of M1
+   * - Macro
+     - Write data (din0, wmask0)
+     - Write control (csb0, web0, most of addr0), clk0
+     - Read data (dout1)
+     - Read control (csb1, addr1), clk1
+   * - M1, M2, M3 (MX)
+     - north, towards the north strip
+     - west, clk0 on the north edge at the west corner
+     - south, towards the logic
+     - east, clk1 on the south edge at the east corner
+   * - M5 (R0)
+     - south, towards the south strip
+     - west, towards the logic
+     - north, into the M5 to M6 channel
+     - east, clk1 on the north edge at the east corner
+   * - M6 (MX)
+     - north, into the M6 to M4 channel
+     - west, towards the logic
+     - south, into the M5 to M6 channel
+     - east, clk1 on the south edge at the east corner
+   * - M4 (R0)
+     - south, into the M6 to M4 channel
+     - west, towards the logic
+     - north, towards the north strip
+     - east, clk1 on the east edge
+
+Some address bits sit on another edge. In the north row addr0[0] is on the
+north edge, and addr1 has three bits on the east edge, four on the north edge
+and one on the south edge. M5 and M6 have two addr0 bits on the write data
+edge and two addr1 bits on each of the read data edge and the opposite edge.
+M4 has three addr0 bits on the south edge and three addr1 bits on the north
+edge. Each wrapper registers its write port one cycle ahead of the macro, and
+those registers are clocked from the macro's own leaf (see "Clock trees").
+
+The placer puts the logic in a band under the north row, from the ADC pins on
+the west edge to the east column, and in the gap between M3 and M4 under the
+SM\_ pins. The south-west of the core stays almost empty, because the cells
+follow the macro pins and the port pins (run r08).
 
 Pins
 ~~~~
@@ -1319,8 +1370,8 @@ ADC port in the middle of the west edge, the SM\_ port on the north edge east
 of centre, the TS port in the middle of the east edge, the ring port on the
 west half of the south edge and the scan port at its west end. Pins on the
 north and south edges use met2, pins on the east and west edges met3. Signals
-route on met1 to met4, and the power grid uses met4 and met5. A script places
-the macros, finding them by master name, and places the pins by edge.
+route on met1 to met4, and the power grid uses met4 and met5. The floorplan
+script places the pins by edge from ``pin_groups`` in ``flow/config.tcl``.
 
 Clock trees
 -----------
