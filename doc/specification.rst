@@ -1376,67 +1376,152 @@ script places the pins by edge from ``pin_groups`` in ``flow/config.tcl``.
 Clock trees
 -----------
 
-clk_core enters at the southwest corner, but most of its loads (the ACS
-array, M2 to M6 and the TS outputs) are east of centre. Its ``clock_mux`` sits
-next to the pin and drives a placed trunk of clock buffers to a tap at the
-centre of the core sinks' bounding box, near (1,230, 820). The tree builder
-starts at that tap, and no sink hangs off the trunk before it, so western and
-eastern sinks see the same insertion and no branch is longer than about
-1.6 mm.
+clk_core enters at the southwest corner, but most of its sinks lie in the
+band under the north row and at the macros in the north and east. The tree
+therefore carries the clock on one wire to a tap at the centre of the core
+sinks' bounding box, and builds the tree from there, so that western and
+eastern sinks see the same number of stages. ``flow/cts.tcl`` builds it
+from placed cells, stage by stage.
 
-.. list-table:: clk_core insertion budget at ss, 100 C, 1.60 V
+.. list-table:: clk_core tree
    :header-rows: 1
 
    * - Stage
+     - Cell
+     - Drives
+     - Place
+   * - Root multiplexer
+     - mux2_8
+     - the trunk inverter
+     - 20 um east of the clk_core pin
+   * - Trunk
+     - clkinv_16
+     - one wire to the four tap inverters
+     - beside the root multiplexer
+   * - Tap
+     - clkinv_16, one for each quadrant of the sinks' box
+     - the two half-quadrant inverters of its quadrant
+     - side by side at the centre of the core sinks' bounding box
+   * - Half quadrant
+     - clkinv_16
+     - the region inverters of one half of the quadrant's sinks
+     - at its loads' centroid
+   * - Region
+     - clkinv_16
+     - up to 12 groups and SRAM leaves within 1,100 um
+     - at its loads' centroid
+   * - Group
+     - clkbuf_16
+     - up to 8 gate clones, ungated leaves and clk1 buffers within 400 um
+     - at its loads' centroid
+   * - Gate clone
+     - sdlclkp_4
+     - up to 8 gated registers within 100 um
+     - at its registers' centroid
+   * - Ungated leaf
+     - clkbuf_4 (up to 8 registers) or clkbuf_8
+     - up to 12 ungated registers within 120 um
+     - at its registers' centroid
+
+A span here is the width plus the height of the loads' bounding box. The
+root multiplexer is the ``clock_mux`` wrapper's cell, upsized from mux2_2,
+which took 0.54 ns at ss to drive the trunk. The trunk has no repeater,
+because a repeater costs more in its own delay than it saves on the wire.
+Each half quadrant takes half of its quadrant's gates and leaves, split
+along the longer side. Every register path passes four inverters (trunk, tap,
+half quadrant and region), a group buffer and a gate clone or leaf, so the
+registers sit at one depth and see the rising edge of the pin. Every clock
+gate of the RTL becomes sdlclkp_4, and a clone with the same clock, enable
+and test enable is added for each further group of its registers, so that a
+gate never drives registers far apart.
+
+Each SRAM gets its own leaf, a clkbuf_16 at its loads' centroid, which joins
+the tree at the region stage beside the groups. It drives the macro's write
+gate and the gate's clones, a clkbuf_2 for the register that drives csb0, and
+a clkbuf_8 beside clk0. clk1 lies on the far side of the macro from clk0, so
+it has a clkbuf_8 of its own beside the pin, which joins a group at the leaf
+stage. No buffer drives both edges of a macro.
+
+The target of the balance is the mean arrival of the gated registers at ss.
+Delay cells (clkdlybuf4s25_1 for a gap of more than 0.5 ns, clkbuf_2 below)
+are put in front of an early buffer until its pins are less than 0.12 ns
+ahead of the target. An SRAM leaf is delayed until its write registers reach
+the target, and its clk0 buffer until clk0 is 0.05 ns ahead of the write
+registers' own mean, so that the macro's input hold keeps a margin at ff.
+The clk1 and csb0 buffers are delayed to the target. Up to three passes then
+put a clkbuf_2 in front of every gate clone or ungated leaf whose registers
+lead the target by more than 0.15 ns. Hold repair follows the balance.
+
+.. list-table:: Slowest branch, L floorplan, ss_100C_1v60, wire estimate after the clock tree stage, no derates (run r08)
+   :header-rows: 1
+
+   * - Stage
+     - Load
      - Delay
-   * - Root multiplexer next to the pin
-     - 0.30 ns
-   * - Trunk, 2.05 mm from (0, 0) to (1,230, 820), clkbuf_16 about every
-       600 um (about 0.6 ns/mm)
-     - 1.25 ns
-   * - Branch, up to 1.6 mm
-     - 0.95 ns
-   * - Clock gate
-     - 0.45 ns
-   * - Final fanout
-     - 0.30 ns
-   * - Total
-     - 3.25 ns
-   * - Total with the 5% late derate
-     - 3.41 ns
-   * - Limit
-     - 3.5 ns
+   * - Root multiplexer (mux2_8)
+     - 0.043 pF
+     - 0.352 ns
+   * - Trunk inverter, 2 mm wire
+     - 0.443 pF (four tap inputs)
+     - 0.378 ns
+   * - Tap inverter of the quadrant
+     - 0.241 pF
+     - 0.515 ns
+   * - Half quadrant
+     - 0.404 pF (up to 8 regions)
+     - 0.482 ns
+   * - Region
+     - 0.126 pF
+     - 0.306 ns
+   * - Group
+     - 0.046 pF
+     - 0.310 ns
+   * - Gate clone
+     - 0.006 pF
+     - 0.306 ns
+   * - Clock pin of the register
+     -
+     - 2.689 ns
 
-The margin is 0.09 ns with the derate, so the first placement run includes a
-trial clock tree, and a result above 3.3 ns moves the floorplan.
+These are estimates on placement wires. Insertion (3.5 ns or less for
+clk_core) and skew (0.7 ns or less for clk_core, 0.5 ns or less for the
+other clocks) are measured from the clock port to every register and macro
+clock pin, at every corner with extracted parasitics, without derates, by
+``make check-routed``. The measured figures are given in the table of
+targets in the Vitrel-DEM README.
 
-The tree as built differs from this budget (runs r06 and r07). One clkinv_16
-beside the root multiplexer drives the trunk as a single wire to a clkinv_16
-on the tap. The tap drives one clkinv_16 for each quadrant of the sinks' box,
-and each quadrant drives up to 12 region inverters, each region up to 8 group
-buffers (clkbuf_16) within 400 um. Each group buffer drives up to 8 clock
-gates or leaves, and every gate is cloned so that each clone drives at most 16
-registers within 150 um directly. Every path therefore passes four inverters,
-a group buffer and a gate or leaf. Each SRAM's leaf joins at the group level
-and drives its write gate and a buffer for clk0 and clk1, so that the macro
-pins and the write registers come out level with the other registers. The
-ECO stage after routing splits the gate clones whose registers see slow clock
-edges. The tree stays above the 3.3 ns at which the plan moves the floorplan,
-and that move has not been made (see the design review, R8). Insertion
-(3.5 ns or less for clk_core) and skew (0.7 ns or less for clk_core, 0.5 ns or
-less for the other clocks) are measured from the clock port to every register
-and macro clock pin, at every corner with extracted parasitics, without
-derates.
+The scan enable is buffered once the gate clones exist, so that every clone
+hangs on the scan enable tree and none on a leaf of it. The tree has buf_4
+stages for up to 24 pins within 200 um, buf_8 for 16 within 800 um, buf_16
+for 8 within 2,500 um and a buf_16 at the scan_en pin. scan_en is constant in
+both modes, so the tree only has to keep the slew within its limits.
 
-The clk_ts divider is clocked by a core leaf next to the TS logic in the
-east, and clk_ts is defined at the gate after the divider flop. The clk_ts
-tree therefore differs from the neighbouring core leaves only by the divider's
-clock-to-output and the ts root multiplexer, and the few clk_core to clk_ts
-paths take their hold buffers there. The clock pins of each macro hang on the
-same subtree as the flops that drive the macro's inputs, to keep macro input
-hold small. The clk_adc and clk_ring trees are local to their regions. clk_adc
-insertion stays below about 1 ns, so that the ADC's 1.2 ns minimum data delay
-needs little hold delay.
+The divider flop (``ts_divided``), the ts root multiplexer and the clk_ts
+reset synchronizer are placed at the centroid of the TS registers on the east
+side, and the divider flop is clocked by the core leaf that serves that area.
+The divider flop drives only the ts root multiplexer, and its other loads (its
+scan successor among them) are taken through a buf_2. clk_ts is defined at
+the multiplexer's output, which drives a clkbuf_8 for TS_CLK beside the TS
+registers and the TS register leaves (up to 12 registers within 120 um). The
+clk_ts tree therefore differs from the neighbouring core leaves only by the
+divider's clock-to-output and the multiplexer, and the few clk_core to clk_ts
+paths take their hold buffers there.
+
+The clk_adc and clk_ring trees are built by the OpenROAD tree builder with
+clkbuf_4, clkbuf_8 and clkbuf_16 and a clkbuf_16 at the root, with registers
+clustered up to 30 within 150 um and clock gates up to 10 within 400 um.
+Each is then balanced to the mean of its own gated registers like the core
+tree. The ADC's 1.2 ns minimum data delay counts from clk_adc at the pin, so
+the adc tree's insertion adds to the hold that hold repair closes at the ADC
+registers.
+
+In shift mode clk_scan reaches the core root multiplexer straight from its
+pin. ``flow/cts_shift.tcl`` carries it to the clk_scan input of the adc, ring
+and ts root multiplexers through clkbuf_16 repeaters at most 1,000 um apart,
+and then adds delay cells (clkdlybuf4s25_1 or clkbuf_2) at each of those
+inputs until the tree's mean shift insertion is within 0.12 ns of the core
+tree's at ss. Functional insertion is unchanged, because only the clk_scan
+input of each multiplexer is delayed.
 
 Power grid
 ----------
