@@ -3,47 +3,73 @@ Vitrel-DEM integration notes
 
 Vitrel-DEM is the ISDB-S demodulator partition of the BS tuner-demodulator
 chip, hardened as one flat sky130hd block named ``vitrel_dem`` with six SRAM
-macros inside. These notes tell you what the chip must provide around it. The
-pins, their budgets and the register map are given in the Vitrel-DEM
-interface specification.
+macros inside. It takes ADC samples on the west edge, keeps its inter-frame
+deinterleaver in the chip's stream memory through the north edge, sends one
+transport stream with its clock from the east edge and is configured over the
+register ring on the south edge. These notes give what the chip must provide
+around the block. What each pin carries, and the register map, are given in
+the Vitrel-DEM interface specification.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-The block is a rectangle of about 2.48 x 1.66 mm around a core of 1.5:1,
-long side east-west. The present floorplan gives a die of 2,475.3 x
-1,659.2 um, and the outline is fixed at RTL freeze. Its pins face the blocks
-it talks to.
+The die is 2,487.68 x 1,667.36 um, long side east-west, with the core at
+(9.66, 10.88) um inside it. The outline is fixed. The 166 signal pins are
+placed in groups that face the blocks they talk to. Pins on the north and
+south edges are on met2, pins on the east and west edges on met3. The LEF
+gives each pin's exact place.
 
 .. list-table:: Pin groups
    :header-rows: 1
 
    * - Edge
+     - Span along the edge (um from the south-west corner)
      - Pins
-     - Layer
-   * - southwest corner
+   * - west
+     - 16.67 to 58.36
      - clk_core, rst_core_n
-     - met2
-   * - west, middle
+   * - west
+     - 733.64 to 933.72
      - clk_adc, rst_adc_n, ADC_I[7:0], ADC_Q[7:0]
-     - met3
-   * - north, east of centre
+   * - north
+     - 1,542.36 to 2,039.90
      - SM_WR_EN, SM_WR_ADDR[14:0], SM_WR_DATA[31:0], SM_RD_EN,
        SM_RD_ADDR[14:0], SM_RD_DATA[31:0]
-     - met2
-   * - east, middle
+   * - east
+     - 750.31 to 917.05
      - TS_CLK, TS_DATA[7:0], TS_VALID, TS_SYNC
-     - met3
-   * - south, west half
+   * - south
+     - 161.70 to 335.84
      - clk_ring, rst_ring_n, RING_IN_DATA[7:0], RING_IN_STROBE,
        RING_OUT_DATA[7:0], RING_OUT_STROBE
-     - met2
-   * - south, westmost
+   * - south
+     - 24.88 to 136.82
      - clk_scan, test_mode, scan_en, scan_in[7:0], scan_out[7:0]
-     - met2
 
-Signals inside the block use met1 to met4, and its power grid uses met4 and
-met5, so chip routing over the block is limited to met5 outside its straps.
+Signals inside the block use met1 to met4 and its power grid uses met4 and
+met5. The LEF obstructs li1 and met1 to met5 over the whole outline, so chip
+wires must go around the block.
+
+Neighbours and supplies
+-----------------------
+
+The block was closed with every input driven by sky130_fd_sc_hd__buf_4 and
+every output loaded with 20 fF. Check any other driver or load at the chip
+level with the block's timing models.
+
+The supply pins are VPWR and VGND, each a set of met5 straps 1.6 um wide at a
+pitch of 54.4 um, running east-west across the whole die (30 VPWR and 31 VGND
+straps). The macros' vccd1 and vssd1 are joined to them inside the block. The
+chip grid must feed the block at the west and east ends of these straps, where
+the block's own IR analysis puts its sources.
+
+The static IR drop limit is 3% of each rail (54 mV at 1.80 V) from the chip's
+supply to any cell, and the drops of the chip grid and the block add. The
+block takes 2% (36 mV) from its feed points, so the chip grid may drop at most
+1% (18 mV) up to them. The specification estimates the block's power at
+48 mW (27 mA) at typical, with each SRAM counted at 3 mW. The IR drop measured
+on the routed block is given in the table of targets and measured results in
+the Vitrel-DEM README.
 
 Clocks
 ------
@@ -54,144 +80,230 @@ Clocks
    * - Clock
      - Source
      - Frequency
-     - Notes
+     - Relation
    * - clk_core
      - chip PLL
      - 83.33 MHz (12.0 ns)
-     - enters at the southwest corner, insertion 3.5 ns or less inside the
-       block
+     -
    * - clk_adc
      - the ADC, with its data
-     - 57.72 MHz
-     - asynchronous to clk_core. The ADC must present data 1.2 to 7.0 ns
-       after clk_adc at the block's pins
+     - 57.72 MHz (17.325 ns)
+     - asynchronous to clk_core
    * - clk_ring
      - the register ring
-     - 20 MHz
-     - asynchronous to the others
+     - 20 MHz (50.0 ns)
+     - asynchronous to clk_core
    * - clk_scan
      - the tester
-     - 25 MHz
-     - shift mode only, drives all four clock trees
+     - 25 MHz (40.0 ns)
+     - shift mode only, drives all four trees
    * - TS_CLK (out)
      - clk_core / 8 inside the block
-     - 10.417 MHz
+     - 10.417 MHz (96.0 ns)
      - forwarded with the TS data
 
-clk_adc and clk_ring may run in any phase and at any small offset from
-clk_core. All their crossings are synchronized inside the block.
+clk_adc and clk_ring may run at any phase and at any small offset from
+clk_core, because every crossing between them is synchronized inside the
+block.
 
-Resets
-------
+The block's clk_core tree starts at the clk_core pin. Its insertion to the
+registers and macro clock pins is limited to 3.5 ns and its skew to 0.7 ns
+(the specification's limits), and the skew of every other tree to 0.5 ns. The
+figures measured on the routed block at ss, tt and ff are given in the table
+of targets and measured results in the Vitrel-DEM README and in the
+Vitrel-DEM hold closure notes. The timing models carry them for each corner
+as the min_clock_tree_path and max_clock_tree_path arcs of each clock pin.
 
-rst_core_n, rst_adc_n and rst_ring_n are active low, asserted asynchronously
-and released through a synchronizer in their own domain, so their release
-needs no timing at the chip level in func mode. Each can be asserted alone
-while the other domains run. Its effect on the other domains is given in the
-specification, section "Resets". In short, a core reset drops ADC samples,
-idles the SM\_ and TS\_ ports and answers ring frames for the block as not
-accepted, an ADC reset makes the receiver lose lock and reacquire, and a ring
-reset stops the ring at this node until it ends. In test_mode the reset pins
-act directly on the flops.
+The SM\_ budgets below count from the mean clk_core arrival at the block's
+registers, not from its clk_core pin. Balance the chip's clk_core tree so that
+the clock reaches the stream memory at that mean, which is the block's clk_core
+pin arrival plus the block's mean insertion at the same corner. Any
+difference between the two comes straight out of the SM\_ budgets, in setup
+one way and in hold the other. The same holds for clk_ring and the ring
+neighbours. Time the chip with the insertion of each corner from the models,
+not with the limit.
 
-After rst_core_n the registers hold their reset values, so software must
-write CONTROL (stream select) and INTERRUPT_ENABLE again. Frame lock is
-declared one frame after the first sync word at the earliest. The TS output
-then starts about 15 to 22 frames (21 to 31 ms) after the frame in which lock
-is declared, depending on where in the superframe that frame lies. Decode
-starts 8 frames after the first superframe identification (W2) after lock,
-once that superframe's TMCC has given the slot map, and the first codeword of
-a decoded frame is complete 7 frames later. The interface specification,
-section "Acquisition", gives the STATUS bits along the way.
+Port budgets
+------------
 
-Transport stream and its clock
-------------------------------
+The block is closed to the budgets of the table, which are the
+specification's. Sign-off holds the block's registers on SM\_ paths within
+0.5 ns and those on RING\_ paths within 1.5 ns of their clock's mean arrival.
 
-TS_CLK is the block's clk_ts net, clk_core divided by 8, high for four
-clk_core cycles and low for four. TS_DATA, TS_VALID and TS_SYNC leave
-falling-edge flops on the same clock, so they change on the falling edge of
-TS_CLK. The host samples them on the rising edge and needs 20 ns of setup and
-10 ns of hold at its pins. The block meets these at its own pins, with about
-28 ns of setup margin less its clock-to-output spread, so keep the chip routes
-of TS_CLK and of the TS data matched to within a few ns and count their
-difference against that margin.
+.. list-table:: Port budgets (func mode unless stated)
+   :header-rows: 1
+
+   * - Ports
+     - Clock and reference
+     - Budget
+   * - ADC_I[7:0], ADC_Q[7:0]
+     - clk_adc at the block's pin
+     - data valid 1.2 to 7.0 ns after the rising edge
+   * - SM_RD_DATA[31:0]
+     - mean clk_core arrival at the registers
+     - arrives at most 6.0 ns after it, changes no earlier than it
+   * - SM_WR_EN, SM_WR_ADDR, SM_WR_DATA, SM_RD_EN, SM_RD_ADDR
+     - mean clk_core arrival at the registers
+     - 5.4 ns of the cycle left to the chip (output delay), hold at 0 ns
+   * - TS_DATA[7:0], TS_VALID, TS_SYNC
+     - TS_CLK at the block's pin
+     - the host needs 20 ns setup and 10 ns hold at the rising edge
+   * - RING_IN_DATA[7:0], RING_IN_STROBE
+     - mean clk_ring arrival at the registers
+     - arrives at most 22.5 ns after it, changes no earlier than it
+   * - RING_OUT_DATA[7:0], RING_OUT_STROBE
+     - mean clk_ring arrival at the registers
+     - 22.5 ns of the cycle left to the chip, hold at 0 ns
+   * - rst_core_n, rst_adc_n, rst_ring_n
+     - asynchronous
+     - 12.0 ns from the pin to the synchronizers inside the block, no hold
+   * - every port, shift mode
+     - mean clk_scan arrival at the registers
+     - a quarter of the period (10 ns) in and out
+
+In func mode test_mode, scan_en and scan_in[7:0] must be held at 0, and
+scan_out[7:0] carries nothing that the chip may use.
+
+Stream memory
+-------------
+
+The deinterleaver keeps the last eight frames, 77,952 bytes, packed four to a
+word from word address 0 (words 0 to 19,487), and the TMCC bytes of two
+superframes above them (words 19,488 to 19,519). The chip must provide a
+memory of at least 19,968 words of 32 bits (78 KB) on clk_core, with a write
+port and a read port at 15-bit word addresses. The block never drives an
+address above 19,519, so the memory need not decode higher addresses.
+
+The memory must behave as follows.
+
+* It writes SM_WR_DATA to SM_WR_ADDR at the clk_core edge that ends a cycle
+  with SM_WR_EN high.
+* For a cycle with SM_RD_EN high, it drives the word at SM_RD_ADDR on
+  SM_RD_DATA for the second clk_core edge after the address (an address
+  driven after edge n is registered by the block at edge n + 2).
+  SM_RD_DATA is ignored in every other cycle.
+* A read returns the word as left by every write taken at an earlier edge.
+
+The block never presents a read and a write of the same word at the same
+edge, so the memory's result in that case is free. It writes at most one
+word and reads at most one word a cycle, on average 0.021 writes and 0.085
+reads a cycle. Both enables are low during rst_core_n. The memory needs no
+reset and no initial contents, because the block passes no word to its RS
+decoder as data until it has written eight frames since its last restart.
+
+Transport stream
+----------------
+
+TS_CLK is the block's clk_ts, clk_core divided by 8, high for four clk_core
+cycles and low for four. It is forwarded from the clk_ts root through one
+buffer beside the TS output registers. TS_DATA, TS_VALID and TS_SYNC are
+launched by falling-edge registers on the same tree, so they change on the
+falling edge of TS_CLK, half a period (48 ns) before the host samples them
+on the rising edge. At the block's pins this leaves about 28 ns of setup
+margin (96 - 48 - 20) and 38 ns of hold margin (48 - 10), less the
+difference between the delays of TS_CLK and of the data from the clk_ts
+root. Keep the chip routes
+of TS_CLK and of the TS data matched and count their difference against
+those margins. The timing models have no arcs for the TS data in func mode,
+so time this interface from the netlist and SPEF, or against the budget.
 
 TS_CLK stops low during a core reset, and its first high phase after the
 reset is three clk_core cycles (36 ns) long. In shift mode TS_CLK carries
 clk_scan, so the host must ignore the TS port during test.
 
-Stream memory
--------------
+Resets
+------
 
-The deinterleaver keeps eight frames, 77,952 bytes, in the chip's stream
-memory, packed from address 0, with the TMCC bytes of two superframes after
-them. It uses word addresses 0 to 19,519, so a memory of 78 KB (19,968
-words) is enough. It writes and reads at most one word a cycle each, on
-average about 0.021 writes and 0.085 reads a cycle. The memory is on
-clk_core, with a 32-bit write port and a 32-bit read port at 15-bit word
-addresses, and must:
+rst_core_n, rst_adc_n and rst_ring_n are active low. Each is asserted
+asynchronously and released through a synchronizer in its own domain, two
+edges of its clock after the pin rises, so its clock must run for the
+release. The release needs no timing at the chip level in func mode. Each
+reset can be asserted alone while the other domains run. Its effect on the
+other domains is given in the specification, section "Resets". In short, a
+core reset drops ADC samples, idles the SM\_ and TS\_ ports and answers ring
+frames for the block as not accepted, an ADC reset makes the receiver lose
+lock and reacquire, and a ring reset stops the ring at this node until it
+ends.
 
-* write SM_WR_DATA to SM_WR_ADDR at the clk_core edge that ends a cycle with
-  SM_WR_EN high,
-* drive the word addressed in a cycle with SM_RD_EN high on SM_RD_DATA for
-  the second clk_core edge after that address was driven,
-* return for a read the word as left by every write taken at an earlier edge,
-* hold a word at every address from 0 to 19,519.
-
-A read and a write of the same word at the same edge never occur. The block
-drives its SM\_ outputs from flops and needs them valid at the memory within
-the 5.4 ns output budget, and it needs SM_RD_DATA at its pins within 6.0 ns
-of the clock edge (input budget), both counted from the mean clk_core arrival
-at its port registers. The memory needs no reset and no initial contents.
-
-Power
------
-
-The block has one supply pair, vccd1 and vssd1 at 1.80 V, for the standard
-cells and the macros. It is fed at the west and east ends of its met5 straps,
-where the chip grid must join it. The static drop limit is 3% of each rail
-(54 mV), and it is shared with the chip. The block uses at most 2% (36 mV)
-from its feed points, so the chip grid may drop at most 1% (18 mV) up to
-them. The
-block draws about 48 mW (27 mA) at typical power, with each SRAM counted at
-3 mW. The logic share of that figure is an estimate until the power check on
-the workload replaces it.
+After rst_core_n the registers hold their reset values, so software must
+write CONTROL and INTERRUPT_ENABLE again. The first TS packet leaves about 15
+to 22 frames after frame lock, as the interface specification's section
+"Acquisition" states.
 
 Scan
 ----
 
-The block has eight scan chains (five on the core tree, one each on the adc,
-ring and ts trees), shifted at 25 MHz with test_mode and scan_en high and
-clk_scan on the clk_scan pin. In test_mode the reset pins act directly on
-the flops, so the tester must hold rst_core_n, rst_adc_n and rst_ring_n high
-while it shifts. Each chain has its own scan_in and scan_out pin. The chain
-definition delivered with the netlist gives each chain's order and length,
-with the falling-edge flops (the TS output registers) at the start of the ts
-chain. scan_out is defined only in shift mode.
+Every flop is on one of eight scan chains, from scan_in[k] to scan_out[k].
+Chains 0 to 4 hold the core tree, chain 5 the adc tree, chain 6 the ring tree
+and chain 7 the ts tree, so no chain needs a lockup latch. The falling-edge
+flops (the TS output registers) come first on chain 7. The chain definition
+``views/vitrel_dem_scan_chains.txt`` gives the order and length of every
+chain. Its format is given in the specification, section "Scan chains".
+
+To shift, the tester drives:
+
+#. test_mode at 1, which puts clk_scan on all four clock trees and lets the
+   reset pins act directly on the flops,
+#. rst_core_n, rst_adc_n and rst_ring_n at 1 for the whole shift,
+#. scan_en at 1, which selects the scan inputs and opens every clock gate,
+#. clk_scan at 25 MHz, with scan_in[7:0] and scan_out[7:0] inside the shift
+   budget of the table above.
+
+Each chain then moves one bit a clk_scan period, and a bit reaches scan_out
+after exactly the chain's length in shifts.
 
 Hand-off views
 --------------
+
+``make handoff`` builds every view from the flow's final database into
+``build/vitrel_dem/handoff/``. With ``FINAL_DIR=<folder>`` it takes another
+run's final folder as it stands. ``make views-update`` runs ``make handoff``
+and copies the small views into ``views/`` in the repository. The GDS, the
+netlist and the SPEF are too large to keep there and stay in the build
+folder.
 
 .. list-table:: Views
    :header-rows: 1
 
    * - View
+     - File
+     - In ``views/``
      - Content
    * - GDS
-     - the routed block with its macros
+     - ``vitrel_dem.gds``
+     - no
+     - the routed and filled block with its macros
    * - LEF
-     - the abstract: outline, pins and their layers, blockages on met1 to
-       met4 and under the met5 straps
+     - ``vitrel_dem.lef``
+     - yes
+     - outline, pins and their layers, supply straps, obstructions on li1
+       and met1 to met5
    * - Liberty
-     - extracted timing models of the block for ``func`` and ``shift`` at
-       the ss, tt and ff corners
+     - ``vitrel_dem_<mode>_<corner>.lib``
+     - yes
+     - timing models for ``func`` and ``shift`` at ss_100C_1v60,
+       tt_025C_1v80 and ff_n40C_1v95, each from its own corner's extracted
+       parasitics
    * - Netlist
-     - the scan-inserted netlist with its chain definition
+     - ``vitrel_dem.v``
+     - no
+     - the scan-inserted netlist
+   * - Chain definition
+     - ``vitrel_dem_scan_chains.txt``
+     - yes
+     - the eight chains traced through the final netlist
    * - SPEF
+     - ``vitrel_dem_<corner>.spef``
+     - no
      - parasitics of the routed block at each corner
    * - SDC
-     - constraints for ``func`` and ``shift``
+     - ``vitrel_dem_func.sdc``, ``vitrel_dem_shift.sdc``
+     - yes
+     - the constraints of each mode, self-contained
 
-The Makefile builds every view from a clean checkout with the installed tools.
-Timing through the macros rests on their typical-only Liberty, so every figure
+The timing models contain no input driver delay, so the chip supplies its own
+drivers. The SDC files name one register clock pin, the one nearest the mean
+arrival, as the reference of the budgets that count from the mean. The
+README in ``views/`` names the run that the copies there come from. Timing
+through the macros rests on their typical-only Liberty, so every figure
 through them is an estimate.
