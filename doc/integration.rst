@@ -53,7 +53,7 @@ wires must go around the block.
 Neighbours and supplies
 -----------------------
 
-The block was closed with every input driven by sky130_fd_sc_hd__buf_4 and
+The block is timed with every input driven by sky130_fd_sc_hd__buf_4 and
 every output loaded with 20 fF. Check any other driver or load at the chip
 level with the block's timing models.
 
@@ -111,8 +111,9 @@ registers and macro clock pins is limited to 3.5 ns and its skew to 0.7 ns
 (the specification's limits), and the skew of every other tree to 0.5 ns. The
 figures measured on the routed block at ss, tt and ff are given in the table
 of targets and measured results in the Vitrel-DEM README and in the
-Vitrel-DEM hold closure notes. The timing models carry them for each corner
-as the min_clock_tree_path and max_clock_tree_path arcs of each clock pin.
+Vitrel-DEM hold closure notes. The timing models carry the insertion of each
+corner as the min_clock_tree_path and max_clock_tree_path arcs of each clock
+pin.
 
 The SM\_ budgets below count from the mean clk_core arrival at the block's
 registers, not from its clk_core pin. Balance the chip's clk_core tree so that
@@ -126,9 +127,9 @@ not with the limit.
 Port budgets
 ------------
 
-The block is closed to the budgets of the table, which are the
-specification's. Sign-off holds the block's registers on SM\_ paths within
-0.5 ns and those on RING\_ paths within 1.5 ns of their clock's mean arrival.
+Sign-off holds the block to the budgets of the table, which are the
+specification's. It also holds the registers on SM\_ paths within 0.5 ns and
+those on RING\_ paths within 1.5 ns of their clock's mean arrival.
 
 .. list-table:: Port budgets (func mode unless stated)
    :header-rows: 1
@@ -144,7 +145,7 @@ specification's. Sign-off holds the block's registers on SM\_ paths within
      - arrives at most 6.0 ns after it, changes no earlier than it
    * - SM_WR_EN, SM_WR_ADDR, SM_WR_DATA, SM_RD_EN, SM_RD_ADDR
      - mean clk_core arrival at the registers
-     - 5.4 ns of the cycle left to the chip (output delay), hold at 0 ns
+     - 5.4 ns of the cycle left to the chip, changes no earlier than it
    * - TS_DATA[7:0], TS_VALID, TS_SYNC
      - TS_CLK at the block's pin
      - the host needs 20 ns setup and 10 ns hold at the rising edge
@@ -153,7 +154,7 @@ specification's. Sign-off holds the block's registers on SM\_ paths within
      - arrives at most 22.5 ns after it, changes no earlier than it
    * - RING_OUT_DATA[7:0], RING_OUT_STROBE
      - mean clk_ring arrival at the registers
-     - 22.5 ns of the cycle left to the chip, hold at 0 ns
+     - 22.5 ns of the cycle left to the chip, changes no earlier than it
    * - rst_core_n, rst_adc_n, rst_ring_n
      - asynchronous
      - 12.0 ns from the pin to the synchronizers inside the block, no hold
