@@ -1240,13 +1240,12 @@ area between 4,100,000 and 4,148,000 um2.
 Macros
 ~~~~~~
 
-The macros form an L along the north and east core edges. M1, M2 and M3
-stand in a row along the north edge, all flipped (MX). M5, M6 and M4 stand in
-a column along the east edge, from south to north, with M5 and M4 upright
-(R0) and M6 flipped (MX). The rest of the core is open to the logic. Of the
-three arrangements that were placed and
-taken through the clock tree stage, this one gave the lowest clk_core
-insertion (run r08).
+The macros form an L along the north and east core edges. M1, M2 and M3 stand
+in a row along the north edge, all flipped (MX). M5, M6 and M4 stand in a
+column along the east edge, from south to north, with M5 and M4 upright (R0)
+and M6 flipped (MX). The rest of the core is open to the logic. Of the three
+arrangements that were placed and taken through the clock tree stage, this one
+gave the lowest clk_core insertion (run r08).
 
 Places are given from the core origin and sit on the site and row grid. The
 flow reads them from the ``L`` entry of ``floorplans`` in
@@ -1301,12 +1300,12 @@ SRAMs.
      - 1,093.44 to 1,539.90
 
 The channels are 60.26 um between the north-row macros (M1 to M2, M2 to M3)
-and 100.26 um between the macros of the east column (M5 to M6, M6 to M4).
-M3 ends 119.60 um west of M5 and M6 and 347.30 um west of M4, and the SM\_
-pins lie above that gap. The strips between the macros and the core edges
-are 45.54 um on the west of M1, 62.18 um on the north of the row, 59.84 um on
-the south of M5, 60.26 um on the east of M5 and M6, 60.36 um on the east of
-M4 and 105.70 um on the north of M4.
+and 100.26 um between the macros of the east column (M5 to M6, M6 to M4). M3
+ends 119.60 um west of M5 and M6 and 347.30 um west of M4, and the SM\_ pins
+on the north edge span that gap. The strips between the macros and the core
+edges are 45.54 um on the west of M1, 62.18 um on the north of the row,
+59.84 um on the south of M5, 60.26 um on the east of M5 and M6, 60.36 um on
+the east of M4 and 105.70 um on the north of M4.
 
 Every macro has a halo of 10 um that holds no row and no cell. The placement
 stage puts a soft blockage in every channel of 120 um or less between two
