@@ -1218,11 +1218,12 @@ repair) plus the six macros, over the core area.
    * - Snapped core
      - 2,460.08 x 1,640.16 um, 4.035 mm2, 43.98%
 
-The core is recomputed from the first synthesis, snapped to whole rows and
-sites, and fixed at RTL freeze. Macros are then placed from the snapped core
-edges. The coordinates below are on the estimated core.
+The core is recomputed from the synthesis of the frozen RTL, snapped to whole
+rows and sites, and fixed at RTL freeze. The outline below was sized in run
+r04 and is the one that every later run uses. The locked limits hold the die
+area between 4,100,000 and 4,148,000 um2.
 
-.. list-table:: Outline at RTL freeze (RTL commit 332a4ab, run r06)
+.. list-table:: Outline at RTL freeze (RTL commit 332a4ab)
    :header-rows: 1
 
    * - Item
@@ -1239,77 +1240,126 @@ edges. The coordinates below are on the estimated core.
 Macros
 ~~~~~~
 
-The macros stand in two rows 100 um inside the north and south core edges,
-with channels of about 80 um between them and a halo of about 10 um, so that
-the strips and channels hold cells. North-row macros are flipped (MX) and
-south-row macros are upright (R0), so that the read ports face the logic band
-between the rows. The write ports face the strips, where each macro's port 0
-gets a register stage on its outer side, clocked from the same leaf as clk0.
+The macros form an L along the north and east core edges. M1, M2 and M3 stand
+in a row along the north edge, all flipped (MX). M5, M6 and M4 stand in a
+column along the east edge, from south to north, with M5 and M4 upright (R0)
+and M6 flipped (MX). The rest of the core is open to the logic. Of the three
+arrangements that were placed and taken through the clock tree stage, this one
+gave the lowest clk_core insertion (run r08).
+
+Places are given from the core origin and sit on the site and row grid. The
+flow reads them from the ``L`` entry of ``floorplans`` in
+``flow/config.tcl``, places each macro by its instance name, and stops if a
+macro of the netlist has no place or a named instance is not one of the
+SRAMs.
 
 .. list-table:: Macro placement
    :header-rows: 1
 
    * - Macro
-     - Row, orientation
+     - Instance
+     - Orientation
      - Lower left (um)
      - Extent x (um)
      - Extent y (um)
    * - M1 carrier buffer
-     - south, R0
-     - (354, 100)
-     - 354 to 833.78
-     - 100 to 497.5
-   * - M5 TS FIFO
-     - south, R0
-     - (914, 100)
-     - 914 to 1,597.1
-     - 100 to 516.54
-   * - M6 TS FIFO
-     - south, R0
-     - (1,677, 100)
-     - 1,677 to 2,360.1
-     - 100 to 516.54
+     - ``u_carrier_recovery.symbol_buffer.macro``
+     - MX
+     - (45.54, 1,185.92)
+     - 45.54 to 525.32
+     - 1,185.92 to 1,583.42
    * - M2 survivors, even
-     - north, MX
-     - (600, 1,142.5)
-     - 600 to 1,079.78
-     - 1,142.5 to 1,540
+     - ``u_traceback.survivor_even.macro``
+     - MX
+     - (585.58, 1,185.92)
+     - 585.58 to 1,065.36
+     - 1,185.92 to 1,583.42
    * - M3 survivors, odd
-     - north, MX
-     - (1,160, 1,142.5)
-     - 1,160 to 1,639.78
-     - 1,142.5 to 1,540
+     - ``u_traceback.survivor_odd.macro``
+     - MX
+     - (1,125.62, 1,185.92)
+     - 1,125.62 to 1,605.40
+     - 1,185.92 to 1,583.42
+   * - M5 TS FIFO, low
+     - ``u_ts_fifo.packet_buffer_low.macro``
+     - R0
+     - (1,725.00, 59.84)
+     - 1,725.00 to 2,408.10
+     - 59.84 to 476.38
+   * - M6 TS FIFO, high
+     - ``u_ts_fifo.packet_buffer_high.macro``
+     - MX
+     - (1,725.00, 576.64)
+     - 1,725.00 to 2,408.10
+     - 576.64 to 993.18
    * - M4 RS buffer
-     - north, MX
-     - (1,905, 1,093.5)
-     - 1,905 to 2,360.3
-     - 1,093.5 to 1,539.96
+     - ``u_rs_decoder.codeword_buffer.macro``
+     - R0
+     - (1,952.70, 1,093.44)
+     - 1,952.70 to 2,408.00
+     - 1,093.44 to 1,539.90
 
-The channels are 80.2 um (M1 to M5, M2 to M3) and 79.9 um (M5 to M6), and
-265.2 um between M3 and M4, where the deinterleaver sits under the SM\_ pins.
-The strips are 100 um on the north and south and 99.8 to 100 um on the east.
-The band between the rows is 577 um tall under M4, 626 um under M3 and 645 um
-between M1 and M2.
+The channels are 60.26 um between the north-row macros (M1 to M2, M2 to M3)
+and 100.26 um between the macros of the east column (M5 to M6, M6 to M4). M3
+ends 119.60 um west of M5 and M6 and 347.30 um west of M4, and the SM\_ pins
+on the north edge span that gap. The strips between the macros and the core
+edges are 45.54 um on the west of M1, 62.18 um on the north of the row,
+59.84 um on the south of M5, 60.26 um on the east of M5 and M6, 60.36 um on
+the east of M4 and 105.70 um on the north of M4.
 
-.. list-table:: Regions
+Every macro has a halo of 10 um that holds no row and no cell. The placement
+stage puts a soft blockage in every channel of 120 um or less between two
+macros that face each other, so that global placement keeps cells out of the
+channels, which routing needs at their mouths. In this floorplan that covers
+the four channels of 60.26 and 100.26 um. M3 and the east column do not face
+each other, so the gap between them is open to cells.
+
+In R0 the LEF puts port 0 on the south and west edges of a macro and port 1
+mostly on the north and east edges. MX mirrors the macro north to south, so
+in the north row the two ports trade the north and south edges. Port 0 only
+writes and port 1 only reads.
+
+.. list-table:: Macro port sides as placed
    :header-rows: 1
 
-   * - Logic
-     - Place
-   * - Front end, frame sync
-     - west of the band and west of M2, next to the ADC pins
-   * - Carrier recovery
-     - band above M1
-   * - Branch metrics, ACS array, traceback
-     - band under M2 and M3, the ACS array as one region near (1,120, 800)
-   * - Deinterleaver, descrambler
-     - under the SM\_ pins, between M3 and M4 (x 1,640 to 1,905)
-   * - RS decoder, TS FIFO control, TS output
-     - east of the band, TS pins on the east edge
-   * - Configuration and status registers
-     - in the band, west of centre
-   * - Ring transport, scan ports
-     - southwest, west of M1
+   * - Macro
+     - Write data (din0, wmask0)
+     - Write control (csb0, web0, most of addr0), clk0
+     - Read data (dout1)
+     - Read control (csb1, addr1), clk1
+   * - M1, M2, M3 (MX)
+     - north, towards the north strip
+     - west, clk0 on the north edge at the west corner
+     - south, towards the logic
+     - east, clk1 on the south edge at the east corner
+   * - M5 (R0)
+     - south, towards the south strip
+     - west, towards the logic
+     - north, into the M5 to M6 channel
+     - east, clk1 on the north edge at the east corner
+   * - M6 (MX)
+     - north, into the M6 to M4 channel
+     - west, towards the logic
+     - south, into the M5 to M6 channel
+     - east, clk1 on the south edge at the east corner
+   * - M4 (R0)
+     - south, into the M6 to M4 channel
+     - west, towards the logic
+     - north, towards the north strip
+     - east, clk1 on the east edge
+
+Some address bits sit on another edge. In the north row addr0[0] is on the
+north edge, and addr1 has three bits on the east edge, four on the north edge
+and one on the south edge. M5 and M6 have two addr0 bits on the write data
+edge and two addr1 bits on each of the read data edge and the opposite edge.
+M4 has three addr0 bits on the south edge and three addr1 bits on the north
+edge. Each wrapper registers its write port one cycle ahead of the macro, and
+those registers are clocked from the macro's own leaf (see "Clock trees").
+
+The placer puts the logic in a band under the north row, from the ADC pins on
+the west edge to the east column, and in the gap between M3 and M4 under the
+SM\_ pins. The south-west of the core stays almost empty, because the cells
+follow the macro pins and the port pins (run r08).
 
 Pins
 ~~~~
@@ -1319,73 +1369,158 @@ ADC port in the middle of the west edge, the SM\_ port on the north edge east
 of centre, the TS port in the middle of the east edge, the ring port on the
 west half of the south edge and the scan port at its west end. Pins on the
 north and south edges use met2, pins on the east and west edges met3. Signals
-route on met1 to met4, and the power grid uses met4 and met5. A script places
-the macros, finding them by master name, and places the pins by edge.
+route on met1 to met4, and the power grid uses met4 and met5. The floorplan
+script places the pins by edge from ``pin_groups`` in ``flow/config.tcl``.
 
 Clock trees
 -----------
 
-clk_core enters at the southwest corner, but most of its loads (the ACS
-array, M2 to M6 and the TS outputs) are east of centre. Its ``clock_mux`` sits
-next to the pin and drives a placed trunk of clock buffers to a tap at the
-centre of the core sinks' bounding box, near (1,230, 820). The tree builder
-starts at that tap, and no sink hangs off the trunk before it, so western and
-eastern sinks see the same insertion and no branch is longer than about
-1.6 mm.
+clk_core enters at the southwest corner, but most of its sinks lie in the
+band under the north row and at the macros in the north and east. The tree
+therefore carries the clock on one wire to a tap at the centre of the core
+sinks' bounding box, and builds the tree from there, so that western and
+eastern sinks see the same number of stages. ``flow/cts.tcl`` builds it
+from placed cells, stage by stage.
 
-.. list-table:: clk_core insertion budget at ss, 100 C, 1.60 V
+.. list-table:: clk_core tree
    :header-rows: 1
 
    * - Stage
+     - Cell
+     - Drives
+     - Place
+   * - Root multiplexer
+     - mux2_8
+     - the trunk inverter
+     - 20 um east of the clk_core pin
+   * - Trunk
+     - clkinv_16
+     - one wire to the four tap inverters
+     - beside the root multiplexer
+   * - Tap
+     - clkinv_16, one for each quadrant of the sinks' box
+     - the two half-quadrant inverters of its quadrant
+     - side by side at the centre of the core sinks' bounding box
+   * - Half quadrant
+     - clkinv_16
+     - the region inverters of one half of the quadrant's sinks
+     - at its loads' centroid
+   * - Region
+     - clkinv_16
+     - up to 12 groups and SRAM leaves within 1,100 um
+     - at its loads' centroid
+   * - Group
+     - clkbuf_16
+     - up to 8 gate clones, ungated leaves and clk1 buffers within 400 um
+     - at its loads' centroid
+   * - Gate clone
+     - sdlclkp_4
+     - up to 8 gated registers within 100 um
+     - at its registers' centroid
+   * - Ungated leaf
+     - clkbuf_4 (up to 8 registers) or clkbuf_8
+     - up to 12 ungated registers within 120 um
+     - at its registers' centroid
+
+A span here is the width plus the height of the loads' bounding box. The
+root multiplexer is the ``clock_mux`` wrapper's cell, upsized from mux2_2,
+which took 0.54 ns at ss to drive the trunk. The trunk has no repeater,
+because a repeater costs more in its own delay than it saves on the wire.
+Each half quadrant takes half of its quadrant's gates and leaves, split
+along the longer side. Every register path passes four inverters (trunk, tap,
+half quadrant and region), a group buffer and a gate clone or leaf, so the
+registers sit at one depth and see the rising edge of the pin. Every clock
+gate of the RTL becomes sdlclkp_4, and a clone with the same clock, enable
+and test enable is added for each further group of its registers, so that a
+gate never drives registers far apart.
+
+Each SRAM gets its own leaf, a clkbuf_16 at its loads' centroid, which joins
+the tree at the region stage beside the groups. It drives the macro's write
+gate and the gate's clones, a clkbuf_2 for the register that drives csb0, and
+a clkbuf_8 beside clk0. clk1 lies on the far side of the macro from clk0, so
+it has a clkbuf_8 of its own beside the pin, which joins a group at the leaf
+stage. No buffer drives both edges of a macro.
+
+The target of the balance is the mean arrival of the gated registers at ss.
+Delay cells (clkdlybuf4s25_1 for a gap of more than 0.5 ns, clkbuf_2 below)
+are put in front of an early buffer until its pins are less than 0.12 ns
+ahead of the target. An SRAM leaf is delayed until its write registers reach
+the target, and its clk0 buffer until clk0 is 0.05 ns ahead of the write
+registers' own mean, so that the macro's input hold keeps a margin at ff.
+The clk1 and csb0 buffers are delayed to the target. Up to three passes then
+put a clkbuf_2 in front of every gate clone or ungated leaf whose registers
+lead the target by more than 0.15 ns. Hold repair follows the balance.
+
+.. list-table:: Slowest branch, L floorplan, ss_100C_1v60, wire estimate after the clock tree stage, no derates (run r08)
+   :header-rows: 1
+
+   * - Stage
+     - Load
      - Delay
-   * - Root multiplexer next to the pin
-     - 0.30 ns
-   * - Trunk, 2.05 mm from (0, 0) to (1,230, 820), clkbuf_16 about every
-       600 um (about 0.6 ns/mm)
-     - 1.25 ns
-   * - Branch, up to 1.6 mm
-     - 0.95 ns
-   * - Clock gate
-     - 0.45 ns
-   * - Final fanout
-     - 0.30 ns
-   * - Total
-     - 3.25 ns
-   * - Total with the 5% late derate
-     - 3.41 ns
-   * - Limit
-     - 3.5 ns
+   * - Root multiplexer (mux2_8)
+     - 0.043 pF
+     - 0.352 ns
+   * - Trunk inverter, 2 mm wire
+     - 0.443 pF (four tap inputs)
+     - 0.378 ns
+   * - Tap inverter of the quadrant
+     - 0.241 pF
+     - 0.515 ns
+   * - Half quadrant
+     - 0.404 pF (up to 8 regions)
+     - 0.482 ns
+   * - Region
+     - 0.126 pF
+     - 0.306 ns
+   * - Group
+     - 0.046 pF
+     - 0.310 ns
+   * - Gate clone
+     - 0.006 pF
+     - 0.306 ns
+   * - Clock pin of the register
+     -
+     - 2.689 ns
 
-The margin is 0.09 ns with the derate, so the first placement run includes a
-trial clock tree, and a result above 3.3 ns moves the floorplan.
+These are estimates on placement wires. Insertion (3.5 ns or less for
+clk_core) and skew (0.7 ns or less for clk_core, 0.5 ns or less for the
+other clocks) are measured from the clock port to every register and macro
+clock pin, at every corner with extracted parasitics, without derates, by
+``make check-routed``. The measured figures are given in the table of
+targets in the Vitrel-DEM README.
 
-The tree as built differs from this budget (runs r06 and r07). One clkinv_16
-beside the root multiplexer drives the trunk as a single wire to a clkinv_16
-on the tap. The tap drives one clkinv_16 for each quadrant of the sinks' box,
-and each quadrant drives up to 12 region inverters, each region up to 8 group
-buffers (clkbuf_16) within 400 um. Each group buffer drives up to 8 clock
-gates or leaves, and every gate is cloned so that each clone drives at most 16
-registers within 150 um directly. Every path therefore passes four inverters,
-a group buffer and a gate or leaf. Each SRAM's leaf joins at the group level
-and drives its write gate and a buffer for clk0 and clk1, so that the macro
-pins and the write registers come out level with the other registers. The
-ECO stage after routing splits the gate clones whose registers see slow clock
-edges. The tree stays above the 3.3 ns at which the plan moves the floorplan,
-and that move has not been made (see the design review, R8). Insertion
-(3.5 ns or less for clk_core) and skew (0.7 ns or less for clk_core, 0.5 ns or
-less for the other clocks) are measured from the clock port to every register
-and macro clock pin, at every corner with extracted parasitics, without
-derates.
+The scan enable is buffered once the gate clones exist, so that every clone
+hangs on the scan enable tree and none on a leaf of it. The tree has buf_4
+stages for up to 24 pins within 200 um, buf_8 for 16 within 800 um, buf_16
+for 8 within 2,500 um and a buf_16 at the scan_en pin. scan_en is constant in
+both modes, so the tree only has to keep the slew within its limits.
 
-The clk_ts divider is clocked by a core leaf next to the TS logic in the
-east, and clk_ts is defined at the gate after the divider flop. The clk_ts
-tree therefore differs from the neighbouring core leaves only by the divider's
-clock-to-output and the ts root multiplexer, and the few clk_core to clk_ts
-paths take their hold buffers there. The clock pins of each macro hang on the
-same subtree as the flops that drive the macro's inputs, to keep macro input
-hold small. The clk_adc and clk_ring trees are local to their regions. clk_adc
-insertion stays below about 1 ns, so that the ADC's 1.2 ns minimum data delay
-needs little hold delay.
+The divider flop (``ts_divided``), the ts root multiplexer and the clk_ts
+reset synchronizer are placed at the centroid of the TS registers on the east
+side, and the divider flop is clocked by the core leaf that serves that area.
+The divider flop drives only the ts root multiplexer, and its other loads (its
+scan successor among them) are taken through a buf_2. clk_ts is defined at
+the multiplexer's output, which drives a clkbuf_8 for TS_CLK beside the TS
+registers and the TS register leaves (up to 12 registers within 120 um). The
+clk_ts tree therefore differs from the neighbouring core leaves only by the
+divider's clock-to-output and the multiplexer, and the few clk_core to clk_ts
+paths take their hold buffers there.
+
+The clk_adc and clk_ring trees are built by the OpenROAD tree builder with
+clkbuf_4, clkbuf_8 and clkbuf_16 and a clkbuf_16 at the root, with registers
+clustered up to 30 within 150 um and clock gates up to 10 within 400 um.
+Each is then balanced to the mean of its own gated registers like the core
+tree. The ADC's 1.2 ns minimum data delay counts from clk_adc at the pin, so
+the adc tree's insertion adds to the hold that hold repair closes at the ADC
+registers.
+
+In shift mode clk_scan reaches the core root multiplexer straight from its
+pin. ``flow/cts_shift.tcl`` carries it to the clk_scan input of the adc, ring
+and ts root multiplexers through clkbuf_16 repeaters at most 1,000 um apart,
+and then adds delay cells (clkdlybuf4s25_1 or clkbuf_2) at each of those
+inputs until the tree's mean shift insertion is within 0.12 ns of the core
+tree's at ss. Functional insertion is unchanged, because only the clk_scan
+input of each multiplexer is delayed.
 
 Power grid
 ----------
