@@ -148,7 +148,14 @@ set_dont_use [lsearch -all -inline -not -glob $repair_dont_use *dlygate*]
 repair_design
 
 # Repair the last hold misses at every corner
+# With several corners loaded, OpenSTA gives clk_ts the slow corner's latency up to its divider at the fast ones too,
+# which shows hold misses of up to 1.9 ns that a session of one corner, as sign-off runs, does not see. The clk_ts
+# paths are left out of this repair for that reason, and timed one corner at a time by sign-off.
+set_false_path -hold -to [get_clocks clk_ts]
+set_false_path -hold -from [get_clocks clk_ts]
 set hold_buffers [instances_added {repair_timing -hold -hold_margin 0.03}]
+unset_path_exceptions -hold -to [get_clocks clk_ts]
+unset_path_exceptions -hold -from [get_clocks clk_ts]
 record_hold_buffers $stage_dir/hold_buffers.txt $hold_buffers
 
 # Legalize the new and resized cells around the old ones
