@@ -107,6 +107,16 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
      - 0 router markers, 16 npc.2 in the kit's DRC
      - 524,355
 
+   * - r08 floorplan candidates and split tap (L, east, grid)
+     - 332a4ab
+     - placement and clock trees of three floorplans, global route of L
+     - +0.113 / +0.205 / +0.231 after the tree, +0.010 at global route (L); +0.231 with the split tap
+     - 0
+     - met after repair in each session of one corner
+     - 0 (L)
+     - not routed
+     - 531,645 / 530,795 / 533,045 after the tree
+
 Records
 -------
 
@@ -119,3 +129,5 @@ Records
    r05_trial_route
    r06_quadrant_clock_tree
    r07_signoff
+   r08_floorplan
+   own_checks_fail
