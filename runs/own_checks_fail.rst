@@ -83,6 +83,20 @@ names::
 On the r07 final database every line was ``ok`` and the check ended with
 ``check_floorplan: all checks passed`` (starting utilization 44.06%).
 
+The check was then rewritten for the fixed outline and the named macro places
+of run r08 (each macro's place and orientation against the plan, channels
+between every pair of macros). Run on the r07 placed database, whose macros
+stand in the two rows of the earlier plan, it fails on every macro that
+moved, for example::
+
+    FAIL  M1 orientation R0 (planned MX)
+    FAIL  M1 at (361.10, 100.64) from the core origin (planned 45.54, 1185.92)
+    FAIL  M6 orientation R0 (planned MX)
+    FAIL  M4 at (1912.68, 1098.88) from the core origin (planned 1952.70, 1093.44)
+
+On the placed database of run r09 (floorplan L) it ends with
+``check_floorplan: all checks passed`` (starting utilization 43.97%).
+
 Clock report
 ------------
 
