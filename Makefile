@@ -7,6 +7,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 -include flow/backend.mk
+-include flow/reports.mk
 
 .PHONY: all ci check-function check-early check-scan model-selftest reset-x
 
