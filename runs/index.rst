@@ -119,3 +119,4 @@ Records
    r05_trial_route
    r06_quadrant_clock_tree
    r07_signoff
+   hold_closure_check

@@ -243,7 +243,7 @@ if {$step eq "write"} {
                     lappend counts $count
                 }
                 set counts [lsort -integer -unique $counts]
-                lappend rows [list "$from tree to $to tree" [join $counts " to "] {*}$cells]
+                lappend rows [list "$from tree to $to tree" [join [lsort -unique [list [lindex $counts 0] [lindex $counts end]]] " to "] {*}$cells]
             }
         }
         append text [table "Worst hold slack by class, $mode mode, run $run_label" \
@@ -349,7 +349,7 @@ if {$step eq "write"} {
         foreach corner $corners {
             set record [record_of func $corner arrival band.$band]
             if {[llength $row] == 1} {
-                lappend row [lindex $record 1]
+                lappend row [grouped [lindex $record 1]]
             }
             lappend row [spread $record]
         }
@@ -366,7 +366,7 @@ if {$step eq "write"} {
         foreach corner $corners {
             set record [record_of func $corner arrival $key]
             if {[llength $row] == 1} {
-                lappend row [lindex $record 1]
+                lappend row [grouped [lindex $record 1]]
             }
             lappend row [spread $record]
         }
@@ -388,7 +388,7 @@ if {$step eq "write"} {
         foreach corner $corners {
             set record [record_of shift $corner arrival tree.$tree]
             if {[llength $row] == 1} {
-                lappend row [lindex $record 1]
+                lappend row [grouped [lindex $record 1]]
             }
             set offset [expr {[lindex $record 3] - [lindex [record_of shift $corner arrival tree.core] 3]}]
             lappend row "[spread $record] ([format %+.3f $offset])"
@@ -442,7 +442,11 @@ if {$step eq "write"} {
         dict for {target found} $values {
             set row [list [expr {$derate_modes eq "both" ? "both" : $mode}] $target]
             foreach key {"cell early" "cell late" "net early" "net late"} {
-                lappend row [expr {[dict exists $found $key] ? [format %.2f [dict get $found $key]] : ""}]
+                if {[dict exists $found $key]} {
+                    lappend row [format %.2f [dict get $found $key]]
+                } else {
+                    lappend row ""
+                }
             }
             lappend rows $row
         }
