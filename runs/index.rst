@@ -131,3 +131,4 @@ Records
    r07_signoff
    r08_floorplan
    own_checks_fail
+   hold_closure_check
