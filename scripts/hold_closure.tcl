@@ -484,7 +484,8 @@ if {$step eq "write"} {
     append document "SRAM clock pins, input hold and read paths:\n\n" $sram_table
     append document "The ACS array's one-cycle path-metric loop:\n\n" $acs_table
     append document "The carrier loop's cycle count (burst phase error to derotator update, at most 8 core cycles)\
-        is checked by the testbench assertion, not by this report.\n"
+        is held at exactly 2 cycles by an assertion in carrier_recovery that every simulation runs, not by this\
+        report.\n"
     set out [open $::env(HOLD_DOC).new w]
     puts -nonewline $out $document
     close $out
