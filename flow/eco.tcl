@@ -208,11 +208,23 @@ foreach net $split_nets {
     dict set touched [$net getName] $net
 }
 
-# Reroute the nets of the new and moved cells' neighbours too
-# A new cell beside an old one can leave that cell's pins without an access point among the old wires, which stops
-# the router (DRT-1231).
+# Reroute the nets of the neighbours of every cell on a rerouted net too
+# A new cell beside an old one, or a rerouted net's pin among old wires, can be left without an access point, which
+# stops the router (DRT-1231). The last run stopped so on an old register's reset pin, whose net repair had buffered,
+# when only the new and moved cells' neighbours were rerouted.
 set bucket_size [expr {20 * $dbu}]
-set margin [expr {2 * $dbu}]
+set margin [expr {3 * $dbu}]
+set sources {}
+foreach inst $changed {
+    dict set sources [$inst getName] $inst
+}
+dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+        dict set sources [[$iterm getInst] getName] [$iterm getInst]
+    }
+}
+set changed [dict values $sources]
+puts "eco: [llength $changed] cells on rerouted nets or changed"
 set buckets {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
