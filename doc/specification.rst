@@ -1623,7 +1623,9 @@ Testbench
    * - ``ring_master``
      - RING\_
      - Sends frames of four bytes (header, address, data, status) to the block,
-       which is node 5. Every byte that leaves the ring must repeat the byte
+       which is node 5, and once the data and status bytes of a frame alone,
+       as a node upstream passes them on when its ring reset has cut off the
+       header and address. Every byte that leaves the ring must repeat the byte
        that arrived eight cycles before it, with only the changes that the ring
        allows: the response field of a header for node 5 (01 or 11, and 11 for
        commands 00 and 11), the data byte of a read answered 01, and the
@@ -1737,6 +1739,11 @@ the first decoded, and its codewords leave while frame 23 arrives.
      - Second ring reset, with a write of CONTROL that arrives in its last
        cycles
      - The write is answered 11 and not performed. Packets keep leaving.
+   * -
+     - Third ring reset, right after a read of ID answered 01, then the data
+       and status bytes of a frame alone
+     - Both bytes leave unchanged, apart from bit 5 of the status byte, and
+       the next read of ID returns 0xD5.
    * -
      - clk_adc stopped for 20 us, with an ADC reset of 30 ns while it stands
      - Packets keep leaving. RS_FAILURES, RS_CORRECTED and INTERRUPT read 0,

@@ -121,7 +121,7 @@ module ring_master (
             DATA: begin
                 if (!served_read && out != original.value[7:0])
                     fail($sformatf("data byte 0x%02h of a frame with header 0x%02h left the ring as 0x%02h%s", original.value[7:0], header, out,
-                                   seen.exists(original.header_cycle + DELAY) ? "" : " (its header left during a reset)"));
+                                   seen.exists(original.header_cycle + DELAY) ? "" : " (its header did not leave the ring)"));
             end
             default: begin
                 if ((out & 8'hDF) != (original.value[7:0] & 8'hDF))
@@ -157,6 +157,28 @@ module ring_master (
         for (int i = 0; i < 4; i++) if (!seen.exists(start + i + DELAY)) returned = 0;
         {header_back, address_back, data_back, status_back} = {seen[start + DELAY][7:0], seen[start + DELAY + 1][7:0],
                                                                seen[start + DELAY + 2][7:0], seen[start + DELAY + 3][7:0]};
+    endtask
+
+    // Send the last bytes of a frame alone, as a node upstream sends them when its ring reset
+    // has cut off the head, and wait until they have come back
+    task automatic frame_tail(input logic [7:0] bytes [$]);
+        longint start;
+        int first_role;
+        turn.get();
+        while (cycle - last_strobe_cycle <= GAP || to_send.size() != 0) @(posedge clk);
+        start = cycle + 1;
+        first_role = 4 - bytes.size();
+        foreach (bytes[i]) begin
+            sent_byte entry;
+            entry.value = {1'b1, bytes[i]};
+            entry.role = byte_role'(first_role + i);
+            entry.header_cycle = start - first_role;
+            to_send.push_back(entry);
+        end
+        while (cycle <= start + bytes.size() - 1 + DELAY) @(posedge clk);
+        @(negedge clk);
+        turn.put();
+        foreach (bytes[i]) if (!seen.exists(start + i + DELAY)) fail($sformatf("byte %0d of a frame tail did not come back", i));
     endtask
 
     // Register access; response is the returned header's response field

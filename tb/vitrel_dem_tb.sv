@@ -716,6 +716,7 @@ module vitrel_dem_tb;
 
         // Ring resets and an ADC reset while clk_adc stops lose nothing
         ring_reset_in_traffic();
+        ring_reset_after_read();
         adc_reset_in_clock_stop();
         ring.read_register(RS_FAILURES, value);
         expect_equal("RS_FAILURES", value, 0);
@@ -788,6 +789,25 @@ module vitrel_dem_tb;
         start_polling();
         wait_packets(earlier + 3, 200000.0);
         if (received.size() < earlier + 3) fail("TS output stopped after a ring reset");
+    endtask
+
+    // Ring reset right after a read answered 01, then the tail of a frame whose head a ring
+    // reset upstream cut off. The tail must leave unchanged, because the reset also clears
+    // what the block keeps of the read for its data byte.
+    task automatic ring_reset_after_read();
+        logic [7:0] value;
+        pause_polling();
+        ring.read_register(ID, value);
+        @(negedge clk_ring);
+        rst_ring_n = 0;
+        repeat (12) @(posedge clk_ring);
+        @(negedge clk_ring);
+        rst_ring_n = 1;
+        note("ring reset after a read, then the data and status bytes of a cut frame");
+        ring.frame_tail('{8'hA5, 8'h00});
+        ring.read_register(ID, value);
+        expect_equal("ID after a frame tail", value, 8'hD5);
+        start_polling();
     endtask
 
     // Stop clk_adc for 20 us, with a short ADC reset while it stands. The sample FIFO
