@@ -2025,6 +2025,66 @@ utilization, clock insertion and skew, the hold-buffer share (under 8% of the
 standard-cell area), scan shift through every chain, and that no control
 output is unknown after reset in a four-state simulation.
 
+Mutants
+~~~~~~~
+
+The sign-off mutants check runs both bench runs on mutants drawn from the
+RTL, 30 over all modules and 20 more in control logic, and a mutant is caught
+when a run fails. With the default draw the bench catches 27 of 30 and 17 of
+20. The survivors below either can't be reached from the pins in functional
+mode or change only state that no output reads, so a survivor at one of these
+places is not by itself a gap in the bench.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Mutant
+     - Why the bench doesn't catch it
+   * - ``acs_array``, best-state search of each four states (fourth winner
+       stuck at 1 in bit 1 of the choice, third winner stuck at 0)
+     - Some traces then start from a state next to the best one. In the
+       traceback unit testbench both mutants decode exactly the bits that
+       the design decodes (0 bit errors without noise, 297 of 77,322 in
+       QPSK 7/8 at 6.5 dB, 9 of 34,708 in TC8PSK at 9 dB), and in the modes
+       run both read the design's RS_CORRECTED counts (25 in frame 40, 0 in
+       QPSK 7/8).
+       The unit testbench catches both, because it compares every best state
+       with its model.
+   * - ``clock_mux``, clk_test of the adc root stuck at 1
+     - The input is selected only while test_mode is high. The bench holds
+       test_mode at 0, and the RTL ties scan_out low, so shift mode reaches
+       no output before scan insertion. The scan shift check shifts the adc
+       chain through this input on the netlist.
+   * - ``rs_chien_forney``, push stuck at 1 in the write enable of error
+       list entry 11
+     - Entry 11 is then loaded in every cycle that leaves it as the first
+       free entry, and a real push overwrites it before it is read. The RS
+       decoder reads only the front entry, and only while the codeword being
+       corrected has errors left, so the value never reaches an output.
+   * - ``traceback``, the staged-word term of the odd survivor macro's write
+       enable stuck at 1
+     - After an even step t the odd macro also takes the staged word into
+       the upper row of step t + 1, which step t + 1 overwrites in the cycle
+       after it arrives. That row still holds step t - 255, which the decode
+       pointer reads at most about 68 cycles after the step that ends the
+       period of its trace. To read it after the stray write, 56 steps
+       would have to arrive in that time (0.82 a cycle), against at most
+       0.606 in QPSK 7/8.
+   * - ``acs_array``, quad_written without reset
+     - Its next state is metrics_written, which the same reset holds at 0,
+       and the reset synchronizer keeps the core reset for at least two
+       clk_core edges after rst_core_n rises, so the register is 0 before
+       any reset ends. Only the test_mode bypass of the synchronizers could
+       leave a 1.
+
+A sixth survivor of the first draw, the read reply flag of
+``ring_interface`` without reset, is caught by the third ring reset of the
+workload run. The flag is set at every header that leaves and is used for the
+byte two cycles behind it. In a frame of four bytes that byte is the frame's
+own data byte, so a value left over from before a ring reset shows only on a
+burst without a header, such as the frame tail that the run sends.
+
 Reference model
 ~~~~~~~~~~~~~~~
 
