@@ -81,9 +81,9 @@ The first run (2,661 s) printed:
 Checks by hand
 --------------
 
-Each finding was tried on a scratch copy of the repository under
-/var/cache/vitrel_dem/mutants/, with the mutant written into the RTL. None of
-these copies was committed.
+Each finding was tried on a scratch copy of the repository outside the work
+tree, with the mutant written into the RTL by hand. None of these copies was
+committed.
 
 .. list-table:: Scratch runs
    :header-rows: 1
