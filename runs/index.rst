@@ -132,3 +132,4 @@ Records
    r08_floorplan
    own_checks_fail
    hold_closure_check
+   mutants
