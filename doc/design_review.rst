@@ -387,3 +387,15 @@ Findings
        beside the read registers and is balanced like a leaf.
      - insertion and skew script at every corner, sign-off slack check
      - open until the routed run r09 is signed off
+   * - R26
+     - After a read that the block answered, a burst shorter than a
+       four-byte frame (as a node upstream sends when it is reset in mid
+       frame) leaves the block with its second-to-last byte replaced by the
+       read value. The interface specification defines only four-byte frames
+       and says that every byte is repeated.
+     - low
+     - Not fixed. The interface specification needs a rule for short
+       bursts, and the RTL a change if such bursts must pass unchanged.
+     - top-level workload run (frame tail after a ring reset, which passes),
+       the same sequence without the reset (fails, not in the bench)
+     - open
