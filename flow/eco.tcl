@@ -208,51 +208,50 @@ foreach net $split_nets {
     dict set touched [$net getName] $net
 }
 
-# Reroute the nets of the neighbours of every cell on a rerouted net too
-# A new cell beside an old one, or a rerouted net's pin among old wires, can be left without an access point, which
-# stops the router (DRT-1231). The last run stopped so on an old register's reset pin, whose net repair had buffered,
-# when only the new and moved cells' neighbours were rerouted.
-set bucket_size [expr {20 * $dbu}]
-set margin [expr {3 * $dbu}]
-set sources {}
-foreach inst $changed {
-    dict set sources [$inst getName] $inst
-}
-dict for {name net} $touched {
-    foreach iterm [$net getITerms] {
-        dict set sources [[$iterm getInst] getName] [$iterm getInst]
+# Return the nets of the cells within a margin of the given cells
+proc neighbour_nets {cells margin} {
+    set block [ord::get_db_block]
+    set bucket_size [expr {20 * [$block getDbUnitsPerMicron]}]
+    set buckets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend buckets [expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}] $inst
     }
-}
-set changed [dict values $sources]
-puts "eco: [llength $changed] cells on rerouted nets or changed"
-set buckets {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend buckets [expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}] $inst
-}
-set neighbours 0
-foreach inst $changed {
-    set box [$inst getBBox]
-    set column [expr {[$box xMin] / $bucket_size}]
-    set row [expr {[$box yMin] / $bucket_size}]
-    foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-            set key [expr {$column + $dx}],[expr {$row + $dy}]
-            if {![dict exists $buckets $key]} continue
-            foreach other [dict get $buckets $key] {
-                set other_box [$other getBBox]
-                if {[$other_box xMin] > [$box xMax] + $margin || [$other_box xMax] < [$box xMin] - $margin} continue
-                if {[$other_box yMin] > [$box yMax] + $margin || [$other_box yMax] < [$box yMin] - $margin} continue
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-                        dict set touched [$net getName] $net
-                        incr neighbours
+    set nets {}
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set column [expr {[$box xMin] / $bucket_size}]
+        set row [expr {[$box yMin] / $bucket_size}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key [expr {$column + $dx}],[expr {$row + $dy}]
+                if {![dict exists $buckets $key]} continue
+                foreach other [dict get $buckets $key] {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMin] > [$box xMax] + $margin || [$other_box xMax] < [$box xMin] - $margin} continue
+                    if {[$other_box yMin] > [$box yMax] + $margin || [$other_box yMax] < [$box yMin] - $margin} continue
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && ![$net isSpecial]} {
+                            dict set nets [$net getName] $net
+                        }
                     }
                 }
             }
         }
+    }
+    return $nets
+}
+
+# Reroute the nets of the new and moved cells' neighbours too
+# A new cell beside an old one can leave that cell's pins without an access point among the old wires, which stops
+# the router (DRT-1231).
+set neighbours 0
+dict for {name net} [neighbour_nets $changed [expr {2 * $dbu}]] {
+    if {![dict exists $touched $name]} {
+        dict set touched $name $net
+        incr neighbours
     }
 }
 puts "eco: $neighbours nets of neighbouring cells to reroute"
@@ -265,9 +264,42 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to reroute"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
-# Route in detail and repair antennas
+# Route in detail, rerouting around any pin left without an access point
+# A rerouted net's pin among old wires can still lack an access point (DRT-1231, last seen on an old register's reset
+# pin after repair had buffered its net). The router names the pin in the log, so its cell's and its neighbours' nets
+# are rerouted too, and the routing is run again.
 set route_args [list -output_drc $stage_dir/drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args
+set log_file $stage_dir/eco.log
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} break
+    if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
+        error "eco: detailed routing failed on attempt $attempt: $message"
+    }
+    set in [open $log_file]
+    set text [read $in]
+    close $in
+    set blocked {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+        if {$inst ne "NULL"} {
+            dict set blocked [$inst getName] $inst
+        }
+    }
+    if {![dict size $blocked]} {
+        error "eco: DRT-1231 without a pin named in $log_file"
+    }
+    global_route -start_incremental
+    set count 0
+    dict for {name net} [neighbour_nets [dict values $blocked] [expr {5 * $dbu}]] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    global_route -end_incremental
+    puts "eco: attempt $attempt stopped at [dict size $blocked] pins without access, $count more nets to reroute"
+}
 for {set round 1} {$round <= 3 && [check_antennas -report_file $stage_dir/antennas_$round.rpt]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
     global_connect
