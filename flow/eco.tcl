@@ -266,18 +266,17 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
 # Route in detail, rerouting around any pin left without an access point
 # A rerouted net's pin among old wires can still lack an access point (DRT-1231, last seen on an old register's reset
-# pin after repair had buffered its net). The router names the pin in the log, so its cell's and its neighbours' nets
-# are rerouted too, and the routing is run again.
+# pin after repair had buffered its net). The router names the pin in its messages, so its cell's and its neighbours'
+# nets are rerouted too, and the routing is run again.
 set route_args [list -output_drc $stage_dir/drc.rpt -drc_report_iter_step 5 -verbose 1]
-set log_file $stage_dir/eco.log
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} break
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
     if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
         error "eco: detailed routing failed on attempt $attempt: $message"
     }
-    set in [open $log_file]
-    set text [read $in]
-    close $in
     set blocked {}
     foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
         set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
@@ -286,7 +285,7 @@ for {set attempt 1} {1} {incr attempt} {
         }
     }
     if {![dict size $blocked]} {
-        error "eco: DRT-1231 without a pin named in $log_file"
+        error "eco: DRT-1231 without a pin named in the router's messages"
     }
     global_route -start_incremental
     set count 0
