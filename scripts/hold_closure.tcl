@@ -253,7 +253,7 @@ if {$step eq "write"} {
 
     # Build the SRAM input table
     set rows {}
-    foreach label [lsort [lmap {label inst row x} $macro_plan {set label}]] {
+    foreach label [lsort [lmap {label inst x y orientation} $macro_plan {set label}]] {
         foreach group $macro_groups {
             set row {}
             foreach mode $modes {
@@ -400,7 +400,7 @@ if {$step eq "write"} {
 
     # Build the SRAM clock table
     set rows {}
-    foreach label [lsort [lmap {label inst row x} $macro_plan {set label}]] {
+    foreach label [lsort [lmap {label inst x y orientation} $macro_plan {set label}]] {
         foreach corner $corners {
             lassign [record_of func $corner launch $label] - clk0 clk1
             set launch [record_of func $corner arrival launch.$label]
@@ -634,7 +634,7 @@ foreach {key limit} $needed {
 
 # Sort every clock pin by tree and find the macros by their planned labels
 set macro_label {}
-foreach {label inst row x} $macro_plan {
+foreach {label inst x y orientation} $macro_plan {
     dict set macro_label $inst $label
 }
 foreach inst [$block getInsts] {
@@ -814,7 +814,7 @@ foreach class [lsort [dict keys $endpoint_slack]] {
 }
 
 # Sort every SRAM input pin into address, data, enable and mask, and require a hold check or a tie cell on each
-foreach {label inst_name row x} $macro_plan {
+foreach {label inst_name x y orientation} $macro_plan {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
         fail "no macro $inst_name ($label)"
@@ -925,7 +925,7 @@ puts "hold_closure: $present of [llength $names] listed hold buffers sorted by c
 
 # Measure the read paths and the ACS loop with the derates still in place
 if {$mode eq "func"} {
-    foreach {label inst_name row x} $macro_plan {
+    foreach {label inst_name x y orientation} $macro_plan {
         set paths [find_timing_paths -through [get_pins $inst_name/dout1*] -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
         if {![llength $paths]} {
             fail "no timed read path from $inst_name/dout1"
@@ -1059,7 +1059,7 @@ if {$mode eq "func"} {
     lappend lines [arrival_line ts.neighbours $neighbours]
 
     # Measure each SRAM's clock pins and the registers that launch into its inputs
-    foreach {label inst_name row x} $macro_plan {
+    foreach {label inst_name x y orientation} $macro_plan {
         if {![dict exists $launch_pins macro.$label]} {
             fail "no register launches into $inst_name ($label)"
         }
