@@ -131,10 +131,10 @@ Findings
        moves.
      - trial clock tree (``make cts_trial``), insertion and skew script at
        every corner
-     - open. The routed tree of run r07 (quadrants of clkinv_16 below one
-       trunk wire) gives 3.247 to 5.282 ns and a skew of 2.035 ns at ss,
-       extracted. 8,202 of 8,252 pins arrive between 3.2 and 3.9 ns, and
-       the late tail is the SRAM leaves. The floorplan has not been moved
+     - insertion met, skew open. The floorplan moved to the L of run r08
+       and the tap was split per quadrant. Run r09 gives 2.459 to 3.311 ns
+       at ss, extracted, with a skew of 0.852 ns against 0.7 ns (run r07:
+       3.247 to 5.282 ns, 2.035 ns)
    * - R9
      - After a core reset or relock the deinterleaver read 7 frames of stale
        stream memory, up to 336 codewords output as valid, some miscorrected
@@ -386,7 +386,8 @@ Findings
        its write registers' mean. clk1's buffer joins the register tree
        beside the read registers and is balanced like a leaf.
      - insertion and skew script at every corner, sign-off slack check
-     - open until the routed run r09 is signed off
+     - passes in run r09: SRAM input hold at least +0.183 ns at ff, met at
+       every corner in both modes
    * - R26
      - After a read that the block answered, a burst shorter than a
        four-byte frame (as a node upstream sends when it is reset in mid

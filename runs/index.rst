@@ -7,7 +7,8 @@ uncertainty). SRAM timing rests on the typical-only views, so every figure
 that includes a macro path is an estimate. The records below the table keep
 the runs that decided something.
 
-The RTL is frozen at commit 332a4ab, the RTL of r04 to r07. The outline
+The RTL was frozen at commit 332a4ab, the RTL of r04 to r08, and corrected
+after freeze at commit a75a507, the RTL of r09. The outline
 that the 44% starting utilization gives on that synthesis (445,156.9 um2 of
 cells after scan replacement, 1,344,487.8 um2 of macros) is:
 
@@ -117,6 +118,16 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
      - not routed
      - 531,645 / 530,795 / 533,045 after the tree
 
+   * - r09 corrected RTL on the L floorplan, routed, sign-off
+     - a75a507
+     - synthesis to GDS, views, whole sign-off (ECO tried, not kept)
+     - +0.271 (sign-off)
+     - 0
+     - +0.048 (sign-off, ff)
+     - 0
+     - 0 router markers, 14 npc.2 in the kit's DRC
+     - 542,683
+
 Records
 -------
 
@@ -130,6 +141,7 @@ Records
    r06_quadrant_clock_tree
    r07_signoff
    r08_floorplan
+   r09_signoff
    own_checks_fail
    hold_closure_check
    mutants
