@@ -31,6 +31,15 @@ proc set_layer_parasitics {} {
     set_wire_rc -clock -layer $clock_wire_layer
 }
 
+# Pad the cells whose implant shapes break the kit's npc.2 spacing when another cell abuts them
+# A tie cell beside some cells breaks it on either side; in run r09 all 14 markers stood where an and2_0 abutted an
+# o21ai or a32oi on its left, so the and2_0 gets one site on its left. Called before every legalization.
+proc set_npc_padding {} {
+    global tie_cell
+    set_placement_padding -masters $tie_cell -left 1 -right 1
+    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+}
+
 # Return the net driven by a tree's root mux
 proc tree_root_net {tree} {
     global scan_trees

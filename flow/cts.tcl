@@ -14,8 +14,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Legalize with the tie cells padded
-set_placement_padding -masters $tie_cell -left 1 -right 1
+# Legalize with the npc.2 padding
+set_npc_padding
 detailed_placement
 
 # Move the TS divider and its root mux to the TS registers

@@ -15,7 +15,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Pad the tie cells before every legalization
 # A conb_1 abutting some cells breaks the kit's npc.2 rule.
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_npc_padding
 
 # Time clk_scan alone, without derates
 # The mode's constraints are read only after the balance, because their port delays follow the mean arrival that it moves.

@@ -171,7 +171,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_npc_padding
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -266,43 +266,53 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
 # Route in detail, rerouting around any pin left without an access point
 # A rerouted net's pin among old wires can still lack an access point (DRT-1231, last seen on an old register's reset
-# pin after repair had buffered its net). The router names the pin in its messages, so its cell's and its neighbours'
-# nets are rerouted too, and the routing is run again.
-set route_args [list -output_drc $stage_dir/drc.rpt -drc_report_iter_step 5 -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
-        error "eco: detailed routing failed on attempt $attempt: $message"
-    }
-    set blocked {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
-        if {$inst ne "NULL"} {
-            dict set blocked [$inst getName] $inst
+# pin after repair had buffered its net). The router names the pin in its messages, so the nets of its cell and of
+# the cells within 5 um are rerouted too, and the routing is run again.
+proc route_detailed {route_args} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} return
+        if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
+            error "eco: detailed routing failed on attempt $attempt: $message"
         }
-    }
-    if {![dict size $blocked]} {
-        error "eco: DRT-1231 without a pin named in the router's messages"
-    }
-    global_route -start_incremental
-    set count 0
-    dict for {name net} [neighbour_nets [dict values $blocked] [expr {5 * $dbu}]] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr count
+        set blocked {}
+        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+            # The router prints the name as the database keeps it, brackets escaped; try it as printed first
+            set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $name]]
+            }
+            if {$inst ne "NULL"} {
+                dict set blocked [$inst getName] $inst
+            }
         }
+        if {![dict size $blocked]} {
+            error "eco: DRT-1231 without a pin of a known instance in the router's messages: [regexp -all -inline {Pin \S+ does not have access point} $text]"
+        }
+        global_route -start_incremental
+        set count 0
+        dict for {name net} [neighbour_nets [dict values $blocked] [expr {5 * $dbu}]] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr count
+            }
+        }
+        global_route -end_incremental
+        puts "eco: attempt $attempt stopped at [dict size $blocked] pins without access ([dict keys $blocked]), $count more nets to reroute"
     }
-    global_route -end_incremental
-    puts "eco: attempt $attempt stopped at [dict size $blocked] pins without access, $count more nets to reroute"
 }
+set route_args [list -output_drc $::env(STAGE_DIR)/drc.rpt -drc_report_iter_step 5 -verbose 1]
+route_detailed $route_args
 for {set round 1} {$round <= 3 && [check_antennas -report_file $stage_dir/antennas_$round.rpt]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
     global_connect
-    detailed_route {*}$route_args
+    route_detailed $route_args
 }
 check_antennas -report_file $stage_dir/antennas.rpt
 check_placement -verbose

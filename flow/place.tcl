@@ -45,7 +45,7 @@ foreach first $boxes {
 }
 
 # Place globally, scan flops and clock gates included
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_npc_padding
 global_placement -density $place_density
 
 # Stitch the chains along the placement, falling-edge flops first

@@ -47,7 +47,7 @@ if {$route_step eq "global"} {
     foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    set_placement_padding -masters $tie_cell -left 1 -right 1
+    set_npc_padding
     global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 
     # Repair slew and capacitance
