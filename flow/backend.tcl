@@ -40,6 +40,17 @@ proc set_npc_padding {} {
     set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 }
 
+# Repair slew and capacitance with test ports released
+# repair_design leaves nets under case analysis alone, but sign-off holds the scan enable, test mode and scan input
+# nets to the same limits as any other, so their cases are lifted for the repair and set to the functional mode's
+# again after it.
+proc repair_design_released {ports args} {
+    set test_ports [get_ports $ports]
+    unset_case_analysis $test_ports
+    repair_design {*}$args
+    set_case_analysis 0 $test_ports
+}
+
 # Return the net driven by a tree's root mux
 proc tree_root_net {tree} {
     global scan_trees

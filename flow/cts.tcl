@@ -507,7 +507,7 @@ estimate_parasitics -placement
 # Repair slew and capacitance
 set hold_dont_use [lsearch -all -inline -not -glob $repair_dont_use *dlygate*]
 set_dont_use $hold_dont_use
-repair_design
+repair_design_released {scan_en test_mode scan_in[*]}
 global_connect
 
 # Repair setup and hold

@@ -34,9 +34,8 @@ proc count_violations {file} {
     return $count
 }
 
-# Release the test ports
-# repair_design leaves nets under case analysis alone, but sign-off holds the scan enable, test mode and scan input
-# nets to the same slew and capacitance limits as any other.
+# Count with the test ports released
+# Sign-off holds the scan enable, test mode and scan input nets to the same limits as any other net.
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 
 # Read the routed wires at each corner
@@ -145,7 +144,7 @@ puts "eco: $gate_splits clock gates split and $leaf_sizes leaves upsized"
 # Repair slew and capacitance
 
 set_dont_use [lsearch -all -inline -not -glob $repair_dont_use *dlygate*]
-repair_design
+repair_design_released {scan_en test_mode scan_in[*]} -slew_margin 10 -cap_margin 10
 
 # Repair the last hold misses at every corner
 # With several corners loaded, OpenSTA gives clk_ts the slow corner's latency up to its divider at the fast ones too,
@@ -339,6 +338,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [dict get $extraction_rules $setup_corner]
 write_spef $stage_dir/${design_name}_after.spef
 read_spef -corner $setup_corner $stage_dir/${design_name}_after.spef
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 puts "eco: [count_violations $stage_dir/electrical_after.rpt] slew and capacitance violations after"
 write_stage_reports $stage_dir 0
 write_layout_image $stage_dir/eco.png

@@ -95,11 +95,41 @@ foreach port [concat {rst_core_n rst_adc_n rst_ring_n test_mode} [lmap bterm [$b
     set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     buffer_pins [net_loads [$bterm getNet]] sky130_fd_sc_hd__buf_8 port_[string map {[ _ ] {}} $port] $location SIGNAL
 }
-unset_case_analysis [get_ports {test_mode scan_in[*]}]
+
+# Buffer the other data ports at their pins
+# Sign-off wants a buffer or pad on every digital port, and the stream memory, ring and TS outputs come straight from
+# their registers. The clocks keep their root multiplexers and the scan ports their own buffers.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[regexp {^(clk_|rst_|scan_|test_mode$)} $port]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set name port_[string map {[ _ ] {}} $port]
+    if {[$bterm getIoType] eq "INPUT"} {
+        buffer_pins [net_loads $net] sky130_fd_sc_hd__buf_4 $name $location SIGNAL
+    } else {
+        set inner [odb::dbNet_create $block ${name}_in]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] $name]
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+    }
+    incr port_buffers
+}
+puts "place: $port_buffers data ports buffered"
 
 # Repair slew, capacitance and fanout, then connect the new cells' supplies
+# The scan enable stays under its case here, since its tree is built once the clock gates are cloned.
 estimate_parasitics -placement
-repair_design
+repair_design_released {test_mode scan_in[*]}
 global_connect
 
 # Legalize

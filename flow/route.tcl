@@ -54,7 +54,7 @@ if {$route_step eq "global"} {
     estimate_parasitics -global_routing
     set hold_dont_use [lsearch -all -inline -not -glob $repair_dont_use *dlygate*]
     set_dont_use $hold_dont_use
-    repair_design
+    repair_design_released {scan_en test_mode scan_in[*]} -slew_margin 20 -cap_margin 20
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_design.rpt
