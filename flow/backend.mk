@@ -1,6 +1,6 @@
 # Vitrel-DEM back-end stages
 
-BACKEND_THREADS := 8
+BACKEND_THREADS := 12
 BACKEND_RUN = THREADS=$(BACKEND_THREADS) $(OPENROAD_RUN)
 BACKEND_COMMON := flow/backend.tcl $(FLOW_COMMON) constraints/vitrel_dem_shift.sdc
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -60,8 +60,6 @@ $(ROUTED_ODB): $(FLOW_OUT)/route/inputs.sha256
 	$(call run_stage,route,INPUT_ODB=$(GRT_ODB) ROUTE_STEP=detailed $(BACKEND_RUN) flow/route.tcl)
 
 # ECO on the routed database: tie and clock gate splits, slew repair and the last hold misses, from extracted wires
-# It is out of the path to the final database: in run r09 its detailed routing stopped on a pin without an access
-# point (DRT-1231) on every attempt, so the final database is filled from the routed one.
 $(FLOW_OUT)/eco/inputs.sha256: $(ROUTED_ODB) flow/eco.tcl flow/extract.tcl $(BACKEND_COMMON) FORCE
 	$(call input_stamp,eco)
 
@@ -73,11 +71,11 @@ $(ECO_ODB): $(FLOW_OUT)/eco/inputs.sha256
 	@grep "^eco:" $(@D)/eco.log | sed "s/^/  /"
 
 # Fill, final database, DEF, netlist, abstract, parasitics and GDS
-$(FINAL_DIR)/inputs.sha256: $(ROUTED_ODB) flow/finish.tcl flow/stream.py $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
+$(FINAL_DIR)/inputs.sha256: $(ECO_ODB) flow/finish.tcl flow/stream.py $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
 	$(call input_stamp,finish)
 
 $(FINAL_ODB): $(FINAL_DIR)/inputs.sha256
-	$(call run_stage,finish,INPUT_ODB=$(ROUTED_ODB) $(BACKEND_RUN) flow/finish.tcl)
+	$(call run_stage,finish,INPUT_ODB=$(ECO_ODB) $(BACKEND_RUN) flow/finish.tcl)
 	$(call run_stage,stream,DESIGN_NAME=vitrel_dem DEF_FILE=$(@D)/vitrel_dem.def GDS_FILE=$(FINAL_GDS) LEF_FILES="$(KIT_LEFS) $(SRAM_ANTENNA_LEFS)" CELL_GDS="$(KIT_GDS)" KLAYOUT_TECH=$(KLAYOUT_TECH) $(PYTHON_EXE) flow/stream.py)
 
 # Hold the routed design to the clock and hold-buffer targets
