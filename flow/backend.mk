@@ -60,6 +60,8 @@ $(ROUTED_ODB): $(FLOW_OUT)/route/inputs.sha256
 	$(call run_stage,route,INPUT_ODB=$(GRT_ODB) ROUTE_STEP=detailed $(BACKEND_RUN) flow/route.tcl)
 
 # ECO on the routed database: tie and clock gate splits, slew repair and the last hold misses, from extracted wires
+# When detailed routing stops on a pin without an access point, the stage starts again from the routed database with
+# the nets around that pin rerouted too, at most three times.
 $(FLOW_OUT)/eco/inputs.sha256: $(ROUTED_ODB) flow/eco.tcl flow/extract.tcl $(BACKEND_COMMON) FORCE
 	$(call input_stamp,eco)
 
@@ -67,7 +69,16 @@ $(ECO_ODB): $(FLOW_OUT)/eco/inputs.sha256
 	$(call run_stage,extract_ss,INPUT_ODB=$(ROUTED_ODB) EXTRACT_CORNER=ss_100C_1v60 SPEF_FILE=$(@D)/route_ss_100C_1v60.spef $(OPENROAD_RUN) flow/extract.tcl)
 	$(call run_stage,extract_tt,INPUT_ODB=$(ROUTED_ODB) EXTRACT_CORNER=tt_025C_1v80 SPEF_FILE=$(@D)/route_tt_025C_1v80.spef $(OPENROAD_RUN) flow/extract.tcl)
 	$(call run_stage,extract_ff,INPUT_ODB=$(ROUTED_ODB) EXTRACT_CORNER=ff_n40C_1v95 SPEF_FILE=$(@D)/route_ff_n40C_1v95.spef $(OPENROAD_RUN) flow/extract.tcl)
-	$(call run_stage,eco,INPUT_ODB=$(ROUTED_ODB) SPEF_DIR=$(@D) $(BACKEND_RUN) flow/eco.tcl)
+	@rm -f $(@D)/blocked_instances.txt
+	@for attempt in 1 2 3; do \
+	    echo "== eco, attempt $$attempt"; \
+	    if INPUT_ODB=$(ROUTED_ODB) SPEF_DIR=$(@D) $(BACKEND_RUN) flow/eco.tcl > $(@D)/eco_$$attempt.log 2>&1; then \
+	        cp $(@D)/eco_$$attempt.log $(@D)/eco.log; sed 's/^/  /' $(@D)/summary.rpt; exit 0; \
+	    fi; \
+	    tail -n 5 $(@D)/eco_$$attempt.log; \
+	    grep -q "^eco: blocked pins listed" $(@D)/eco_$$attempt.log || break; \
+	done; \
+	rm -f $@; echo "eco failed, logs in $(@D)"; exit 1
 	@grep "^eco:" $(@D)/eco.log | sed "s/^/  /"
 
 # Fill, final database, DEF, netlist, abstract, parasitics and GDS

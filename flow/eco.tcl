@@ -170,7 +170,10 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+# The new and resized cells keep a site clear on each side, so that no old cell gets a new neighbour that could take
+# its pins' access points.
 set_npc_padding
+set_placement_padding -instances [concat {*}[lmap inst $added {get_cells [$inst getName]}]] -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -254,6 +257,29 @@ dict for {name net} [neighbour_nets $changed [expr {2 * $dbu}]] {
     }
 }
 puts "eco: $neighbours nets of neighbouring cells to reroute"
+
+# Reroute around the pins that an earlier attempt left without an access point
+set blocked_file $stage_dir/blocked_instances.txt
+if {[file exists $blocked_file]} {
+    set in [open $blocked_file]
+    set blocked {}
+    foreach name [split [string trim [read $in]] \n] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: no instance $name of $blocked_file"
+        }
+        lappend blocked $inst
+    }
+    close $in
+    set count 0
+    dict for {name net} [neighbour_nets $blocked [expr {5 * $dbu}]] {
+        if {![dict exists $touched $name]} {
+            dict set touched $name $net
+            incr count
+        }
+    }
+    puts "eco: $count more nets around [llength $blocked] pins that an earlier attempt could not reach"
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -263,55 +289,45 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to reroute"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
-# Route in detail, rerouting around any pin left without an access point
-# A rerouted net's pin among old wires can still lack an access point (DRT-1231, last seen on an old register's reset
-# pin after repair had buffered its net). The router names the pin in its messages, so the nets of its cell and of
-# the cells within 5 um are rerouted too, and the routing is run again.
-proc route_detailed {route_args} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$route_args} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} return
-        if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
-            error "eco: detailed routing failed on attempt $attempt: $message"
-        }
-        set blocked {}
-        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-            # The router prints the name as the database keeps it, brackets escaped; try it as printed first
-            set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ {}} $name]]
-            }
-            if {$inst ne "NULL"} {
-                dict set blocked [$inst getName] $inst
-            }
-        }
-        if {![dict size $blocked]} {
-            error "eco: DRT-1231 without a pin of a known instance in the router's messages: [regexp -all -inline {Pin \S+ does not have access point} $text]"
-        }
-        global_route -start_incremental
-        set count 0
-        dict for {name net} [neighbour_nets [dict values $blocked] [expr {5 * $dbu}]] {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr count
-            }
-        }
-        global_route -end_incremental
-        puts "eco: attempt $attempt stopped at [dict size $blocked] pins without access ([dict keys $blocked]), $count more nets to reroute"
+# Route in detail, listing any pin left without an access point for the next attempt
+# A rerouted net's pin among old wires can still lack an access point (DRT-1231, seen on an old register's reset pin
+# after repair had buffered its net). A retry in the same session starts from the router's half-finished wires, so
+# the stage starts again from the routed database, rerouting the nets around the listed cells as well.
+proc route_detailed {route_args blocked_file} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} return
+    if {![string match *DRT-1231* $message]} {
+        error "eco: detailed routing failed: $message"
     }
+    set block [ord::get_db_block]
+    set names {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        # The router prints the name as the database keeps it, brackets escaped
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        if {[$block findInst $name] eq "NULL"} {
+            set name [string map {\\ {}} $name]
+        }
+        if {[$block findInst $name] ne "NULL"} {
+            lappend names $name
+        }
+    }
+    if {![llength $names]} {
+        error "eco: DRT-1231 without a pin of a known instance in the router's messages"
+    }
+    set out [open $blocked_file a]
+    puts $out [join $names \n]
+    close $out
+    puts "eco: blocked pins listed for the next attempt: $names"
+    error "eco: detailed routing stopped on DRT-1231"
 }
 set route_args [list -output_drc $::env(STAGE_DIR)/drc.rpt -drc_report_iter_step 5 -verbose 1]
-route_detailed $route_args
+route_detailed $route_args $blocked_file
 for {set round 1} {$round <= 3 && [check_antennas -report_file $stage_dir/antennas_$round.rpt]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
     global_connect
-    route_detailed $route_args
+    route_detailed $route_args $blocked_file
 }
 check_antennas -report_file $stage_dir/antennas.rpt
 check_placement -verbose
