@@ -88,7 +88,7 @@ $(PDN_ODB): $(FLOW_OUT)/pdn/inputs.sha256
 	$(call run_stage,pdn,INPUT_ODB=$(FLOORPLAN_ODB) $(OPENROAD_RUN) flow/pdn.tcl)
 
 # Global placement, scan stitching, repair and legalization
-$(FLOW_OUT)/place/inputs.sha256: $(PDN_ODB) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+$(FLOW_OUT)/place/inputs.sha256: $(PDN_ODB) flow/place.tcl flow/scan_stitch.tcl flow/backend.tcl $(FLOW_COMMON) FORCE
 	$(call input_stamp,place)
 
 $(PLACED_ODB): $(FLOW_OUT)/place/inputs.sha256
