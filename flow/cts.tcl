@@ -407,7 +407,7 @@ foreach tree {core adc ring} {
     puts [format "cts: %s tree, %d gated registers at %.3f ns" $tree [llength $gated] $target]
     dict for {root pins} $plain {
         if {$root eq ""} {
-            puts "cts: $tree tree, [llength $pins] registers hang above the register tree's root and are left as built"
+            puts "cts: $tree tree, [llength $pins] ungated registers left to the leaf delay pass"
             continue
         }
         balance_group $root [list $pins] $target "$tree [$root getName]"
@@ -430,9 +430,11 @@ foreach tree {core adc ring} {
 }
 
 # Delay the early core leaves
-# A leaf whose registers lead the gated mean by more than a delay cell gets one. Registers that hang on a buffer above
-# the leaves get a leaf of their own instead, so that the buffer's other branches keep their timing. The SRAM write
-# registers trail on purpose and are left out.
+# A leaf gets a delay cell while its earliest register leads the latest core clock pin by more than the skew window,
+# and never past the gated mean. The latest pins are the SRAM write registers behind their loaded SRAM leaf. The window
+# leaves room below the 0.7 ns limit for the 0.29 ns that extraction added to the spread in run r09. Registers that
+# hang on a buffer above the leaves get a leaf of their own instead, so that the buffer's other branches keep their
+# timing. The SRAM write registers follow their SRAM leaf and are left out.
 proc register_drivers {tree} {
     lassign [tree_groups $tree] gated plain macros writes
     set drivers {}
@@ -443,14 +445,23 @@ proc register_drivers {tree} {
     return [list $gated $drivers]
 }
 lassign [register_drivers core] gated drivers
-set target [mean_arrival $gated $setup_corner]
+set skew_window 0.45
+lassign [tree_groups core] gated plain macros writes
+set latest 0.0
+foreach name [concat $gated {*}[dict values $plain] {*}[dict values $macros] {*}[dict values $writes]] {
+    set arrival [clock_arrival $name $setup_corner]
+    if {$arrival ne ""} {
+        set latest [expr {max($latest, $arrival)}]
+    }
+}
+set floor [expr {min($latest - $skew_window, [mean_arrival $gated $setup_corner])}]
+puts [format "cts: core clock pins up to %.3f ns, leaves delayed up to %.3f ns" $latest $floor]
 for {set pass 1} {$pass <= 3} {incr pass} {
     sta::worst_slack_cmd max
     set delayed 0
     dict for {driver pins} $drivers {
         set arrivals [lmap name $pins {clock_arrival $name $setup_corner}]
-        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        if {$target - $mean <= 0.15} continue
+        if {[lindex [lsort -real $arrivals] 0] >= $floor} continue
         set loads [net_loads [[lindex [$driver getITerms] 0] getNet]]
         foreach iterm [$driver getITerms] {
             if {[$iterm getIoType] eq "OUTPUT"} {
