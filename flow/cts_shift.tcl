@@ -37,11 +37,45 @@ proc tree_mean {tree} {
     return [mean_arrival [tree_pins $tree] $setup_corner]
 }
 
-# Lay repeaters from clk_scan to the other roots
-# The chain carries clk_scan across the block in clkbuf_16 stages of up to 1,000 um, fast enough that the TS tree,
-# the farthest, still arrives before the core tree, and delay cells at the muxes make up the rest.
-set repeater_reach 1000.0
+# Take the functional repair's buffers off clk_scan
+# In func mode the port's net is a plain signal, so repair laid a buf_8 chain along it toward the TS mux. Repeaters
+# hung on the end of that chain carried clk_scan east and back again, and the TS tree came 1.9 ns late.
 set scan_net [[$block findBTerm clk_scan] getNet]
+set root_inputs {}
+foreach tree {core adc ring ts} {
+    lappend root_inputs [pin_name [[[[tree_root_net $tree] getFirstOutput] getInst] findITerm A1]]
+}
+set stale_buffers {}
+set queue [list $scan_net]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {[pin_name $iterm] in $root_inputs} continue
+        if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+            error "clock: clk_scan reaches [pin_name $iterm] outside the root muxes"
+        }
+        lappend stale_buffers $inst
+        lappend queue [[output_iterm $inst] getNet]
+    }
+}
+foreach name $root_inputs {
+    set iterm [pin_iterm $name]
+    if {[$iterm getNet] ne $scan_net} {
+        $iterm disconnect
+        $iterm connect $scan_net
+    }
+}
+foreach inst $stale_buffers {
+    set net [[output_iterm $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "cts_shift: [llength $stale_buffers] buffers taken off clk_scan"
+
+# Lay repeaters from clk_scan to the other roots
+# Each chain runs north from the port and then east along the mux's row, in clkbuf_16 stages of equal length.
+set repeater_reach 1000.0
 set pin_box [[lindex [[$block findBTerm clk_scan] getBPins] 0] getBBox]
 set start_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set start_y [expr {[$pin_box yMax] + round(10 * $dbu)}]
@@ -72,21 +106,47 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Delay each root's clk_scan input
-set target [tree_mean core]
+# Delay the earlier roots' clk_scan inputs
+# Every tree is brought up to the latest mean at ss, the core tree too, so the delay cells sit only on clk_scan inputs.
+# TS_CLK leaves through the TS tree, and its output hold counts from the clk_scan mean with the 5% derates and no
+# common path. The TS tree is therefore held after the others by its lag at ss and at ff. Delay cells gain about a
+# third as much at ff as at ss, so the lag at ff sets the delay, and the TS tree ends about 0.5 ns after the core
+# tree at ss.
+set hold_corner [lindex $corners end]
+set tree_lags {core {0.0 0.0} adc {0.0 0.0} ring {0.0 0.0} ts {0.12 0.12}}
+set means [dict create]
+set reference ""
+foreach tree {core adc ring ts} {
+    set mean [tree_mean $tree]
+    dict set means $tree $mean
+    if {$reference eq "" || $mean - [lindex [dict get $tree_lags $tree] 0] > $target} {
+        set reference $tree
+        set target [expr {$mean - [lindex [dict get $tree_lags $tree] 0]}]
+    }
+    puts [format "cts_shift: %s tree mean %.3f ns before the balance" $tree $mean]
+}
+set fast_target [expr {[mean_arrival [tree_pins $reference] $hold_corner] - [lindex [dict get $tree_lags $reference] 1]}]
 set delay_count 0
 set out [open $stage_dir/shift_balance.rpt w]
-puts $out [format "core  mean shift insertion %.3f ns at %s" $target $setup_corner]
-foreach tree {adc ring ts} {
+puts $out [format "%-5s %8s %8s %8s  %s" tree {*}$corners "delay cells"]
+foreach tree {core adc ring ts} {
     set mux [[[tree_root_net $tree] getFirstOutput] getInst]
+    lassign [dict get $tree_lags $tree] slow_lag fast_lag
+    set mean [dict get $means $tree]
     for {set step 0} {$step < 16} {incr step} {
-        set gap [expr {$target - [tree_mean $tree]}]
-        if {$gap < 0.12} break
+        set gap [expr {$target + $slow_lag - $mean}]
+        set fast_gap [expr {$fast_lag > 0 ? $fast_target + $fast_lag - [mean_arrival [tree_pins $tree] $hold_corner] : 0.0}]
+        if {$gap < 0.08 && $fast_gap < 0.02} break
         set master [expr {$gap > 0.5 ? "sky130_fd_sc_hd__clkdlybuf4s25_1" : "sky130_fd_sc_hd__clkbuf_2"}]
         delay_input $mux A1 $master clock_scan_delay_[incr delay_count]
         estimate_parasitics -placement
+        set mean [tree_mean $tree]
     }
-    puts $out [format "%-5s mean shift insertion %.3f ns, %.3f ns early, after %d delay cells" $tree [expr {$target - $gap}] $gap $step]
+    set line [format "%-5s" $tree]
+    foreach corner $corners {
+        append line [format " %8.3f" [mean_arrival [tree_pins $tree] $corner]]
+    }
+    puts $out "$line  $step"
 }
 close $out
 puts "cts_shift: [string trim [exec cat $stage_dir/shift_balance.rpt]]"
