@@ -109,9 +109,9 @@ estimate_parasitics -placement
 # Delay the earlier roots' clk_scan inputs
 # Every tree is brought up to the latest mean at ss, the core tree too, so the delay cells sit only on clk_scan inputs.
 # TS_CLK leaves through the TS tree, and its output hold counts from the clk_scan mean with the 5% derates and no
-# common path. The TS tree is therefore held after the others by its lag at ss and at ff. Delay cells gain about a
-# third as much at ff as at ss, so the lag at ff sets the delay, and the TS tree ends about 0.5 ns after the core
-# tree at ss.
+# common path. The TS tree is therefore held after the others by its lag at ss and at ff. Delay cells gain only
+# about 0.35 to 0.4 times as much at ff as at ss, so the lag at ff sets the delay, and the TS tree ends about 0.7 ns
+# after the core tree at ss.
 set hold_corner [lindex $corners end]
 set tree_lags {core {0.0 0.0} adc {0.0 0.0} ring {0.0 0.0} ts {0.12 0.12}}
 set means [dict create]
