@@ -1181,11 +1181,11 @@ output registers on the ts chain.
 
 In shift mode every port is held to a quarter of the clk_scan period (10 ns),
 and sign-off holds the registers on port paths to 1.2 ns of the clk_scan
-mean arrival. The four trees as built would differ by about 2 ns in shift
-insertion, so the adc, ring and ts root multiplexers get delay on their
-clk_scan input only (or take clk_scan from a core-tree leaf), which brings
-every tree within about 0.3 ns of the core tree's shift insertion and leaves
-functional insertion unchanged.
+mean arrival. The four trees as built differ by up to 2 ns in shift
+insertion, so the root multiplexers get delay on their clk_scan input only,
+which brings the trees to one mean and leaves functional insertion unchanged.
+The ts tree is held a little later for TS_CLK's output hold (see Clock
+trees).
 
 .. include:: units/scan.rst
 
@@ -1372,6 +1372,12 @@ north and south edges use met2, pins on the east and west edges met3. Signals
 route on met1 to met4, and the power grid uses met4 and met5. The floorplan
 script places the pins by edge from ``pin_groups`` in ``flow/config.tcl``.
 
+Every pin has a buffer beside it. The resets, test_mode and the scan inputs
+get a buf_8, because their nets cross the block, and every other data pin a
+buf_4 (the SM\_, ring and TS outputs included, which would otherwise come
+straight from their registers). The clock pins drive their root multiplexers
+and scan_en its own tree.
+
 Clock trees
 -----------
 
@@ -1448,8 +1454,12 @@ ahead of the target. An SRAM leaf is delayed until its write registers reach
 the target, and its clk0 buffer until clk0 is 0.05 ns ahead of the write
 registers' own mean, so that the macro's input hold keeps a margin at ff.
 The clk1 and csb0 buffers are delayed to the target. Up to three passes then
-put a clkbuf_2 in front of every gate clone or ungated leaf whose registers
-lead the target by more than 0.15 ns. Hold repair follows the balance.
+put a clkbuf_2 in front of every gate clone or ungated leaf whose earliest
+register leads the latest core clock pin by more than 0.45 ns, but never past
+the gated mean. The latest pins are the SRAM write registers behind their
+SRAM leaf. The 0.45 ns window leaves room under the 0.7 ns skew limit for the
+spread that extraction adds (0.29 ns in run r09). Hold repair follows the
+balance.
 
 .. list-table:: Slowest branch, L floorplan, ss_100C_1v60, wire estimate after the clock tree stage, no derates (run r08)
    :header-rows: 1
@@ -1493,7 +1503,11 @@ The scan enable is buffered once the gate clones exist, so that every clone
 hangs on the scan enable tree and none on a leaf of it. The tree has buf_4
 stages for up to 24 pins within 200 um, buf_8 for 16 within 800 um, buf_16
 for 8 within 2,500 um and a buf_16 at the scan_en pin. scan_en is constant in
-both modes, so the tree only has to keep the slew within its limits.
+both modes, so the tree only has to keep the slew within its limits. Repair
+leaves nets under case analysis alone, so the cases on scan_en, test_mode and
+the scan inputs are lifted while repair runs at the tree, global-route and ECO
+stages, which lets it buffer the tree's long upper nets and the test_mode net
+to the root multiplexers.
 
 The divider flop (``ts_divided``), the ts root multiplexer and the clk_ts
 reset synchronizer are placed at the centroid of the TS registers on the east
@@ -1515,12 +1529,22 @@ the adc tree's insertion adds to the hold that hold repair closes at the ADC
 registers.
 
 In shift mode clk_scan reaches the core root multiplexer straight from its
-pin. ``flow/cts_shift.tcl`` carries it to the clk_scan input of the adc, ring
-and ts root multiplexers through clkbuf_16 repeaters at most 1,000 um apart,
-and then adds delay cells (clkdlybuf4s25_1 or clkbuf_2) at each of those
-inputs until the tree's mean shift insertion is within 0.12 ns of the core
-tree's at ss. Functional insertion is unchanged, because only the clk_scan
-input of each multiplexer is delayed.
+pin. ``flow/cts_shift.tcl`` first takes off the buffers that functional
+repair laid on the clk_scan net, which is a plain signal in func mode. It then
+carries clk_scan to the clk_scan input of the adc, ring and ts root
+multiplexers through clkbuf_16 repeaters of equal length, at most 1,000 um,
+running north from the pin and then along the multiplexer's row. Delay cells
+(clkdlybuf4s25_1 or clkbuf_2) at the clk_scan inputs then bring every tree up
+to the latest tree's mean at ss, the core tree included. Functional insertion
+is unchanged, because only the clk_scan inputs are delayed.
+
+The ts tree is held 0.12 ns after the others at ss and at ff. TS_CLK leaves
+through the ts tree, and in shift mode its output hold counts from the
+clk_scan mean with the 5% derates. Delay cells gain only about 0.35 to 0.4
+times as much at ff as at ss, so the lag at ff sets the delay, and the ts tree
+ends some 0.7 to 0.8 ns after the core tree at ss. That misses the 0.3 ns that
+design review R10 asks of the four means, and stays inside the sign-off's
+1.2 ns window for port registers.
 
 Power grid
 ----------

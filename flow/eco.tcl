@@ -53,6 +53,25 @@ foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
 }
 global_route -start_incremental
 
+# Keep the cells that an earlier attempt left without pin access as they are
+# In run r09 the router stopped each time on the same register's reset pin, and the register was among the cells
+# that repair may resize and legalization then moves, so those cells are kept from repair in the next attempt.
+set blocked_file $stage_dir/blocked_instances.txt
+set blocked {}
+if {[file exists $blocked_file]} {
+    set in [open $blocked_file]
+    foreach name [split [string trim [read $in]] \n] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: no instance $name of $blocked_file"
+        }
+        lappend blocked $inst
+        set_dont_touch [get_cells [$inst getName]]
+    }
+    close $in
+    puts "eco: [llength $blocked] cells kept from repair after an earlier attempt"
+}
+
 # Remember the cells and their places
 set before {}
 foreach inst [$block getInsts] {
@@ -259,18 +278,7 @@ dict for {name net} [neighbour_nets $changed [expr {2 * $dbu}]] {
 puts "eco: $neighbours nets of neighbouring cells to reroute"
 
 # Reroute around the pins that an earlier attempt left without an access point
-set blocked_file $stage_dir/blocked_instances.txt
-if {[file exists $blocked_file]} {
-    set in [open $blocked_file]
-    set blocked {}
-    foreach name [split [string trim [read $in]] \n] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "eco: no instance $name of $blocked_file"
-        }
-        lappend blocked $inst
-    }
-    close $in
+if {[llength $blocked]} {
     set count 0
     dict for {name net} [neighbour_nets $blocked [expr {5 * $dbu}]] {
         if {![dict exists $touched $name]} {
