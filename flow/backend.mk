@@ -59,7 +59,7 @@ $(FLOW_OUT)/route/inputs.sha256: $(GRT_ODB) flow/route.tcl $(BACKEND_COMMON) FOR
 $(ROUTED_ODB): $(FLOW_OUT)/route/inputs.sha256
 	$(call run_stage,route,INPUT_ODB=$(GRT_ODB) ROUTE_STEP=detailed $(BACKEND_RUN) flow/route.tcl)
 
-# ECO on the routed database: tie and clock gate splits, slew repair and the last hold misses, from extracted wires
+# ECO on the routed database: tie splits, slew repair and the last hold misses, from extracted wires
 # When detailed routing stops on a pin without an access point, the stage starts again from the routed database with
 # the nets around that pin rerouted too, at most three times.
 $(FLOW_OUT)/eco/inputs.sha256: $(ROUTED_ODB) flow/eco.tcl flow/extract.tcl $(BACKEND_COMMON) FORCE

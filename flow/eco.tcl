@@ -16,15 +16,6 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 carry_hold_buffers $::env(INPUT_ODB) $stage_dir
 
-# Return the clock output of a buffer, an inverter or a clock gate
-proc output_iterm_or_gclk {inst} {
-    set iterm [$inst findITerm GCLK]
-    if {$iterm eq "NULL"} {
-        set iterm [output_iterm $inst]
-    }
-    return $iterm
-}
-
 # Count the slew and capacitance violations into a report
 proc count_violations {file} {
     report_check_types -max_slew -max_capacitance -violators > $file
@@ -110,58 +101,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $tie_count tie cells added"
 
-# Split the clock gates and upsize the leaves whose registers see slow clock edges
-# Sign-off holds every clock pin to 150 ps at the typical corner, and 0.22 ns at ss keeps a margin to it. A gate
-# clone takes half of its registers, so that they stay one stage below the tree, and a leaf takes the strongest
-# clkbuf.
-set clock_slew_limit 0.22
-set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set gate_splits 0
-set leaf_sizes 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set gate [string match *__sdlclkp_* $master]
-    if {!$gate && ![string match clock_leaf_* [$inst getName]]} continue
-    set net [[output_iterm_or_gclk $inst] getNet]
-    if {$net eq "NULL"} continue
-    set loads [net_loads $net]
-    set slowest 0.0
-    foreach iterm $loads {
-        set slew [get_property [get_pins [pin_name $iterm]] slew_max]
-        if {$slew ne "" && $slew > $slowest} {
-            set slowest $slew
-        }
-    }
-    if {$slowest <= $clock_slew_limit} continue
-    if {!$gate} {
-        if {$master ne "sky130_fd_sc_hd__clkbuf_16"} {
-            $inst swapMaster $leaf_master
-            incr leaf_sizes
-        }
-        continue
-    }
-    if {[llength $loads] < 2} continue
-    set half [split_sinks $loads [expr {([llength $loads] + 1) / 2}] [expr {100000 * $dbu}]]
-    lappend split_nets $net
-    set clone [odb::dbInst_create $block $gate_master [$inst getName]_eco[incr gate_splits]]
-    foreach pin {CLK GATE SCE} {
-        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    set clone_net [odb::dbNet_create $block [$clone getName]_out]
-    $clone_net setSigType CLOCK
-    [$clone findITerm GCLK] connect $clone_net
-    foreach iterm [lindex $half end] {
-        $iterm disconnect
-        $iterm connect $clone_net
-    }
-    $clone setLocation {*}[pin_centroid [lindex $half end]]
-    $clone setPlacementStatus PLACED
-}
-puts "eco: $gate_splits clock gates split and $leaf_sizes leaves upsized"
-
 # Repair slew and capacitance
-
 set_dont_use [lsearch -all -inline -not -glob $repair_dont_use *dlygate*]
 repair_design_released {scan_en test_mode scan_in[*]} -slew_margin 10 -cap_margin 10
 
