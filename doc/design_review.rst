@@ -132,9 +132,9 @@ Findings
      - trial clock tree (``make cts_trial``), insertion and skew script at
        every corner
      - insertion met, skew open. The floorplan moved to the L of run r08
-       and the tap was split per quadrant. Run r09 gives 2.459 to 3.311 ns
-       at ss, extracted, with a skew of 0.852 ns against 0.7 ns (run r07:
-       3.247 to 5.282 ns, 2.035 ns)
+       and the tap was split per quadrant. Run r11 gives 2.560 to 3.317 ns
+       at ss, extracted, with a skew of 0.757 ns against 0.7 ns (run r09:
+       0.852 ns, run r07: 3.247 to 5.282 ns, 2.035 ns)
    * - R9
      - After a core reset or relock the deinterleaver read 7 frames of stale
        stream memory, up to 336 codewords output as valid, some miscorrected
@@ -153,13 +153,14 @@ Findings
      - In shift mode clk_scan reached the port registers through four trees
        whose insertion differed by about 2 ns, against a window of 1.2 ns.
      - high
-     - Delay on the clk_scan input of the adc, ring and ts root multiplexers
-       (or clk_scan from a core-tree leaf), all four trees within about
-       0.3 ns, functional insertion unchanged.
+     - Delay on the clk_scan input of each root multiplexer, every tree
+       brought up to the latest one and the ts tree held a little later for
+       TS_CLK's output hold, functional insertion unchanged.
      - sign-off clocks check in shift mode, insertion script per tree
-     - passes for the tree means: in run r07 the adc, ring and ts means lie
-       within 0.21 ns of the core tree's at ss, tt and ff. The sign-off
-       clocks check fails on clock slew at tt, not on the window
+     - sign-off window passes (0.648 ns in shift mode at ss, run r11), tree
+       means open at ss: the ts tree lies 0.635 ns after the core tree
+       (0.287 ns at tt, 0.155 ns at ff), held late for TS_CLK's output hold
+       in shift mode. The adc and ring means lie within 0.12 ns
    * - R11
      - The LEF puts port 0 on the south and west macro edges, so with every
        macro's read port facing the band the write nets ran about 1.8 mm

@@ -128,6 +128,26 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
      - 0 router markers, 14 npc.2 in the kit's DRC
      - 542,683
 
+   * - r10 port buffers, released test-port repair, ECO restart (trial)
+     - a75a507
+     - placement to routed database from r09's grid, ECO (stopped on DRT-1231), fill and GDS without the ECO, sign-off drc check only
+     - +0.116 (routed, estimate)
+     - 0
+     - not read at sign-off
+     - 0
+     - 0 router markers, 0 in the kit's DRC
+     - 558,128
+
+   * - r11 release candidate, from an empty build folder
+     - a75a507
+     - synthesis to GDS with the ECO, views, whole sign-off with --record
+     - +0.232 (sign-off)
+     - 0
+     - +0.037 (sign-off, ff)
+     - 0
+     - 0 router markers; kit's DRC in the recorded run
+     - 561,554
+
 Records
 -------
 
@@ -142,6 +162,8 @@ Records
    r07_signoff
    r08_floorplan
    r09_signoff
+   r10_electrical_trial
+   r11_release
    own_checks_fail
    hold_closure_check
    mutants

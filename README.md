@@ -9,46 +9,52 @@ transport stream on a forwarded byte clock. It is built in sky130 with the
 sky130hd cells and six OpenRAM SRAM macros, about 40,700 standard cells, as
 one flat level named `vitrel_dem` with clk_core at 83.33 MHz.
 
-![Routed layout, run r09](runs/routed.png)
+![Routed layout, run r11](runs/routed.png)
 
-The design is **not signed off**. The RTL was corrected after freeze (commit a75a507),
-the macros moved into an L along the north and east edges, and the clk_core
-tree was rebuilt with one tap inverter for each quadrant (run r08). The
-layout of run r09 was routed, filled and taken through the whole sign-off
-with `--record`: `SIGNOFF FAIL`, 25 checks passing. Setup and hold are met
-at ss, tt and ff in both modes, across domains, into every SRAM and along the
-scan chains (worst setup +0.271 ns, worst hold +0.048 ns), and the rtl check
-now pairs every register. drc, clocks and electrical fail on items listed
-in `signoff/pending`. rtl and slack failed only because their old pending
-rows no longer failed, and those rows are removed. The pending list was
-brought up to date after the run, so a repeat run would read OPEN on the
-three checks above.
+The design is **not signed off**. Run r11 is the release candidate: the RTL
+of commit a75a507 (frozen after its correction), the L floorplan, the
+split-tap clk_core tree, a buffer at every port, the test nets repaired with
+their cases lifted, the npc.2 padding, the shift balance to the latest tree
+and the ECO stage in the path to the final database. It was built from an
+empty build folder in a fresh clone and taken through the whole sign-off
+with `--record`; its verdict is in the release section. Setup and hold are
+met at ss, tt and ff in both modes, across domains, into every SRAM and
+along the scan chains, and the drc and clocks checks that run r09 failed now
+pass. Three items stay open and are listed in `signoff/pending`: the
+electrical check (41 slew pins at ss and one output over its load, most of
+them behind two small buffers that the ECO's repair added),
+clk_core skew at ss (0.757 ns against 0.7) and the ts tree's lag in shift
+mode at ss (0.635 ns against 0.3).
 
 ## Targets and measured results
 
-Figures marked r09 are from the routed, extracted layout of run r09 (RTL of
-commit a75a507, flow of commit 9f0d46c). SRAM timing rests on their
-typical-only Liberty views, so every slack that includes a macro path is an
-estimate.
+Figures marked r11 are from the routed, extracted layout of run r11 (RTL of
+commit a75a507, flow of the candidate commit named in the release section),
+read from the sign-off's timing checks and the project's scripts on the
+candidate's final database before the recorded run. SRAM timing rests on
+their typical-only Liberty views, so every slack that includes a macro path
+is an estimate.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | TS payload rate, TC8PSK, all slots one stream | 52.0 Mb/s or more | 52.171 Mb/s (`FIGURE ts_mbps`) | sign-off bench check, r09 |
-| Standard cells | 37,000 planned, 74,000 ceiling | 40,726 after synthesis, 8,397 registers | sign-off size check, r09 |
+| Standard cells | 37,000 planned, 74,000 ceiling | 40,732 after synthesis (the same netlist as r09), 8,397 registers | synthesis report, r11 |
 | Starting utilization | 44% | 43.97% in the frozen core of 2,468.36 x 1,645.60 um | project floorplan check, r09 |
 | Die area at RTL freeze | 4,100,000 to 4,148,000 um2 | 4,147,858 um2 | sign-off goals check, r09 |
-| Setup, all modes and corners | met | +0.271 ns (func, ss) | sign-off slack check, r09 |
-| Hold at ss, tt, ff, both modes | met | +0.249 / +0.119 / +0.048 ns (func), +0.224 / +0.119 / +0.048 ns (shift); SRAM inputs +0.183 ns at ff | sign-off slack check and `doc/hold_closure.rst`, r09 |
-| clk_core insertion, every corner | 3.5 ns or less | 2.459 to 3.311 ns at ss, 1.392 to 1.878 tt, 0.950 to 1.268 ff | project clock script, r09 |
-| clk_core skew | 0.7 ns or less | 0.852 ns at ss (misses), 0.486 tt, 0.318 ff, both modes | project clock script, r09 |
-| Other clocks' skew | 0.5 ns or less | adc 0.169, ring 0.078, ts 0.283 ns at worst | project clock script, r09 |
-| Tree means in shift mode | within 0.3 ns of the core tree | adc -0.044, ring -0.116, ts +1.942 ns at ss (ts misses at every corner) | project clock script, r09 |
-| Clock pin slew at tt | 150 ps | 133.5 ps | sign-off clocks check, r09 |
-| Hold buffers | under 8% of standard-cell area | 163 buffers, 0.30% | project hold-buffer script, r09 |
+| Setup, all modes and corners | met | +0.232 ns (func, ss) | sign-off slack check, r11 |
+| Hold at ss, tt, ff, both modes | met | +0.268 / +0.101 / +0.037 ns (func), +0.293 / +0.101 / +0.037 ns (shift); SRAM inputs +0.188 ns at ff | sign-off slack check and `doc/hold_closure.rst`, r11 |
+| clk_core insertion, every corner | 3.5 ns or less | 2.560 to 3.317 ns at ss, 1.455 to 1.877 tt, 0.989 to 1.266 ff | project clock script, r11 |
+| clk_core skew | 0.7 ns or less | 0.757 ns at ss (misses), 0.423 tt, 0.277 ff, both modes | project clock script, r11 |
+| Other clocks' skew | 0.5 ns or less | adc 0.175, ring 0.077, ts 0.254 ns at worst | project clock script, r11 |
+| Tree means in shift mode | within 0.3 ns of the core tree | adc +0.118, ring -0.006, ts +0.635 ns at ss (ts misses at ss only; +0.287 tt, +0.155 ff) | project clock script, r11 |
+| Port registers in shift mode | within 1.2 ns of the clk_scan mean | 0.648 ns | sign-off clocks check, r11 |
+| Clock pin slew at tt | 150 ps | 138.5 ps | sign-off clocks check, r11 |
+| Slew and load | Liberty's and the SDC's limits | 41 pins over at ss, 3 at tt and ff; one output over its load | sign-off electrical check, r11 |
+| Hold buffers | under 8% of standard-cell area | 133 buffers, 0.24% | project hold-buffer script, r11 |
 | Static IR drop | 3% per rail | 0.43% (7.8 mV), each SRAM at 3 mW; an estimate, since the SRAM power rests on that figure | sign-off ir check, r09 |
 | Power, workload run | | 84.5 mW at tt (40.0 mW of it the SRAMs at their stated figure) | sign-off power check, r09 |
 | Scan shift through all eight chains | exact length, no loss | 8 chains, 8,397 flops, every chain its exact length on the routed netlist | project scan shift check, r09 |
-| No control output unknown after reset | none | none (Icarus, four-state, 251 checks) | project reset X check, commit of this README |
+| No control output unknown after reset | none | none (Icarus, four-state, 251 checks) | project reset X check, r09 |
 | RTL coverage by the bench | 90% of lines and branches | 99.1% of lines, 98.6% of branches | sign-off coverage check, r09 |
 | Mutants caught | 85% of 30, 70% of 20 | 27 of 30 (90%), 17 of 20 (85%) | sign-off mutants check, r09 |
 
@@ -64,7 +70,7 @@ run, since the flow writes several gigabytes there.
 |---|---|
 | `make ci` | the test command: model self-test, reset X check, unit testbenches, sign-off of lock, design, bench and mutants, the flow through global placement, the floorplan check, the early sign-off of the placed database, the scan shift check and the power feed points |
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | flow stages, each saved under `build/vitrel_dem/<stage>/` and redone only when its inputs' content changes |
-| `make eco` | the ECO stage on the routed database (tie and clock gate splits, slew repair, last hold misses); out of the path to the final database, see the open items |
+| `make eco` | the ECO stage on the routed database (tie splits, slew repair, last hold misses), in the path to the final database; it starts again from the routed database, at most three times, when detailed routing stops on a pin without an access point |
 | `make handoff` | the hand-off views in `build/vitrel_dem/handoff/`: GDS, abstract LEF, Liberty for each mode and corner (one session each), scan-inserted netlist, scan chain definition, SPEF for each corner and the two self-contained SDC files |
 | `make views-update` | copies the LEF, the six Liberty files, the two SDC files and the chain definition into `views/`, which sign-off's rebuilt check compares with a fresh build |
 | `make signoff` | everything above from a clean checkout, then the whole sign-off (`signoff run signoff/vitrel_dem.toml`, both modes, every corner) and the project's own checks; it fails if any of them fails |
@@ -77,9 +83,12 @@ run, since the flow writes several gigabytes there.
 | `make reset-x` | four-state Icarus run: no control output unknown after reset |
 | `make power-sources` | copies the grid's feed points into `flow/power_sources.toml`, which sign-off reads |
 
-A full `make signoff` takes about four hours on 8 threads (run r09:
-synthesis to routed database 1 h 50 min, of which detailed routing 77 min,
-then the whole sign-off about 80 min with 11 jobs) and about 10 GB of memory.
+A full `make signoff` from an empty build folder takes about four hours on
+8 threads for placement and 12 for the later stages (run r11, on a machine
+shared with another flow run: synthesis to final database 2 h 43 min, of
+which detailed routing 74 min and the ECO with its extraction 40 min, then
+the hand-off views about 20 min and the whole sign-off) and about 10 GB of
+memory.
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`.
 
@@ -117,7 +126,7 @@ What fails stands in `signoff/pending`, one row an item, with its figure.
 ## Hand-off views
 
 `views/` holds the abstract LEF, the Liberty models of both modes at ss, tt
-and ff, the two SDC files and the scan chain definition of run r09; the GDS,
+and ff, the two SDC files and the scan chain definition of run r11; the GDS,
 netlist and SPEF are rebuilt by `make handoff`. The integration notes
 (`doc/integration.rst`) give the port budgets, the stream memory the chip
 must provide, the reset and scan sequences and what the block expects of its
@@ -129,7 +138,7 @@ are timed against the forwarded clock on TS_CLK (see `views/README.md`).
 The RTL was frozen at commit 332a4ab with the outline below, and changed
 after freeze in one step for two departures from the requirements (design
 review R22 and R23) and one added assertion (R24). The RTL of commit
-a75a507 is the frozen RTL from then on, and run r09 is built from it. The
+a75a507 is the frozen RTL from then on, and runs r09 to r11 are built from it. The
 outline stays as frozen: a core of 2,468.36 x 1,645.60 um (4,061,933 um2) at
 (9.66, 10.88) um in a die of 2,487.68 x 1,667.36 um (4,147,858 um2), which
 the new synthesis (441,721 um2 of cells after scan replacement, 8,397 scan
@@ -137,30 +146,36 @@ flops, 40,732 cells) fills to 43.97% starting utilization.
 
 ## Release
 
-No release is tagged. The release run (a clean `make signoff` with
-`--record`, then `--release` once nothing is pending) has not been made on
-the layout of run r09.
+The release run is run r11: a fresh clone of the candidate's flow, built
+from an empty build folder with `make signoff SIGNOFF_ARGS=--record`. Its
+verdict and the commit it was made on are recorded here once it has run.
+Since items are pending, it runs without `--release`.
 
 ## Open items
 
-- clk_core skew is 0.852 ns at ss against 0.7 ns, in both modes. The SRAM
-  write registers trail the tree by up to 0.4 ns, and the ungated registers
-  above the register tree's root are left unbalanced (run r09).
-- In shift mode the ts tree arrives 1.942 ns after the core tree at ss,
-  which also fails the sign-off's port register window (2.145 ns against
-  1.2 ns). The shift balance only adds delay to the adc, ring and ts roots.
-- The sign-off electrical check fails on 708 slew pins at ss, led by the
-  upper levels of the scan enable tree and the test mode net, on three SRAM
-  outputs over their load limit (survivor_even dout1[21], 30.6 fF against
-  27.56), and on 94 ports without a buffer. The ECO stage that repairs the
-  slew (`make eco`) stopped in detailed routing on a pin without an access
-  point (DRT-1231) in each attempt of run r09, so the final database is
-  filled from the routed one and the ECO is out of the path.
-- The kit's DRC deck finds 14 npc.2 markers where an and2_0 abuts an
-  o21ai on its left; padding those cells has not been tried.
+- The electrical check fails on 41 slew pins at ss (3 at tt and at ff) and
+  one output over its load (wire2669/X, 143.6 fF against 81.49 at ss). The
+  ECO's repair put two buf_1 long-wire buffers, wire2669 and wire2665, on
+  nets whose far loads sit hundreds of microns away, likely because it has
+  no parasitics for the nets it creates. The other pins are the TS divider's reset pin
+  (0.83 ns) and three clock gate CLK pins of packet_buffer_low (0.752 ns).
+  Before the ECO the routed layout had 34 such pins (run r11).
+- clk_core skew is 0.757 ns at ss against 0.7 ns, in both modes (0.423 ns at
+  tt, 0.277 ns at ff). The tree stage's estimate was 0.450 ns; on that
+  estimate the latest pins were the SRAM write registers behind their SRAM
+  leaves (run r11). This is the third layout (r07, r09, r11) to miss it at
+  ss.
+- In shift mode the ts tree's mean is 0.635 ns after the core tree's at ss,
+  against 0.3 ns (it passes at tt and ff). The ts tree is held late on
+  purpose, because TS_CLK leaves through it and its output hold in shift mode
+  counts from the clk_scan mean with the derates; balanced to the core tree,
+  TS_CLK's shift hold failed by 0.158 ns on the estimate. The sign-off's port
+  register window (1.2 ns) now passes at 0.648 ns.
+- The ECO's detailed routing stopped on DRT-1231 on the same register's reset
+  pin in every attempt of runs r09 and r10, and passed in run r11. The stage
+  now starts again from the routed database when that happens; the cause of
+  the missing access point was not found.
 - After a read that the block answered, a burst shorter than a four-byte
   frame on the ring leaves with its second-to-last byte replaced (design
   review R26). The interface specification does not define such bursts.
 - The functional Liberty models carry no arcs for the TS outputs.
-- The pending list was brought up to date after run r09's sign-off, and the
-  run was not repeated, so its recorded verdict reads FAIL and not OPEN.
