@@ -145,7 +145,7 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
      - 0
      - +0.037 (sign-off, ff)
      - 0
-     - 0 router markers; kit's DRC in the recorded run
+     - 0 router markers, 0 in the kit's DRC
      - 561,554
 
 Records

@@ -162,4 +162,21 @@ estimates.
 Sign-off
 --------
 
-The verdict of the recorded run is given in the README's release section.
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` on the candidate
+(commit 65cff4a) took 97 minutes for the sign-off, the gate-level bench the
+last to end (5,717 s), then the project's own checks::
+
+    PASS  drc          3 of 3 items passed, 2691 s
+    PASS  clocks       19 of 19 items passed, 586 s
+    PASS  slack        48 of 48 items passed, 356 s
+    PASS  rebuilt      10 of 10 items passed, 1 s
+    OPEN  electrical   9 of 19 items passed, 348 s
+    SIGNOFF OPEN vitrel_dem (not signed off): 29 passed; open: electrical; not applicable: frozen, levels, faults, record
+
+Beside the figures above, the run measured 87.3 mW on the workload at tt
+(40.0 mW of it the SRAMs at their stated figure), 0.44% of static IR drop
+(7.9 mV), 99.1% of lines and 98.6% of branches covered, 27 of 30 and 17 of
+20 mutants caught, 52.171 Mb/s of TS payload and 0 DRC markers. The
+project's clock script failed on clk_core skew at ss and on the ts tree's
+mean in shift mode at ss, as before the run; the floorplan, power feed,
+hold-share, routed scan shift and reset X checks passed.

@@ -17,7 +17,8 @@ split-tap clk_core tree, a buffer at every port, the test nets repaired with
 their cases lifted, the npc.2 padding, the shift balance to the latest tree
 and the ECO stage in the path to the final database. It was built from an
 empty build folder in a fresh clone and taken through the whole sign-off
-with `--record`; its verdict is in the release section. Setup and hold are
+with `--record`: `SIGNOFF OPEN`, 29 checks passing and the electrical check
+open on its pending row, released as v1.0. Setup and hold are
 met at ss, tt and ff in both modes, across domains, into every SRAM and
 along the scan chains, and the drc and clocks checks that run r09 failed now
 pass. Three items stay open and are listed in `signoff/pending`: the
@@ -30,17 +31,17 @@ mode at ss (0.635 ns against 0.3).
 
 Figures marked r11 are from the routed, extracted layout of run r11 (RTL of
 commit a75a507, flow of the candidate commit named in the release section),
-read from the sign-off's timing checks and the project's scripts on the
-candidate's final database before the recorded run. SRAM timing rests on
+read from the recorded sign-off run and the project's scripts on the
+candidate's final database. SRAM timing rests on
 their typical-only Liberty views, so every slack that includes a macro path
 is an estimate.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| TS payload rate, TC8PSK, all slots one stream | 52.0 Mb/s or more | 52.171 Mb/s (`FIGURE ts_mbps`) | sign-off bench check, r09 |
-| Standard cells | 37,000 planned, 74,000 ceiling | 40,732 after synthesis (the same netlist as r09), 8,397 registers | synthesis report, r11 |
+| TS payload rate, TC8PSK, all slots one stream | 52.0 Mb/s or more | 52.171 Mb/s (`FIGURE ts_mbps`) | sign-off bench check, r11 |
+| Standard cells | 37,000 planned, 74,000 ceiling | 40,726 after synthesis (the same netlist as r09), 8,397 registers | sign-off size check, r11 |
 | Starting utilization | 44% | 43.97% in the frozen core of 2,468.36 x 1,645.60 um | project floorplan check, r09 |
-| Die area at RTL freeze | 4,100,000 to 4,148,000 um2 | 4,147,858 um2 | sign-off goals check, r09 |
+| Die area at RTL freeze | 4,100,000 to 4,148,000 um2 | 4,147,858 um2 | sign-off goals check, r11 |
 | Setup, all modes and corners | met | +0.232 ns (func, ss) | sign-off slack check, r11 |
 | Hold at ss, tt, ff, both modes | met | +0.268 / +0.101 / +0.037 ns (func), +0.293 / +0.101 / +0.037 ns (shift); SRAM inputs +0.188 ns at ff | sign-off slack check and `doc/hold_closure.rst`, r11 |
 | clk_core insertion, every corner | 3.5 ns or less | 2.560 to 3.317 ns at ss, 1.455 to 1.877 tt, 0.989 to 1.266 ff | project clock script, r11 |
@@ -51,12 +52,12 @@ is an estimate.
 | Clock pin slew at tt | 150 ps | 138.5 ps | sign-off clocks check, r11 |
 | Slew and load | Liberty's and the SDC's limits | 41 pins over at ss, 3 at tt and ff; one output over its load | sign-off electrical check, r11 |
 | Hold buffers | under 8% of standard-cell area | 133 buffers, 0.24% | project hold-buffer script, r11 |
-| Static IR drop | 3% per rail | 0.43% (7.8 mV), each SRAM at 3 mW; an estimate, since the SRAM power rests on that figure | sign-off ir check, r09 |
-| Power, workload run | | 84.5 mW at tt (40.0 mW of it the SRAMs at their stated figure) | sign-off power check, r09 |
-| Scan shift through all eight chains | exact length, no loss | 8 chains, 8,397 flops, every chain its exact length on the routed netlist | project scan shift check, r09 |
-| No control output unknown after reset | none | none (Icarus, four-state, 251 checks) | project reset X check, r09 |
-| RTL coverage by the bench | 90% of lines and branches | 99.1% of lines, 98.6% of branches | sign-off coverage check, r09 |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 (90%), 17 of 20 (85%) | sign-off mutants check, r09 |
+| Static IR drop | 3% per rail | 0.44% (7.9 mV), each SRAM at 3 mW; an estimate, since the SRAM power rests on that figure | sign-off ir check, r11 |
+| Power, workload run | | 87.3 mW at tt (40.0 mW of it the SRAMs at their stated figure) | sign-off power check, r11 |
+| Scan shift through all eight chains | exact length, no loss | 8 chains, 8,397 flops, every chain its exact length on the routed netlist | project scan shift check, r11 |
+| No control output unknown after reset | none | none (Icarus, four-state, 251 checks) | project reset X check, r11 |
+| RTL coverage by the bench | 90% of lines and branches | 99.1% of lines, 98.6% of branches | sign-off coverage check, r11 |
+| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 (90%), 17 of 20 (85%) | sign-off mutants check, r11 |
 
 ## Building
 
@@ -146,10 +147,24 @@ flops, 40,732 cells) fills to 43.97% starting utilization.
 
 ## Release
 
-The release run is run r11: a fresh clone of the candidate's flow, built
-from an empty build folder with `make signoff SIGNOFF_ARGS=--record`. Its
-verdict and the commit it was made on are recorded here once it has run.
-Since items are pending, it runs without `--release`.
+Release 1.0 is tagged `v1.0`. Its candidate is commit 65cff4a, and the tag
+sits on the commit after it, which holds only the recorded figures
+(`runs/signoff.csv`), the run's record and these notes. In a fresh clone
+with `build/` linked to an empty folder, `make signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` built the block from synthesis on
+and ran the whole sign-off (run r11). The clone was started at commit
+fe3f468 and moved forward to the candidate before each stage's change was
+needed, as `runs/r11_release.rst` describes, so every stage was built in it
+from the candidate's files. The run went without `--release`, since items
+are pending, and its verdict is::
+
+    SIGNOFF OPEN vitrel_dem (not signed off): 29 passed; open: electrical; not applicable: frozen, levels, faults, record
+
+The block is **not signed off**. The electrical check is open on its pending
+row, and two of the project's own checks fail in the same `make signoff`
+(clk_core skew at ss and the ts tree's shift lag at ss), so `make signoff`
+ends with an error. Every item still open is listed below and in
+`signoff/pending`.
 
 ## Open items
 
