@@ -132,9 +132,10 @@ Findings
      - trial clock tree (``make cts_trial``), insertion and skew script at
        every corner
      - insertion met, skew open. The floorplan moved to the L of run r08
-       and the tap was split per quadrant. Run r11 gives 2.560 to 3.317 ns
-       at ss, extracted, with a skew of 0.757 ns against 0.7 ns (run r09:
-       0.852 ns, run r07: 3.247 to 5.282 ns, 2.035 ns)
+       and the tap was split per quadrant. Run r12 gives 2.675 to 3.410 ns
+       at ss, extracted, with a skew of 0.735 ns against 0.7 ns (run r11:
+       0.757 ns, run r09: 0.852 ns, run r07: 3.247 to 5.282 ns, 2.035 ns);
+       see R28
    * - R9
      - After a core reset or relock the deinterleaver read 7 frames of stale
        stream memory, up to 336 codewords output as valid, some miscorrected
@@ -157,10 +158,9 @@ Findings
        brought up to the latest one and the ts tree held a little later for
        TS_CLK's output hold, functional insertion unchanged.
      - sign-off clocks check in shift mode, insertion script per tree
-     - sign-off window passes (0.648 ns in shift mode at ss, run r11), tree
-       means open at ss: the ts tree lies 0.635 ns after the core tree
-       (0.287 ns at tt, 0.155 ns at ff), held late for TS_CLK's output hold
-       in shift mode. The adc and ring means lie within 0.12 ns
+     - sign-off window passes (0.648 ns in shift mode at ss, run r11). The
+       tree means pass in run r12 after the shift-mode ECO (R29): ts
+       +0.153 ns at ss, adc +0.112 ns, ring -0.011 ns
    * - R11
      - The LEF puts port 0 on the south and west macro edges, so with every
        macro's read port facing the band the write nets ran about 1.8 mm
@@ -401,3 +401,59 @@ Findings
      - top-level workload run (frame tail after a ring reset, which passes),
        the same sequence without the reset (fails, not in the bench)
      - open
+
+.. list-table:: Findings of the layout work
+   :header-rows: 1
+   :widths: 5 24 7 26 22 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R27
+     - The ECO's repair_design reads extracted wires for the routed nets and
+       has none for the nets that its buffers create, so it sized those
+       buffers for pin loads alone: a buf_1 drove 640 um of wire at 2.63 ns
+       and a buf_6 a reset net of 1,300 um at 0.83 ns, and the electrical
+       check failed on 41 pins at ss (run r11).
+     - high
+     - The ECO creates no net whose wires it can't see while it sizes:
+       drivers over 90% of the slew limit are upsized within their family on
+       the extracted wires; a clock leaf net over it is split between its
+       driver and a copy beside it; a net still over the limit at its
+       driver's largest size gets a buf_8 half way along; an SRAM output over
+       its load gets a buf_4 beside its pin.
+     - sign-off electrical check at ss, tt and ff in both modes
+     - passes in run r12: the sign-off electrical check passes at every
+       corner in both modes, 0 pins over at ss in the ECO's own count
+   * - R28
+     - Extraction widened the clk_core spread by about 0.3 ns over the tree
+       stage's 0.45 ns window on the wire estimate, so skew at ss was
+       0.757 ns against 0.7 (run r11), the third layout to miss it.
+     - medium
+     - The ECO delays, on the extracted wires, each core leaf whose earliest
+       register leads the latest core clock pin by more than 0.65 ns at ss,
+       with a clkbuf_2 in front of its driver.
+     - project clock script at ss, tt and ff in both modes
+     - open. In run r12 the earliest pin came up from 2.560 to 2.675 ns at
+       ss, but the gate clones that the clock split had moved to a new net,
+       which has no extracted wire in the ECO's session, were delayed too,
+       and their write registers now arrive last (3.410 ns): skew 0.735 ns.
+       The leaf delay pass is to run before any edit that creates a clock
+       net (not yet run)
+   * - R29
+     - In shift mode the ts tree was held 0.64 ns after the core tree at ss
+       (0.3 ns allowed, design review R10) so that TS_CLK, which leaves
+       through it, meets its shift output hold at ff.
+     - medium
+     - A shift-mode ECO, one corner a session, takes delay cells off the ts
+       tree's clk_scan input until its lag at ss is under 0.2 ns and gives
+       TS_CLK alone delay cells until its shift hold has 0.08 ns at ss and
+       ff.
+     - project clock script in shift mode, sign-off slack check in shift mode
+     - passes in run r12: the ts tree's mean lies 0.153 ns after the core
+       tree's at ss (0.023 tt), three delay cells removed and one added on
+       TS_CLK; TS_CLK's shift hold 0.290 ns at ss and 0.088 ns at ff in the
+       stage's own sessions

@@ -1538,13 +1538,49 @@ running north from the pin and then along the multiplexer's row. Delay cells
 to the latest tree's mean at ss, the core tree included. Functional insertion
 is unchanged, because only the clk_scan inputs are delayed.
 
-The ts tree is held 0.12 ns after the others at ss and at ff. TS_CLK leaves
-through the ts tree, and in shift mode its output hold counts from the
-clk_scan mean with the 5% derates. Delay cells gain only about 0.35 to 0.4
-times as much at ff as at ss, so the lag at ff sets the delay, and the ts tree
-ends some 0.7 to 0.8 ns after the core tree at ss. That misses the 0.3 ns that
-design review R10 asks of the four means, and stays inside the sign-off's
-1.2 ns window for port registers.
+The tree stage holds the ts tree 0.12 ns after the others at ss and at ff.
+TS_CLK leaves through the ts tree, and in shift mode its output hold counts
+from the clk_scan mean with the 5% derates. Delay cells gain only about 0.35
+to 0.4 times as much at ff as at ss, so the lag at ff sets the delay, and the
+ts tree ends some 0.65 ns after the core tree at ss once routed, which misses
+the 0.3 ns that design review R10 asks of the four means. The shift-mode ECO
+below corrects this on the routed layout.
+
+ECO stages
+----------
+
+Two ECO stages change the routed layout before fill, each from extracted
+wires, and reroute only the nets that they change (the func-mode stage also
+the nets of the cells beside its new and resized cells).
+
+``flow/eco.tcl`` works in func mode with the three corners loaded. It splits
+tie cells shared by distant pins, and then repairs slew and load without
+creating nets whose wires it cannot see: a clock leaf net with pins over 90%
+of the 0.75 ns slew limit is split between its driver and a copy of it beside
+it on the same input net; the drivers of the other nets over 90% of the limit
+are upsized within their cell family, which keeps every net and its extracted
+wires; a net still over the limit at its driver's largest size gets a buf_8
+half way between the driver and the pins over the limit; and an SRAM output
+over its load limit gets a buf_4 beside its pin. It then delays the early
+clk_core leaves: a leaf whose earliest register leads the latest core clock
+pin by more than 0.65 ns at ss (extracted, without derates) gets a clkbuf_2 in
+front of its driver, so that the spread that extraction adds to the tree
+stage's 0.45 ns window stays inside the 0.7 ns limit. The SRAM write
+registers, which are the latest pins, and the SRAM clock pins are not moved.
+The stage ends with hold repair at every corner (clk_ts left to sign-off's
+sessions of one corner).
+
+``flow/eco_shift.tcl`` works in shift mode, one corner a session, since a
+session with ss and ff loaded read TS_CLK's shift hold up to 0.5 ns better
+than sessions of one corner. At ss it removes the delay cells on the ts
+multiplexer's clk_scan input, nearest the multiplexer first, until the ts
+tree's mean is less than 0.2 ns (derated) after the core tree's, and records
+TS_CLK's shift hold at ss for each count of up to ten clkbuf_2 in front of the
+TS_CLK port buffer. At ff it makes the same removals, measures the same
+counts and keeps the least count that leaves 0.08 ns of TS_CLK hold at both
+corners with no shift hold path missed. The TS_CLK delay is also in func mode,
+where it moves TS_CLK later against the TS data by about 0.7 ns at ss, inside
+the 28 ns and 38 ns margins of the transport stream interface.
 
 Power grid
 ----------

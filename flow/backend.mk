@@ -10,6 +10,7 @@ CTS_ODB := $(FLOW_OUT)/cts/vitrel_dem.odb
 GRT_ODB := $(FLOW_OUT)/grt/vitrel_dem.odb
 ROUTED_ODB := $(FLOW_OUT)/route/vitrel_dem.odb
 ECO_ODB := $(FLOW_OUT)/eco/vitrel_dem.odb
+ECO_SHIFT_ODB := $(FLOW_OUT)/eco_shift/vitrel_dem.odb
 FINAL_DIR := $(FLOW_OUT)/final
 FINAL_ODB := $(FINAL_DIR)/vitrel_dem.odb
 FINAL_GDS := $(FINAL_DIR)/vitrel_dem.gds
@@ -22,12 +23,13 @@ KIT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds 
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 PYTHON_EXE ?= python3
 
-.PHONY: cts grt route eco finish views check-routed
+.PHONY: cts grt route eco eco-shift finish views check-routed
 
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTED_ODB)
 eco: $(ECO_ODB)
+eco-shift: $(ECO_SHIFT_ODB)
 finish: $(FINAL_ODB)
 views: $(TIMING_VIEWS)
 
@@ -81,12 +83,24 @@ $(ECO_ODB): $(FLOW_OUT)/eco/inputs.sha256
 	rm -f $@; echo "eco failed, logs in $(@D)"; exit 1
 	@grep "^eco:" $(@D)/eco.log | sed "s/^/  /"
 
+# Shift-mode ECO on the ECO's database: the ts tree's lag and TS_CLK's own delay, from extracted wires at ss and ff
+$(FLOW_OUT)/eco_shift/inputs.sha256: $(ECO_ODB) flow/eco_shift.tcl flow/extract.tcl $(BACKEND_COMMON) FORCE
+	$(call input_stamp,eco_shift)
+
+$(ECO_SHIFT_ODB): $(FLOW_OUT)/eco_shift/inputs.sha256
+	$(call run_stage,extract_ss,INPUT_ODB=$(ECO_ODB) EXTRACT_CORNER=ss_100C_1v60 SPEF_FILE=$(@D)/eco_ss_100C_1v60.spef $(OPENROAD_RUN) flow/extract.tcl)
+	$(call run_stage,extract_ff,INPUT_ODB=$(ECO_ODB) EXTRACT_CORNER=ff_n40C_1v95 SPEF_FILE=$(@D)/eco_ff_n40C_1v95.spef $(OPENROAD_RUN) flow/extract.tcl)
+	@rm -f $(@D)/shift_ss.txt
+	$(call run_stage,eco_shift_measure,ECO_SHIFT_STEP=measure INPUT_ODB=$(ECO_ODB) SPEF_DIR=$(@D) $(BACKEND_RUN) flow/eco_shift.tcl)
+	$(call run_stage,eco_shift,ECO_SHIFT_STEP=apply INPUT_ODB=$(ECO_ODB) SPEF_DIR=$(@D) $(BACKEND_RUN) flow/eco_shift.tcl)
+	@grep -h "^eco_shift:" $(@D)/eco_shift_measure.log $(@D)/eco_shift.log | sed "s/^/  /"
+
 # Fill, final database, DEF, netlist, abstract, parasitics and GDS
-$(FINAL_DIR)/inputs.sha256: $(ECO_ODB) flow/finish.tcl flow/stream.py $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
+$(FINAL_DIR)/inputs.sha256: $(ECO_SHIFT_ODB) flow/finish.tcl flow/stream.py $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
 	$(call input_stamp,finish)
 
 $(FINAL_ODB): $(FINAL_DIR)/inputs.sha256
-	$(call run_stage,finish,INPUT_ODB=$(ECO_ODB) $(BACKEND_RUN) flow/finish.tcl)
+	$(call run_stage,finish,INPUT_ODB=$(ECO_SHIFT_ODB) $(BACKEND_RUN) flow/finish.tcl)
 	$(call run_stage,stream,DESIGN_NAME=vitrel_dem DEF_FILE=$(@D)/vitrel_dem.def GDS_FILE=$(FINAL_GDS) LEF_FILES="$(KIT_LEFS) $(SRAM_ANTENNA_LEFS)" CELL_GDS="$(KIT_GDS)" KLAYOUT_TECH=$(KLAYOUT_TECH) $(PYTHON_EXE) flow/stream.py)
 
 # Hold the routed design to the clock and hold-buffer targets

@@ -148,6 +148,26 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
      - 0 router markers, 0 in the kit's DRC
      - 561,554
 
+   * - r12a, r12b, r12c ECO trials on r11's routed database
+     - a75a507
+     - ECO, fill, GDS and views (r12a, r12c); sign-off electrical and slack checks only; r12b stopped in the ECO's placement check
+     - +0.236 (r12c, sign-off)
+     - 0
+     - +0.021 (r12c, sign-off)
+     - 0
+     - not run
+     - 561,918 (r12c)
+
+   * - r12 release candidate, ECO stages on r11's routed database
+     - a75a507
+     - ECO and shift-mode ECO from r11's routed database, fill, GDS, views, whole sign-off with --record
+     - +0.234 (flow, ss)
+     - 0
+     - +0.023 (project clock script, ff, both modes)
+     - 0
+     - see the record
+     - 561,908
+
 Records
 -------
 
@@ -164,6 +184,7 @@ Records
    r09_signoff
    r10_electrical_trial
    r11_release
+   r12_eco
    own_checks_fail
    hold_closure_check
    mutants
