@@ -347,15 +347,6 @@ proc buffer_macro_outputs {violations threshold master_name} {
     return $count
 }
 
-# Repair slew and capacitance on the extracted wires
-set blocked_names [lmap inst $blocked {$inst getName}]
-set clock_splits [split_slow_clock_nets 0.9]
-set remaining [upsize_slow_drivers 0.9 6]
-puts "eco: [dict size $remaining] pins still over the margin after upsizing: [lrange [dict keys $remaining] 0 19]"
-set long_nets [buffer_far_loads $remaining sky130_fd_sc_hd__buf_8]
-set macro_outputs [buffer_macro_outputs [limit_violations 1.0] 1.0 sky130_fd_sc_hd__buf_4]
-set_dont_use [lsearch -all -inline -not -glob $repair_dont_use *dlygate*]
-
 # Delay the early core leaves on the extracted wires
 # The tree stage holds each core leaf within 0.45 ns of the latest core clock pin on the wire estimate, and extraction
 # widened the spread to 0.757 ns at ss in run r11, against the 0.7 ns limit: the latest pins are the SRAM write
@@ -364,6 +355,8 @@ set_dont_use [lsearch -all -inline -not -glob $repair_dont_use *dlygate*]
 # than the window gets a delay cell in front of its driver, measured at ss with the functional cases and the mode's
 # derates, which scale every clock arrival by the same factor. Registers that share their driver with other pins get a
 # leaf buffer of their own instead. The SRAM write registers and the SRAM clock pins are left as they are.
+# The pass runs before any edit that creates a clock net: in run r12 it ran after the clock split, whose new net had no
+# extracted wire in this session, so the gate clones behind it read early, were delayed, and arrived last once routed.
 proc delay_early_core_leaves {window passes} {
     global setup_corner
     set test_ports [get_ports {test_mode scan_en}]
@@ -417,6 +410,15 @@ proc delay_early_core_leaves {window passes} {
     return $count
 }
 set leaf_delays [delay_early_core_leaves 0.65 4]
+
+# Repair slew and capacitance on the extracted wires
+set blocked_names [lmap inst $blocked {$inst getName}]
+set clock_splits [split_slow_clock_nets 0.9]
+set remaining [upsize_slow_drivers 0.9 6]
+puts "eco: [dict size $remaining] pins still over the margin after upsizing: [lrange [dict keys $remaining] 0 19]"
+set long_nets [buffer_far_loads $remaining sky130_fd_sc_hd__buf_8]
+set macro_outputs [buffer_macro_outputs [limit_violations 1.0] 1.0 sky130_fd_sc_hd__buf_4]
+set_dont_use [lsearch -all -inline -not -glob $repair_dont_use *dlygate*]
 
 # Repair the last hold misses at every corner
 # With several corners loaded, OpenSTA gives clk_ts the slow corner's latency up to its divider at the fast ones too,
