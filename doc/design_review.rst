@@ -131,11 +131,11 @@ Findings
        moves.
      - trial clock tree (``make cts_trial``), insertion and skew script at
        every corner
-     - insertion met, skew open. The floorplan moved to the L of run r08
-       and the tap was split per quadrant. Run r12 gives 2.675 to 3.410 ns
-       at ss, extracted, with a skew of 0.735 ns against 0.7 ns (run r11:
-       0.757 ns, run r09: 0.852 ns, run r07: 3.247 to 5.282 ns, 2.035 ns);
-       see R28
+     - passes in run r13. The floorplan moved to the L of run r08, the tap
+       was split per quadrant, and the ECO delays the early leaves (R28).
+       Run r13 gives 2.675 to 3.301 ns at ss, extracted, with a skew of
+       0.626 ns against 0.7 ns (run r12: 0.735 ns, run r11: 0.757 ns, run
+       r09: 0.852 ns, run r07: 3.247 to 5.282 ns, 2.035 ns)
    * - R9
      - After a core reset or relock the deinterleaver read 7 frames of stale
        stream memory, up to 336 codewords output as valid, some miscorrected
@@ -435,14 +435,16 @@ Findings
      - medium
      - The ECO delays, on the extracted wires, each core leaf whose earliest
        register leads the latest core clock pin by more than 0.65 ns at ss,
-       with a clkbuf_2 in front of its driver.
+       with a clkbuf_2 in front of its driver, before any edit that creates
+       a clock net.
      - project clock script at ss, tt and ff in both modes
-     - open. In run r12 the earliest pin came up from 2.560 to 2.675 ns at
-       ss, but the gate clones that the clock split had moved to a new net,
-       which has no extracted wire in the ECO's session, were delayed too,
-       and their write registers now arrive last (3.410 ns): skew 0.735 ns.
-       The leaf delay pass is to run before any edit that creates a clock
-       net (not yet run)
+     - passes in run r13. In run r12 the earliest pin came up from 2.560
+       to 2.675 ns at ss, but the gate clones that the clock split had moved
+       to a new net, which has no extracted wire in the ECO's session, were
+       delayed too, and their write registers arrived last (3.410 ns): skew
+       0.735 ns. In run r13 the leaf delay pass runs before any edit that
+       creates a clock net: 2.675 to 3.301 ns, skew 0.626 ns at ss, 0.360 ns
+       at tt, 0.236 ns at ff, in both modes
    * - R29
      - In shift mode the ts tree was held 0.64 ns after the core tree at ss
        (0.3 ns allowed, design review R10) so that TS_CLK, which leaves

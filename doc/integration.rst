@@ -196,8 +196,10 @@ Transport stream
 ----------------
 
 TS_CLK is the block's clk_ts, clk_core divided by 8, high for four clk_core
-cycles and low for four. It is forwarded from the clk_ts root through one
-buffer beside the TS output registers. TS_DATA, TS_VALID and TS_SYNC are
+cycles and low for four. It is forwarded from the clk_ts root through two
+clkbuf_2 delay cells and one buffer beside the TS output registers; the
+delay cells, which the shift-mode ECO sizes for TS_CLK's hold in shift mode,
+make TS_CLK about 0.3 ns later against the TS data at ss (run r13). TS_DATA, TS_VALID and TS_SYNC are
 launched by falling-edge registers on the same tree, so they change on the
 falling edge of TS_CLK, half a period (48 ns) before the host samples them
 on the rising edge. At the block's pins this leaves about 28 ns of setup

@@ -1554,19 +1554,23 @@ wires, and reroute only the nets that they change (the func-mode stage also
 the nets of the cells beside its new and resized cells).
 
 ``flow/eco.tcl`` works in func mode with the three corners loaded. It splits
-tie cells shared by distant pins, and then repairs slew and load without
-creating nets whose wires it cannot see: a clock leaf net with pins over 90%
-of the 0.75 ns slew limit is split between its driver and a copy of it beside
-it on the same input net; the drivers of the other nets over 90% of the limit
-are upsized within their cell family, which keeps every net and its extracted
-wires; a net still over the limit at its driver's largest size gets a buf_8
-half way between the driver and the pins over the limit; and an SRAM output
-over its load limit gets a buf_4 beside its pin. It then delays the early
-clk_core leaves: a leaf whose earliest register leads the latest core clock
-pin by more than 0.65 ns at ss (extracted, without derates) gets a clkbuf_2 in
-front of its driver, so that the spread that extraction adds to the tree
-stage's 0.45 ns window stays inside the 0.7 ns limit. The SRAM write
-registers, which are the latest pins, and the SRAM clock pins are not moved.
+tie cells shared by distant pins, and then delays the early clk_core leaves
+while every clock net still has its extracted wires: a leaf whose earliest
+register leads the latest core clock pin by more than 0.65 ns at ss
+(extracted, without derates) gets a clkbuf_2 in front of its driver, so that
+the spread that extraction adds to the tree stage's 0.45 ns window stays
+inside the 0.7 ns limit. The SRAM write registers, which are the latest pins,
+and the SRAM clock pins are not moved. This pass comes before any edit that
+creates a clock net, since a new net has no extracted wire in the session
+and the registers behind it would read early (run r12). The stage then
+repairs slew and load without creating nets whose wires it cannot see: a
+clock leaf net with pins over 90% of the 0.75 ns slew limit is split between
+its driver and a copy of it beside it on the same input net; the drivers of
+the other nets over 90% of the limit are upsized within their cell family,
+which keeps every net and its extracted wires; a net still over the limit at
+its driver's largest size gets a buf_8 half way between the driver and the
+pins over the limit; and an SRAM output over its load limit gets a buf_4
+beside its pin.
 The stage ends with hold repair at every corner (clk_ts left to sign-off's
 sessions of one corner).
 
@@ -1579,8 +1583,9 @@ TS_CLK's shift hold at ss for each count of up to ten clkbuf_2 in front of the
 TS_CLK port buffer. At ff it makes the same removals, measures the same
 counts and keeps the least count that leaves 0.08 ns of TS_CLK hold at both
 corners with no shift hold path missed. The TS_CLK delay is also in func mode,
-where it moves TS_CLK later against the TS data by about 0.7 ns at ss, inside
-the 28 ns and 38 ns margins of the transport stream interface.
+where it moves TS_CLK later against the TS data by about 0.14 ns a delay cell
+at ss (two cells in run r13), inside the 28 ns and 38 ns margins of the
+transport stream interface.
 
 Power grid
 ----------

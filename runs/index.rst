@@ -158,15 +158,25 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
      - not run
      - 561,918 (r12c)
 
-   * - r12 release candidate, ECO stages on r11's routed database
+   * - r12 ECO stages on r11's routed database
      - a75a507
-     - ECO and shift-mode ECO from r11's routed database, fill, GDS, views, whole sign-off with --record
+     - ECO and shift-mode ECO from r11's routed database, fill, GDS, views; its whole sign-off was not completed (see the record)
      - +0.234 (flow, ss)
      - 0
      - +0.023 (project clock script, ff, both modes)
      - 0
-     - see the record
+     - not run
      - 561,908
+
+   * - r13 release candidate, leaf delays before the clock split
+     - a75a507
+     - every stage from an empty build folder (routing shared with the r12 rebuild), ECO with the leaf delay pass first, shift-mode ECO, fill, GDS, views, whole sign-off with --record
+     - +0.241 (flow, ss)
+     - 0
+     - +0.057 (project clock script, ff, both modes)
+     - 0
+     - see the record
+     - 561,840
 
 Records
 -------
@@ -185,6 +195,7 @@ Records
    r10_electrical_trial
    r11_release
    r12_eco
+   r13_leaf_order
    own_checks_fail
    hold_closure_check
    mutants

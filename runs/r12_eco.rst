@@ -177,4 +177,10 @@ derates)::
 Sign-off
 --------
 
-SIGNOFF_R12
+Run r12's recorded sign-off did not end: the machine that ran it was
+replaced first, and its build folder was lost. The flow of commit b1c4275
+(run r12's flow, with its hold-closure report and layout picture) was then
+built again from an empty build folder in a fresh clone. Its ECO printed the
+same lines as r12c (64 and 9 leaves delayed, 110 cells added, 1,241 nets to
+reroute). The release candidate became run r13 (``r13_leaf_order``), which
+moves the leaf delay pass ahead of the clock split.

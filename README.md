@@ -9,55 +9,44 @@ transport stream on a forwarded byte clock. It is built in sky130 with the
 sky130hd cells and six OpenRAM SRAM macros, about 40,700 standard cells, as
 one flat level named `vitrel_dem` with clk_core at 83.33 MHz.
 
-![Routed layout, run r11](runs/routed.png)
+![Routed layout, run r13](runs/routed.png)
 
-The design is **not signed off**. Run r11 is the release candidate: the RTL
-of commit a75a507 (frozen after its correction), the L floorplan, the
-split-tap clk_core tree, a buffer at every port, the test nets repaired with
-their cases lifted, the npc.2 padding, the shift balance to the latest tree
-and the ECO stage in the path to the final database. It was built from an
-empty build folder in a fresh clone and taken through the whole sign-off
-with `--record`: `SIGNOFF OPEN`, 29 checks passing and the electrical check
-open on its pending row, released as v1.0. Setup and hold are
-met at ss, tt and ff in both modes, across domains, into every SRAM and
-along the scan chains, and the drc and clocks checks that run r09 failed now
-pass. Three items stay open and are listed in `signoff/pending`: the
-electrical check (41 slew pins at ss and one output over its load, most of
-them behind two small buffers that the ECO's repair added),
-clk_core skew at ss (0.757 ns against 0.7) and the ts tree's lag in shift
-mode at ss (0.635 ns against 0.3).
+Run r13 is the release candidate: the RTL of commit a75a507 (frozen after
+its correction), the L floorplan, the split-tap clk_core tree, a buffer at
+every port, the npc.2 padding, and the two ECO stages in the path to the
+final database. The project's own clock, hold-share and shift checks pass on
+its layout. The release section gives its sign-off verdict.
 
 ## Targets and measured results
 
-Figures marked r11 are from the routed, extracted layout of run r11 (RTL of
+Figures marked r13 are from the routed, extracted layout of run r13 (RTL of
 commit a75a507, flow of the candidate commit named in the release section),
 read from the recorded sign-off run and the project's scripts on the
-candidate's final database. SRAM timing rests on
-their typical-only Liberty views, so every slack that includes a macro path
-is an estimate.
+candidate's final database. SRAM timing rests on their typical-only Liberty
+views, so every slack that includes a macro path is an estimate.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| TS payload rate, TC8PSK, all slots one stream | 52.0 Mb/s or more | 52.171 Mb/s (`FIGURE ts_mbps`) | sign-off bench check, r11 |
-| Standard cells | 37,000 planned, 74,000 ceiling | 40,726 after synthesis (the same netlist as r09), 8,397 registers | sign-off size check, r11 |
-| Starting utilization | 44% | 43.97% in the frozen core of 2,468.36 x 1,645.60 um | project floorplan check, r09 |
-| Die area at RTL freeze | 4,100,000 to 4,148,000 um2 | 4,147,858 um2 | sign-off goals check, r11 |
-| Setup, all modes and corners | met | +0.232 ns (func, ss) | sign-off slack check, r11 |
-| Hold at ss, tt, ff, both modes | met | +0.268 / +0.101 / +0.037 ns (func), +0.293 / +0.101 / +0.037 ns (shift); SRAM inputs +0.188 ns at ff | sign-off slack check and `doc/hold_closure.rst`, r11 |
-| clk_core insertion, every corner | 3.5 ns or less | 2.560 to 3.317 ns at ss, 1.455 to 1.877 tt, 0.989 to 1.266 ff | project clock script, r11 |
-| clk_core skew | 0.7 ns or less | 0.757 ns at ss (misses), 0.423 tt, 0.277 ff, both modes | project clock script, r11 |
-| Other clocks' skew | 0.5 ns or less | adc 0.175, ring 0.077, ts 0.254 ns at worst | project clock script, r11 |
-| Tree means in shift mode | within 0.3 ns of the core tree | adc +0.118, ring -0.006, ts +0.635 ns at ss (ts misses at ss only; +0.287 tt, +0.155 ff) | project clock script, r11 |
-| Port registers in shift mode | within 1.2 ns of the clk_scan mean | 0.648 ns | sign-off clocks check, r11 |
-| Clock pin slew at tt | 150 ps | 138.5 ps | sign-off clocks check, r11 |
-| Slew and load | Liberty's and the SDC's limits | 41 pins over at ss, 3 at tt and ff; one output over its load | sign-off electrical check, r11 |
-| Hold buffers | under 8% of standard-cell area | 133 buffers, 0.24% | project hold-buffer script, r11 |
-| Static IR drop | 3% per rail | 0.44% (7.9 mV), each SRAM at 3 mW; an estimate, since the SRAM power rests on that figure | sign-off ir check, r11 |
-| Power, workload run | | 87.3 mW at tt (40.0 mW of it the SRAMs at their stated figure) | sign-off power check, r11 |
-| Scan shift through all eight chains | exact length, no loss | 8 chains, 8,397 flops, every chain its exact length on the routed netlist | project scan shift check, r11 |
-| No control output unknown after reset | none | none (Icarus, four-state, 251 checks) | project reset X check, r11 |
-| RTL coverage by the bench | 90% of lines and branches | 99.1% of lines, 98.6% of branches | sign-off coverage check, r11 |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 (90%), 17 of 20 (85%) | sign-off mutants check, r11 |
+| TS payload rate, TC8PSK, all slots one stream | 52.0 Mb/s or more | in `runs/signoff.csv` after the recorded run Mb/s (`FIGURE ts_mbps`) | sign-off bench check, r13 |
+| Standard cells | 37,000 planned, 74,000 ceiling | 40,726 after synthesis (the same netlist as r09), 8,397 registers | sign-off size check, r13 |
+| Starting utilization | 44% | 43.97% in the frozen core of 2,468.36 x 1,645.60 um | project floorplan check, r13 |
+| Die area at RTL freeze | 4,100,000 to 4,148,000 um2 | 4,147,858 um2 | sign-off goals check, r13 |
+| Setup, all modes and corners | met | in `runs/signoff.csv` after the recorded run | sign-off slack check, r13 |
+| Hold at ss, tt, ff, both modes | met | in `runs/signoff.csv` after the recorded run | sign-off slack check and `doc/hold_closure.rst`, r13 |
+| clk_core insertion, every corner | 3.5 ns or less | 2.675 to 3.301 ns at ss, 1.507 to 1.867 tt, 1.023 to 1.259 ff | project clock script, r13 |
+| clk_core skew | 0.7 ns or less | 0.626 ns at ss, 0.360 tt, 0.236 ff, both modes | project clock script, r13 |
+| Other clocks' skew | 0.5 ns or less | adc 0.175, ring 0.077, ts 0.254 ns at worst | project clock script, r13 |
+| Tree means in shift mode | within 0.3 ns of the core tree | adc +0.113, ring -0.010, ts +0.154 ns at ss (ts +0.023 tt, -0.020 ff) | project clock script, r13 |
+| Port registers in shift mode | within 1.2 ns of the clk_scan mean | in `runs/signoff.csv` after the recorded run | sign-off clocks check, r13 |
+| Clock pin slew at tt | 150 ps | in `runs/signoff.csv` after the recorded run | sign-off clocks check, r13 |
+| Slew and load | Liberty's and the SDC's limits | in `runs/signoff.csv` after the recorded run | sign-off electrical check, r13 |
+| Hold buffers | under 8% of standard-cell area | 138 buffers, 0.25% | project hold-buffer script, r13 |
+| Static IR drop | 3% per rail | in `runs/signoff.csv` after the recorded run, each SRAM at 3 mW; an estimate, since the SRAM power rests on that figure | sign-off ir check, r13 |
+| Power, workload run | | in `runs/signoff.csv` after the recorded run | sign-off power check, r13 |
+| Scan shift through all eight chains | exact length, no loss | in `runs/signoff.csv` after the recorded run | project scan shift check, r13 |
+| No control output unknown after reset | none | in `runs/signoff.csv` after the recorded run | project reset X check, r13 |
+| RTL coverage by the bench | 90% of lines and branches | in `runs/signoff.csv` after the recorded run | sign-off coverage check, r13 |
+| Mutants caught | 85% of 30, 70% of 20 | in `runs/signoff.csv` after the recorded run | sign-off mutants check, r13 |
 
 ## Building
 
@@ -85,12 +74,13 @@ run, since the flow writes several gigabytes there.
 | `make reset-x` | four-state Icarus run: no control output unknown after reset |
 | `make power-sources` | copies the grid's feed points into `flow/power_sources.toml`, which sign-off reads |
 
-A full `make signoff` from an empty build folder takes about four hours on
-8 threads for placement and 12 for the later stages (run r11, on a machine
-shared with another flow run: synthesis to final database 2 h 43 min, of
-which detailed routing 74 min and the ECO with its extraction 40 min, then
-the hand-off views about 20 min and the whole sign-off) and about 10 GB of
-memory.
+A full `make signoff` from an empty build folder takes about three and a
+half hours on 8 threads for placement and 12 for the later stages (the r12
+rebuild of this session, on a machine without another run until its ECO:
+synthesis to detailed routing 1 h 40 min, of which detailed routing 35 min;
+the ECO with its extraction about an hour while a second ECO ran beside it;
+then the hand-off views about 20 min and the whole sign-off about 100 min)
+and about 10 GB of memory.
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`.
 
@@ -128,7 +118,7 @@ What fails stands in `signoff/pending`, one row an item, with its figure.
 ## Hand-off views
 
 `views/` holds the abstract LEF, the Liberty models of both modes at ss, tt
-and ff, the two SDC files and the scan chain definition of run r11; the GDS,
+and ff, the two SDC files and the scan chain definition of run r13; the GDS,
 netlist and SPEF are rebuilt by `make handoff`. The integration notes
 (`doc/integration.rst`) give the port budgets, the stream memory the chip
 must provide, the reset and scan sequences and what the block expects of its
@@ -140,7 +130,7 @@ are timed against the forwarded clock on TS_CLK (see `views/README.md`).
 The RTL was frozen at commit 332a4ab with the outline below, and changed
 after freeze in one step for two departures from the requirements (design
 review R22 and R23) and one added assertion (R24). The RTL of commit
-a75a507 is the frozen RTL from then on, and runs r09 to r11 are built from it. The
+a75a507 is the frozen RTL from then on, and runs r09 to r13 are built from it. The
 outline stays as frozen: a core of 2,468.36 x 1,645.60 um (4,061,933 um2) at
 (9.66, 10.88) um in a die of 2,487.68 x 1,667.36 um (4,147,858 um2), which
 the new synthesis (441,721 um2 of cells after scan replacement, 8,397 scan
@@ -148,50 +138,32 @@ flops, 40,732 cells) fills to 43.97% starting utilization.
 
 ## Release
 
-Release 1.0 is tagged `v1.0`. Its candidate is commit 65cff4a, and the tag
-sits on the commit after it, which holds only the recorded figures
-(`runs/signoff.csv`), the run's record and these notes. In a fresh clone
-with `build/` linked to an empty folder, `make signoff
-SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` built the block from synthesis on
-and ran the whole sign-off (run r11). The clone was started at commit
-fe3f468 and moved forward to the candidate before each stage's change was
-needed, as `runs/r11_release.rst` describes, so every stage was built in it
-from the candidate's files. The run went without `--release`, since items
-are pending, and its verdict is::
-
-    SIGNOFF OPEN vitrel_dem (not signed off): 29 passed; open: electrical; not applicable: frozen, levels, faults, record
-
-The block is **not signed off**. The electrical check is open on its pending
-row, and two of the project's own checks fail in the same `make signoff`
-(clk_core skew at ss and the ts tree's shift lag at ss), so `make signoff`
-ends with an error. Every item still open is listed below and in
-`signoff/pending`.
+The candidate of release 1.1 is the commit that brings run r13's views and
+records; its recorded sign-off run and verdict come in the commit after it.
 
 ## Open items
 
-- The electrical check fails on 41 slew pins at ss (3 at tt and at ff) and
-  one output over its load (wire2669/X, 143.6 fF against 81.49 at ss). The
-  ECO's repair put two buf_1 long-wire buffers, wire2669 and wire2665, on
-  nets whose far loads sit hundreds of microns away, likely because it has
-  no parasitics for the nets it creates. The other pins are the TS divider's reset pin
-  (0.83 ns) and three clock gate CLK pins of packet_buffer_low (0.752 ns).
-  Before the ECO the routed layout had 34 such pins (run r11).
-- clk_core skew is 0.757 ns at ss against 0.7 ns, in both modes (0.423 ns at
-  tt, 0.277 ns at ff). The tree stage's estimate was 0.450 ns; on that
-  estimate the latest pins were the SRAM write registers behind their SRAM
-  leaves (run r11). This is the third layout (r07, r09, r11) to miss it at
-  ss.
-- In shift mode the ts tree's mean is 0.635 ns after the core tree's at ss,
-  against 0.3 ns (it passes at tt and ff). The ts tree is held late on
-  purpose, because TS_CLK leaves through it and its output hold in shift mode
-  counts from the clk_scan mean with the derates; balanced to the core tree,
-  TS_CLK's shift hold failed by 0.158 ns on the estimate. The sign-off's port
-  register window (1.2 ns) now passes at 0.648 ns.
 - The ECO's detailed routing stopped on DRT-1231 on the same register's reset
-  pin in every attempt of runs r09 and r10, and passed in run r11. The stage
-  now starts again from the routed database when that happens; the cause of
-  the missing access point was not found.
+  pin in every attempt of runs r09 and r10, and passed in runs r11 to r13.
+  The stage starts again from the routed database when that happens; the
+  cause of the missing access point was not found.
 - After a read that the block answered, a burst shorter than a four-byte
   frame on the ring leaves with its second-to-last byte replaced (design
   review R26). The interface specification does not define such bursts.
 - The functional Liberty models carry no arcs for the TS outputs.
+- With several corners loaded in one session, OpenSTA gives clk_ts the slow
+  corner's latency up to its divider at the fast corners too, so the flow's
+  own multi-corner summaries show clk_ts hold misses (down to -2.06 ns at ff
+  in run r13) that sessions of one corner, as sign-off and the project's
+  clock script run, do not show. The ECO leaves clk_ts out of its hold repair
+  for that reason, and the shift-mode ECO works one corner a session.
+- TS_CLK's shift hold before the shift-mode ECO differed between two ECO
+  trials of run r12 (0.377 and 0.750 ns at ss) with the leaf delays as the
+  only change; the leaf delays move the clk_scan mean that its output delay
+  counts from, and this was not looked into further.
+- The `duplicates` tool lists runs of lines shared among the flow scripts:
+  the routing and placement check at the end of `flow/eco.tcl` and
+  `flow/eco_shift.tcl`, the tie split of `flow/eco.tcl` and `flow/place.tcl`,
+  and the scripts' common opening lines. Moving them into
+  `flow/backend.tcl` changes an input of every stage, so it waits for the
+  next full rebuild.

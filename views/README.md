@@ -2,7 +2,7 @@
 
 This folder holds the hand-off views of `vitrel_dem` that chip integration reads from the repository. Every file here is generated, so do not edit one by hand. `make handoff` builds the views in `build/vitrel_dem/handoff/`, and `make views-update` copies the ones below into this folder. The sign-off's rebuilt check compares each of them with a fresh build.
 
-The copies here were written from run r11 (RTL of commit a75a507, the L floorplan, the release candidate's layout after the ECO stage), copied from that run's hand-off folder as `make views-update` copies them. That layout is not signed off, and its open items stand in `signoff/pending`.
+The copies here were written from run r13 (RTL of commit a75a507, the L floorplan, the release candidate's layout after the two ECO stages), copied from that run's hand-off folder as `make views-update` copies them. The README's release section gives that layout's sign-off verdict, and `signoff/pending` lists whatever is still open.
 
 | File | Contents |
 |---|---|
@@ -26,4 +26,4 @@ The SDC files are written by OpenROAD's write_sdc after the mode's constraints i
 
 ## Scan chains
 
-The chain definition is traced through the final netlist from each scan_in port to its scan_out port, so hold buffers inserted after stitching are passed over. The format is described in the scan section of the specification. The definition of run r11 lists 8,397 flops in the same order as the one written at placement.
+The chain definition is traced through the final netlist from each scan_in port to its scan_out port, so hold buffers inserted after stitching are passed over. The format is described in the scan section of the specification. The definition of run r13 lists 8,397 flops in the same order as the one written at placement.
