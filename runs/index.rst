@@ -160,7 +160,7 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
 
    * - r12 ECO stages on r11's routed database
      - a75a507
-     - ECO and shift-mode ECO from r11's routed database, fill, GDS, views; its whole sign-off was not completed (see the record)
+     - ECO and shift-mode ECO from r11's routed database, fill, GDS, views; the first recorded sign-off was cut off, and that of the rebuild ended SIGNOFF FAIL on a gate-level simulation time-out (see the record)
      - +0.234 (flow, ss)
      - 0
      - +0.023 (project clock script, ff, both modes)
@@ -171,11 +171,11 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
    * - r13 release candidate, leaf delays before the clock split
      - a75a507
      - every stage from an empty build folder (routing shared with the r12 rebuild), ECO with the leaf delay pass first, shift-mode ECO, fill, GDS, views, whole sign-off with --record
-     - +0.241 (flow, ss)
+     - +0.242 (sign-off, ss)
      - 0
-     - +0.057 (project clock script, ff, both modes)
+     - +0.057 (sign-off, ff, both modes)
      - 0
-     - see the record
+     - clean (sign-off drc and lvs pass); SIGNOFF PASS
      - 561,840
 
 Records

@@ -184,3 +184,21 @@ built again from an empty build folder in a fresh clone. Its ECO printed the
 same lines as r12c (64 and 9 leaves delayed, 110 cells added, 1,241 nets to
 reroute). The release candidate became run r13 (``r13_leaf_order``), which
 moves the leaf delay pass ahead of the clock split.
+
+The rebuild's own whole sign-off (``make signoff SIGNOFF_ARGS=--record``
+in its clone, whose records were not kept) ran beside run r13's at the
+lowest scheduling priority and ended::
+
+    PASS  electrical   19 of 19 items passed, 251 s
+    PASS  slack        48 of 48 items passed, 255 s
+    PASS  clocks       19 of 19 items passed, 851 s
+    FAIL  gatesim      3 of 4 items passed, 5818 s
+            fail final/test=modes: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+    SIGNOFF FAIL vitrel_dem (not signed off): 28 passed; failed: gatesim; not applicable: lock, frozen, levels, faults, record
+
+The failing item is a time-out: the simulation log of the modes test on the
+final netlist was empty, and that run had the least CPU of any on the
+machine. The same test on run r13's final netlist passed from every seed
+(3,344 s of wall time for seed1). The r12 test was not run again, so the
+time-out as its cause is an inference, and r12 stays not signed off. Its
+make stopped here, before the project's own checks, when it was ended.

@@ -112,4 +112,37 @@ kept. The latest clk_core pins were not listed by name in this run.
 Sign-off
 --------
 
-SIGNOFF_R13
+The views of this layout were copied into ``views/`` and committed with the
+empty pending list as the candidate, commit 383c541. The clone was moved to
+it (no stage ran again; only the hand-off folder was copied anew), and
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` ran the whole
+sign-off and then the project's own checks, all of which passed. The
+sign-off took 84 minutes, the gate-level bench the last to end (5,048 s),
+while the r12 rebuild's own sign-off ran beside it at low priority::
+
+    PASS  electrical   19 of 19 items passed, 329 s
+    PASS  slack        48 of 48 items passed, 335 s
+    PASS  clocks       19 of 19 items passed, 874 s
+    PASS  lvs          12 of 12 items passed, 1629 s
+    PASS  rtl          7 of 7 items passed, 2494 s
+    PASS  drc          3 of 3 items passed, 2723 s
+    PASS  gatesim      4 of 4 items passed, 5048 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vitrel_dem: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+Its items at the limits::
+
+    setup/func/ss_100C_1v60   0.24206 ns, u_branch_metric.read_pointer[0]_reg/Q to u_acs_array.group[4].metric_gate.gate_cell_clone71/GATE
+    hold/func/ff_n40C_1v95    0.057046 ns, u_traceback.octant_stage[14]_reg/Q to u_traceback.octant_bank[22].bank[14]_reg/D
+    hold/func/tt_025C_1v80    0.1378 ns, u_traceback.octant_bank[29].bank[13]_reg/Q to u_traceback.octant_bank[28].bank[13]_reg/SCD
+    slew/func/ss_100C_1v60    0 pins over; worst u_traceback.survivor_even.macro/addr1[6] 0.7341 ns (at most 0.75)
+    capacitance/func/ss_100C_1v60  0 pins over; worst u_ts_fifo.packet_buffer_low.macro/dout1[31] 25.77 fF (at most 27.56)
+    port_skew/shift/ss_100C_1v60/clk_scan  0.24888 ns (at most 1.2)
+    slew/func/tt_025C_1v80 (clock pins)     138.48 ps (at most 150)
+
+The lock check was not applicable in the clone, which lies outside the
+project's folder (no ``../shared/lock`` there); ``signoff run
+signoff/vitrel_dem.toml --only lock`` in the project's checkout, with the
+candidate's ``signoff/`` files, passed 2 of 2 items. The hold-closure report
+(``doc/hold_closure.rst``) was written from this layout by ``make
+hold-closure RUN_LABEL=r13``.

@@ -1,15 +1,15 @@
 name,figure,value
 vitrel_dem,bench_ts_mbps,52.171
-vitrel_dem,cell_area_um2,561554
+vitrel_dem,cell_area_um2,561840
 vitrel_dem,core_area_um2,4.06193e+06
 vitrel_dem,die_area_um2,4.14786e+06
 vitrel_dem,excepted_endpoints,222
 vitrel_dem,exceptions,14
-vitrel_dem,hold_slack_ns,0.036533
+vitrel_dem,hold_slack_ns,0.057046
 vitrel_dem,max_delays_ns,12
 vitrel_dem,period_ns,12
-vitrel_dem,power_mw,87.329
-vitrel_dem,setup_slack_ns,0.232325
+vitrel_dem,power_mw,87.5294
+vitrel_dem,setup_slack_ns,0.242063
 vitrel_dem,synth_cells,40726
 vitrel_dem,timed_endpoints,41918
-vitrel_dem,wire_length_um,2.05067e+06
+vitrel_dem,wire_length_um,2.05154e+06

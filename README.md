@@ -11,11 +11,21 @@ one flat level named `vitrel_dem` with clk_core at 83.33 MHz.
 
 ![Routed layout, run r13](runs/routed.png)
 
-Run r13 is the release candidate: the RTL of commit a75a507 (frozen after
-its correction), the L floorplan, the split-tap clk_core tree, a buffer at
-every port, the npc.2 padding, and the two ECO stages in the path to the
-final database. The project's own clock, hold-share and shift checks pass on
-its layout. The release section gives its sign-off verdict.
+The design is **signed off**: `SIGNOFF PASS`. Run r13 is the release
+candidate: the RTL of commit a75a507 (frozen after its correction), the L
+floorplan, the split-tap clk_core tree, a buffer at every port, the npc.2
+padding, and the two ECO stages in the path to the final database, the
+first of which delays the early clk_core leaves before it makes any other
+edit. Its whole sign-off, recorded with `--record`, passed every check (29
+passed; lock, frozen, levels, faults and record not applicable), and the
+project's own checks passed in the same `make signoff`: clock insertion and
+skew of every tree at ss, tt and ff in both modes (clk_core skew 0.626 ns at
+ss against 0.7), the tree means in shift mode, the hold-buffer share, the
+floorplan, the power feed points, a shift through all eight scan chains of
+the routed netlist and the reset X check. Setup and hold are met at ss, tt
+and ff in both modes, across domains, into every SRAM and along the scan
+chains. `signoff/pending` is empty. The open items below are outside what
+sign-off and the project's checks judge.
 
 ## Targets and measured results
 
@@ -27,26 +37,26 @@ views, so every slack that includes a macro path is an estimate.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| TS payload rate, TC8PSK, all slots one stream | 52.0 Mb/s or more | in `runs/signoff.csv` after the recorded run Mb/s (`FIGURE ts_mbps`) | sign-off bench check, r13 |
+| TS payload rate, TC8PSK, all slots one stream | 52.0 Mb/s or more | 52.171 Mb/s (`FIGURE ts_mbps`) | sign-off bench check, r13 |
 | Standard cells | 37,000 planned, 74,000 ceiling | 40,726 after synthesis (the same netlist as r09), 8,397 registers | sign-off size check, r13 |
 | Starting utilization | 44% | 43.97% in the frozen core of 2,468.36 x 1,645.60 um | project floorplan check, r13 |
 | Die area at RTL freeze | 4,100,000 to 4,148,000 um2 | 4,147,858 um2 | sign-off goals check, r13 |
-| Setup, all modes and corners | met | in `runs/signoff.csv` after the recorded run | sign-off slack check, r13 |
-| Hold at ss, tt, ff, both modes | met | in `runs/signoff.csv` after the recorded run | sign-off slack check and `doc/hold_closure.rst`, r13 |
+| Setup, all modes and corners | met | +0.242 ns (func, ss); +6.437 ns in shift at ss | sign-off slack check, r13 |
+| Hold at ss, tt, ff, both modes | met | +0.342 / +0.138 / +0.057 ns in both modes; SRAM inputs +0.190 ns at ff | sign-off slack check and `doc/hold_closure.rst`, r13 |
 | clk_core insertion, every corner | 3.5 ns or less | 2.675 to 3.301 ns at ss, 1.507 to 1.867 tt, 1.023 to 1.259 ff | project clock script, r13 |
 | clk_core skew | 0.7 ns or less | 0.626 ns at ss, 0.360 tt, 0.236 ff, both modes | project clock script, r13 |
 | Other clocks' skew | 0.5 ns or less | adc 0.175, ring 0.077, ts 0.254 ns at worst | project clock script, r13 |
 | Tree means in shift mode | within 0.3 ns of the core tree | adc +0.113, ring -0.010, ts +0.154 ns at ss (ts +0.023 tt, -0.020 ff) | project clock script, r13 |
-| Port registers in shift mode | within 1.2 ns of the clk_scan mean | in `runs/signoff.csv` after the recorded run | sign-off clocks check, r13 |
-| Clock pin slew at tt | 150 ps | in `runs/signoff.csv` after the recorded run | sign-off clocks check, r13 |
-| Slew and load | Liberty's and the SDC's limits | in `runs/signoff.csv` after the recorded run | sign-off electrical check, r13 |
+| Port registers in shift mode | within 1.2 ns of the clk_scan mean | 0.249 ns | sign-off clocks check, r13 |
+| Clock pin slew at tt | 150 ps | 138.5 ps | sign-off clocks check, r13 |
+| Slew and load | Liberty's and the SDC's limits | 0 pins over at every corner in both modes; worst slew 0.734 ns at ss against 0.75, worst SRAM output load 25.77 fF against 27.56 | sign-off electrical check, r13 |
 | Hold buffers | under 8% of standard-cell area | 138 buffers, 0.25% | project hold-buffer script, r13 |
-| Static IR drop | 3% per rail | in `runs/signoff.csv` after the recorded run, each SRAM at 3 mW; an estimate, since the SRAM power rests on that figure | sign-off ir check, r13 |
-| Power, workload run | | in `runs/signoff.csv` after the recorded run | sign-off power check, r13 |
-| Scan shift through all eight chains | exact length, no loss | in `runs/signoff.csv` after the recorded run | project scan shift check, r13 |
-| No control output unknown after reset | none | in `runs/signoff.csv` after the recorded run | project reset X check, r13 |
-| RTL coverage by the bench | 90% of lines and branches | in `runs/signoff.csv` after the recorded run | sign-off coverage check, r13 |
-| Mutants caught | 85% of 30, 70% of 20 | in `runs/signoff.csv` after the recorded run | sign-off mutants check, r13 |
+| Static IR drop | 3% per rail | 0.44% (7.9 mV), each SRAM at 3 mW; an estimate, since the SRAM power rests on that figure | sign-off ir check, r13 |
+| Power, workload run | | 87.5 mW at tt (40.0 mW of it the SRAMs at their stated figure) | sign-off power check, r13 |
+| Scan shift through all eight chains | exact length, no loss | 8 chains, 8,397 flops, every chain its exact length on the routed netlist | project scan shift check, r13 |
+| No control output unknown after reset | none | none (Icarus, four-state, 251 checks) | project reset X check, r13 |
+| RTL coverage by the bench | 90% of lines and branches | 99.1% of lines, 98.6% of branches | sign-off coverage check, r13 |
+| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 (90%), 17 of 20 (85%) | sign-off mutants check, r13 |
 
 ## Building
 
@@ -79,7 +89,7 @@ half hours on 8 threads for placement and 12 for the later stages (the r12
 rebuild of this session, on a machine without another run until its ECO:
 synthesis to detailed routing 1 h 40 min, of which detailed routing 35 min;
 the ECO with its extraction about an hour while a second ECO ran beside it;
-then the hand-off views about 20 min and the whole sign-off about 100 min)
+then the hand-off views about 20 min and the whole sign-off 84 min in run r13)
 and about 10 GB of memory.
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`.
@@ -138,8 +148,24 @@ flops, 40,732 cells) fills to 43.97% starting utilization.
 
 ## Release
 
-The candidate of release 1.1 is the commit that brings run r13's views and
-records; its recorded sign-off run and verdict come in the commit after it.
+Release 1.1 is tagged `v1.1`. Its candidate is commit 383c541, and the tag
+sits on the commit after it, which holds only the recorded figures
+(`runs/signoff.csv`), the hold-closure report of the same layout and these
+notes. `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` ran in a clone of
+the candidate (run r13). That clone's build folder held synthesis to
+detailed routing from a build of commit b1c4275 that started from an empty
+build folder in a fresh clone; those stages' inputs are the same in content
+at the candidate, which the stage stamps confirm (none of them ran again),
+and the ECO onward was built in the candidate's clone, as
+`runs/r13_leaf_order.rst` describes. The run's verdict::
+
+    SIGNOFF PASS vitrel_dem: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+The lock check was not applicable in the clone, which lies outside the
+project's folder; `signoff run signoff/vitrel_dem.toml --only lock` in the
+project's checkout of the candidate's files passed (2 of 2 items). The run
+went without `--release`. Release 1.0 (`v1.0`, run r11) ended `SIGNOFF OPEN`
+on the electrical check.
 
 ## Open items
 
