@@ -70,7 +70,7 @@ run, since the flow writes several gigabytes there.
 |---|---|
 | `make ci` | the test command: model self-test, reset X check, unit testbenches, sign-off of lock, design, bench and mutants, the flow through global placement, the floorplan check, the early sign-off of the placed database, the scan shift check and the power feed points |
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | flow stages, each saved under `build/vitrel_dem/<stage>/` and redone only when its inputs' content changes |
-| `make eco` | the ECO stage on the routed database, from extracted wires in func mode: tie splits, clock leaf splits, driver upsizing, a buffer half way along long nets and beside SRAM outputs over their load, delay cells on early clk_core leaves, last hold misses; it starts again from the routed database, at most three times, when detailed routing stops on a pin without an access point |
+| `make eco` | the ECO stage on the routed database, from extracted wires in func mode: tie splits, delay cells on early clk_core leaves (before any edit that creates a clock net), clock leaf splits, driver upsizing, a buffer half way along long nets and beside SRAM outputs over their load, last hold misses; it starts again from the routed database, at most three times, when detailed routing stops on a pin without an access point |
 | `make eco-shift` | the shift-mode ECO after it, one corner a session: delay cells off the ts tree's clk_scan input and onto TS_CLK alone, for the tree means in shift mode and TS_CLK's shift hold |
 | `make handoff` | the hand-off views in `build/vitrel_dem/handoff/`: GDS, abstract LEF, Liberty for each mode and corner (one session each), scan-inserted netlist, scan chain definition, SPEF for each corner and the two self-contained SDC files |
 | `make views-update` | copies the LEF, the six Liberty files, the two SDC files and the chain definition into `views/`, which sign-off's rebuilt check compares with a fresh build |
