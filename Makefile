@@ -8,6 +8,7 @@ PYTHON ?= python3
 include flow/flow.mk
 -include flow/backend.mk
 -include flow/reports.mk
+-include eco/eco.mk
 
 .PHONY: all ci check-function check-early check-scan model-selftest reset-x unit-tests
 

@@ -207,12 +207,44 @@ margin (96 - 48 - 20) and 38 ns of hold margin (48 - 10), less the
 difference between the delays of TS_CLK and of the data from the clk_ts
 root. Keep the chip routes
 of TS_CLK and of the TS data matched and count their difference against
-those margins. The timing models have no arcs for the TS data in func mode,
-so time this interface from the netlist and SPEF, or against the budget.
+those margins.
+
+The functional timing models carry the TS port as arcs from clk_core. TS_CLK
+has a rising_edge arc, with one delay for its rise and one for its fall,
+since both follow a rising clk_core edge through the divider. TS_DATA,
+TS_VALID and TS_SYNC have falling_edge arcs. Their registers launch on the
+falling edge of clk_ts, which follows a rising clk_core edge, but the model
+writer can relate a falling-edge register only to a falling clock edge. The
+arcs therefore count from the clk_core falling edge half a period before that
+rising edge, and they include that half period (about 12 ns at ss, where the
+data leave about 6 ns after the rising edge). Only one falling edge in eight
+launches new data, which an arc can't say, so you must give the forwarded
+clock and the multicycle paths yourself. With the block instance named
+``u_dem`` and clk_core the clock at its clk_core pin, these lines constrain
+the port at the block's pins:
+
+.. code-block:: tcl
+
+   create_generated_clock -name clk_ts_out -source [get_pins u_dem/clk_core] \
+       -divide_by 8 [get_pins u_dem/TS_CLK]
+   set_output_delay -clock clk_ts_out -max 20.0 [get_pins {u_dem/TS_DATA[*] u_dem/TS_VALID u_dem/TS_SYNC}]
+   set_output_delay -clock clk_ts_out -min -10.0 [get_pins {u_dem/TS_DATA[*] u_dem/TS_VALID u_dem/TS_SYNC}]
+   set_multicycle_path -setup -start 5 -fall_from [get_clocks clk_core] -to [get_clocks clk_ts_out]
+   set_multicycle_path -hold -start 7 -fall_from [get_clocks clk_core] -to [get_clocks clk_ts_out]
+
+The setup multiplier takes the launch back to the falling edge 54 ns before
+the rising TS_CLK edge that samples the data. The hold multiplier moves the
+next launch to the falling edge 42 ns after that rising edge, where the data
+really change next. Where the data and TS_CLK pass your own buffers to the
+host, put the output delays on your TS ports instead and count those buffers
+as for the margins above. ``make check-models`` times the models with these
+lines and compares them with flat timing of the routed block.
 
 TS_CLK stops low during a core reset, and its first high phase after the
 reset is three clk_core cycles (36 ns) long. In shift mode TS_CLK carries
-clk_scan, so the host must ignore the TS port during test.
+clk_scan, so the host must ignore the TS port during test. The shift timing
+models give TS_CLK a combinational arc from clk_scan, so in shift mode your
+timer propagates clk_scan through the block onto TS_CLK.
 
 Resets
 ------

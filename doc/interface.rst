@@ -353,8 +353,8 @@ status byte.
    * - command 00 or 11
      - 11
      - nothing
-   * - write or read while rst_core_n is asserted or its synchronized
-       release is pending
+   * - write or read while rst_core_n is asserted, apart from its last two
+       clk_ring cycles (see "Resets seen at the ring")
      - 11
      - nothing
    * - write or read not served by the time the header leaves
@@ -362,17 +362,39 @@ status byte.
      - nothing, and the transfer is dropped
 
 A frame for node 5 that keeps the minimum spacing is served in normal
-operation. The block starts the access three clk_ring cycles after the header
-arrives and needs the acknowledge from the core side within seven, so there
-is at least one cycle to spare at 20 MHz ring and 83.33 MHz core. A write
-answered 01 has been performed exactly once. For frames that keep the minimum
-spacing, a write answered 11 has not been performed, or a core reset has
-cleared it again. An access in the first
-clk_ring cycle after rst_ring_n or rst_core_n is released is served.
+operation. For a header sampled at edge k, the block starts the access at
+edge k + 4, once the status byte has arrived. The header leaves at edge k + 8
+with 01 if the acknowledge from the core side has passed the block's two-flop
+synchronizer by edge k + 7, so the first flop of that synchronizer must take
+it by edge k + 6, 100 ns after the start. In the worst phase the acknowledge
+reaches that flop 60 ns after the start:
+
+* up to 12 ns for the request to cross to clk_core,
+* up to one clk_core cycle (12 ns) until the core's synchronizer takes it,
+* one clk_core cycle through the second synchronizer flop,
+* one clk_core cycle in which the core performs the access and raises the
+  acknowledge,
+* up to 12 ns for the acknowledge to cross back to clk_ring.
+
+The constraints bound each crossing to 12 ns, and in the routed block each
+takes less than 3 ns at the slow corner. At 20 MHz ring and 83.33 MHz core
+there are therefore at least 40 ns to spare, and with the routed delays the
+acknowledge is taken at edge k + 5, a whole cycle early. A write answered 01
+has been performed exactly once. For frames that keep the minimum spacing, a
+write answered 11 has not been performed, or a core reset has cleared it
+again.
 
 The interrupt level is the OR over INTERRUPT bits that are also set in
 INTERRUPT_ENABLE. It reaches the status bit one clk_core cycle after the
 register changes, through a two-flop synchronizer (2 to 3 clk_ring cycles).
+
+A burst of one, two or three strobed bytes between idle cycles is not a
+frame. A node upstream sends one when its reset cuts a frame short. The block
+repeats such a burst on RING_OUT unchanged, eight clk_ring cycles after it
+arrives, with no response bits, no read value and no interrupt bit ORed in.
+It makes no access for the burst, so a write cut short is not performed,
+whatever its first byte holds. The next frame that follows the burst after at
+least four idle cycles is decoded and served as any other.
 
 Registers
 ~~~~~~~~~
@@ -499,15 +521,26 @@ Resets seen at the ring
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 While rst_ring_n is asserted, RING_OUT_STROBE is low and bytes are not
-forwarded. The delay line keeps sampling RING_IN during the reset, so bytes
-that arrived in its last eight cycles can still leave after it, and a frame
-for node 5 among them is answered 11. Register contents are kept across a
-ring reset, and a pending interrupt shows in the next status byte after it.
+forwarded. The delay line keeps sampling RING_IN during the reset, and the
+release passes a two-flop synchronizer. If rst_ring_n rises in the clk_ring
+cycle that ends at edge r, RING_OUT is driven again from edge r + 2, so the
+bytes sampled from edge r - 6 on still leave. The remaining bytes of a frame
+whose header did not leave pass unchanged, as a short burst does. Register
+contents are kept across a ring reset, and a pending interrupt shows in the
+status byte of the next frame that leaves whole.
 
-While rst_core_n is asserted, bytes are forwarded, every frame for node 5 is
-answered 11, and the registers hold their reset values. After either reset,
-the core performs an access only after it has seen the ring side's request
-idle, so a request raised before the reset is never performed after it.
+While rst_core_n is asserted, bytes are forwarded and the registers hold
+their reset values.
+
+If either reset is released in the clk_ring cycle that ends at edge r, a
+frame for node 5 whose header is sampled at edge r - 2 or later is served,
+because its access starts at edge r + 2 or later, when both halves of the
+handshake are out of reset. This includes a frame whose header arrives in the
+first clk_ring cycle after the release. A frame for node 5 whose header was
+sampled earlier is not performed, and its header leaves with 11 if it leaves
+at all. After either reset, the core performs an access only after it has
+seen the ring side's request idle, so a request raised before the reset is
+never performed after it.
 
 Acquisition
 -----------

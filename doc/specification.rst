@@ -678,7 +678,7 @@ given in the Vitrel-DEM interface specification, section "Register ring".
 level with ``request_write``, ``request_address[7:0]`` and
 ``request_data[7:0]``, held until the ``acknowledge`` level follows it back
 with ``response_data[7:0]``. ``registers`` returns ``interrupt`` to the ring
-side, which ORs it into bit 5 of every status byte.
+side, which ORs it into bit 5 of the status byte of every whole frame.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -1145,15 +1145,16 @@ interface specification.
        lost. Register contents, interrupt flags and counters in clk_core are
        kept. The data path, the SM\_ ports and the TS port are not affected.
      - Bytes are forwarded again, eight cycles after they arrive. Bytes that
-       arrived in the last eight cycles of the reset can still leave after
-       it, and a frame for node 5 among them is answered 11. A pending
-       interrupt appears in the status byte of the next frame. A frame whose
-       header arrives in the first clk_ring cycle after the release is
-       forwarded and served.
+       arrived in the last six cycles of the reset still leave after it. A
+       frame for node 5 whose header arrives in the last two clk_ring cycles
+       of the reset or in the first cycle after it is served, and one whose
+       header arrived earlier is answered 11 or lost. The rest of a frame
+       whose header was not forwarded leaves unchanged. A pending interrupt
+       appears in the status byte of the next whole frame.
 
-A frame addressed to the block whose header arrives in the first clk_ring
-cycle after rst_core_n rises is also served. No register write is performed
-twice or at a wrong address across any reset.
+A frame addressed to the block whose header arrives in the last two clk_ring
+cycles of rst_core_n or in the first cycle after it rises is also served. No
+register write is performed twice or at a wrong address across any reset.
 
 After a core reset or a loss of frame lock the deinterleaver restarts, and it
 queues no data codeword until it has written eight frames since (see

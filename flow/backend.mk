@@ -129,7 +129,7 @@ SCAN_DEFINITION := $(HANDOFF_WORK)/vitrel_dem_scan_chains.txt
 PLACED_CHAINS ?= $(FLOW_OUT)/place/scan_chains.txt
 COMMITTED_VIEWS := vitrel_dem.lef $(notdir $(TIMING_VIEWS) $(HANDOFF_SDC) $(SCAN_DEFINITION))
 STA ?= sta
-.PHONY: handoff views-update check-scan-routed signoff
+.PHONY: handoff views-update check-scan-routed signoff-base
 
 # Constraints of each mode written out whole, then read back in a fresh timer and compared
 $(HANDOFF_WORK)/vitrel_dem_%.sdc: $(HANDOFF_FINAL) $(SRAM_VIEWS) flow/views.tcl flow/config.tcl flow/report.tcl flow/backend.tcl constraints/vitrel_dem_%.sdc
@@ -158,8 +158,8 @@ handoff: $(HANDOFF_FINAL) $(TIMING_VIEWS) $(HANDOFF_SDC) $(SCAN_DEFINITION)
 
 # Refresh the committed views from the hand-off
 views-update: handoff
-	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/
-	@echo "views-update: copied $(words $(COMMITTED_VIEWS)) views from $(FINAL_DIR) into views/"
+	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/release-1.1/
+	@echo "views-update: copied $(words $(COMMITTED_VIEWS)) views from $(FINAL_DIR) into views/release-1.1/"
 
 # Shift a pattern through every chain of the routed netlist
 check-scan-routed: $(FINAL_ODB) $(SCAN_DEFINITION)
@@ -169,7 +169,7 @@ check-scan-routed: $(FINAL_ODB) $(SCAN_DEFINITION)
 SIGNOFF_OUT := build/signoff/vitrel_dem
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
-signoff: handoff
+signoff-base: handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(FLOW_OUT)/signoff_run.log 2>&1 || status=1; \
 	tail -n 40 $(FLOW_OUT)/signoff_run.log; \

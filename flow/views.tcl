@@ -152,6 +152,41 @@ switch $view {
         set model $stage_dir/${design_name}_${mode}_$corner.lib
         write_timing_model -library_name ${design_name}_${mode}_$corner -cell_name $design_name $model
 
+        # Replace the arcs of the ports that the model constraints name, from a second model written under them
+        # The model constraints change clocks that every other arc depends on, so only the pins they name are taken.
+        if {[info exists ::env(MODEL_SDC)] && $::env(MODEL_SDC) ne ""} {
+            read_constraints $::env(MODEL_SDC)
+            if {[llength $::sdc_warnings]} {
+                error "views: $::env(MODEL_SDC) read with warnings"
+            }
+            if {![info exists ::model_ports] || ![llength $::model_ports]} {
+                error "views: $::env(MODEL_SDC) names no model_ports"
+            }
+            set retimed $stage_dir/${design_name}_${mode}_${corner}_model_ports.lib
+            write_timing_model -library_name ${design_name}_${mode}_$corner -cell_name $design_name $retimed
+            set in [open $model]
+            set text [read $in]
+            close $in
+            set in [open $retimed]
+            set retimed_text [read $in]
+            close $in
+            set template_pattern {lu_table_template\([^\n]*\n[^\}]*\}}
+            if {[regexp -all -inline $template_pattern $text] ne [regexp -all -inline $template_pattern $retimed_text]} {
+                error "views: $retimed has other table templates than $model"
+            }
+            foreach port [lsort [lmap port $::model_ports {get_full_name $port}]] {
+                set pattern "\n    pin\\(\"[string map {\[ \\\[ \] \\\]} $port]\"\\) \\{\n.*?\n    \\}\n"
+                if {![regexp -indices $pattern $text old] || ![regexp $pattern $retimed_text new]} {
+                    error "views: no pin $port in $model or $retimed"
+                }
+                set text [string replace $text {*}$old $new]
+                puts "views: took the arcs of $port from $::env(MODEL_SDC)"
+            }
+            set out [open $model w]
+            puts -nonewline $out $text
+            close $out
+        }
+
         # Sort each pin's timing groups by their text
         # The writer's order of the groups on one pin changes from run to run, and a fixed order lets the
         # committed copy be compared with a rebuilt one.

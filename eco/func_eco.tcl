@@ -1,0 +1,636 @@
+# Vitrel-DEM functional ECO
+
+source flow/config.tcl
+source flow/report.tcl
+source flow/backend.tcl
+source flow/scan_chains.tcl
+set_thread_count $::env(THREADS)
+set stage_dir $::env(STAGE_DIR)
+set base_dir $::env(BASE_DIR)
+
+read_db $base_dir/$design_name.odb
+read_corners $corners
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_layer_parasitics
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+carry_hold_buffers $base_dir/$design_name.odb $stage_dir
+
+# Remember every cell, its place and its placement status
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set before {}
+set fills {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $fill_masters} {
+        lappend fills [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+        continue
+    }
+    dict set before [$inst getName] [list [$inst getLocation] $master [$inst getPlacementStatus]]
+}
+puts "eco_func: [dict size $before] cells and [llength $fills] fill cells in release 1.1"
+
+# Take the fill out, so that the new cells find free sites
+remove_fillers
+
+# Start incremental global routing ahead of every edit
+foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Patch commands that the cone comparison writes
+set new_cells {}
+set old_nets {}
+set tie_count 0
+set net_count 0
+
+# Find an instance by its netlist name; the database keeps the brackets of a register's name escaped
+proc find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco_func: no instance $name in the database"
+    }
+    return $inst
+}
+
+proc plain_name {name} {
+    return [string map {\\ {}} $name]
+}
+
+proc find_master {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "eco_func: no cell $name"
+    }
+    return $master
+}
+
+# Return the database net of a patch reference, creating new nets and tie cells as needed
+proc patch_net {reference near} {
+    global new_cells tie_count tie_cell
+    set block [ord::get_db_block]
+    lassign $reference kind name pin
+    switch $kind {
+        net - name {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $name]
+            }
+            return $net
+        }
+        pin {
+            set iterm [[find_inst $name] findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block ${name}_$pin]
+                $iterm connect $net
+            }
+            return $net
+        }
+        port {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                error "eco_func: no connected port $name"
+            }
+            return [$bterm getNet]
+        }
+        const {
+            # Give each constant load a tie cell of its own beside it, as the release's tie split did
+            set tie [odb::dbInst_create $block [find_master $tie_cell] eco_ring_tie_$tie_count]
+            incr tie_count
+            lappend new_cells $tie
+            set net [odb::dbNet_create $block [$tie getName]_$name]
+            [$tie findITerm $name] connect $net
+            return $net
+        }
+        default {
+            error "eco_func: unknown reference $reference"
+        }
+    }
+}
+
+proc add_gate {name master_name connections} {
+    global new_cells
+    set inst [odb::dbInst_create [ord::get_db_block] [find_master $master_name] $name]
+    lappend new_cells $inst
+    foreach {pin reference} $connections {
+        [$inst findITerm $pin] connect [patch_net $reference $inst]
+    }
+}
+
+# Disconnect a pin and connect it to its new cone, together with the same pin of the instance's clones
+proc reconnect {name pin reference} {
+    global old_nets
+    set block [ord::get_db_block]
+    set net [patch_net $reference {}]
+    set original [find_inst $name]
+    set targets [list $original]
+    set clone_prefix [$original getName]_clone
+    foreach inst [$block getInsts] {
+        if {[string first $clone_prefix [$inst getName]] == 0} {
+            lappend targets $inst
+        }
+    }
+    foreach inst $targets {
+        set iterm [$inst findITerm $pin]
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            lappend old_nets $old
+            $iterm disconnect
+        }
+        $iterm connect $net
+        puts "eco_func: [$inst getName]/$pin moved from [expr {$old eq "NULL" ? "nothing" : [$old getName]}] to [$net getName]"
+    }
+}
+
+proc reconnect_port {name reference} {
+    global old_nets
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set net [patch_net $reference {}]
+    if {[$bterm getNet] ne "NULL"} {
+        lappend old_nets [$bterm getNet]
+        $bterm disconnect
+    }
+    $bterm connect $net
+}
+
+# Add a register as the scan twin of its cell, on the clock, reset and scan enable nets of an existing register,
+# and stitch it into its tree's chain ahead of the chain's last flop
+proc add_register {name master_name connections} {
+    global new_cells scan_twins added_registers
+    set block [ord::get_db_block]
+    regexp {^(.*)_([0-9]+)$} $master_name -> base drive
+    if {![dict exists $scan_twins $base]} {
+        error "eco_func: no scan twin for $master_name"
+    }
+    set inst [odb::dbInst_create $block [find_master [dict get $scan_twins $base]_$drive] $name]
+    lappend new_cells $inst
+    lappend added_registers $inst
+    set like {}
+    foreach {pin reference} $connections {
+        if {[lindex $reference 0] eq "like"} {
+            set like [find_inst [lindex $reference 1]]
+            [$inst findITerm $pin] connect [[$like findITerm $pin] getNet]
+        } else {
+            [$inst findITerm $pin] connect [patch_net $reference $inst]
+        }
+    }
+    if {$like eq {}} {
+        error "eco_func: $name has no register to take its clock from"
+    }
+    set last [chain_last_flop $like]
+    set scan_in [[$last findITerm SCD] getNet]
+    [$inst findITerm SCD] connect $scan_in
+    [$inst findITerm SCE] connect [[$last findITerm SCE] getNet]
+    [$last findITerm SCD] disconnect
+    [$last findITerm SCD] connect [[$inst findITerm Q] getNet]
+    puts "eco_func: $name added on [[[$inst findITerm CLK] getNet] getName], in the scan chain ahead of [$last getName]"
+}
+
+# Return the last flop of the chain that holds a register, from the release's chain definition
+proc chain_last_flop {register} {
+    set in [open $::env(SCAN_CHAINS)]
+    set chain {}
+    set last {}
+    set found 0
+    foreach line [split [read $in] \n] {
+        if {[string match "chain *" $line]} {
+            if {$found} break
+            set last {}
+            continue
+        }
+        if {[llength $line] == 3} {
+            set last [lindex $line 2]
+            if {$last eq [plain_name [$register getName]]} {
+                set found 1
+            }
+        }
+    }
+    close $in
+    if {!$found} {
+        error "eco_func: [$register getName] is on no chain of $::env(SCAN_CHAINS)"
+    }
+    return [find_inst $last]
+}
+
+proc remove_register {name} {
+    global old_nets
+    set inst [find_inst $name]
+    set scan_in [[$inst findITerm SCD] getNet]
+    set output [[$inst findITerm Q] getNet]
+    foreach iterm [$output getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            $iterm disconnect
+            $iterm connect $scan_in
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend old_nets $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    puts "eco_func: register $name removed"
+}
+
+# Apply the patch
+set added_registers {}
+source $::env(ECO_PATCH)
+puts "eco_func: [llength $new_cells] cells added by the patch, [llength $added_registers] of them registers"
+
+# Remove the cells that drive nothing any more, walking back from the disconnected nets
+# Antenna diodes on a net that loses every other pin go with it.
+proc net_is_dead {net} {
+    if {[llength [$net getBTerms]]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        if {![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set removed {}
+set removed_nets 0
+set queue [lmap net $old_nets {$net getName}]
+set old_net_names $queue
+while {[llength $queue]} {
+    set queue [lassign $queue net_name]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || ![net_is_dead $net]} continue
+
+    # Remove the diodes, then the driver if none of its outputs is used
+    set driver {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+            odb::dbInst_destroy $inst
+        } else {
+            set driver $inst
+        }
+    }
+    if {$driver eq {}} {
+        odb::dbNet_destroy $net
+        incr removed_nets
+        continue
+    }
+    set master [$driver getMaster]
+    if {[$master isBlock] || [is_flop_master [$master getName]] || [string match *clkp* [$master getName]]} continue
+    set live 0
+    foreach iterm [$driver getITerms] {
+        set output [$iterm getNet]
+        if {[$iterm getIoType] eq "OUTPUT" && $output ne "NULL" && ![net_is_dead $output]} {
+            set live 1
+        }
+    }
+    if {$live} continue
+    set outputs {}
+    foreach iterm [$driver getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net eq "NULL" || [$pin_net isSpecial] || [$pin_net getSigType] in {POWER GROUND}} continue
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend queue [$pin_net getName]
+        } else {
+            lappend outputs [$pin_net getName]
+        }
+    }
+    lappend removed [list [$driver getName] [$master getName]]
+    odb::dbInst_destroy $driver
+    foreach output_name $outputs {
+        set output [$block findNet $output_name]
+        foreach iterm [$output getITerms] {
+            set inst [$iterm getInst]
+            lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+            odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $output
+        incr removed_nets
+    }
+}
+set out [open $stage_dir/removed_cells.txt w]
+foreach entry $removed {
+    puts $out [join $entry " "]
+}
+close $out
+puts "eco_func: [llength $removed] cells and $removed_nets nets removed as dead logic, listed in $stage_dir/removed_cells.txt"
+
+# Drop the removed hold buffers from the hold buffer list
+set in [open $stage_dir/hold_buffers.txt]
+set hold_names [split [string trim [read $in]] \n]
+close $in
+set removed_names [lmap entry $removed {lindex $entry 0}]
+set out [open $stage_dir/hold_buffers.txt w]
+foreach name $hold_names {
+    if {[lsearch -exact $removed_names $name] < 0} {
+        puts $out $name
+    }
+}
+close $out
+
+# Place each new cell at the centroid of the pins it connects to, repeated so that chains of new cells settle
+set new_names [lmap inst $new_cells {$inst getName}]
+foreach pass {1 2 3 4} {
+    foreach inst $new_cells {
+        set points {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} continue
+                if {$pass == 1 && [lsearch -exact $new_names [$other_inst getName]] >= 0} continue
+                if {[$other_inst getPlacementStatus] eq "NONE" && $pass > 1} continue
+                lappend points [$other_inst getLocation]
+            }
+        }
+        if {![llength $points]} continue
+        set x 0
+        set y 0
+        foreach point $points {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Legalize the new cells around the locked start cells
+set_npc_padding
+set_placement_padding -instances [concat {*}[lmap inst $new_cells {get_cells [plain_name [$inst getName]]}]] -left 1 -right 1
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+set targets {}
+foreach inst $new_cells {
+    dict set targets [$inst getName] [$inst getLocation]
+}
+detailed_placement
+set worst 0
+foreach inst $new_cells {
+    lassign [dict get $targets [$inst getName]] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set worst [expr {max($worst, $distance)}]
+}
+puts [format "eco_func: new cells legalized, the farthest %.1f um from its centroid" $worst]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
+}
+global_connect
+
+# Time the new cells on estimated wires and delay any new path that misses hold
+# The old nets keep their extracted parasitics; only the nets of new cells are estimated.
+set new_nets {}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set new_nets [$net getName] $net
+        }
+    }
+}
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner $base_dir/${design_name}_$corner.spef
+}
+set endpoints {}
+foreach inst $new_cells {
+    if {[is_flop_master [[$inst getMaster] getName]]} {
+        lappend endpoints [get_pins [plain_name [$inst getName]]/D]
+    }
+}
+foreach line [split [string trim [exec cat $::env(ECO_PATCH)]] \n] {
+    if {[lindex $line 0] eq "reconnect"} {
+        lappend endpoints [get_pins [lindex $line 1]/[lindex $line 2]]
+    }
+}
+set delayed {}
+foreach pin $endpoints {
+    set worst_hold 1e9
+    set worst_setup 1e9
+    foreach corner $corners {
+        set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min -corner $corner] 0] slack]
+        set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner $corner] 0] slack]
+        if {$hold ne ""} {set worst_hold [expr {min($worst_hold, $hold)}]}
+        if {$setup ne ""} {set worst_setup [expr {min($worst_setup, $setup)}]}
+    }
+    puts [format "eco_func: endpoint %-50s setup %8.3f hold %8.3f" [get_full_name $pin] $worst_setup $worst_hold]
+    if {$worst_setup < 0} {
+        error "eco_func: [get_full_name $pin] misses setup by [expr {-$worst_setup}] ns"
+    }
+    if {$worst_hold < 0.05} {
+        set pin_path [get_full_name $pin]
+        set slash [string last / $pin_path]
+        set inst [find_inst [string range $pin_path 0 [expr {$slash - 1}]]]
+        set iterm [$inst findITerm [string range $pin_path [expr {$slash + 1}] end]]
+        lassign [$inst getLocation] x y
+        set buffer [buffer_pins [list $iterm] sky130_fd_sc_hd__dlygate4sd3_1 eco_ring_hold_[llength $delayed] [list $x $y] SIGNAL]
+        lappend delayed $buffer
+        lappend new_cells $buffer
+    }
+}
+if {[llength $delayed]} {
+    record_hold_buffers $stage_dir/hold_buffers.txt [lmap inst $delayed {$inst getName}]
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set_placement_padding -instances [concat {*}[lmap inst $delayed {get_cells [plain_name [$inst getName]]}]] -left 1 -right 1
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            $inst setPlacementStatus [lindex [dict get $before $name] 2]
+        }
+    }
+    global_connect
+}
+puts "eco_func: [llength $delayed] hold delay cells added"
+
+# Check that no start cell moved
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getLocation] ne [lindex [dict get $before $name] 0]} {
+        puts "eco_func: start cell $name moved"
+        incr moved
+    }
+}
+if {$moved} {
+    error "eco_func: $moved start cells moved"
+}
+
+# Reroute every net that touches a new cell or lost a pin, and the data nets of the new cells' neighbours
+# A new cell beside an old one can leave that cell's pins without an access point among the old wires (DRT-1231).
+# Clock, reset and port nets of the neighbours keep their wires: rerouting them would move the trees' timing, and
+# in the first trial it gave clk_ring and clk_scan antenna violations.
+set touched {}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net_name $old_net_names {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+        dict set touched $net_name $net
+    }
+}
+proc is_data_net {net} {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match u_clock_reset.* [$inst getName]] || [regexp {__(clk|s?dlclkp)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set margin [expr {2 * $dbu}]
+set windows [lmap inst $new_cells {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}]
+foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} continue
+    set box [$other getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach window $windows {
+        lassign $window wx0 wy0 wx1 wy1
+        if {$x0 > $wx1 || $x1 < $wx0 || $y0 > $wy1 || $y1 < $wy0} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [is_data_net $net]} {
+                dict set touched [$net getName] $net
+            }
+        }
+        break
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set out [open $stage_dir/rerouted_nets.txt w]
+puts $out [join [lsort [dict keys $touched]] \n]
+close $out
+puts "eco_func: [dict size $touched] nets to reroute, listed in $stage_dir/rerouted_nets.txt"
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+
+# Route in detail and repair antennas
+set route_args [list -output_drc $stage_dir/drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$round <= 3 && [check_antennas -report_file $stage_dir/antennas_$round.rpt]} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    global_connect
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $stage_dir/antennas.rpt
+
+# Fail on any net that the incremental routing left open
+set open_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend open_nets [$net getName]
+    }
+}
+if {[llength $open_nets]} {
+    error "eco_func: [llength $open_nets] nets have no wire, among them [lrange $open_nets 0 9]"
+}
+puts "eco_func: every connected net is routed"
+write_db $stage_dir/routed.odb
+
+# Fill the empty sites, keeping the release's fill cell wherever the same cell fills the same site again
+# The filler places the same cells in every gap that the ECO left as it was, and those take their old names back.
+filler_placement -prefix ECO_FILL_ $fill_masters
+set old_fill {}
+foreach entry $fills {
+    lassign $entry name master_name x y orient
+    dict set old_fill $x,$y,$master_name [list $name $orient]
+}
+set kept {}
+set added_fill 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name ni $fill_masters} continue
+    lassign [$inst getLocation] x y
+    if {![dict exists $old_fill $x,$y,$master_name]} {
+        incr added_fill
+        continue
+    }
+    lassign [dict get $old_fill $x,$y,$master_name] name orient
+    odb::dbInst_destroy $inst
+    set fill [odb::dbInst_create $block [find_master $master_name] $name]
+    $fill setOrient $orient
+    $fill setLocation $x $y
+    $fill setPlacementStatus PLACED
+    dict set kept $name 1
+}
+set dropped [lmap entry $fills {expr {[dict exists $kept [lindex $entry 0]] ? [continue] : [lindex $entry 0]}}]
+set out [open $stage_dir/removed_fill.txt w]
+puts $out [join $dropped \n]
+close $out
+global_connect
+puts "eco_func: [dict size $kept] fill cells kept, [llength $dropped] removed, $added_fill new ones in the gaps beside new cells"
+
+# Check the placement without the new cells' own padding, which served legalization alone
+set unpadded [lsearch -all -inline -not -regexp [lmap inst $new_cells {list [plain_name [$inst getName]] [[$inst getMaster] getName]}] \
+    "$tie_cell|sky130_fd_sc_hd__and2_0"]
+if {[llength $unpadded]} {
+    set_placement_padding -instances [concat {*}[lmap entry $unpadded {get_cells [lindex $entry 0]}]] -left 0 -right 0
+}
+check_placement -verbose
+
+# Write the database, DEF, netlist and abstract
+write_db $stage_dir/$design_name.odb
+write_def $stage_dir/$design_name.def
+write_verilog -remove_cells [concat $fill_masters $tap_cell] $stage_dir/$design_name.v
+write_abstract_lef -bloat_occupied_layers $stage_dir/$design_name.lef
+
+# Extract and time each corner
+define_process_corner -ext_model_index 0 X
+foreach corner $corners {
+    extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
+    write_spef $stage_dir/${design_name}_$corner.spef
+}
+foreach corner $corners {
+    read_spef -corner $corner $stage_dir/${design_name}_$corner.spef
+}
+write_stage_reports $stage_dir 0
+write_corner_slack $stage_dir/slack_after.rpt
+write_layout_image $stage_dir/final.png

@@ -18,7 +18,11 @@ The GDS, the scan-inserted netlist and the SPEF of each corner are too large to 
 
 Each model is written by its own OpenROAD session with only its corner loaded, from the extracted parasitics of that corner. A session with several corners gives the fast model the slow corner's clock-to-output, which would hide hold misses at the chip level. The models are written without the SDC's input driving cells, so no input arc includes a driver delay. The chip level supplies its own drivers.
 
-The models carry no arcs for TS_DATA, TS_VALID and TS_SYNC in the functional mode. These outputs are timed against the forwarded clock clk_ts_out, which is defined on the TS_CLK port, and the model writer relates the TS_CLK arcs to TS_CLK itself, which OpenSTA ignores with a warning (Warning 1212). Time the TS interface at the chip level from the netlist and SPEF, or against the block's budget in the interface specification.
+The functional models of release 1.2 carry the TS port as arcs from clk_core. The writer relates an arc only to a clock defined on a port, and the TS registers are clocked by clk_ts inside the block, so each functional model is written a second time in the same session with `constraints/vitrel_dem_models_func.sdc` read on top of the hand-off constraints, and only the pins of TS_CLK, TS_DATA, TS_VALID and TS_SYNC are taken from that second model. Every other arc is the one that the hand-off constraints give. TS_CLK has a rising_edge arc, with a delay for its rise and one for its fall. TS_DATA, TS_VALID and TS_SYNC have falling_edge arcs, which count from the clk_core falling edge half a period before the rising edge that launches them, because the writer can relate a falling-edge register only to a falling clock edge. Each arc has one table, which a timer uses for both setup and hold. The arcs can't say which clk_core edges launch the data, so the chip level adds the forwarded clock and two multicycle paths, as the integration notes give them in the section "Transport stream". The models of release 1.1 have no such arcs: their TS_CLK arcs are related to TS_CLK itself, which OpenSTA ignores with a warning (Warning 1212).
+
+In shift mode TS_CLK is clk_scan passed through the TS root mux, so each clk_scan edge moves it one way only. The shift models of release 1.2 give it one combinational arc from clk_scan, rise to rise and fall to fall, through which the chip's timer carries clk_scan onto TS_CLK. They are written the same way as the functional ones, with `constraints/vitrel_dem_models_shift.sdc`, which deletes clk_scan so that the writer times TS_CLK as a path from the clk_scan pin, and only the TS_CLK pin is taken from the second model. The shift models of release 1.1 relate TS_CLK to each clk_scan edge instead, and the writer gives each of those arcs a delay for both transitions. For the transition that an edge doesn't cause it writes a value that it never computed, so the falling_edge arc lets TS_CLK rise 20 ns before the falling edge, at the rising edge itself.
+
+`make check-models` holds every model to flat timing. For each mode and corner, a fresh OpenSTA session times the model in a wrapper, and another times the routed netlist with the parasitics of that corner, both with one corner loaded and the same constraints: in func mode those that the integration notes give for the ADC, stream-memory, TS and ring ports, with the scan ports held as the notes state, and in shift mode every port against clk_scan. Neither side has derates, because the models are written without them, and the stream-memory, ring and shift budgets count from the mean clock arrival that the flat side measures. The check compares the worst setup and hold slack of each port group, and it fails where flat timing times a port that the model has no arc for, or where the two differ by more than 2% of the group's clock period. It writes its table to `build/eco/check_models/check_models.rpt`. `tests/faults/dropped_ts_arc.sh` shows it failing on a model without its TS_SYNC arc. On release 1.1's layout the release 1.2 models pass every row, and the release 1.1 shift models fail on TS_CLK's hold, which they read 1.2 to 3.4 ns worse than flat timing.
 
 ## Constraints
 
