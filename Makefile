@@ -10,13 +10,17 @@ include flow/flow.mk
 -include flow/reports.mk
 -include eco/eco.mk
 
-.PHONY: all ci check-function check-early check-scan model-selftest reset-x unit-tests
+.PHONY: all ci check-function check-function-eco check-early check-scan model-selftest reset-x unit-tests
 
 all: place
 
-# Check the RTL, the bench and the mutants with the sign-off tool
+# Check release 1.1's RTL and bench with the sign-off tool
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/function
+
+# Check the patched RTL and bench of release 1.2, with coverage and mutants
+check-function-eco: eco-source
+	signoff run signoff/vitrel_dem-eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function-eco
 
 # Hold the placed design's constraints and taps to the limits
 check-early: $(PLACED_ODB)
@@ -41,4 +45,5 @@ unit-tests:
 # Run the sign-off of the RTL and bench beside the flow, which uses four threads
 ci:
 	$(MAKE) model-selftest reset-x unit-tests
-	$(MAKE) -j 3 --output-sync=target check-function flow-ci check-early check-scan check-power-sources
+	$(MAKE) reset-x-eco
+	$(MAKE) -j 4 --output-sync=target check-function check-function-eco flow-ci check-early check-scan check-power-sources

@@ -209,7 +209,8 @@ root. Keep the chip routes
 of TS_CLK and of the TS data matched and count their difference against
 those margins.
 
-The functional timing models carry the TS port as arcs from clk_core. TS_CLK
+The functional timing models of release 1.2 carry arcs from clk_core to the
+TS ports. TS_CLK
 has a rising_edge arc, with one delay for its rise and one for its fall,
 since both follow a rising clk_core edge through the divider. TS_DATA,
 TS_VALID and TS_SYNC have falling_edge arcs. Their registers launch on the

@@ -1588,6 +1588,45 @@ where it moves TS_CLK later against the TS data by about 0.14 ns a delay cell
 at ss (two cells in run r13), inside the 28 ns and 38 ns margins of the
 transport stream interface.
 
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 changes the ring interface (the short-burst rule of the interface
+specification) without placing and routing the block again. The RTL and
+bench of release 1.1, and every flow script up to its final database, stay as
+they are, so that make still builds release 1.1's layout. The RTL and bench
+changes are patches in ``eco/``, which ``make eco-source`` applies to a copy
+of ``rtl/``, ``tb/`` and ``design.json`` in ``build/eco/src/``.
+
+``make eco-synth`` synthesises the patched copy with the release's script.
+Synthesis remaps cones far from the change, so ``eco/cone_diff.py`` compares
+the two netlists by function: it simulates the old and the new cone of every
+register, clock gate, macro input and output port on the same random values
+of the cone's inputs, keeps those that differ, and fails on one outside the
+ring interface. Registers that the patch renames are paired by their cell
+and input cones first. It writes a patch of Tcl commands that copy the
+changed cones gate by gate.
+
+``eco/func_eco.tcl`` applies that patch to release 1.1's final database. It
+removes the fill, adds the copied gates and any added register (as its scan
+twin, on the clock and reset nets of a register of the same clock, and in its
+tree's scan chain ahead of the chain's last flop), moves each changed pin and
+the same pin of its clones to the new cone, and removes the cells that then
+drive nothing. The new cells are placed at the centroid of their pins. Synthesis sized the
+copied gates for pin loads alone, so their nets are repaired for slew and
+load on the placement's wire estimate, with every start cell and every net
+that no new cell touches kept from the repair. The new cells are then
+legalized with every start cell locked. Their endpoints are timed before
+routing, and an endpoint under 0.05 ns of hold slack would get a delay cell.
+The stage reroutes the nets of the new cells and the data nets of their
+neighbours within 2 um, repairs antennas, fills again with the release's
+fill cells wherever the filler places the same cell on the same site, and
+extracts each corner. It fails if any pin is then over its slew or load
+limit at any corner. Its sign-off configuration,
+``signoff/vitrel_dem-eco.toml``, holds the result to release 1.1's final
+database with a ``[frozen]`` table and to goals set from the size of the
+patch.
+
 Power grid
 ----------
 
@@ -1635,11 +1674,25 @@ Verification
 The top-level testbench (``vitrel_dem_tb``) drives ``vitrel_dem`` through its
 pins only. Its own transmitter builds the signal bit by bit, and every TS
 packet and ring byte that leaves the block is checked against what was sent.
-The bench has two runs, selected with ``+test=workload`` and ``+test=modes``.
-Sign-off builds it with Verilator and runs both from the project's root, with
-``+period_ns`` set to the clk_core period. A run passes when its last line is
-``BENCH PASS`` and no assertion in the RTL has fired. You can run both with
-``make check-function``, which also runs the lock, design and mutant checks.
+The bench of release 1.1 has two runs, selected with ``+test=workload`` and
+``+test=modes``. Release 1.2's bench (the release's bench with the patch in
+``eco/``) adds a third, ``+test=short_bursts``, and checks short bursts in
+the modes run too. Sign-off builds the bench with Verilator and runs each
+run from the project's root, with ``+period_ns`` set to the clk_core period.
+A run passes when its last line is ``BENCH PASS`` and no assertion in the
+RTL has fired. ``make check-function`` runs release 1.1's bench with the
+lock and design checks, and ``make check-function-eco`` runs release 1.2's
+with coverage and mutants.
+
+The short_bursts run sends bursts of one, two and three bytes straight after
+a read for node 5 answered 01, after a write answered 01, after a frame for
+another node and after a ring reset, each followed after four idle cycles by
+a full frame for node 5. It compares RING_OUT with the rule of the interface
+specification cycle by cycle, data and strobe, and the three-byte burst is a
+write to CONTROL cut short, which a read over the ring must find not
+performed. The modes run sends bursts of one to three bytes after a read
+while an interrupt is pending, so that no interrupt bit may be ORed into
+them.
 
 Testbench
 ~~~~~~~~~
@@ -1808,8 +1861,8 @@ the first decoded, and its codewords leave while frame 23 arrives.
    * -
      - Third ring reset, right after a read of ID answered 01, then the data
        and status bytes of a frame alone
-     - Both bytes leave unchanged, apart from bit 5 of the status byte, and
-       the next read of ID returns 0xD5.
+     - Both bytes leave unchanged (release 1.1's bench allows bit 5 of the
+       second to change), and the next read of ID returns 0xD5.
    * -
      - clk_adc stopped for 20 us, with an ADC reset of 30 ns while it stands
      - Packets keep leaving. RS_FAILURES, RS_CORRECTED and INTERRUPT read 0,

@@ -367,6 +367,41 @@ foreach pass {1 2 3 4} {
     }
 }
 
+# Repair slew and load on the new cells' nets, touching no start cell
+# Synthesis sized the copied gates for pin loads alone, and in the first run a nor3_1 drove ten loads at 1.96 ns of
+# slew at ss. The start cells and every net that no new cell touches are kept from the repair, which may resize the
+# new cells and buffer their nets.
+estimate_parasitics -placement
+set new_cell_names [lmap inst $new_cells {plain_name [$inst getName]}]
+set new_net_names {}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set new_net_names [plain_name [$net getName]] 1
+        }
+    }
+}
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_cells $new_cell_names]
+unset_dont_touch [get_nets [dict keys $new_net_names]]
+set repair_cells [instances_added {repair_design -slew_margin 20 -cap_margin 20}]
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+foreach name $repair_cells {
+    set inst [find_inst $name]
+    lappend new_cells $inst
+    lappend new_names [$inst getName]
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [[$inst getMaster] getName] ne [lindex [dict get $before $name] 1]} {
+        error "eco_func: repair resized the start cell $name"
+    }
+}
+puts "eco_func: [llength $repair_cells] buffers added on the new cells' nets by slew and load repair"
+
 # Legalize the new cells around the locked start cells
 set_npc_padding
 set_placement_padding -instances [concat {*}[lmap inst $new_cells {get_cells [plain_name [$inst getName]]}]] -left 1 -right 1
@@ -633,4 +668,15 @@ foreach corner $corners {
 }
 write_stage_reports $stage_dir 0
 write_corner_slack $stage_dir/slack_after.rpt
+
+# Fail on any pin over its slew or load limit, with the test ports released as sign-off has them
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+report_check_types -max_slew -max_capacitance -violators > $stage_dir/electrical.rpt
+set in [open $stage_dir/electrical.rpt]
+set violations [regexp -all {VIOLATED} [read $in]]
+close $in
+if {$violations} {
+    error "eco_func: $violations slew and load violations after the ECO, listed in $stage_dir/electrical.rpt"
+}
+puts "eco_func: no pin over its slew or load limit at any corner"
 write_layout_image $stage_dir/final.png

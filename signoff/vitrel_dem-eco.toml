@@ -18,6 +18,55 @@ start = "build/vitrel_dem/final/vitrel_dem.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the short-burst fix is a functional ECO on release 1.1's routed layout: no start cell may move or go, apart from the listed ones"
 except = [
+    # the register that the patch adds (frame_departing), on the ring tree and its scan chain
+    "u_ring_interface.frame_departing_reg",
+    # the gates of the old cones of the changed ring registers and of the field gate's enable, with two slew
+    # buffers on those cones, which drive nothing after the patch; copied from the ECO's list of removed cells
+    # (build/eco/final/removed_cells.txt of run r14)
+    "_31479_",
+    "_31480_",
+    "_32086_",
+    "_32101_",
+    "_36259_",
+    "_36260_",
+    "_36261_",
+    "_36262_",
+    "_36263_",
+    "_36264_",
+    "_36265_",
+    "_36266_",
+    "_36267_",
+    "_36268_",
+    "_36269_",
+    "_36270_",
+    "_36271_",
+    "_36272_",
+    "_36273_",
+    "_36274_",
+    "_54983_",
+    "_54984_",
+    "_54985_",
+    "_54986_",
+    "_54987_",
+    "_57850_",
+    "_57851_",
+    "_57852_",
+    "_59574_",
+    "_59575_",
+    "_59576_",
+    "_59577_",
+    "_59578_",
+    "_59579_",
+    "_59580_",
+    "_59581_",
+    "_59582_",
+    "_59583_",
+    "_59584_",
+    "_59585_",
+    "_59586_",
+    "_59587_",
+    "load_slew2080",
+    "load_slew997",
 ]
 
 # Bounds on the ECO, set from the patch before it ran: 48 gates and one register from the patched synthesis
