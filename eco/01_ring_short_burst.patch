@@ -1,5 +1,5 @@
---- a/rtl/ring_interface.sv	2026-12-21 23:21:52.192311265 +0000
-+++ b/rtl/ring_interface.sv	2026-12-21 23:32:18.909756044 +0000
+--- a/rtl/ring_interface.sv
++++ b/rtl/ring_interface.sv
 @@ -33,25 +33,28 @@
          line_strobe <= {line_strobe[6:0], ring_in_strobe};
      end
@@ -9,15 +9,17 @@
 +    // byte, so that a burst cut short never starts one.
      logic       frame_arrived;
      logic       transfer_start;
-     logic [1:0] arrived_command;
+-    logic [1:0] arrived_command;
++    logic [1:0] frame_command;
  
 -    assign frame_arrived   = line_strobe[2] && line_strobe[1] && line_strobe[0] && !line_strobe[3];
 -    assign arrived_command = line_data[2][3:2];
 -    assign transfer_start  = frame_arrived && (line_data[2][7:4] == NODE)
+-                          && ((arrived_command == COMMAND_WRITE) || (arrived_command == COMMAND_READ));
 +    assign frame_arrived   = line_strobe[3] && line_strobe[2] && line_strobe[1] && line_strobe[0] && !line_strobe[4];
-+    assign arrived_command = line_data[3][3:2];
++    assign frame_command   = line_data[3][3:2];
 +    assign transfer_start  = frame_arrived && (line_data[3][7:4] == NODE)
-                           && ((arrived_command == COMMAND_WRITE) || (arrived_command == COMMAND_READ));
++                          && ((frame_command == COMMAND_WRITE) || (frame_command == COMMAND_READ));
  
 -    // Place the departing byte from the bytes behind it
 +    // Place the departing byte from the bytes behind it. Data and status bytes count only while a
@@ -36,12 +38,14 @@
      assign header_for_node = (line_data[7][7:4] == NODE);
  
      // Capture the request fields
-@@ -71,8 +74,8 @@
+@@ -70,9 +73,9 @@
+             request_address <= 8'h00;
              request_data    <= 8'h00;
          end else begin
-             request_write   <= (arrived_command == COMMAND_WRITE);
+-            request_write   <= (arrived_command == COMMAND_WRITE);
 -            request_address <= line_data[1];
 -            request_data    <= line_data[0];
++            request_write   <= (frame_command == COMMAND_WRITE);
 +            request_address <= line_data[2];
 +            request_data    <= line_data[1];
          end

@@ -2,7 +2,9 @@
 include = ["signoff/vitrel_dem.limits.toml", "flow/power_sources.toml"]
 name = "vitrel_dem-eco"
 design = "$eco_dir/design.json"
-patience = 4
+# The resynthesised netlist maps the arithmetic cones differently from the release's, and at 4 the proof of
+# u_branch_metric.symbol_magnitude_difference[8]_reg against it was left undecided in run r14b
+patience = 12
 
 [vars]
 eco_dir = "build/eco"
