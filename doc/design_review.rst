@@ -392,15 +392,28 @@ Findings
    * - R26
      - After a read that the block answered, a burst shorter than a
        four-byte frame (as a node upstream sends when it is reset in mid
-       frame) leaves the block with its second-to-last byte replaced by the
-       read value. The interface specification defines only four-byte frames
-       and says that every byte is repeated.
+       frame) leaves the block with a byte replaced by the read value, and a
+       three-byte write burst for node 5 is performed. The interface
+       specification defined only four-byte frames.
      - low
-     - Not fixed. The interface specification needs a rule for short
-       bursts, and the RTL a change if such bursts must pass unchanged.
-     - top-level workload run (frame tail after a ring reset, which passes),
-       the same sequence without the reset (fails, not in the bench)
-     - open
+     - The interface specification has the short-burst rule (section
+       "Register ring"): such a burst passes unchanged and makes no access.
+       The ring interface starts an access only once all four bytes have
+       arrived, puts the read value and the interrupt bit only into a frame
+       that leaves whole (register frame_departing), and counts an
+       acknowledge taken in the cycle before the header leaves. Release 1.2
+       brings the change in as an RTL patch in ``eco/`` and a functional ECO
+       on release 1.1's layout.
+     - top-level short_bursts run, with the patched RTL and on the gate-level
+       netlists; sign-off equiv and rtl of the ECO's configuration
+     - closed in run r14: on the patched RTL the short_bursts, workload and
+       modes runs pass (sign-off bench, and gatesim on the resynthesised
+       and the ECO'd netlists), and equiv and rtl prove the ECO'd netlist
+       against the resynthesis and the patched RTL. On release 1.1's RTL
+       the short_bursts and modes runs fail: a two-byte burst after a read
+       leaves with byte 1 replaced by 0xD5, a one-byte burst gets the
+       pending interrupt in bit 5, and a three-byte write burst to CONTROL
+       is performed
 
 .. list-table:: Findings of the layout work
    :header-rows: 1
@@ -459,3 +472,38 @@ Findings
        tree's at ss (0.023 tt), three delay cells removed and one added on
        TS_CLK; TS_CLK's shift hold 0.290 ns at ss and 0.088 ns at ff in the
        stage's own sessions
+   * - R30
+     - The functional timing models have no arcs for TS_DATA, TS_VALID and
+       TS_SYNC, and TS_CLK's arcs are related to TS_CLK itself, which the
+       timer ignores, so the chip can't time the TS interface from them. In
+       the shift models the Liberty writer fills the edge that a clk_scan
+       edge does not cause with a value it never computed: TS_CLK's falling
+       edge arc rises at -20.005 ns, and its shift hold reads -2.733 ns from
+       the ss model against +0.628 ns flat (release 1.1).
+     - medium
+     - A constraint set for each mode, read only by the model session
+       (``constraints/vitrel_dem_models_func.sdc`` and
+       ``constraints/vitrel_dem_models_shift.sdc``), gives the TS ports arcs
+       from clk_core in func mode and TS_CLK a combinational arc from clk_scan
+       in shift mode. The session writes the model as before and takes the TS
+       pins from a second model written with that set. The integration notes
+       give the chip's generated clock and multicycle paths for the TS data.
+     - project model check (``make check-models``), each model in its own
+       mode against flat timing, one corner a session; seen to fail on a
+       model without the TS_SYNC arc
+     - closed in run r14: every functional and shift model within 28 ps of
+       flat timing, 45 rows. With release 1.1's shift models the check
+       fails TS_out hold in shift mode at ss, tt and ff
+   * - R31
+     - The SRAM address and write-mask inputs reach 0.73 ns of slew at ss
+       (run r13), and the macro's constraint tables end at 0.04 ns, so the
+       macro's setup and hold at those pins rest on the last entry of a flat
+       table, not on characterisation.
+     - low
+     - None yet. The SDC holds those pins to 0.75 ns and sign-off lists them
+       under its macro pin exceptions with that reason. A characterisation of
+       the macro at the slews that the block gives, or buffers strong enough
+       to reach the table's range, would close it.
+     - sign-off slack check on the SRAM inputs (an estimate, typical-only
+       SRAM views)
+     - open

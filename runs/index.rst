@@ -177,6 +177,15 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
      - 0
      - clean (sign-off drc and lvs pass); SIGNOFF PASS
      - 561,840
+   * - r14 release 1.2 candidate, functional ECO of the short-burst rule on r13's layout
+     - a75a507 with ``eco/01_ring_short_burst.patch``
+     - r13's stages to its final database unchanged, synthesis of the patched RTL, cone comparison, functional ECO (50 cells added, 44 removed), fill, GDS, views with the TS arcs, whole sign-off with --record (r14a failed electrical, r14b equiv and rtl, see the record)
+     - +0.242 (sign-off, ss)
+     - 0
+     - +0.057 (sign-off, ff, both modes)
+     - 0
+     - clean (sign-off drc and lvs pass); recorded run cut off before its verdict
+     - 561,875
 
 Records
 -------
@@ -196,6 +205,8 @@ Records
    r11_release
    r12_eco
    r13_leaf_order
+   r14_functional_eco
+   r14_timing_models
    own_checks_fail
    hold_closure_check
    mutants

@@ -13,3 +13,17 @@ vitrel_dem,setup_slack_ns,0.242063
 vitrel_dem,synth_cells,40726
 vitrel_dem,timed_endpoints,41918
 vitrel_dem,wire_length_um,2.05154e+06
+vitrel_dem-eco,bench_ts_mbps,52.171
+vitrel_dem-eco,cell_area_um2,561875
+vitrel_dem-eco,core_area_um2,4.06193e+06
+vitrel_dem-eco,die_area_um2,4.14786e+06
+vitrel_dem-eco,excepted_endpoints,222
+vitrel_dem-eco,exceptions,14
+vitrel_dem-eco,hold_slack_ns,0.057046
+vitrel_dem-eco,max_delays_ns,12
+vitrel_dem-eco,period_ns,12
+vitrel_dem-eco,power_mw,87.5318
+vitrel_dem-eco,setup_slack_ns,0.242068
+vitrel_dem-eco,synth_cells,40635
+vitrel_dem-eco,timed_endpoints,41924
+vitrel_dem-eco,wire_length_um,2.05232e+06
