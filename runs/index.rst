@@ -186,6 +186,15 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
      - 0
      - clean (sign-off drc and lvs pass); recorded run cut off before its verdict
      - 561,875
+   * - r15 release run of release 1.2
+     - e2254a7
+     - every stage from an empty build folder in a fresh clone: release 1.1's layout as the base, the functional ECO, views, whole sign-off with --release, project checks; 4 h 39 min
+     - +0.242 (sign-off, ss)
+     - 0
+     - +0.057 (sign-off, ff, both modes)
+     - 0
+     - clean (sign-off drc and lvs pass); SIGNOFF PASS, 32 passed
+     - 561,875
 
 Records
 -------
@@ -207,6 +216,7 @@ Records
    r13_leaf_order
    r14_functional_eco
    r14_timing_models
+   r15_release
    own_checks_fail
    hold_closure_check
    mutants

@@ -217,9 +217,10 @@ with the record of the source constraints. With the derate lines deleted::
     views: readback slack ss_100C_1v60 setup 0.971 0.000 hold -0.052 -0.100
     Error: views.tcl, 186 views: 3 lines of clocks and slack differ between build/fail/sdc/derate/vitrel_dem_func.sdc and its source
 
-With the source SDC in place of the written one::
+With the source SDC in place of the written one (the path of the sign-off
+command's own SDC helpers shortened here)::
 
-    Error: views.tcl, 186 views: build/fail/sdc/sourcing/vitrel_dem_func.sdc sources another file: source /opt/signoff/sdc.tcl
+    Error: views.tcl, 186 views: build/fail/sdc/sourcing/vitrel_dem_func.sdc sources another file: source .../sdc.tcl
 
 On the written SDC of r07 every line read ``views: same`` in both modes, for
 example ``slack ff_n40C_1v95 setup 4.174 0.000 hold -2.655 -27.155``.

@@ -140,8 +140,8 @@ Its items at the limits::
     port_skew/shift/ss_100C_1v60/clk_scan  0.24888 ns (at most 1.2)
     slew/func/tt_025C_1v80 (clock pins)     138.48 ps (at most 150)
 
-The lock check was not applicable in the clone, which lies outside the
-project's folder (no ``../shared/lock`` there); ``signoff run
+The lock check was not applicable in the clone, which had no locked limits
+beside it to compare with; ``signoff run
 signoff/vitrel_dem.toml --only lock`` in the project's checkout, with the
 candidate's ``signoff/`` files, passed 2 of 2 items. The hold-closure report
 (``doc/hold_closure.rst``) was written from this layout by ``make

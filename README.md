@@ -19,44 +19,45 @@ synthesised, the changed cones of 26 ring registers and one clock gate and
 one added register were copied into release 1.1's routed database (50 cells
 added, 44 removed, none moved or resized), and the touched nets were routed
 again.
-Release 1.2 is not yet signed off. The recorded sign-off of run r14 passed
-each of the 29 checks that had reported when the machine it ran on was shut
-down; its gatesim, goals and record checks had not reported and it wrote no
-verdict (see "Release").
+Release 1.2 is signed off: its release run r15, from an empty build folder
+in a fresh clone, rebuilt the base and the ECO and ended `SIGNOFF PASS
+vitrel_dem-eco: 32 passed` with every project check passing (see
+"Release"). It is tagged `v1.2`.
 
 ## Targets and measured results
 
-Figures marked r14 are from the routed, extracted layout of run r14 (release
-1.1's layout of run r13 with the functional ECO), read from its whole
-sign-off and the project's scripts; where a figure moved from release 1.1,
+Figures marked r15 are from the routed, extracted layout of release run r15
+(release 1.1's layout of run r13 with the functional ECO, the same layout as
+run r14's), read from its whole sign-off and the project's scripts in one
+`make signoff`; where a figure moved from release 1.1,
 release 1.1's follows in parentheses. SRAM timing rests on their
 typical-only Liberty views, so every slack that includes a macro path is an
 estimate.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| TS payload rate, TC8PSK, all slots one stream | 52.0 Mb/s or more | 52.171 Mb/s (`FIGURE ts_mbps`) | sign-off bench check, r14 |
-| Standard cells | 37,000 planned, 74,000 ceiling | 40,635 after synthesis of the patched RTL (40,726), 8,398 registers (8,397) | sign-off size check, r14 |
+| TS payload rate, TC8PSK, all slots one stream | 52.0 Mb/s or more | 52.171 Mb/s (`FIGURE ts_mbps`) | sign-off bench check, r15 |
+| Standard cells | 37,000 planned, 74,000 ceiling | 40,635 after synthesis of the patched RTL (40,726), 8,398 registers (8,397) | sign-off size check, r15 |
 | Starting utilization | 44% | 43.97% in the frozen core of 2,468.36 x 1,645.60 um | project floorplan check, r13 (the ECO keeps r13's placement) |
-| Die area at RTL freeze | 4,100,000 to 4,148,000 um2 | 4,147,858 um2 | sign-off goals check, r14 |
-| Setup, all modes and corners | met | +0.242 ns (func, ss); +3.475 ns in shift at ss | sign-off slack check, r14 |
-| Hold at ss, tt, ff, both modes | met | func +0.258 (+0.268) / +0.138 / +0.057 ns, shift +0.308 / +0.138 / +0.057 ns; SRAM inputs +0.190 ns at ff in r13 | sign-off slack check, r14; `doc/hold_closure.rst`, r13 |
-| clk_core insertion, every corner | 3.5 ns or less | 2.675 to 3.301 ns at ss, 1.507 to 1.867 tt, 1.023 to 1.259 ff | project clock script, r14 |
-| clk_core skew | 0.7 ns or less | 0.626 ns at ss, 0.360 tt, 0.236 ff, both modes | project clock script, r14 |
-| Other clocks' skew | 0.5 ns or less | adc 0.175, ring 0.078 (0.077), ts 0.254 ns at worst | project clock script, r14 |
-| Tree means in shift mode | within 0.3 ns of the core tree | adc +0.113, ring +0.000, ts +0.154 ns at ss | project clock script, r14 |
-| Port registers in shift mode | within 1.2 ns of the clk_scan mean | 0.249 ns | sign-off clocks check, r14 |
-| Clock pin slew at tt | 150 ps | 138.5 ps | sign-off clocks check, r14 |
-| Slew and load | Liberty's and the SDC's limits | 0 pins over at every corner in both modes | sign-off electrical check, r14 |
-| Hold buffers | under 8% of standard-cell area | 138 buffers, 0.25% | project hold-buffer script, r14 |
-| Static IR drop | 3% per rail | 0.44% (7.9 mV), each SRAM at 3 mW; an estimate, since the SRAM power rests on that figure | sign-off ir check, r14 |
-| Power, workload run | | 87.5 mW at tt (40.0 mW of it the SRAMs at their stated figure) | sign-off power check, r14 |
-| Scan shift through all eight chains | exact length, no loss | 8 chains, 8,398 flops (8,397), every chain its exact length on the routed netlist | project scan shift check, r14 |
-| No control output unknown after reset | none | none (Icarus, four-state, 251 checks of the patched RTL) | project reset X check, r14 |
-| RTL coverage by the bench | 90% of lines and branches | 99.2% of lines, 98.6% of branches | sign-off coverage check, r14 |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 (90%), 17 of 20 (85%) | sign-off mutants check, r14 |
-| Timing models against flat timing | within 2% of each port group's clock period | 45 of 45 port groups, modes and corners, at most 28 ps apart | project model check, r14 |
-| Size of the ECO (own goals, set from the patch) | at most 87 cells added, 98 removed, none resized or moved, 2,000 nets rerouted | 50 added, 44 removed, 0 resized, 0 moved, 199 nets | sign-off frozen and goals checks, r14 |
+| Die area at RTL freeze | 4,100,000 to 4,148,000 um2 | 4,147,858 um2 | sign-off goals check, r15 |
+| Setup, all modes and corners | met | +0.242 ns (func, ss); +3.475 ns in shift at ss | sign-off slack check, r15 |
+| Hold at ss, tt, ff, both modes | met | func +0.258 (+0.268) / +0.138 / +0.057 ns, shift +0.308 / +0.138 / +0.057 ns; SRAM inputs +0.190 ns at ff in r13 | sign-off slack check, r15; `doc/hold_closure.rst`, r13 |
+| clk_core insertion, every corner | 3.5 ns or less | 2.675 to 3.301 ns at ss, 1.507 to 1.867 tt, 1.023 to 1.259 ff | project clock script, r15 |
+| clk_core skew | 0.7 ns or less | 0.626 ns at ss, 0.360 tt, 0.236 ff, both modes | project clock script, r15 |
+| Other clocks' skew | 0.5 ns or less | adc 0.175, ring 0.078 (0.077), ts 0.254 ns at worst | project clock script, r15 |
+| Tree means in shift mode | within 0.3 ns of the core tree | adc +0.113, ring +0.000, ts +0.154 ns at ss | project clock script, r15 |
+| Port registers in shift mode | within 1.2 ns of the clk_scan mean | 0.249 ns | sign-off clocks check, r15 |
+| Clock pin slew at tt | 150 ps | 138.5 ps | sign-off clocks check, r15 |
+| Slew and load | Liberty's and the SDC's limits | 0 pins over at every corner in both modes | sign-off electrical check, r15 |
+| Hold buffers | under 8% of standard-cell area | 138 buffers, 0.25% | project hold-buffer script, r15 |
+| Static IR drop | 3% per rail | 0.44% (7.9 mV), each SRAM at 3 mW; an estimate, since the SRAM power rests on that figure | sign-off ir check, r15 |
+| Power, workload run | | 87.5 mW at tt (40.0 mW of it the SRAMs at their stated figure) | sign-off power check, r15 |
+| Scan shift through all eight chains | exact length, no loss | 8 chains, 8,398 flops (8,397), every chain its exact length on the routed netlist | project scan shift check, r15 |
+| No control output unknown after reset | none | none (Icarus, four-state, 251 checks of the patched RTL) | project reset X check, r15 |
+| RTL coverage by the bench | 90% of lines and branches | 99.2% of lines, 98.6% of branches | sign-off coverage check, r15 |
+| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 (90%), 17 of 20 (85%) | sign-off mutants check, r15 |
+| Timing models against flat timing | within 2% of each port group's clock period | 45 of 45 port groups, modes and corners, at most 28 ps apart | project model check, r15 |
+| Size of the ECO (own goals, set from the patch) | at most 87 cells added, 98 removed, none resized or moved, 2,000 nets rerouted | 50 added, 44 removed, 0 resized, 0 moved, 199 nets | sign-off frozen and goals checks, r15 |
 
 ## Building
 
@@ -91,12 +92,10 @@ run, since the flow writes several gigabytes there.
 
 A full `make signoff` from an empty build folder builds the base and then the
 ECO, with 8 threads for placement and 12 for the later stages, and needs
-about 10 GB of memory. On a machine of 15 cores the base took about 2 h 40 min
-to release 1.1's final database in the build that run r13 used (synthesis
-to detailed routing 1 h 40 min, of which detailed routing 35 min, and the
-electrical ECO with its extraction about an hour while a second ECO ran beside
-it). In run r14 the functional ECO took 22 min, the views 9 min and the whole
-sign-off had reported 29 checks, over an hour in, when the run was cut off.
+about 8 GB of memory. In release run r15, on a machine of 15 cores, it took
+4 h 39 min: the base 2 h 50 min (detailed routing 67 min, the electrical ECO
+55 min), the functional ECO 17 min, the views 11 min, the whole sign-off with
+12 jobs 65 min and the project's checks 13 min (`runs/r15_release.rst`).
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`.
 
@@ -173,28 +172,30 @@ patch `eco/01_ring_short_burst.patch`, with the bench's new run in
 
 ## Release
 
-Release 1.2's candidate is run r14, built from the files of commit c546235.
-`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` ran in the project's
-checkout on a build folder that held run r13's stages; their stamps matched
-the unchanged RTL and scripts, so make built none of them again and started
-at the ECO (`runs/r14_functional_eco.rst`). Two earlier sign-offs of the run
-failed: the first layout's on the electrical check, since the copied gates
-had not been sized, and the second layout's on equiv and rtl, since a wire
-of the patch took the name of release 1.1's registers. The patch now names
-that wire apart, which gives the same cone patch, so make kept the second
-layout, and the recorded run is of that layout. Before the machine it ran
-on was shut down, it had reported lock, rebuilt, design, size, structure,
-crossings, antenna, grid, bench, parasitics, electrical, placement, slack,
-corners, frozen, constrained, clocks, exceptions, sdc, coverage, equiv,
-routing, rtl, lvs, macros, drc, power, mutants and ir as passed; gatesim,
-goals and record had not reported, no verdict line was written, and its log
-was lost with the machine's build folder. The figures of `vitrel_dem-eco`
-in `runs/signoff.csv` are the ones that the recorded run of r14b wrote for
-the same layout.
+Release 1.2 is tagged `v1.2` on the records of release run r15
+(`runs/r15_release.rst`): an uninterrupted `make signoff
+SIGNOFF_ARGS=--release SIGNOFF_JOBS=12` from an empty build folder in a
+fresh clone of commit e2254a7, with the locked limits beside it. It rebuilt
+release 1.1's layout as the base (561,840 um2 of standard cells, as run r13),
+found the same patch and made the same ECO as run r14, and ended, after
+4 h 39 min, with every project check passing (floorplan, power feed points,
+clock insertion and skew, hold-buffer share, scan shift, reset X and the
+model check)::
 
-The release run, an uninterrupted `make signoff SIGNOFF_ARGS=--release`
-from an empty build folder in a fresh clone of the candidate, which rebuilds
-the base too, has not been made yet, so release 1.2 is not tagged.
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      10 of 10 items passed, 1 s
+    PASS  frozen       6 of 6 items passed, 410 s
+    PASS  equiv        6 of 6 items passed, 274 s
+    PASS  rtl          7 of 7 items passed, 1979 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS vitrel_dem-eco: 32 passed; not applicable: levels, faults
+
+The figures of `vitrel_dem-eco` in `runs/signoff.csv`, which the record
+check compared, were written by the recorded sign-off of run r14b on the
+same layout. Run r14's own recorded sign-off (commit c546235) was cut off
+by the machine's shutdown with 29 checks passed and no verdict
+(`runs/r14_functional_eco.rst`).
 
 Release 1.1 is tagged `v1.1` (run r13, `SIGNOFF PASS`, 29 checks passed,
 lock, frozen, levels, faults and record not applicable in the clone it ran
@@ -203,7 +204,6 @@ check.
 
 ## Open items
 
-- Release 1.2's release run has not been made (see "Release").
 - The SRAM address and write-mask inputs reach 0.73 ns of slew at ss, and
   the macro's constraint tables end at 0.04 ns, so the macro's setup and
   hold at those pins rest on the last entry of a flat table, not on
