@@ -9,6 +9,7 @@ include flow/flow.mk
 -include flow/backend.mk
 -include flow/reports.mk
 -include eco/eco.mk
+-include eco/release-1.3/tapeout.mk
 
 .PHONY: all ci check-function check-function-eco check-early check-scan model-selftest reset-x unit-tests
 
@@ -45,5 +46,5 @@ unit-tests:
 # Run the sign-off of the RTL and bench beside the flow, which uses four threads
 ci:
 	$(MAKE) model-selftest reset-x unit-tests
-	$(MAKE) reset-x-eco
-	$(MAKE) -j 4 --output-sync=target check-function check-function-eco flow-ci check-early check-scan check-power-sources
+	$(MAKE) reset-x-eco reset-x-eco2
+	$(MAKE) -j 4 --output-sync=target check-function check-function-eco check-function-eco2 flow-ci check-early check-scan check-power-sources

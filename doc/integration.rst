@@ -288,6 +288,35 @@ To shift, the tester drives:
 Each chain then moves one bit a clk_scan period, and a bit reaches scan_out
 after exactly the chain's length in shifts.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+Release 1.3's layout holds groups of spare cells spread over the rows, so
+that a logic fix found after tape-out can be made in the metal layers alone.
+The specification's "Spare cells" gives the groups, their reach and what a
+spare flop loses. No metal-only fix has been made on this layout yet.
+
+A metal-only fix is made on the final database as follows:
+
+#. Synthesise the changed RTL and map each changed cone onto the spares
+   within reach of its registers, by cell kind, and leave every other cell
+   where it is. A spare's inputs are cut from the group's tie net
+   (``spare_NN_low``) and joined to the cone's nets. A spare flop's clock is
+   joined to the nearest leaf net of its clock, and its reset to its
+   domain's reset net, so its tree gains one sink.
+#. Hold every wire that the fix does not change. In a scratch session from
+   the final DEF (not the database, from which it crashed), make each held
+   net special, with its shapes as special wires, route only the changed
+   nets, and splice their wiring into the patched DEF.
+#. Check the fix with its own sign-off configuration, whose ``[frozen]``
+   table keeps ``base_layers``, so that the same cells stand in the same
+   places, fill and taps included, and names under ``layers`` every metal
+   layer that the fix must leave untouched.
+
+The masks that such a fix changes are mcon, met1, via, met2, via2, met3,
+via3 and met4, the layers that carry signals. Every layer below mcon,
+li1 included, stays as it is, and met5 carries only the power grid.
+
 Hand-off views
 --------------
 

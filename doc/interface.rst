@@ -353,8 +353,8 @@ status byte.
    * - command 00 or 11
      - 11
      - nothing
-   * - write or read while rst_core_n is asserted, apart from its last two
-       clk_ring cycles (see "Resets seen at the ring")
+   * - write or read whose header is sampled during rst_core_n, before edge
+       r - 2 of a release at edge r (see "Resets seen at the ring")
      - 11
      - nothing
    * - write or read not served by the time the header leaves
@@ -536,11 +536,27 @@ If either reset is released in the clk_ring cycle that ends at edge r, a
 frame for node 5 whose header is sampled at edge r - 2 or later is served,
 because its access starts at edge r + 2 or later, when both halves of the
 handshake are out of reset. This includes a frame whose header arrives in the
-first clk_ring cycle after the release. A frame for node 5 whose header was
-sampled earlier is not performed, and its header leaves with 11 if it leaves
+first clk_ring cycle after the release (sampled at edge r + 1). A frame for
+node 5 whose header was sampled earlier is not performed, and its header leaves with 11 if it leaves
 at all. After either reset, the core performs an access only after it has
 seen the ring side's request idle, so a request raised before the reset is
-never performed after it.
+never performed after it. A core reset that is asserted after a header has
+left with 01 does not change that frame's data byte, so a read carries the
+value read before the reset.
+
+A ring reset that cuts a frame for node 5 after its status byte has arrived
+(sampled at edge k + 3 for a header sampled at edge k) leaves a write either
+performed once or not performed, never twice. Nothing of the frame is
+answered, because RING_OUT is silent during the reset. If rst_ring_n is
+asserted before edge k + 4, the access never starts and the write is not
+performed. If it is asserted after edge k + 5, the write has been performed,
+because the core takes the request within 40 ns of edge k + 4 (see the
+handshake budget under "Frames"). If it is asserted between edges k + 4 and
+k + 5, the outcome is free, since it depends on where the assertion falls
+against the core's request synchronizer. A read cut in the same way changes
+no register, apart from RS_FAILURES and RS_CORRECTED, which are cleared
+under the same rule without their value being returned. A ring reset that
+cuts a frame before its status byte has arrived never starts the access.
 
 Acquisition
 -----------

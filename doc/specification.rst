@@ -1668,6 +1668,159 @@ of the 36 mV is left to the met4 straps, the vias and the met1 rails. The
 logic power figure is replaced by the power check's figure on the workload
 run, and the static drop by its IR check.
 
+SRAM input drivers
+~~~~~~~~~~~~~~~~~~
+
+The SRAM Liberty views give every timing table up to an input slew of
+0.04 ns and no further, on every pin, so a timer reads the macro's setup and
+hold at a slower input from the table's last column. A real macro's setup and
+hold grow with its input slew, so release 1.3 drives every SRAM input that
+switches from a buffer beside its pin. In release 1.2 the address inputs
+reached 0.73 ns at ss (run r13), on long nets from the wrapper registers.
+
+.. list-table:: Buffered SRAM inputs
+   :header-rows: 1
+
+   * - Macros
+     - addr0, addr1
+     - din0
+     - csb0, csb1
+     - Pins
+   * - M1, M2, M3 (256 x 32)
+     - 8 + 8 each
+     - 32 each
+     - 2 each
+     - 150
+   * - M4 (1024 x 8)
+     - 10 + 10
+     - 8
+     - 2
+     - 30
+   * - M5, M6 (512 x 32)
+     - 9 + 9 each
+     - 32 each
+     - 2 each
+     - 104
+   * - Total
+     -
+     -
+     -
+     - 284
+
+The wrappers tie web0 low and wmask0 high, so those 27 pins keep their tie
+cells and get no buffer and no target.
+
+Each buffer is a buf_6, placed in the free sites at the edge of the macro's
+10 um halo beside its pin, so its output net is under about 50 um long. The
+long net ahead of it stays as it is, held to the SDC's 0.75 ns like any
+other net. The target follows from the ss Liberty of buf_6 (ss_100C_1v60)
+at 0.75 ns input slew. The SRAM pin presents 6.89 fF, and 50 um of met2 or
+met3 adds 7 to 11 fF with the layer capacitances of the flow.
+
+.. list-table:: buf_6 output slew at ss, 0.75 ns input slew
+   :header-rows: 1
+
+   * - Load
+     - Slew
+   * - SRAM pin alone, 6.9 fF
+     - 0.061 ns
+   * - pin and 5 fF of wire, 11.9 fF
+     - 0.074 ns
+   * - pin and 10 fF of wire, 16.9 fF
+     - 0.087 ns
+
+The target is therefore 0.10 ns at every corner, which leaves 13 ps for the
+wire's resistance and the extracted capacitance. A buf_4 would give 0.109 ns
+at 16.9 fF and miss it, and a buf_8 gains only 8 ps over buf_6. At tt and ff
+the same buffer gives 0.052 and 0.043 ns at 16.9 fF. No sky130hd driver
+reaches the tables' 0.04 ns at ss, so a macro input there is still read from
+the tables' last column. The target is held by the SRAM views that release
+1.3's stage and sign-off read, which carry it as the limit of every buffered
+input, because OpenSTA takes set_max_transition on clocks, ports and the
+design only.
+
+The buffer adds its own delay to every path into an SRAM, about 0.3 ns at ss,
+and the same delay helps the SRAM input hold at ff.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 places groups of spare cells in the free sites of the layout, so
+that a later logic fix can be made in the metal layers alone. Every group
+contains one cell of each kind in the table, and a conb_1 tie cell whose low
+output ties every input of the group. Outputs stay open. The cells are named
+``spare_NN_<kind>``, with the tie ``spare_NN_tie`` and its net
+``spare_NN_low``.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Use
+   * - inv
+     - inv_2
+     - inversion, a polarity fix
+   * - nand2, nor2
+     - nand2_2, nor2_2
+     - a gating term
+   * - aoi
+     - a21oi_2
+     - an added term in a sum of products
+   * - mux
+     - mux2_2
+     - a select or a hold of a value
+   * - xor
+     - xor2_2
+     - a comparison or a parity bit
+   * - buf
+     - buf_4
+     - a long wire or a hold delay
+   * - flop
+     - dfrtp_2
+     - a register with asynchronous reset
+
+A group holds nine cells. The plan calls for at least 45 groups, 405 cells,
+which is 1% of the 40,635 cells of the synthesized netlist, and at most 60.
+
+A fix through a spare reaches it by new wire and comes back, so a spare at a
+Manhattan distance d adds up to 2d of wire to the path. With the extraction
+rules of ss, met2 and met3 carry 0.14 to 0.21 fF per um, so 400 um of wire
+adds about 80 fF. A nand2_2 at ss slows by about 6 ps per fF, so such a fix
+costs about 0.5 ns of wire and 0.2 to 0.7 ns of gate, about 1 ns or 8% of
+the 12 ns clk_core period, which most paths of the design have to spare. A
+path with less slack uses the group's buf_4 on the long wire (2.5 ps per fF).
+Every functional register in the rows must therefore lie within 200 um
+(Manhattan, cell centre to cell centre) of a spare of each kind. The channels
+between facing macros hold no spares, because routing needs them, and a
+register inside one (41 of them, at the macros' read and write ports) must
+lie within 450 um: the longest channel, between M5 and M6, is 683 um long, so
+its middle is about 390 um from the nearest site outside it, and a fix there
+drives the 900 um of wire from the group's buf_4, which adds about 0.45 ns at
+ss.
+
+The ECO takes the group sites greedily from a 30 um grid over the rows, each
+time the one that covers the most registers not yet covered, and then the
+sites farthest from the chosen ones until there are 45. A site covers a
+register within 170 um in the rows and within 410 um in a channel. The 30 and
+40 um below the limits leave room for the group's own spread and for
+legalization. A group stands in three rows of three cells, about 16 um wide
+and 8 um high, and its site keeps that footprint clear of the halos and the
+channel blockages and needs at least 164 um2 of free row area, twice the
+group's 82 um2, in the 30 x 20 um around it.
+
+The spare flop's clock, data and reset are tied low, so it is held in reset
+and its output is 0. Its clock is tied rather than hung on a leaf, because a
+sink on a leaf would change the frozen trees. A fix that uses it connects its
+clock to the nearest leaf net of its clock and its reset to the domain's
+reset, and it loses scan: the flop is on no chain, so its state can't be
+loaded or observed by the tester, and the faults of its cone are tested only
+through functional patterns. The scan shift check, the clock script and the
+hold-closure report leave out the flops named ``spare_``, print how many they
+left out, and fail if one of them has its clock on a clock net.
+``make check-spares`` holds the layout to the plan (200 um in the rows,
+450 um in the channels, at least 45 groups).
+
 Verification
 ------------
 

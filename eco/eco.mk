@@ -99,8 +99,8 @@ eco-handoff: $(ECO_FINAL_GDS) $(ECO_TIMING_VIEWS) $(ECO_HANDOFF_SDC) $(ECO_SCAN_
 
 # Refresh the committed views of release 1.2 from the ECO's hand-off
 eco-views-update: eco-handoff
-	cp $(addprefix $(ECO_HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/
-	@echo "eco-views-update: copied $(words $(COMMITTED_VIEWS)) views from $(ECO_FINAL_DIR) into views/"
+	cp $(addprefix $(ECO_HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/release-1.2/
+	@echo "eco-views-update: copied $(words $(COMMITTED_VIEWS)) views from $(ECO_FINAL_DIR) into views/release-1.2/"
 
 # Hold the ECO'd layout to the clock and hold-buffer targets
 check-routed-eco: $(ECO_FINAL_GDS)
@@ -146,10 +146,12 @@ check-models: $(ECO_TIMING_VIEWS) $(SRAM_VIEWS)
 check-models-fault: $(ECO_TIMING_VIEWS) $(SRAM_VIEWS)
 	VIEWS_DIR=$(FLOW_VIEWS) bash tests/faults/dropped_ts_arc.sh $(ECO_FINAL_DIR) $(ECO_HANDOFF_WORK) $(ECO_OUT)/check_models_fault
 
-# Build the base and the ECO, the views, run the ECO's whole sign-off and the project's own checks, and fail if any failed
+# Build the base and release 1.2's ECO and views, run its whole sign-off and the project's own checks on its layout,
+# and fail if any failed
 ECO_SIGNOFF_CONFIG := signoff/vitrel_dem-eco.toml
 ECO_SIGNOFF_OUT := build/signoff/vitrel_dem-eco
-signoff: eco-handoff
+.PHONY: signoff-eco
+signoff-eco: eco-handoff
 	@status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(ECO_OUT)/signoff_run.log 2>&1 || status=1; \
 	tail -n 40 $(ECO_OUT)/signoff_run.log; \

@@ -192,17 +192,17 @@ reason = "FIFO words are read only after the synchronized Gray write pointer sho
 
 # Committed hand-off views, which make views-update copies from the hand-off that make handoff builds
 [[rebuilt]]
-committed = "views/vitrel_dem.lef"
+committed = "views/release-1.2/vitrel_dem.lef"
 built = "$eco_dir/handoff/vitrel_dem.lef"
 
 [[rebuilt]]
-committed = "views/vitrel_dem_*.lib"
+committed = "views/release-1.2/vitrel_dem_*.lib"
 built = "$eco_dir/handoff/vitrel_dem_*.lib"
 
 [[rebuilt]]
-committed = "views/vitrel_dem_*.sdc"
+committed = "views/release-1.2/vitrel_dem_*.sdc"
 built = "$eco_dir/handoff/vitrel_dem_*.sdc"
 
 [[rebuilt]]
-committed = "views/vitrel_dem_scan_chains.txt"
+committed = "views/release-1.2/vitrel_dem_scan_chains.txt"
 built = "$eco_dir/handoff/vitrel_dem_scan_chains.txt"
