@@ -495,15 +495,39 @@ Findings
        flat timing, 45 rows. With release 1.1's shift models the check
        fails TS_out hold in shift mode at ss, tt and ff
    * - R31
-     - The SRAM address and write-mask inputs reach 0.73 ns of slew at ss
+     - The SRAM address and data inputs reach 0.73 ns of slew at ss
        (run r13), and the macro's constraint tables end at 0.04 ns, so the
        macro's setup and hold at those pins rest on the last entry of a flat
        table, not on characterisation.
      - low
-     - None yet. The SDC holds those pins to 0.75 ns and sign-off lists them
-       under its macro pin exceptions with that reason. A characterisation of
-       the macro at the slews that the block gives, or buffers strong enough
-       to reach the table's range, would close it.
-     - sign-off slack check on the SRAM inputs (an estimate, typical-only
-       SRAM views)
-     - open
+     - Release 1.3 drives each of the 284 switching SRAM inputs (addr0,
+       addr1, din0, csb0, csb1) from a buf_6 at the edge of the macro's halo
+       beside its pin, and the SRAM views that its stage and sign-off read
+       hold those pins to 0.10 ns, the target that the specification derives
+       in "SRAM input drivers". The tied web0 and wmask0 pins keep their tie
+       cells. No sky130hd driver reaches 0.04 ns at ss, so the macro's
+       timing at ss and tt still rests on the tables' last column.
+     - sign-off electrical check with release 1.3's SRAM views (seen to fail
+       on release 1.2's layout), the SRAM report of the run record
+       (estimates, typical-only SRAM views)
+     - partly closed in run r17: worst buffered input 0.099 ns at ss, 0.058
+       tt, 0.042 ff (0.734, 0.453, 0.310 before), SRAM input hold at ff
+       +0.255 ns (+0.190 before). Open: every corner but ff stays above the
+       tables' 0.04 ns
+   * - R32
+     - A logic fix found after tape-out of release 1.2's layout needs every
+       mask again, because the layout holds no spare cells.
+     - medium
+     - Release 1.3 places groups of spare cells (inv, nand2, nor2, aoi, mux,
+       xor, buf and a reset flop, inputs tied) in free sites by the plan of
+       the specification's "Spare cells": at least 45 groups, every register
+       in the rows within 200 um of each kind, and those in the macro
+       channels, which hold no spares, within 450 um. The spare flops' clocks
+       are tied, and they stay off the chains. The integration notes give
+       the metal-only fix procedure and what a spare flop loses.
+     - project spare check (``make check-spares``, seen to fail on bad
+       copies); the scan shift check, the clock script and the hold-closure
+       report leave out the spare flops by name and fail on one on a clock
+       net
+     - closed in run r17: 55 groups, 495 cells, every register within
+       192.2 um in the rows and 406.2 um in the channels

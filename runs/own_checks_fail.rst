@@ -236,6 +236,250 @@ first flop of chain 7) disconnected::
 On the r07 final database it traced 8,653 flops on 8 chains and printed
 ``scan: every chain has the order of .../scan_chains.txt``.
 
+Spare flops and spare cells
+---------------------------
+
+Release 1.3 adds spare cell groups to the routed layout. Each group holds
+one cell of each kind and a conb_1 whose LO net (``spare_NN_low``) ties
+every input of the group, the flop's clock, data and reset included. The
+spare flops (``spare_NN_flop``, dfrtp_2) are therefore on no scan chain and
+on no clock tree, which the scan shift check, the clock script and the
+hold-closure report would each fail (design review, release 1.3 plan).
+The three checks now leave out exactly the flops whose instance names begin
+with ``spare_``, print how many they left out, also when there are none, and
+still fail when any other flop is off a chain or a tree, or when a spare
+flop's clock pin is on a clock net.
+
+A clock net is found from the netlist alone. Every clock pin of a
+functional register, clock gate or SRAM is traced back through buffers,
+inverters, clock gates and mux data inputs to its source, and every net
+found is then followed forward through any cell that passes a clock, so a
+tree branch that ends on a spare alone counts too. Nets driven by a tie
+cell are never clock nets. The clock script and the hold-closure session
+also fail when the timer finds a clock arrival at a spare flop's clock pin.
+The Tcl procedures are in ``scripts/spares.tcl``, which the two Tcl scripts
+and the spare cell check share, and ``scripts/scan_shift_check.py`` does
+the same tracing on the Verilog netlist.
+
+Before the change, the clock script and the hold-closure session counted
+only scan flops (masters ``*__sdf*``). A copy of release 1.1's final
+database with four spare groups, one of whose flops was named
+``extra_00_flop``, passed both::
+
+    ok    8397 of 8397 registers found on the four trees
+    clock_report: all checks passed in mode func at ss_100C_1v60
+
+    hold_closure: wrote 225 records to .../unnamed/hold_orig/func_ss_100C_1v60.txt
+
+Both now count every flip-flop master (``df``, ``sdf``, ``edf`` and
+``sedf``) and name the first flop that no tree reaches as a register. The
+scan shift check already failed on such a flop.
+
+The bad inputs are copies of release 1.1's final database as the flow
+rebuilt it from commit 2659e01 (561,840.1 um2 of standard cells, as in run
+r15), made in an OpenROAD session by ``tests/faults/spare_copy.tcl``. It
+places a spare group at the register nearest the centre of each grid square
+that holds a register, legalizes the new cells with every other cell
+locked, and writes star parasitics for the new tie nets, which the fault
+scripts append to each corner's SPEF. The clock script and the hold-closure
+session ran in func mode at ss_100C_1v60 only.
+
+.. list-table:: Spare flops, on copies of release 1.1's final database
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+   * - scan shift
+     - one spare group, tied
+     - pass, 1 spare flop left out, 8 chains in their exact lengths
+   * - scan shift
+     - spare_00_flop/CLK on clock_leaf_9_out
+     - FAIL, spare flop on a clock net
+   * - scan shift
+     - the tied flop named extra_00_flop
+     - FAIL, flop on no chain
+   * - scan shift
+     - spare_00_flop as an sdfrtp_2 appended to chain 7
+     - FAIL, spare flop on a chain
+   * - clock script, hold-closure session
+     - four spare groups, tied
+     - pass, 4 spare flops left out
+   * - clock script, hold-closure session
+     - spare_00_flop/CLK on clock_leaf_6_out
+     - FAIL, 1 of 4 spare flops on a clock net
+   * - clock script, hold-closure session
+     - the tied flop named extra_00_flop
+     - FAIL, 8,397 of 8,398 registers on the trees
+   * - clock script, hold-closure session
+     - RING_OUT_STROBE_reg/CLK on a new tie net
+     - FAIL, 8,396 of 8,397 registers on the trees
+
+The fault scripts make the copies, run the checks and compare what they
+print with what they must print. ``WORK`` below is a scratch folder under
+``build/``::
+
+    bash tests/faults/spare_scan.sh build/vitrel_dem/final/vitrel_dem.v \
+        views/release-1.1/vitrel_dem_scan_chains.txt $WORK/scan
+    VIEWS_DIR=build/vitrel_dem/views bash tests/faults/spare_clock.sh build/vitrel_dem/final $WORK/clock
+
+The scan shift check printed::
+
+    scan: FAIL 1 of 1 spare flops on a clock net, first spare_00_flop/CLK is on the clock net clock_leaf_9_out
+    scan: FAIL extra_00_flop (sky130_fd_sc_hd__dfrtp_2) is on no chain
+    scan: FAIL the spare flop spare_00_flop is on a chain
+    scan: left out 1 spare flops (instance names spare_*)
+    scan: PASS 8 chains
+
+The clock script and the hold-closure session printed, on the clocked,
+unnamed and tied copies::
+
+    FAIL  1 of 4 spare flops on a clock net or clocked in timing
+    FAIL  spare_00_flop/CLK is on the clock net clock_leaf_6_out
+    FAIL  hold_closure: 1 of 4 spare flops on a clock net or clocked in timing, first spare_00_flop/CLK is on the clock net clock_leaf_6_out
+    FAIL  8397 of 8398 registers found on the four trees
+    FAIL  1 flops hang on no tree as registers, for example extra_00_flop (sky130_fd_sc_hd__dfrtp_2)
+    FAIL  hold_closure: 8397 of 8398 registers found on the four clock trees, for example extra_00_flop (sky130_fd_sc_hd__dfrtp_2)
+    FAIL  8396 of 8397 registers found on the four trees
+    FAIL  hold_closure: 8396 of 8397 registers found on the four clock trees, for example RING_OUT_STROBE_reg (sky130_fd_sc_hd__sdfrtp_1)
+
+On the good copy the clock script ended with ``ok    0 of 4 spare flops on
+a clock net or clocked in timing`` and ``clock_report: all checks passed``,
+and the session wrote its records. In every bad copy the clock pin was found
+on a clock net before the timer was asked. The timer's rule was seen alone
+in a scratch session on the clocked copy, with the net rule replaced by an
+empty list: it reported ``spare_00_flop/CLK sees clk_core at 2.968 ns``, and
+nothing on the good copy.
+
+The hold-closure session now checks the register count and the spare flops
+before the parasitics, because a clock pin moved onto a routed net has no
+parasitics there, and the session would otherwise stop on that first.
+
+Layouts without spares
+~~~~~~~~~~~~~~~~~~~~~~
+
+The changed and the previous scripts were run side by side on release 1.1's
+final database and on release 1.2's (``build/eco/final``), both rebuilt
+from commit 2659e01: the clock script in both modes at the three corners,
+the six hold-closure sessions and the write step, and the scan shift check
+on each final netlist with that release's chain definition. Every verdict,
+figure and record was the same. The changed scripts add only
+a line ``left out 0 spare flops`` to each log and clock report, a record
+``spares 0`` to each session file, and one sentence to the hold-closure
+report that gives the count. The clock figures were those of run r15, for
+example ``clk_core insertion 2.675 to 3.301 ns, skew 0.626 ns`` at
+ss_100C_1v60 in both layouts, with 8,397 registers on the trees in release
+1.1 and 8,398 in release 1.2.
+
+The copy of release 1.1's database with 97 spare groups on a 160 um pitch gave the
+same clock figures in both modes at ss_100C_1v60 with ``left out 97 spare
+flops``, the same hold slack in every class, mode and corner, and the scan
+shift check passed all eight chains with 97 spare flops left out. Only the
+standard-cell area moved (561,840.1 to 570,578.5 um2, hold buffers 0.25 to
+0.24%).
+
+Spare cell check
+~~~~~~~~~~~~~~~~
+
+``scripts/check_spares.tcl`` reads a final database and counts as
+functional registers every flip-flop without the spare prefix (8,397 on
+release 1.1's layout). Clock-gate latches (1,773), other latches and the
+SRAMs are not counted. For each register and each spare kind it measures
+the Manhattan distance, cell centre to cell centre, to the nearest spare of
+that kind. It fails when a distance exceeds 200 um, or 450 um for a register
+inside a macro channel (a placement blockage, 41 registers in 4 channels),
+when fewer than 45 groups are complete, when a kind is missing, when a spare
+input is not on its group's ``spare_NN_low``, when a spare output drives
+anything, or when no spare is found. Limits given in
+``SPARE_MAX_DISTANCE``, ``SPARE_MAX_CHANNEL_DISTANCE`` and
+``SPARE_MIN_GROUPS`` may only be tighter than the plan's. The fault script
+gives it a copy with 97 groups, then bad inputs::
+
+    bash tests/faults/spare_groups.sh build/vitrel_dem/final/vitrel_dem.odb $WORK/groups
+
+.. list-table:: Spare cell check, on release 1.1's final database and copies
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - 97 groups, plan limits
+     - pass, worst 182.1 um (flop), 97 complete groups
+   * - release 1.1's database, no spares
+     - FAIL, no spare cells
+   * - 97 groups, at least 98 groups asked
+     - FAIL, 97 complete groups
+   * - 97 groups, at most 100 um asked
+     - FAIL, every kind (158.4 to 182.1 um)
+   * - 97 groups, at most 100 um asked inside the channels
+     - FAIL, every kind (154.7 to 165.4 um)
+   * - 97 groups, at most 250 um asked
+     - FAIL, looser than the plan
+   * - the 8 groups within 320 um of one register removed
+     - FAIL, every kind (314.1 to 340.9 um)
+   * - spare_00_flop/CLK on a register's clock net
+     - FAIL, input not on a tie net
+   * - spare_00_inv/Y driving spare_00_buf/A
+     - FAIL, output drives a net, input not on a tie net
+   * - four groups on a 400 um pitch
+     - FAIL, every kind in the rows (2,399.6 to 2,419.1 um) and in the
+       channels (2,227.2 to 2,248.6 um), 4 complete groups
+
+The last row is a copy made alone, with ``SPARE_PITCH=400 SPARE_LIMIT=4
+SPARE_FAULT=none`` given to ``tests/faults/spare_copy.tcl``, and checked
+with ``CHECK_ODB=$WORK/few/vitrel_dem.odb CHECK_REPORT=$WORK/few.rpt
+openroad -exit -no_init -no_splash scripts/check_spares.tcl``. Some lines
+from the good copy and from the copy with groups removed::
+
+    check_spares: 41 of them inside the 4 macro channels
+    ok    flop: 97 cells, worst 182.1 um from u_traceback.octant_bank\[18\].bank\[17\]_reg (at most 200.0)
+    ok    flop: worst 154.7 um from u_ts_fifo.low_word\[5\]_reg inside a channel (at most 450.0)
+    ok    97 complete groups of 97 numbered (at least 45)
+    ok    0 faults in the spare cells' names, ties and outputs
+    FAIL  aoi: 89 cells, worst 340.9 um from u_timing_recovery.rails\[1\].cubic_sum\[0\]_reg (at most 200.0)
+
+Release 1.3 tape-out ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four checks were also run on the first final database of the release
+1.3 tape-out ECO (``build/eco2/final``, 55 spare groups), the clock script
+in both modes at ss_100C_1v60 only, the hold-closure report in all six
+sessions with its write step, and the scan shift check with release 1.2's
+chain definition. All four passed:
+
+.. list-table:: Release 1.3 tape-out ECO's final database
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - spare cell check
+     - 55 complete groups, worst 192.2 um (flop) in the rows and 406.2 um
+       (nor2) in the channels, no fault
+   * - clock script
+     - 8,398 registers on the trees, 0 of 55 spare flops on a clock net,
+       clk_core insertion 2.675 to 3.319 ns and skew 0.644 ns at ss
+   * - hold-closure report
+     - 55 spare flops left out in every session, report written
+   * - scan shift
+     - 8 chains in their exact lengths, 55 spare flops left out
+
+The spare check's worst distances equal those that the ECO script printed
+for its own legalized groups (``every register within 192.2 um of a spare
+of each kind, 406.2 um in the channels``).
+
+Left unchecked
+~~~~~~~~~~~~~~
+
+The spare copies are placed but not routed, and their tie nets carry made-up
+star parasitics, so no sign-off check was run on them. The clock script saw
+the bad copies in func mode at ss_100C_1v60 only, and the 97-group copy and
+the tape-out ECO's database at ss_100C_1v60 in both modes only. The
+hold-closure session saw the bad copies in func mode at ss_100C_1v60 only.
+No bad copy was made of release 1.2's layout. A spare flop with a clock
+arrival on a net that the tracing misses was not built as a layout, and the
+timer's rule was only tried by emptying the net rule. The Verilog check
+follows the pin names of the sky130hd cells and the SRAMs and would miss a
+clock passing through any other macro.
+
 Not checked
 -----------
 

@@ -24,6 +24,7 @@ if {[catch {
     source flow/config.tcl
     source flow/report.tcl
     source flow/backend.tcl
+    source scripts/spares.tcl
 } message]} {
     fail "flow settings unreadable: $message"
 }
@@ -62,22 +63,23 @@ set core_skew_limit 0.7
 set other_skew_limit 0.5
 set shift_offset_limit 0.3
 
-# Measure every register and SRAM clock pin of each tree
+# Leave out the spare flops, which the ECO adds with a tied clock off every tree
 set block [ord::get_db_block]
-set all_registers 0
-foreach inst [$block getInsts] {
-    if {[string match *__sdf* [[$inst getMaster] getName]]} {
-        incr all_registers
-    }
-}
+lassign [split_flops $block] registers spares
+set all_registers [llength $registers]
+puts "clock_report: left out [llength $spares] spare flops (instance names ${spare_prefix}*)"
+
+# Measure every register and SRAM clock pin of each tree
 set measured {}
 set found_registers 0
+set on_tree {}
 set unclocked {}
 foreach tree {core adc ring ts} {
     lassign [tree_groups $tree] gated plain macros writes
     foreach name [concat $gated {*}[dict values $plain] {*}[dict values $macros] {*}[dict values $writes]] {
         if {![string match */clk0 $name] && ![string match */clk1 $name]} {
             incr found_registers
+            dict set on_tree [string range $name 0 [expr {[string last / $name] - 1}]] 1
         }
         lassign [clock_latency $name $corner] latency clock
         if {$latency eq ""} {
@@ -94,6 +96,7 @@ set failures 0
 set out [open $::env(CHECK_REPORT) w]
 puts $out "Clock insertion and skew, $mode mode, $corner, extracted parasitics, no derates"
 puts $out $slack_line
+puts $out "left out [llength $spares] spare flops (instance names ${spare_prefix}*)"
 puts $out [format "%-16s %6s %9s %9s %9s %9s  %s" group pins min_ns mean_ns max_ns skew_ns verdict]
 proc judge {ok text} {
     global failures out
@@ -108,6 +111,23 @@ if {[llength $unclocked]} {
     judge 0 "[llength $unclocked] clock pins see no clock, for example [lindex $unclocked 0]"
 }
 judge [expr {$found_registers == $all_registers}] "$found_registers of $all_registers registers found on the four trees"
+set off_tree {}
+foreach inst $registers {
+    if {![dict exists $on_tree [$inst getName]]} {
+        lappend off_tree $inst
+    }
+}
+if {[llength $off_tree]} {
+    set example [lindex $off_tree 0]
+    judge 0 "[llength $off_tree] flops hang on no tree as registers, for example [$example getName] ([[$example getMaster] getName])"
+}
+set spare_faults [spare_clock_faults $block $registers $spares $corner]
+if {[llength $spares]} {
+    judge [expr {![llength $spare_faults]}] "[llength $spare_faults] of [llength $spares] spare flops on a clock net or clocked in timing"
+}
+foreach fault [lrange $spare_faults 0 4] {
+    puts "FAIL  $fault"
+}
 set means {}
 dict for {group latencies} $measured {
     set latencies [lsort -real $latencies]

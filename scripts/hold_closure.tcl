@@ -24,6 +24,7 @@ if {[catch {
     source flow/config.tcl
     source flow/report.tcl
     source flow/backend.tcl
+    source scripts/spares.tcl
 } message]} {
     fail "flow settings unreadable: $message"
 }
@@ -70,7 +71,7 @@ if {$step eq "write"} {
     set record_formats {
         run w session {w w} uncertainty {w f} derate {w w f w} class {w i s i i} macro {w w i i i s i i}
         launch {w f f} buffer {w w f w s} cells f recorded {i i i} band {w f f} arrival {w i f f f}
-        read {w i f} acs {f i i} end {}
+        read {w i f} acs {f i i} spares i end {}
     }
     set field_patterns {w {^[-\w.]+$} i {^[0-9]+$} f {^-?[0-9]+(\.[0-9]+)?(e-?[0-9]+)?$} s {^(none|-?[0-9]+(\.[0-9]+)?(e-?[0-9]+)?)$}}
     set data {}
@@ -161,6 +162,14 @@ if {$step eq "write"} {
         }
         return [lindex $match 0]
     }
+
+    # Check that every session left out the same spare flops
+    set spare_counts [lsort -unique [lmap session [dict keys $data] {lindex [record_of {*}$session spares] 0}]]
+    if {[llength $spare_counts] != 1} {
+        fail "the sessions left out different numbers of spare flops: $spare_counts"
+    }
+    set spare_count [lindex $spare_counts 0]
+    puts "hold_closure: left out $spare_count spare flops in every session"
 
     # Format a slack in ns with its sign
     proc ns {value} {
@@ -473,7 +482,8 @@ if {$step eq "write"} {
     }
     append document "\n" [heading "Run $run_label" -]
     append document "The figures below are from run $run_label. The hold uncertainty as read from the constraints\
-        is [join $uncertainty_text {, and in }] ns.\n\n" $derate_table
+        is [join $uncertainty_text {, and in }] ns. Spare flops (instance names beginning with spare_), which hang on no\
+        clock tree, are left out of the register counts, $spare_count in this layout.\n\n" $derate_table
     append document [heading "Hold by class" ~] $slack_tables
     append document [heading "SRAM inputs" ~] $macro_table
     append document [heading "Hold buffers" ~] $buffer_table "$buffer_note\n\n"
@@ -551,39 +561,6 @@ proc db_name {pin_name} {
     set slash [string last / $pin_name]
     return "[string map {\[ \\\[ \] \\\]} [string range $pin_name 0 [expr {$slash - 1}]]][string range $pin_name $slash end]"
 }
-
-# Check that every loaded net has parasitics
-tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
-if {![regexp -line {^Found [0-9]+ unannotated drivers\.$} $annotation]} {
-    fail "no parasitics report: [string range $annotation 0 200]"
-}
-set missing {}
-foreach line [split $annotation \n] {
-    if {[string trim $line] eq "" || [regexp {^Found [0-9]+ (partially )?unannotated drivers\.$} $line]} continue
-    if {![regexp {^\s+(\S+)$} $line -> pin_name]} {
-        fail "unparsed line of the parasitics report: $line"
-    }
-    if {[string first / $pin_name] < 0} {
-        set port [$block findBTerm $pin_name]
-        if {$port eq "NULL"} {
-            fail "no port $pin_name, which the parasitics report names"
-        }
-        set net [$port getNet]
-    } else {
-        set iterm [pin_iterm [db_name $pin_name]]
-        if {$iterm eq "NULL"} {
-            fail "no pin $pin_name, which the parasitics report names"
-        }
-        set net [$iterm getNet]
-    }
-    if {$net ne "NULL" && ([llength [net_loads $net]] || [llength [$net getBTerms]])} {
-        lappend missing $pin_name
-    }
-}
-if {[llength $missing]} {
-    fail "[llength $missing] loaded nets have no parasitics in $spef_file, for example the one driven by [lindex $missing 0]"
-}
-puts "hold_closure: parasitics on every loaded net"
 
 # Check the hold uncertainty and the derates against the specification and the sign-off rules
 set hold_uncertainty {}
@@ -687,20 +664,64 @@ foreach inst [$block getInsts] {
     }
     dict set tree_of [string map {\\ {}} [$inst getName]] $tree
 }
-set all_registers 0
-foreach inst [$block getInsts] {
-    if {[string match *__sdf* [[$inst getMaster] getName]]} {
-        incr all_registers
-    }
-}
+
+# Leave out the spare flops, which the ECO adds with a tied clock off every tree
+lassign [split_flops $block] registers spares
+set all_registers [llength $registers]
+puts "hold_closure: left out [llength $spares] spare flops (instance names ${spare_prefix}*)"
 if {$found_registers != $all_registers} {
-    fail "$found_registers of $all_registers registers found on the four clock trees"
+    set example ""
+    foreach inst $registers {
+        if {![dict exists $tree_of [string map {\\ {}} [$inst getName]]]} {
+            set example ", for example [$inst getName] ([[$inst getMaster] getName])"
+            break
+        }
+    }
+    fail "$found_registers of $all_registers registers found on the four clock trees$example"
 }
+set spare_faults [spare_clock_faults $block $registers $spares $corner]
+if {[llength $spare_faults]} {
+    fail "[llength $spare_faults] of [llength $spares] spare flops on a clock net or clocked in timing, first [lindex $spare_faults 0]"
+}
+lappend lines "spares [llength $spares]"
 foreach inst [dict keys $macro_label] {
     if {![dict exists $tree_of $inst]} {
         fail "macro $inst hangs on no clock tree"
     }
 }
+
+# Check that every loaded net has parasitics
+tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
+if {![regexp -line {^Found [0-9]+ unannotated drivers\.$} $annotation]} {
+    fail "no parasitics report: [string range $annotation 0 200]"
+}
+set missing {}
+foreach line [split $annotation \n] {
+    if {[string trim $line] eq "" || [regexp {^Found [0-9]+ (partially )?unannotated drivers\.$} $line]} continue
+    if {![regexp {^\s+(\S+)$} $line -> pin_name]} {
+        fail "unparsed line of the parasitics report: $line"
+    }
+    if {[string first / $pin_name] < 0} {
+        set port [$block findBTerm $pin_name]
+        if {$port eq "NULL"} {
+            fail "no port $pin_name, which the parasitics report names"
+        }
+        set net [$port getNet]
+    } else {
+        set iterm [pin_iterm [db_name $pin_name]]
+        if {$iterm eq "NULL"} {
+            fail "no pin $pin_name, which the parasitics report names"
+        }
+        set net [$iterm getNet]
+    }
+    if {$net ne "NULL" && ([llength [net_loads $net]] || [llength [$net getBTerms]])} {
+        lappend missing $pin_name
+    }
+}
+if {[llength $missing]} {
+    fail "[llength $missing] loaded nets have no parasitics in $spef_file, for example the one driven by [lindex $missing 0]"
+}
+puts "hold_closure: parasitics on every loaded net"
 
 # Return the STA pins of names as the database writes them
 proc sta_pins {names} {

@@ -16,7 +16,15 @@ STROBE_NS = 35
 UNLOAD_CYCLES = 64
 CELL_PATTERN = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 PORT_PATTERN = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\\\S+|[A-Za-z_][\w$]*)\s*;")
-FLOP_CELL = re.compile(r"^sky130_fd_sc_hd__(s?)df\w*_\d+$")
+FLOP_CELL = re.compile(r"^sky130_fd_sc_hd__(s?)e?df[a-z]+_\d+$")
+LATCH_CELL = re.compile(r"^sky130_fd_sc_hd__dl[a-z]+_\d+$")
+CLOCK_GATE_CELL = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
+MUX_CELL = re.compile(r"^sky130_fd_sc_hd__mux")
+TIE_CELL = "sky130_fd_sc_hd__conb_1"
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "COUT_N", "SUM", "Z"}
+POWER_PINS = {"VPWR", "VGND", "VPB", "VNB", "vccd1", "vssd1"}
+PIN_PATTERN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]*)\s*\)")
+SPARE_PREFIX = "spare_"
 FIRST_STAGE = re.compile(r"\.stage1(\[\d+\])?_reg$")
 SIMPLE_NAME = re.compile(r"^[A-Za-z_][\w$]*$")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
@@ -77,12 +85,22 @@ def read_netlist(path):
     top = None
     ports = []
     cells = {}
+    pins = {}
+    aliases = []
+    current = None
     with open(path) as source:
         for line in source:
             if top is None:
                 match = re.match(r"^\s*module\s+([A-Za-z_][\w$]*)", line)
                 if match:
                     top = match.group(1)
+                continue
+            if current is not None:
+                text = pins[current] + line
+                pins[current] = text
+                if text.rstrip().endswith(";"):
+                    pins[current] = dict(PIN_PATTERN.findall(text))
+                    current = None
                 continue
             if re.match(r"^\s*endmodule", line):
                 break
@@ -92,12 +110,102 @@ def read_netlist(path):
                 width = abs(int(high) - int(low)) + 1 if high is not None else 0
                 ports.append((direction, name.lstrip("\\"), width))
                 continue
+            match = re.match(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|[^;\s]+)\s*;", line)
+            if match:
+                aliases.append(match.groups())
+                continue
             match = CELL_PATTERN.match(line)
             if match and match.group(1) not in KEYWORDS:
-                cells[match.group(2).lstrip("\\")] = match.group(1)
+                name = match.group(2).lstrip("\\")
+                cells[name] = match.group(1)
+                pins[name] = line
+                if line.rstrip().endswith(";"):
+                    pins[name] = dict(PIN_PATTERN.findall(line))
+                else:
+                    current = name
     if top is None or not cells:
         raise CheckError(f"{path} holds no module with cells")
-    return top, ports, cells
+    if current is not None:
+        raise CheckError(f"{path} ends inside the cell {current}")
+    return top, ports, cells, Connections(cells, pins, aliases)
+
+
+class Connections:
+    """Drivers and loads of every net, with assigned nets joined"""
+
+    def __init__(self, cells, pins, aliases):
+        self.cells = cells
+        self.pins = {name: {pin: self.net_name(net) for pin, net in connected.items() if net}
+                     for name, connected in pins.items()}
+        self.alias = {}
+        for left, right in aliases:
+            self.alias[self.find(self.net_name(left))] = self.find(self.net_name(right))
+        self.driver = {}
+        self.loads = {}
+        for name, connected in self.pins.items():
+            for pin, net in connected.items():
+                net = self.find(net)
+                connected[pin] = net
+                if pin in POWER_PINS:
+                    continue
+                if pin in OUTPUT_PINS or (cells[name].startswith("sky130_sram_") and pin.startswith("dout")):
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    @staticmethod
+    def net_name(text):
+        return text.strip().lstrip("\\")
+
+    def find(self, net):
+        while net in self.alias:
+            net = self.alias[net]
+        return net
+
+    def clock_inputs(self, name):
+        # Sinks pass nothing on, a clock gate passes its CLK and a mux its data inputs
+        cell = self.cells[name]
+        if FLOP_CELL.match(cell) or (LATCH_CELL.match(cell) and not CLOCK_GATE_CELL.match(cell)) \
+                or not cell.startswith("sky130_fd_sc_hd__"):
+            return []
+        inputs = [pin for pin in self.pins[name] if pin not in OUTPUT_PINS and pin not in POWER_PINS]
+        if CLOCK_GATE_CELL.match(cell):
+            return [pin for pin in inputs if pin == "CLK"]
+        if MUX_CELL.match(cell):
+            return [pin for pin in inputs if re.match(r"^A[0-3]$", pin)]
+        return inputs
+
+    def is_tie(self, net):
+        driver = self.driver.get(net)
+        return driver is not None and self.cells[driver[0]] == TIE_CELL
+
+    def clock_nets(self, seeds):
+        # Trace each seed back through single-input cells, clock gates and mux data inputs, then follow every net found
+        # forward through each cell that passes a clock, so that a branch that ends on no register counts too
+        found = set()
+        queue = [net for net in seeds if net]
+        while queue:
+            net = queue.pop()
+            if net in found or self.is_tie(net):
+                continue
+            found.add(net)
+            driver = self.driver.get(net)
+            if driver is None:
+                continue
+            inputs = self.clock_inputs(driver[0])
+            if len(inputs) == 1 or MUX_CELL.match(self.cells[driver[0]]) or CLOCK_GATE_CELL.match(self.cells[driver[0]]):
+                queue.extend(self.pins[driver[0]][pin] for pin in inputs)
+        queue = list(found)
+        while queue:
+            net = queue.pop()
+            for name, pin in self.loads.get(net, []):
+                if pin not in self.clock_inputs(name):
+                    continue
+                for output, next_net in self.pins[name].items():
+                    if output in OUTPUT_PINS and next_net not in found and not self.is_tie(next_net):
+                        found.add(next_net)
+                        queue.append(next_net)
+        return found
 
 
 def check_netlist(chains, ports, cells):
@@ -118,10 +226,36 @@ def check_netlist(chains, ports, cells):
             match = FLOP_CELL.match(cell)
             if not match or not match.group(1):
                 raise CheckError(f"chain {chain['index']}: {name} is a {cell}, not a scan flop")
+    spares = []
     for name, cell in cells.items():
         match = FLOP_CELL.match(cell)
-        if match and name not in on_chain:
+        if match and name.startswith(SPARE_PREFIX):
+            if name in on_chain:
+                raise CheckError(f"the spare flop {name} is on a chain")
+            spares.append(name)
+        elif match and name not in on_chain:
             raise CheckError(f"{name} ({cell}) is on no chain")
+    return spares
+
+
+def check_spare_clocks(connections, spares):
+    # A spare flop's clock pin must be on no net that reaches a register's, clock gate's or SRAM's clock pin
+    seeds = []
+    for name, cell in connections.cells.items():
+        pins = connections.pins[name]
+        if (FLOP_CELL.match(cell) and not name.startswith(SPARE_PREFIX)) or CLOCK_GATE_CELL.match(cell):
+            seeds += [pins.get("CLK"), pins.get("CLK_N")]
+        elif cell.startswith("sky130_sram_"):
+            seeds += [net for pin, net in pins.items() if re.match(r"^clk\d*$", pin)]
+    clock_nets = connections.clock_nets(seeds)
+    faults = []
+    for name in spares:
+        pins = connections.pins[name]
+        for pin in ("CLK", "CLK_N"):
+            if pins.get(pin) in clock_nets:
+                faults.append(f"{name}/{pin} is on the clock net {pins[pin]}")
+    if faults:
+        raise CheckError(f"{len(faults)} of {len(spares)} spare flops on a clock net, first {faults[0]}")
 
 
 def make_streams(chains, longest):
@@ -306,9 +440,11 @@ def main():
         chains = read_chains(arguments.chains)
         check_rules(chains)
         print(f"scan: {len(chains)} chains, {sum(chain['length'] for chain in chains)} flops in {arguments.chains}")
-        top, ports, cells = read_netlist(arguments.netlist)
-        check_netlist(chains, ports, cells)
+        top, ports, cells, connections = read_netlist(arguments.netlist)
+        spares = check_netlist(chains, ports, cells)
         print(f"scan: {top} has {len(cells)} cells, every flop on a chain")
+        print(f"scan: left out {len(spares)} spare flops (instance names {SPARE_PREFIX}*)")
+        check_spare_clocks(connections, spares)
 
         os.makedirs(arguments.work, exist_ok=True)
         macro_dir = os.path.join(os.environ.get("PDK_ROOT", ""), "sky130A/libs.ref/sky130_sram_macros/verilog")

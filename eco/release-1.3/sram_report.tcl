@@ -84,5 +84,5 @@ foreach side {max min} label {setup hold} {
         exit 1
     }
     puts [format "sram_report: %s %s %-5s %7.3f ns at %s" $mode $corner $label [get_property $path slack] \
-        [get_full_name [get_property $path pin]]]
+        [get_full_name [get_property $path endpoint]]]
 }

@@ -14,7 +14,7 @@ ECO2_SRAM_VIEWS := $(foreach master,$(SRAM_MASTERS),$(ECO2_VIEWS)/$(master).lib)
 SRAM_INPUT_SLEW := 0.10
 
 .PHONY: eco2-source eco2-tapeout eco2-handoff eco2-views-update check-routed-eco2 check-scan-routed-eco2 reset-x-eco2 \
-    check-models-eco2 check-spares check-function-eco2 signoff-eco2-function sram-report
+    check-models-eco2 check-spares check-spares-fault check-function-eco2 sram-report
 
 eco2-source: $(ECO2_DESIGN)
 eco2-tapeout: $(ECO2_FINAL_GDS)
@@ -40,12 +40,14 @@ $(ECO2_VIEWS)/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p
 	@echo "  $(notdir $@): $$(grep -c 'max_transition : $(SRAM_INPUT_SLEW) ;' $@) buffered inputs held to $(SRAM_INPUT_SLEW) ns"
 
 # The buffers and spares placed and routed on release 1.2's final database, with fill, extraction and GDS
-$(ECO2_FINAL_DIR)/inputs.sha256: $(ECO_FINAL_ODB) $(ECO2_SRAM_VIEWS) eco/release-1.3/tapeout_eco.tcl flow/scan_chains.tcl flow/stream.py $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
+$(ECO2_FINAL_DIR)/inputs.sha256: $(ECO_FINAL_ODB) $(ECO2_SRAM_VIEWS) eco/release-1.3/tapeout_eco.tcl eco/release-1.3/rerouted_nets.py flow/scan_chains.tcl flow/stream.py $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
 	$(call input_stamp,eco_tapeout)
 
 $(ECO2_FINAL_ODB): $(ECO2_FINAL_DIR)/inputs.sha256
 	$(call run_stage,eco_tapeout,BASE_DIR=$(ECO_FINAL_DIR) THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen VIEWS_DIR=$(ECO2_VIEWS) STAGE_DIR=$(@D) $(OPENROAD) -exit -no_init -no_splash eco/release-1.3/tapeout_eco.tcl)
-	@grep "^eco_tapeout:" $(@D)/eco_tapeout.log | grep -v "rerouted [a-z_]* net " | sed "s/^/  /"
+	@grep "^eco_tapeout:" $(@D)/eco_tapeout.log | sed "s/^/  /"
+	$(call run_stage,rerouted_nets,$(PYTHON) eco/release-1.3/rerouted_nets.py $(ECO_FINAL_DIR)/vitrel_dem.def $(@D)/vitrel_dem.def --released $(@D)/released_nets.txt --report $(@D)/rerouted_nets.rpt)
+	@grep "^rerouted_nets:" $(@D)/rerouted_nets.log | grep -v "rerouted_nets: reading" | sed "s/^/  /"
 
 $(ECO2_FINAL_GDS): $(ECO2_FINAL_ODB)
 	$(call run_stage,stream,DESIGN_NAME=vitrel_dem DEF_FILE=$(<D)/vitrel_dem.def GDS_FILE=$@ LEF_FILES="$(KIT_LEFS) $(SRAM_ANTENNA_LEFS)" CELL_GDS="$(KIT_GDS)" KLAYOUT_TECH=$(KLAYOUT_TECH) $(PYTHON_EXE) flow/stream.py)
@@ -124,9 +126,19 @@ SPARE_MAX_DISTANCE := 200
 SPARE_MAX_CHANNEL_DISTANCE := 450
 SPARE_MIN_GROUPS := 45
 check-spares: $(ECO2_FINAL_GDS)
+	@echo "== check-spares"
 	@mkdir -p $(ECO2_CHECK_DIR)
-	CHECK_ODB=$(ECO2_FINAL_ODB) SPARE_MAX_DISTANCE=$(SPARE_MAX_DISTANCE) SPARE_MAX_CHANNEL_DISTANCE=$(SPARE_MAX_CHANNEL_DISTANCE) SPARE_MIN_GROUPS=$(SPARE_MIN_GROUPS) \
-	    CHECK_REPORT=$(ECO2_CHECK_DIR)/spares.rpt $(OPENROAD) -exit -no_init -no_splash scripts/check_spares.tcl
+	@CHECK_ODB=$(ECO2_FINAL_ODB) CHECK_REPORT=$(ECO2_CHECK_DIR)/spares.rpt SPARE_MAX_DISTANCE=$(SPARE_MAX_DISTANCE) \
+	    SPARE_MAX_CHANNEL_DISTANCE=$(SPARE_MAX_CHANNEL_DISTANCE) SPARE_MIN_GROUPS=$(SPARE_MIN_GROUPS) \
+	    timeout 1800 $(OPENROAD) -exit -no_init -no_splash scripts/check_spares.tcl 2>&1 | \
+	    grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components\|LEFPARS"; exit $${PIPESTATUS[0]}
+
+# The spare rules of the scan, clock, hold-closure and spare cell checks on good and bad copies of release 1.1's layout
+SPARE_FAULT_DIR := $(FLOW_OUT)/spare_faults
+check-spares-fault: $(FINAL_GDS) $(SRAM_VIEWS)
+	bash tests/faults/spare_groups.sh $(FINAL_ODB) $(SPARE_FAULT_DIR)/groups
+	VIEWS_DIR=$(FLOW_VIEWS) bash tests/faults/spare_clock.sh $(FINAL_DIR) $(SPARE_FAULT_DIR)/clock
+	bash tests/faults/spare_scan.sh $(FINAL_DIR)/vitrel_dem.v views/release-1.1/vitrel_dem_scan_chains.txt $(SPARE_FAULT_DIR)/scan
 
 # Time each model of release 1.3 against the flat timing of its layout, one mode and corner a session, four at once
 CHECK_MODELS2_DIR := $(ECO2_OUT)/check_models

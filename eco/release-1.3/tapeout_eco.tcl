@@ -34,7 +34,7 @@ proc um {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Remember every cell, its place and its placement status, and every net's wiring
+# Remember every cell, its place and its placement status
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set before {}
 set fills {}
@@ -47,20 +47,9 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] $master [$inst getPlacementStatus]]
 }
 puts "eco_tapeout: [dict size $before] cells and [llength $fills] fill cells in release 1.2"
-
-# A net's wiring, summed up so that any rerouting shows
-proc wire_signature {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return none
-    }
-    return [list [$wire getLength] [$wire length] [$wire count]]
-}
-
-set signatures {}
+set start_nets {}
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set signatures [$net getName] [wire_signature $net]
+    dict set start_nets [$net getName] 1
 }
 
 # Take the fill out, so that the new cells find free sites
@@ -524,7 +513,7 @@ foreach inst $new_cells {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
             dict set touched [$net getName] $net
-            dict set classes [$net getName] [expr {[dict exists $signatures [$net getName]] ? "moved_load" : "new"}]
+            dict set classes [$net getName] [expr {[dict exists $start_nets [$net getName]] ? "moved_load" : "new"}]
         }
     }
 }
@@ -563,7 +552,12 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco_tapeout: [dict size $touched] nets to reroute"
+set out [open $stage_dir/released_nets.txt w]
+dict for {name class} $classes {
+    puts $out "[plain_name $name] $class"
+}
+close $out
+puts "eco_tapeout: [dict size $touched] nets released for rerouting, listed in $stage_dir/released_nets.txt"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
 # Route in detail and repair antennas
@@ -590,60 +584,6 @@ if {[llength $open_nets]} {
 }
 puts "eco_tapeout: every connected net is routed"
 write_db $stage_dir/routed.odb
-
-# List every net whose wiring changed, by class
-# The router may move wires of nets that were not released, so every net is compared with its start.
-proc net_class {net} {
-    set clock 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [regexp {__(clk|s?dlclkp)} [[$inst getMaster] getName]]} {
-            set clock 1
-        }
-    }
-    set name [plain_name [$net getName]]
-    if {$clock || [string match *clk* $name]} {
-        return clock
-    }
-    if {[string match *rst* $name] || [string match *reset* $name]} {
-        return reset
-    }
-    if {[string match *scan_en* $name]} {
-        return scan_enable
-    }
-    return data
-}
-
-set rerouted {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [wire_signature $net]} continue
-    if {[dict exists $classes $name]} {
-        set class [dict get $classes $name]
-    } elseif {![dict exists $signatures $name]} {
-        set class new
-    } else {
-        set class unreleased
-    }
-    dict set rerouted $name [list $class [net_class $net]]
-}
-set out [open $stage_dir/rerouted_nets.txt w]
-set counts {}
-dict for {name entry} $rerouted {
-    puts $out "[plain_name $name] [join $entry " "]"
-    dict incr counts [join $entry /]
-}
-close $out
-dict for {class count} $counts {
-    puts "eco_tapeout: rerouted $class $count"
-}
-dict for {name entry} $rerouted {
-    if {[lindex $entry 1] ne "data"} {
-        puts "eco_tapeout: rerouted [lindex $entry 1] net [plain_name $name] ([lindex $entry 0])"
-    }
-}
-puts "eco_tapeout: [dict size $rerouted] nets rerouted, listed in $stage_dir/rerouted_nets.txt"
 
 # Fill the empty sites, keeping the release's fill cell wherever the same cell fills the same site again
 filler_placement -prefix ECO2_FILL_ $fill_masters

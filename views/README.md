@@ -1,8 +1,8 @@
 # Hand-off views
 
-This folder holds the hand-off views of release 1.2 of `vitrel_dem` that chip integration reads from the repository. Every file here is generated, so do not edit one by hand. `make eco-handoff` builds the views in `build/eco/handoff/`, and `make eco-views-update` copies the ones below into this folder. The rebuilt check of `signoff/vitrel_dem-eco.toml` compares each of them with a fresh build.
+This folder holds the hand-off views of release 1.3 of `vitrel_dem` that chip integration reads from the repository. Every file here is generated, so do not edit one by hand. `make eco2-handoff` builds the views in `build/eco2/handoff/`, and `make eco2-views-update` copies the ones below into this folder. The rebuilt check of `signoff/vitrel_dem-eco2.toml` compares each of them with a fresh build.
 
-The copies here were written from run r14 (release 1.1's layout of run r13 with the functional ECO of the short-burst rule), copied from that run's hand-off folder as `make eco-views-update` copies them. The README's release section gives that layout's sign-off verdict, and `signoff/pending` lists whatever is still open. The views of release 1.1 (run r13) are kept in `release-1.1/`, where the base's rebuilt check compares them with `make handoff`'s.
+The copies here were written from run r17 (release 1.2's layout with the tape-out ECO: a buffer beside each switching SRAM input and 55 groups of spare cells), copied from that run's hand-off folder as `make eco2-views-update` copies them. The README's release section gives that layout's sign-off verdict, and `signoff/pending` lists whatever is still open. The views of release 1.2 (run r14) are kept in `release-1.2/`, where its configuration's rebuilt check compares them with `make eco-handoff`'s, and those of release 1.1 (run r13) in `release-1.1/`.
 
 | File | Contents |
 |---|---|
@@ -12,17 +12,17 @@ The copies here were written from run r14 (release 1.1's layout of run r13 with 
 | `vitrel_dem_func.sdc`, `vitrel_dem_shift.sdc` | the constraints of each mode, self-contained |
 | `vitrel_dem_scan_chains.txt` | the eight scan chains of the final netlist |
 
-The GDS, the scan-inserted netlist and the SPEF of each corner are too large to keep here. They are in `build/eco/handoff/` after `make eco-handoff`.
+The GDS, the scan-inserted netlist and the SPEF of each corner are too large to keep here. They are in `build/eco2/handoff/` after `make eco2-handoff`.
 
 ## Timing models
 
 Each model is written by its own OpenROAD session with only its corner loaded, from the extracted parasitics of that corner. A session with several corners gives the fast model the slow corner's clock-to-output, which would hide hold misses at the chip level. The models are written without the SDC's input driving cells, so no input arc includes a driver delay. The chip level supplies its own drivers.
 
-The functional models of release 1.2 carry arcs from clk_core to the TS ports. The writer relates an arc only to a clock defined on a port, and the TS registers are clocked by clk_ts inside the block, so each functional model is written a second time in the same session with `constraints/vitrel_dem_models_func.sdc` read on top of the hand-off constraints, and only the pins of TS_CLK, TS_DATA, TS_VALID and TS_SYNC are taken from that second model. Every other arc is the one that the hand-off constraints give. TS_CLK has a rising_edge arc, with a delay for its rise and one for its fall. TS_DATA, TS_VALID and TS_SYNC have falling_edge arcs, which count from the clk_core falling edge half a period before the rising edge that launches them, because the writer can relate a falling-edge register only to a falling clock edge. Each arc has one table, which a timer uses for both setup and hold. The arcs can't say which clk_core edges launch the data, so the chip level adds the forwarded clock and two multicycle paths, as the integration notes give them in the section "Transport stream". The models of release 1.1 have no such arcs: their TS_CLK arcs are related to TS_CLK itself, which OpenSTA ignores with a warning (Warning 1212).
+The functional models of release 1.2 and 1.3 carry arcs from clk_core to the TS ports. The writer relates an arc only to a clock defined on a port, and the TS registers are clocked by clk_ts inside the block, so each functional model is written a second time in the same session with `constraints/vitrel_dem_models_func.sdc` read on top of the hand-off constraints, and only the pins of TS_CLK, TS_DATA, TS_VALID and TS_SYNC are taken from that second model. Every other arc is the one that the hand-off constraints give. TS_CLK has a rising_edge arc, with a delay for its rise and one for its fall. TS_DATA, TS_VALID and TS_SYNC have falling_edge arcs, which count from the clk_core falling edge half a period before the rising edge that launches them, because the writer can relate a falling-edge register only to a falling clock edge. Each arc has one table, which a timer uses for both setup and hold. The arcs can't say which clk_core edges launch the data, so the chip level adds the forwarded clock and two multicycle paths, as the integration notes give them in the section "Transport stream". The models of release 1.1 have no such arcs: their TS_CLK arcs are related to TS_CLK itself, which OpenSTA ignores with a warning (Warning 1212).
 
 In shift mode TS_CLK is clk_scan passed through the TS root mux, so each clk_scan edge moves it one way only. The shift models of release 1.2 give it one combinational arc from clk_scan, rise to rise and fall to fall, through which the chip's timer carries clk_scan onto TS_CLK. They are written the same way as the functional ones, with `constraints/vitrel_dem_models_shift.sdc`, which deletes clk_scan so that the writer times TS_CLK as a path from the clk_scan pin, and only the TS_CLK pin is taken from the second model. The shift models of release 1.1 relate TS_CLK to each clk_scan edge instead, and the writer gives each of those arcs a delay for both transitions. For the transition that an edge doesn't cause it writes a value that it never computed, so the falling_edge arc lets TS_CLK rise 20 ns before the falling edge, at the rising edge itself.
 
-`make check-models` holds every model to flat timing. For each mode and corner, a fresh OpenSTA session times the model in a wrapper, and another times the routed netlist with the parasitics of that corner, both with one corner loaded and the same constraints: in func mode those that the integration notes give for the ADC, stream-memory, TS and ring ports, with the scan ports held as the notes state, and in shift mode every port against clk_scan. Neither side has derates, because the models are written without them, and the stream-memory, ring and shift budgets count from the mean clock arrival that the flat side measures. The check compares the worst setup and hold slack of each port group, and it fails where flat timing times a port that the model has no arc for, or where the two differ by more than 2% of the group's clock period. It writes its table to `build/eco/check_models/check_models.rpt`. `tests/faults/dropped_ts_arc.sh` shows it failing on a model without its TS_SYNC arc. On release 1.1's layout the release 1.2 models pass every row, and the release 1.1 shift models fail on TS_CLK's hold, which they read 1.2 to 3.4 ns worse than flat timing. On run r14's layout its own models pass every row (`runs/r14_timing_models.rst`).
+`make check-models` holds every model to flat timing. For each mode and corner, a fresh OpenSTA session times the model in a wrapper, and another times the routed netlist with the parasitics of that corner, both with one corner loaded and the same constraints: in func mode those that the integration notes give for the ADC, stream-memory, TS and ring ports, with the scan ports held as the notes state, and in shift mode every port against clk_scan. Neither side has derates, because the models are written without them, and the stream-memory, ring and shift budgets count from the mean clock arrival that the flat side measures. The check compares the worst setup and hold slack of each port group, and it fails where flat timing times a port that the model has no arc for, or where the two differ by more than 2% of the group's clock period. It writes its table to `build/eco2/check_models/check_models.rpt` (`make check-models-eco2`), and `make check-models` does the same for release 1.2's models in `build/eco/check_models/`. `tests/faults/dropped_ts_arc.sh` shows it failing on a model without its TS_SYNC arc. On release 1.1's layout the release 1.2 models pass every row, and the release 1.1 shift models fail on TS_CLK's hold, which they read 1.2 to 3.4 ns worse than flat timing. On run r14's layout its own models pass every row (`runs/r14_timing_models.rst`).
 
 ## Constraints
 
@@ -30,4 +30,4 @@ The SDC files are written by OpenROAD's write_sdc after the mode's constraints i
 
 ## Scan chains
 
-The chain definition is traced through the final netlist from each scan_in port to its scan_out port, so hold buffers inserted after stitching are passed over. The format is described in the scan section of the specification. The definition of run r14 lists 8,398 flops. It keeps the order written at placement, apart from the register that the ECO added (u_ring_interface.frame_departing_reg), which stands ahead of the last flop of the ring chain (116 flops).
+The chain definition is traced through the final netlist from each scan_in port to its scan_out port, so hold buffers inserted after stitching are passed over. The format is described in the scan section of the specification. The definition of run r17 lists 8,398 flops, the same chains as release 1.2's. It keeps the order written at placement, apart from the register that release 1.2's ECO added (u_ring_interface.frame_departing_reg), which stands ahead of the last flop of the ring chain (116 flops). The 55 spare flops are on no chain.
