@@ -46,5 +46,5 @@ unit-tests:
 # Run the sign-off of the RTL and bench beside the flow, which uses four threads
 ci:
 	$(MAKE) model-selftest reset-x unit-tests
-	$(MAKE) reset-x-eco reset-x-eco2
+	$(MAKE) reset-x-eco reset-x-eco2 rerouted-nets-fault
 	$(MAKE) -j 4 --output-sync=target check-function check-function-eco check-function-eco2 flow-ci check-early check-scan check-power-sources

@@ -1739,8 +1739,13 @@ the tables' last column. The target is held by the SRAM views that release
 input, because OpenSTA takes set_max_transition on clocks, ports and the
 design only.
 
-The buffer adds its own delay to every path into an SRAM, about 0.3 ns at ss,
-and the same delay helps the SRAM input hold at ff.
+The buffer adds its own delay to every path into an SRAM, and the same delay
+helps the SRAM input hold at ff. In run r17 the worst setup slack into an
+SRAM fell from 7.883 to 7.682 ns at ss, the SRAM input hold at ff rose from
++0.190 to +0.255 ns, and the worst buffered input reached 0.099 ns at ss,
+0.058 ns at tt and 0.042 ns at ff, at the buffer that stands farthest from
+its pin (54.5 um). These figures rest on the typical-only SRAM views and are
+estimates.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1804,7 +1809,7 @@ time the one that covers the most registers not yet covered, and then the
 sites farthest from the chosen ones until there are 45. A site covers a
 register within 170 um in the rows and within 410 um in a channel. The 30 and
 40 um below the limits leave room for the group's own spread and for
-legalization. A group stands in three rows of three cells, about 16 um wide
+legalization. A group starts in three rows of three cells, about 16 um wide
 and 8 um high, and its site keeps that footprint clear of the halos and the
 channel blockages and needs at least 164 um2 of free row area, twice the
 group's 82 um2, in the 30 x 20 um around it.

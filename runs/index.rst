@@ -195,6 +195,24 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
      - 0
      - clean (sign-off drc and lvs pass); SIGNOFF PASS, 32 passed
      - 561,875
+   * - r16 reset-edge ring runs on release 1.2's patched RTL
+     - 2659e01 with ``eco/release-1.3/02_bench_reset_edges.patch``
+     - bench, coverage and mutants of the patched copy (105 cases, all met); no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r17 release 1.3 candidate, SRAM input buffers and spare cells as a tape-out ECO on release 1.2's layout
+     - 1749879
+     - every stage to release 1.2's final database from an empty build folder, the tape-out ECO (779 cells added, 2,230 nets rerouted), GDS, views, whole sign-off with --record, project checks (r17a: the same layout, signed off from a copy of its folder)
+     - +0.226 (sign-off, ss)
+     - 0
+     - +0.057 (sign-off, ff, both modes)
+     - 0
+     - clean (sign-off drc and lvs pass); see the record for the verdict
+     - 570,098
 
 Records
 -------
@@ -217,6 +235,8 @@ Records
    r14_functional_eco
    r14_timing_models
    r15_release
+   r16_reset_edges
+   r17_tapeout_eco
    own_checks_fail
    hold_closure_check
    mutants

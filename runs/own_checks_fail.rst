@@ -488,3 +488,20 @@ holds no placed database. The clock report was run in func mode at
 ss_100C_1v60 only. The hold share check still passes a list whose names are
 unknown to the database, and the reset X check still leaves registers deeper
 than one stage to the simulation.
+
+Rerouted-net comparison
+-----------------------
+
+``eco/release-1.3/rerouted_nets.py`` compares the routing of every net of
+two DEF files as merged wire pieces, vias and patches, and fails on a line
+that it cannot read. ``tests/faults/rerouted_nets.sh`` runs it on the small
+DEF files in ``tests/cases/rerouted_nets/``, one net of one wire and a via,
+and printed::
+
+    rerouted_nets_fault: ok   same: exit 0, rerouted_nets: 0 nets with new routing, 0 nets removed, ...
+    rerouted_nets_fault: ok   moved: exit 0, rerouted_nets: 1 nets with new routing, 0 nets removed, ...
+    rerouted_nets_fault: ok   diagonal: exit 1, rerouted_nets: FAIL diagonal wire in net n1 of .../diagonal.def
+
+A file without a COMPONENTS section (``/dev/null``) also failed, with
+``rerouted_nets: FAIL no COMPONENTS section in /dev/null``. The script is in
+``make ci`` as ``make rerouted-nets-fault``.

@@ -27,3 +27,17 @@ vitrel_dem-eco,setup_slack_ns,0.242068
 vitrel_dem-eco,synth_cells,40635
 vitrel_dem-eco,timed_endpoints,41924
 vitrel_dem-eco,wire_length_um,2.05232e+06
+vitrel_dem-eco2,bench_ts_mbps,52.171
+vitrel_dem-eco2,cell_area_um2,570098
+vitrel_dem-eco2,core_area_um2,4.06193e+06
+vitrel_dem-eco2,die_area_um2,4.14786e+06
+vitrel_dem-eco2,excepted_endpoints,222
+vitrel_dem-eco2,exceptions,14
+vitrel_dem-eco2,hold_slack_ns,0.056752
+vitrel_dem-eco2,max_delays_ns,12
+vitrel_dem-eco2,period_ns,12
+vitrel_dem-eco2,power_mw,87.5894
+vitrel_dem-eco2,setup_slack_ns,0.225767
+vitrel_dem-eco2,synth_cells,40635
+vitrel_dem-eco2,timed_endpoints,41924
+vitrel_dem-eco2,wire_length_um,2.0595e+06

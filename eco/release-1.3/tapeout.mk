@@ -14,7 +14,7 @@ ECO2_SRAM_VIEWS := $(foreach master,$(SRAM_MASTERS),$(ECO2_VIEWS)/$(master).lib)
 SRAM_INPUT_SLEW := 0.10
 
 .PHONY: eco2-source eco2-tapeout eco2-handoff eco2-views-update check-routed-eco2 check-scan-routed-eco2 reset-x-eco2 \
-    check-models-eco2 check-spares check-spares-fault check-function-eco2 sram-report
+    check-models-eco2 check-spares check-spares-fault rerouted-nets-fault check-function-eco2 sram-report
 
 eco2-source: $(ECO2_DESIGN)
 eco2-tapeout: $(ECO2_FINAL_GDS)
@@ -132,6 +132,10 @@ check-spares: $(ECO2_FINAL_GDS)
 	    SPARE_MAX_CHANNEL_DISTANCE=$(SPARE_MAX_CHANNEL_DISTANCE) SPARE_MIN_GROUPS=$(SPARE_MIN_GROUPS) \
 	    timeout 1800 $(OPENROAD) -exit -no_init -no_splash scripts/check_spares.tcl 2>&1 | \
 	    grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components\|LEFPARS"; exit $${PIPESTATUS[0]}
+
+# The rerouted-net comparison on small DEF files, which must find nothing, one net, and a fault
+rerouted-nets-fault:
+	bash tests/faults/rerouted_nets.sh
 
 # The spare rules of the scan, clock, hold-closure and spare cell checks on good and bad copies of release 1.1's layout
 SPARE_FAULT_DIR := $(FLOW_OUT)/spare_faults

@@ -9,55 +9,60 @@ transport stream on a forwarded byte clock. It is built in sky130 with the
 sky130hd cells and six OpenRAM SRAM macros, about 40,700 standard cells, as
 one flat level named `vitrel_dem` with clk_core at 83.33 MHz.
 
-![Routed layout, run r14](runs/routed.png)
+![Routed layout, run r17](runs/routed.png)
 
-Release 1.2 is release 1.1's layout (run r13) with one functional ECO on the
-register ring, the short-burst rule of the interface specification (design
-review R26), and hand-off timing models that carry arcs for the TS ports
-(design review R30). Run r14 is its candidate: the patched RTL was
-synthesised, the changed cones of 26 ring registers and one clock gate and
-one added register were copied into release 1.1's routed database (50 cells
-added, 44 removed, none moved or resized), and the touched nets were routed
-again.
-Release 1.2 is signed off: its release run r15, from an empty build folder
-in a fresh clone, rebuilt the base and the ECO and ended `SIGNOFF PASS
-vitrel_dem-eco: 32 passed` with every project check passing (see
-"Release"). It is tagged `v1.2`.
+Release 1.3 is release 1.2's layout with one all-layer tape-out ECO: a buf_6
+beside each of the 284 switching SRAM inputs, which holds their slew to
+0.10 ns (design review R31), and 55 groups of spare cells spread over the
+rows, so that a later logic fix can be made in the metal layers alone
+(R32). Its bench adds directed runs at the edges of the ring and core resets
+(run r16), all of which release 1.2's RTL meets, so the RTL is release 1.2's.
+Run r17 is its candidate: its recorded sign-off ended `SIGNOFF PASS
+vitrel_dem-eco2` with every project check passing (see "Release"). Release
+1.3 is not yet signed off, because its release run, an uninterrupted `make
+signoff SIGNOFF_ARGS=--release` from an empty build folder in a fresh clone,
+has not been made.
+
+Release 1.2 (tag `v1.2`, release run r15) is the signed-off release: release
+1.1's layout (run r13) with one functional ECO on the register ring, the
+short-burst rule of the interface specification (design review R26), and
+hand-off timing models that carry arcs for the TS ports (design review R30).
 
 ## Targets and measured results
 
-Figures marked r15 are from the routed, extracted layout of release run r15
-(release 1.1's layout of run r13 with the functional ECO, the same layout as
-run r14's), read from its whole sign-off and the project's scripts in one
-`make signoff`; where a figure moved from release 1.1,
-release 1.1's follows in parentheses. SRAM timing rests on their
-typical-only Liberty views, so every slack that includes a macro path is an
-estimate.
+Figures marked r17 are from the routed, extracted layout of run r17, release
+1.3's candidate (release 1.2's layout with the tape-out ECO), read from its
+recorded whole sign-off and the project's scripts in one `make signoff
+SIGNOFF_ARGS=--record`. Where a figure moved from release 1.2's release run
+r15, r15's follows in parentheses. SRAM timing rests on their typical-only
+Liberty views, so every slack that includes a macro path is an estimate.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| TS payload rate, TC8PSK, all slots one stream | 52.0 Mb/s or more | 52.171 Mb/s (`FIGURE ts_mbps`) | sign-off bench check, r15 |
-| Standard cells | 37,000 planned, 74,000 ceiling | 40,635 after synthesis of the patched RTL (40,726), 8,398 registers (8,397) | sign-off size check, r15 |
-| Starting utilization | 44% | 43.97% in the frozen core of 2,468.36 x 1,645.60 um | project floorplan check, r13 (the ECO keeps r13's placement) |
-| Die area at RTL freeze | 4,100,000 to 4,148,000 um2 | 4,147,858 um2 | sign-off goals check, r15 |
-| Setup, all modes and corners | met | +0.242 ns (func, ss); +3.475 ns in shift at ss | sign-off slack check, r15 |
-| Hold at ss, tt, ff, both modes | met | func +0.258 (+0.268) / +0.138 / +0.057 ns, shift +0.308 / +0.138 / +0.057 ns; SRAM inputs +0.190 ns at ff in r13 | sign-off slack check, r15; `doc/hold_closure.rst`, r13 |
-| clk_core insertion, every corner | 3.5 ns or less | 2.675 to 3.301 ns at ss, 1.507 to 1.867 tt, 1.023 to 1.259 ff | project clock script, r15 |
-| clk_core skew | 0.7 ns or less | 0.626 ns at ss, 0.360 tt, 0.236 ff, both modes | project clock script, r15 |
-| Other clocks' skew | 0.5 ns or less | adc 0.175, ring 0.078 (0.077), ts 0.254 ns at worst | project clock script, r15 |
-| Tree means in shift mode | within 0.3 ns of the core tree | adc +0.113, ring +0.000, ts +0.154 ns at ss | project clock script, r15 |
-| Port registers in shift mode | within 1.2 ns of the clk_scan mean | 0.249 ns | sign-off clocks check, r15 |
-| Clock pin slew at tt | 150 ps | 138.5 ps | sign-off clocks check, r15 |
-| Slew and load | Liberty's and the SDC's limits | 0 pins over at every corner in both modes | sign-off electrical check, r15 |
-| Hold buffers | under 8% of standard-cell area | 138 buffers, 0.25% | project hold-buffer script, r15 |
-| Static IR drop | 3% per rail | 0.44% (7.9 mV), each SRAM at 3 mW; an estimate, since the SRAM power rests on that figure | sign-off ir check, r15 |
-| Power, workload run | | 87.5 mW at tt (40.0 mW of it the SRAMs at their stated figure) | sign-off power check, r15 |
-| Scan shift through all eight chains | exact length, no loss | 8 chains, 8,398 flops (8,397), every chain its exact length on the routed netlist | project scan shift check, r15 |
-| No control output unknown after reset | none | none (Icarus, four-state, 251 checks of the patched RTL) | project reset X check, r15 |
-| RTL coverage by the bench | 90% of lines and branches | 99.2% of lines, 98.6% of branches | sign-off coverage check, r15 |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 (90%), 17 of 20 (85%) | sign-off mutants check, r15 |
-| Timing models against flat timing | within 2% of each port group's clock period | 45 of 45 port groups, modes and corners, at most 28 ps apart | project model check, r15 |
-| Size of the ECO (own goals, set from the patch) | at most 87 cells added, 98 removed, none resized or moved, 2,000 nets rerouted | 50 added, 44 removed, 0 resized, 0 moved, 199 nets | sign-off frozen and goals checks, r15 |
+| TS payload rate, TC8PSK, all slots one stream | 52.0 Mb/s or more | 52.171 Mb/s (`FIGURE ts_mbps`) | sign-off bench check, r17 |
+| Standard cells | 37,000 planned, 74,000 ceiling | 40,635 after synthesis of the patched RTL, 8,398 registers | sign-off size check, r17 |
+| Starting utilization | 44% | 43.97% in the frozen core of 2,468.36 x 1,645.60 um | project floorplan check, r17 (both ECOs keep r13's placement) |
+| Die area at RTL freeze | 4,100,000 to 4,148,000 um2 | 4,147,858 um2 | sign-off goals check, r17 |
+| Setup, all modes and corners | met | +0.226 ns (+0.242) in func at ss; +3.486 ns (+3.475) in shift at ss | sign-off slack check, r17 |
+| Hold at ss, tt, ff, both modes | met | func +0.257 (+0.258) / +0.138 / +0.057 ns, shift +0.311 (+0.308) / +0.138 / +0.057 ns; SRAM inputs +0.255 ns (+0.190) at ff | sign-off slack check and SRAM report, r17 |
+| clk_core insertion, every corner | 3.5 ns or less | 2.675 to 3.319 ns (3.301) at ss, 1.508 to 1.878 (1.507 to 1.867) tt, 1.024 to 1.266 (1.023 to 1.259) ff | project clock script, r17 |
+| clk_core skew | 0.7 ns or less | 0.644 ns (0.626) at ss, 0.369 (0.360) tt, 0.242 (0.236) ff, both modes | project clock script, r17 |
+| Other clocks' skew | 0.5 ns or less | adc 0.176 (0.175), ring 0.078, ts 0.254 ns at worst | project clock script, r17 |
+| Tree means in shift mode | within 0.3 ns of the core tree | adc +0.110 (+0.113), ring -0.002 (+0.000), ts +0.151 (+0.154) ns at ss | project clock script, r17 |
+| Port registers in shift mode | within 1.2 ns of the clk_scan mean | 0.267 ns (0.249) | sign-off clocks check, r17 |
+| Clock pin slew at tt | 150 ps | 137.4 ps (138.5) | sign-off clocks check, r17 |
+| Slew and load | Liberty's and the SDC's limits | 0 pins over at every corner in both modes | sign-off electrical check, r17 |
+| Buffered SRAM inputs (addr0, addr1, din0, csb0, csb1) | 0.10 ns at every corner (the specification's target) | 0.099 ns (0.734) at ss, 0.058 (0.453) tt, 0.042 (0.310) ff | sign-off electrical check and SRAM report, r17 |
+| Hold buffers | under 8% of standard-cell area | 138 buffers, 0.24% (0.25%) | project hold-buffer script, r17 |
+| Static IR drop | 3% per rail | 0.44% (7.9 mV), each SRAM at 3 mW; an estimate, since the SRAM power rests on that figure | sign-off ir check, r17 |
+| Power, workload run | | 87.6 mW (87.5) at tt, 40.0 mW of it the SRAMs at their stated figure | sign-off power check, r17 |
+| Scan shift through all eight chains | exact length, no loss | 8 chains, 8,398 flops, every chain its exact length on the routed netlist; 55 spare flops left out by name | project scan shift check, r17 |
+| No control output unknown after reset | none | none (Icarus, four-state, 251 checks of the patched RTL) | project reset X check, r17 |
+| RTL coverage by the bench | 90% of lines and branches | 99.2% of lines, 98.6% of branches | sign-off coverage check, r17 |
+| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 (90%), 17 of 20 (85%) | sign-off mutants check, r17 |
+| Timing models against flat timing | within 2% of each port group's clock period | 45 of 45 port groups, modes and corners, at most 28 ps apart | project model check, r17 |
+| Spare cells (the specification's plan) | at least 45 groups; every register within 200 um of each kind in the rows, 450 um in the macro channels | 55 groups of 9 cells; 192.2 um in the rows, 406.2 um in the channels | project spare check, r17 |
+| Size of the tape-out ECO (own goals, set from the plan) | at most 924 cells added, none removed, resized or moved, 8,000 nets rerouted | 779 added, 0 removed, 0 resized, 0 moved, 2,230 nets | sign-off frozen and goals checks, r17 |
 
 ## Building
 
@@ -69,7 +74,7 @@ run, since the flow writes several gigabytes there.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, reset X checks of release 1.1's and of the patched RTL, unit testbenches, sign-off of lock, design and bench of release 1.1 and of lock, design, bench, coverage and mutants of release 1.2, the flow through global placement, the floorplan check, the early sign-off of the placed database, the scan shift check and the power feed points |
+| `make ci` | the test command: model self-test, reset X checks of release 1.1's, 1.2's and 1.3's RTL, unit testbenches, the rerouted-net comparison on its small cases, sign-off of lock, design and bench of release 1.1 and of lock, design, bench, coverage and mutants of releases 1.2 and 1.3, the flow through global placement, the floorplan check, the early sign-off of the placed database, the scan shift check and the power feed points |
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | flow stages of the base (release 1.1's layout), each saved under `build/vitrel_dem/<stage>/` and redone only when its inputs' content changes |
 | `make eco` | the electrical ECO stage on the routed database, from extracted wires in func mode: tie splits, delay cells on early clk_core leaves (before any edit that creates a clock net), clock leaf splits, driver upsizing, a buffer half way along long nets and beside SRAM outputs over their load, last hold misses; it starts again from the routed database, at most three times, when detailed routing stops on a pin without an access point |
 | `make eco-shift` | the shift-mode ECO after it, one corner a session: delay cells off the ts tree's clk_scan input and onto TS_CLK alone, for the tree means in shift mode and TS_CLK's shift hold |
@@ -78,26 +83,39 @@ run, since the flow writes several gigabytes there.
 | `make eco-source` | copies `rtl/`, `tb/` and `design.json` to `build/eco/src/` and applies the patches in `eco/` in name order |
 | `make eco-synth`, `make eco-patch` | synthesis of the patched RTL with the release's script, and the patch of the changed cones (`eco/cone_diff.py`) |
 | `make eco-func` | the functional ECO on release 1.1's final database (`eco/func_eco.tcl`): cones copied in, dead cells removed, new cells legalized among locked start cells, their endpoints timed, the touched nets rerouted, antennas repaired, fill, extraction and GDS in `build/eco/final/` |
-| `make eco-handoff`, `make eco-views-update` | release 1.2's hand-off views in `build/eco/handoff/`, with the TS arcs of the model constraint sets, and their copy in `views/` |
-| `make signoff` | everything above from a clean checkout, then the ECO's whole sign-off (`signoff run signoff/vitrel_dem-eco.toml`, both modes, every corner) and the project's own checks on the ECO'd layout; it fails if any of them fails |
-| `make check-models`, `make check-models-fault` | each of release 1.2's timing models against the flat timing of its layout, one mode and corner a session; and the same check on a copy without the TS_SYNC arc, which must fail |
+| `make eco-handoff`, `make eco-views-update` | release 1.2's hand-off views in `build/eco/handoff/`, with the TS arcs of the model constraint sets, and their copy in `views/release-1.2/` |
+| `make signoff-eco` | release 1.2's whole sign-off (`signoff/vitrel_dem-eco.toml`) and the project's checks on its layout, with its views |
+| `make eco2-source` | copies `rtl/`, `tb/` and `design.json` to `build/eco2/src/` and applies release 1.2's patches and then those in `eco/release-1.3/`, in name order |
+| `make eco2-tapeout` | release 1.3's tape-out ECO on release 1.2's final database (`eco/release-1.3/tapeout_eco.tcl`): SRAM input buffers, spare groups, legalization among locked start cells, slew repair of the buffers' nets, incremental routing, antennas, fill, extraction and GDS in `build/eco2/final/`, then the comparison of every net's routing with the start (`eco/release-1.3/rerouted_nets.py`) |
+| `make eco2-handoff`, `make eco2-views-update` | release 1.3's hand-off views in `build/eco2/handoff/` and their copy in `views/` |
+| `make signoff` | everything above that release 1.3 needs, from a clean checkout (the base, release 1.2's ECO, release 1.3's ECO and views, but not release 1.2's views), then release 1.3's whole sign-off (`signoff run signoff/vitrel_dem-eco2.toml`, both modes, every corner) and the project's checks on its layout; it fails if any of them fails |
+| `make sram-report` | the slew of every SRAM input and the setup and hold into the SRAMs of a final layout (`SRAM_REPORT_FINAL`), each mode and corner |
+| `make check-models`, `make check-models-eco2`, `make check-models-fault` | each of release 1.2's or 1.3's timing models against the flat timing of its layout, one mode and corner a session; and the same check on a copy without the TS_SYNC arc, which must fail |
+| `make check-spares`, `make check-spares-fault` | holds release 1.3's spare groups to the plan (reach of every register, count, ties, open outputs); and the spare rules of the scan shift check, the clock script, the hold-closure session and the spare check on good and bad copies of release 1.1's layout |
 | `make hold-closure RUN_LABEL=rNN HOLD_DOC=doc/hold_closure.rst` | the hold-closure report by class of path, from a final layout |
 | `make unit-tests` | the unit testbenches in `tests/units/` |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan targets, starting utilization among them |
-| `make check-routed`, `make check-routed-eco` | clock insertion and skew of every tree at ss, tt and ff in both modes, from the extracted parasitics, and the hold-buffer share, on release 1.1's or release 1.2's layout |
-| `make check-scan`, `make check-scan-routed`, `make check-scan-routed-eco` | shift patterns through all eight chains of the placed netlist or of either routed netlist |
+| `make check-routed`, `make check-routed-eco`, `make check-routed-eco2` | clock insertion and skew of every tree at ss, tt and ff in both modes, from the extracted parasitics, and the hold-buffer share, on release 1.1's, 1.2's or 1.3's layout |
+| `make check-scan`, `make check-scan-routed`, `make check-scan-routed-eco`, `make check-scan-routed-eco2` | shift patterns through all eight chains of the placed netlist or of a routed netlist |
 | `make model-selftest` | runs the Python reference model end to end |
-| `make reset-x`, `make reset-x-eco` | four-state Icarus run of release 1.1's or the patched RTL: no control output unknown after reset |
+| `make reset-x`, `make reset-x-eco`, `make reset-x-eco2` | four-state Icarus run of release 1.1's RTL or of a release's patched copy: no control output unknown after reset |
 | `make power-sources` | copies the grid's feed points into `flow/power_sources.toml`, which sign-off reads |
 
-A full `make signoff` from an empty build folder builds the base and then the
-ECO, with 8 threads for placement and 12 for the later stages, and needs
-about 8 GB of memory. In release run r15, on a machine of 15 cores, it took
-4 h 39 min: the base 2 h 50 min (detailed routing 67 min, the electrical ECO
-55 min), the functional ECO 17 min, the views 11 min, the whole sign-off with
-12 jobs 65 min and the project's checks 13 min (`runs/r15_release.rst`).
+A full `make signoff` from an empty build folder builds the base, release
+1.2's ECO and release 1.3's ECO, with 8 threads for placement and 12 for the
+later stages, and needs about 8 GB of memory. In run r17, on a machine of 15
+cores, the build folder reached release 1.2's final database from empty in
+1 h 35 min; the tape-out ECO then took 12 min, its views 5 min, the whole
+recorded sign-off with 12 jobs 58 min and the project's checks 7 min, part of
+the time beside other runs (`runs/r17_tapeout_eco.rst`). The plan gives the
+tape-out ECO 20 minutes, with one detailed routing pass and its antenna
+rounds, so a release run of release 1.3 should take about 3 hours. Release
+1.2's release run r15 took 4 h 39 min on an earlier machine of the same
+size (`runs/r15_release.rst`).
 
-CI runs `.ci/run`, which checks the tools and calls `make ci`.
+CI runs `.ci/run`, which checks the tools, installs numpy in a virtual
+environment in `build/venv` (a distribution's Python may refuse pip), and
+calls `make ci`.
 
 ## Layout of the repository
 
@@ -105,55 +123,67 @@ CI runs `.ci/run`, which checks the tools and calls `make ci`.
 |---|---|
 | `rtl/` | SystemVerilog of release 1.1, one module a file; `vitrel_dem.sv` is the top |
 | `tb/` | the self-checking top-level testbench of release 1.1 and its transmitter |
-| `eco/` | release 1.2's functional ECO: the RTL and bench patches, the cone comparison, the ECO script and its make fragment |
+| `eco/` | release 1.2's functional ECO: the RTL and bench patches, the cone comparison, the ECO script and its make fragment; in `eco/release-1.3/` release 1.3's bench patch, tape-out ECO, rerouted-net comparison, SRAM report and make fragment |
 | `model/` | the Python reference model and the measurements quoted in the specification |
 | `constraints/` | SDC for the modes `func` and `shift`, and the constraint sets that only the timing models' sessions read |
 | `flow/` | Yosys and OpenROAD Tcl, one script a stage, and the make fragments |
-| `scripts/` | the project's own checks (floorplan, clock report, hold share, scan shift, hold closure, timing models) |
-| `signoff/` | the sign-off configurations of the base and the ECO, the locked limits and the pending list |
-| `views/` | release 1.2's hand-off LEF, Liberty, SDC and scan chain definition, generated by `make eco-views-update`; release 1.1's in `views/release-1.1/` |
+| `scripts/` | the project's own checks (floorplan, clock report, hold share, scan shift, hold closure, timing models, spare cells) |
+| `signoff/` | the sign-off configurations of the base and the two ECOs, the locked limits and the pending list |
+| `views/` | release 1.3's hand-off LEF, Liberty, SDC and scan chain definition, generated by `make eco2-views-update`; release 1.2's in `views/release-1.2/` and release 1.1's in `views/release-1.1/` |
 | `doc/` | the specification, interface, integration notes, hold-closure report and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | the reset X check, the unit testbenches and the model check's fault |
+| `tests/` | the reset X check, the unit testbenches, and the faults that the model check and the spare rules must fail on |
 
 ## Sign-off
 
-`signoff run signoff/vitrel_dem-eco.toml` is the sign-off of release 1.2,
-and only its `SIGNOFF PASS` signs the design off. It includes the same
-locked limits as `signoff/vitrel_dem.toml`, the sign-off of the base (release
-1.1's layout), and adds a `[frozen]` table that holds the ECO'd layout to
-release 1.1's final database (pins, pin order, outline, placement and clock
-tree), with the removed cells and the added register listed, and goals on
-the cells added, removed, resized and moved and the nets rerouted, set from
-the size of the patch before the ECO ran. Its equivalence check proves the
-ECO'd netlist against the synthesis of the patched RTL, and its rtl check
-against the patched RTL itself. The level is flat, so the sign-off's timing
-of the flat layout is the flat timing of the whole block, with the SRAMs by
-their typical-only Liberty. The project's own scripts measure what the
-command does not: starting utilization and the floorplan targets
-(`scripts/check_floorplan.tcl`), clock insertion and skew of each tree at ss,
-tt and ff (`scripts/clock_report.tcl`), the hold-buffer share
-(`scripts/hold_share.tcl`), a shift through all eight scan chains of the
-routed netlist (`scripts/scan_shift_check.py`), the four-state reset check
-(`tests/reset_x/run.sh`) and the timing models against flat timing
-(`scripts/check_models.tcl`). Each of them fails when it cannot read its
-inputs, and each was seen to fail on a bad input (`runs/own_checks_fail.rst`,
-and `runs/r14_functional_eco.rst` for the model check). What fails stands in
-`signoff/pending`, one row an item, with its figure.
+`signoff run signoff/vitrel_dem-eco2.toml` is the sign-off of release 1.3,
+and only its `SIGNOFF PASS` in a release run signs release 1.3 off. It
+includes the same locked limits as `signoff/vitrel_dem.toml` (release 1.1's
+layout) and `signoff/vitrel_dem-eco.toml` (release 1.2's), and its `[frozen]`
+table holds the layout to release 1.2's final database (pins, pin order,
+outline, placement and clock tree), with the spare flops listed, since each
+adds a cell with a clock pin. Its goals on the cells added, removed, resized
+and moved and the nets rerouted were set from the plan before the ECO ran.
+Its equivalence check proves the layout against release 1.2's patched
+synthesis, because the ECO changes no function: the SRAM buffers are
+buffers, and the spare cells drive nothing. It reads SRAM views made from
+the kit's, which hold the 284 buffered SRAM inputs to the 0.10 ns target of
+the specification, because OpenSTA takes `set_max_transition` on clocks,
+ports and the design only. The tied wmask0 pins keep the kit's 0.04 ns and
+stay under its macro pin exception. The level is flat, so the sign-off's
+timing of the flat layout is the flat timing of the whole block, with the
+SRAMs by their typical-only Liberty.
+
+The project's own scripts measure what the command does not: starting
+utilization and the floorplan targets (`scripts/check_floorplan.tcl`), clock
+insertion and skew of each tree at ss, tt and ff (`scripts/clock_report.tcl`),
+the hold-buffer share (`scripts/hold_share.tcl`), a shift through all eight
+scan chains of the routed netlist (`scripts/scan_shift_check.py`), the
+four-state reset check (`tests/reset_x/run.sh`), the timing models against
+flat timing (`scripts/check_models.tcl`) and the spare groups against their
+plan (`scripts/check_spares.tcl`). The scan shift check, the clock script and
+the hold-closure report leave out the flops named `spare_`, print how many
+they left out, and fail on any other flop off a chain or a tree and on a
+spare flop whose clock is on a clock net. Each script fails when it cannot
+read its inputs, and each was seen to fail on a bad input
+(`runs/own_checks_fail.rst`, and `runs/r14_functional_eco.rst` for the model
+check). What fails stands in `signoff/pending`, one row an item, with its
+figure.
 
 ## Hand-off views
 
-`views/` holds release 1.2's abstract LEF, the Liberty models of both modes
+`views/` holds release 1.3's abstract LEF, the Liberty models of both modes
 at ss, tt and ff, the two SDC files and the scan chain definition of run
-r14; the GDS, netlist and SPEF are rebuilt by `make eco-handoff`. The
+r17; the GDS, netlist and SPEF are rebuilt by `make eco2-handoff`. The
 functional models carry clock-to-output arcs from clk_core to TS_CLK,
 TS_DATA[7:0], TS_VALID and TS_SYNC, and the shift models a combinational
 arc from clk_scan to TS_CLK (see `views/README.md`). The integration notes
 (`doc/integration.rst`) give the port budgets, the constraints the chip sets
 on the TS interface, the stream memory the chip must provide, the reset and
-scan sequences and what the block expects of its neighbours. Release 1.1's
-views stay in `views/release-1.1/`, where the base's rebuilt check compares
-them.
+scan sequences, what the block expects of its neighbours, and how a
+metal-only fix is made with the spare cells. Release 1.2's views stay in
+`views/release-1.2/` and release 1.1's in `views/release-1.1/`, where their
+configurations' rebuilt checks compare them.
 
 ## RTL freeze
 
@@ -168,9 +198,35 @@ flops, 40,732 cells) fills to 43.97% starting utilization.
 
 Release 1.2 leaves `rtl/` as it is and changes the ring interface by the
 patch `eco/01_ring_short_burst.patch`, with the bench's new run in
-`eco/02_bench_short_burst.patch`; make applies both to a copy.
+`eco/02_bench_short_burst.patch`; make applies both to a copy. Release 1.3
+changes no RTL. Its bench adds the reset-edge runs of
+`eco/release-1.3/02_bench_reset_edges.patch`, applied after release 1.2's
+two.
 
 ## Release
+
+Release 1.3 has a candidate and no release run yet. Run r17 (commit 1749879
+with the records of this commit) built release 1.2's final database from an
+empty build folder, made the tape-out ECO on it and ran `make signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`, which wrote the figures of
+`vitrel_dem-eco2` into `runs/signoff.csv` and ended with every project check
+passing (floorplan, power feed points, clock insertion and skew, hold-buffer
+share, scan shift, reset X, the model check and the spare check)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      10 of 10 items passed, 0 s
+    PASS  electrical   19 of 19 items passed, 150 s
+    PASS  frozen       6 of 6 items passed, 232 s
+    PASS  equiv        6 of 6 items passed, 952 s
+    PASS  rtl          7 of 7 items passed, 1051 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vitrel_dem-eco2: 31 passed; not applicable: levels, faults, record
+
+Release 1.3 is signed off once an uninterrupted `make signoff
+SIGNOFF_ARGS=--release` from an empty build folder in a fresh clone gives
+`SIGNOFF PASS` with every project check passing; it will then be tagged
+`v1.3`.
 
 Release 1.2 is tagged `v1.2` on the records of release run r15
 (`runs/r15_release.rst`): an uninterrupted `make signoff
@@ -204,15 +260,27 @@ check.
 
 ## Open items
 
-- The SRAM address and write-mask inputs reach 0.73 ns of slew at ss, and
-  the macro's constraint tables end at 0.04 ns, so the macro's setup and
-  hold at those pins rest on the last entry of a flat table, not on
-  characterisation (design review R31).
-- With the patch, a frame for node 5 whose header arrives in the last two
-  clk_ring cycles of a core reset is served, where release 1.1 answered it
-  11. The interface specification states it, and no run of the bench aims
-  at it. Bursts that arrive in the last cycles of a ring reset, and frames
-  that such a reset cuts, are not aimed at either.
+- The buffered SRAM inputs of release 1.3 reach 0.099 ns of slew at ss,
+  0.058 ns at tt and 0.042 ns at ff (run r17), under the 0.10 ns target but
+  above the 0.04 ns at which the macro's tables end, so the macro's setup
+  and hold at ss and tt still rest on the tables' last column (design
+  review R31). No sky130hd driver reaches 0.04 ns at ss. The worst pin is
+  1 ps under the target, at the buffer that stands farthest from its pin
+  (54.5 um).
+- Registers inside the macro channels, which hold no spares, lie up to
+  406 um from a spare of each kind (450 um allowed by the plan), where those
+  in the rows lie within 192 um (200 allowed).
+- In the reset-edge runs a ring reset asserted between edges k + 4 and
+  k + 5 of a write leaves the write performed in two of seven clk_core
+  phases, as the interface specification allows. The cut reads of
+  RS_FAILURES and RS_CORRECTED are not aimed at, because the counters stay
+  at 0 in a run without an ADC signal, and mutant 10 (the interrupt bit of a
+  departing frame) is caught only by the modes run, in which the interrupt
+  is pending.
+- The router moved 337 nets of release 1.3's layout that the ECO had not
+  released, 49 of them clock nets, and rerouted 18 reset and 16 scan enable
+  nets of the new cells' neighbours (`runs/r17_tapeout_eco.rst`). Setup at
+  ss moved from +0.242 to +0.226 ns; the paths that moved were not traced.
 - The model writer gives each arc one table, which a timer reads for both
   setup and hold. The model check finds hold within 28 ps of flat timing,
   but the models carry no separate minimum delays.
@@ -231,6 +299,10 @@ check.
   trials of run r12 (0.377 and 0.750 ns at ss) with the leaf delays as the
   only change; the leaf delays move the clk_scan mean that its output delay
   counts from, and this was not looked into further.
+- `eco/release-1.3/tapeout_eco.tcl` repeats the closing steps of
+  `eco/func_eco.tcl` (incremental routing, antenna rounds, the open-net
+  check, fill with the old names, writing and extraction), because
+  `eco/func_eco.tcl` must stay as release 1.2 built it.
 - Runs of lines are shared among the flow scripts: the open-net check at the
   end of `flow/eco.tcl`, `flow/eco_shift.tcl` and `eco/func_eco.tcl`, the
   antenna rounds of `flow/route.tcl` and `eco/func_eco.tcl`, the writing and
