@@ -213,6 +213,15 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
      - 0
      - clean (sign-off drc and lvs pass); see the record for the verdict
      - 570,098
+   * - r18 release run of release 1.3
+     - a61d0a2
+     - every stage from an empty build folder in a fresh clone: release 1.1's layout as the base, release 1.2's functional ECO, the tape-out ECO, views, whole sign-off with --release, project checks; 2 h 29 min; every DEF byte for byte r17's
+     - +0.226 (sign-off, ss)
+     - 0
+     - +0.057 (sign-off, ff, both modes)
+     - 0
+     - clean (sign-off drc and lvs pass); SIGNOFF PASS, 32 passed
+     - 570,098
 
 Records
 -------
@@ -237,6 +246,7 @@ Records
    r15_release
    r16_reset_edges
    r17_tapeout_eco
+   r18_release
    own_checks_fail
    hold_closure_check
    mutants

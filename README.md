@@ -9,7 +9,7 @@ transport stream on a forwarded byte clock. It is built in sky130 with the
 sky130hd cells and six OpenRAM SRAM macros, about 40,700 standard cells, as
 one flat level named `vitrel_dem` with clk_core at 83.33 MHz.
 
-![Routed layout, run r17](runs/routed.png)
+![Routed layout of release 1.3, run r17 (release run r18's is the same)](runs/routed.png)
 
 Release 1.3 is release 1.2's layout with one all-layer tape-out ECO: a buf_6
 beside each of the 284 switching SRAM inputs, which holds their slew to
@@ -17,52 +17,54 @@ beside each of the 284 switching SRAM inputs, which holds their slew to
 rows, so that a later logic fix can be made in the metal layers alone
 (R32). Its bench adds directed runs at the edges of the ring and core resets
 (run r16), all of which release 1.2's RTL meets, so the RTL is release 1.2's.
-Run r17 is its candidate: its recorded sign-off ended `SIGNOFF PASS
-vitrel_dem-eco2` with every project check passing (see "Release"). Release
-1.3 is not yet signed off, because its release run, an uninterrupted `make
-signoff SIGNOFF_ARGS=--release` from an empty build folder in a fresh clone,
-has not been made.
+Release 1.3 is signed off and tagged `v1.3`: its release run r18, an
+uninterrupted `make signoff SIGNOFF_ARGS=--release` from an empty build
+folder in a fresh clone, ended `SIGNOFF PASS vitrel_dem-eco2` with every
+project check passing (see "Release"), on a layout byte for byte that of its
+candidate run r17.
 
-Release 1.2 (tag `v1.2`, release run r15) is the signed-off release: release
-1.1's layout (run r13) with one functional ECO on the register ring, the
-short-burst rule of the interface specification (design review R26), and
-hand-off timing models that carry arcs for the TS ports (design review R30).
+Release 1.2 (tag `v1.2`, release run r15) is release 1.1's layout (run r13)
+with one functional ECO on the register ring, the short-burst rule of the
+interface specification (design review R26), and hand-off timing models that
+carry arcs for the TS ports (design review R30).
 
 ## Targets and measured results
 
-Figures marked r17 are from the routed, extracted layout of run r17, release
-1.3's candidate (release 1.2's layout with the tape-out ECO), read from its
-recorded whole sign-off and the project's scripts in one `make signoff
-SIGNOFF_ARGS=--record`. Where a figure moved from release 1.2's release run
-r15, r15's follows in parentheses. SRAM timing rests on their typical-only
-Liberty views, so every slack that includes a macro path is an estimate.
+Figures marked r18 are from the routed, extracted layout of release run r18
+(release 1.2's layout with the tape-out ECO), read from its whole sign-off
+with `--release` and the project's scripts in one `make signoff`; its layout
+and every figure equal those of the candidate run r17, whose recorded
+sign-off wrote them into `runs/signoff.csv`. Where a figure moved from
+release 1.2's release run r15, r15's follows in parentheses. SRAM timing
+rests on their typical-only Liberty views, so every slack that includes a
+macro path is an estimate.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| TS payload rate, TC8PSK, all slots one stream | 52.0 Mb/s or more | 52.171 Mb/s (`FIGURE ts_mbps`) | sign-off bench check, r17 |
-| Standard cells | 37,000 planned, 74,000 ceiling | 40,635 after synthesis of the patched RTL, 8,398 registers | sign-off size check, r17 |
-| Starting utilization | 44% | 43.97% in the frozen core of 2,468.36 x 1,645.60 um | project floorplan check, r17 (both ECOs keep r13's placement) |
-| Die area at RTL freeze | 4,100,000 to 4,148,000 um2 | 4,147,858 um2 | sign-off goals check, r17 |
-| Setup, all modes and corners | met | +0.226 ns (+0.242) in func at ss; +3.486 ns (+3.475) in shift at ss | sign-off slack check, r17 |
-| Hold at ss, tt, ff, both modes | met | func +0.257 (+0.258) / +0.138 / +0.057 ns, shift +0.311 (+0.308) / +0.138 / +0.057 ns; SRAM inputs +0.255 ns (+0.190) at ff | sign-off slack check and SRAM report, r17 |
-| clk_core insertion, every corner | 3.5 ns or less | 2.675 to 3.319 ns (3.301) at ss, 1.508 to 1.878 (1.507 to 1.867) tt, 1.024 to 1.266 (1.023 to 1.259) ff | project clock script, r17 |
-| clk_core skew | 0.7 ns or less | 0.644 ns (0.626) at ss, 0.369 (0.360) tt, 0.242 (0.236) ff, both modes | project clock script, r17 |
-| Other clocks' skew | 0.5 ns or less | adc 0.176 (0.175), ring 0.078, ts 0.254 ns at worst | project clock script, r17 |
-| Tree means in shift mode | within 0.3 ns of the core tree | adc +0.110 (+0.113), ring -0.002 (+0.000), ts +0.151 (+0.154) ns at ss | project clock script, r17 |
-| Port registers in shift mode | within 1.2 ns of the clk_scan mean | 0.267 ns (0.249) | sign-off clocks check, r17 |
-| Clock pin slew at tt | 150 ps | 137.4 ps (138.5) | sign-off clocks check, r17 |
-| Slew and load | Liberty's and the SDC's limits | 0 pins over at every corner in both modes | sign-off electrical check, r17 |
-| Buffered SRAM inputs (addr0, addr1, din0, csb0, csb1) | 0.10 ns at every corner (the specification's target) | 0.099 ns (0.734) at ss, 0.058 (0.453) tt, 0.042 (0.310) ff | sign-off electrical check and SRAM report, r17 |
-| Hold buffers | under 8% of standard-cell area | 138 buffers, 0.24% (0.25%) | project hold-buffer script, r17 |
-| Static IR drop | 3% per rail | 0.44% (7.9 mV), each SRAM at 3 mW; an estimate, since the SRAM power rests on that figure | sign-off ir check, r17 |
-| Power, workload run | | 87.6 mW (87.5) at tt, 40.0 mW of it the SRAMs at their stated figure | sign-off power check, r17 |
-| Scan shift through all eight chains | exact length, no loss | 8 chains, 8,398 flops, every chain its exact length on the routed netlist; 55 spare flops left out by name | project scan shift check, r17 |
-| No control output unknown after reset | none | none (Icarus, four-state, 251 checks of the patched RTL) | project reset X check, r17 |
-| RTL coverage by the bench | 90% of lines and branches | 99.2% of lines, 98.6% of branches | sign-off coverage check, r17 |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 (90%), 17 of 20 (85%) | sign-off mutants check, r17 |
-| Timing models against flat timing | within 2% of each port group's clock period | 45 of 45 port groups, modes and corners, at most 28 ps apart | project model check, r17 |
-| Spare cells (the specification's plan) | at least 45 groups; every register within 200 um of each kind in the rows, 450 um in the macro channels | 55 groups of 9 cells; 192.2 um in the rows, 406.2 um in the channels | project spare check, r17 |
-| Size of the tape-out ECO (own goals, set from the plan) | at most 924 cells added, none removed, resized or moved, 8,000 nets rerouted | 779 added, 0 removed, 0 resized, 0 moved, 2,230 nets | sign-off frozen and goals checks, r17 |
+| TS payload rate, TC8PSK, all slots one stream | 52.0 Mb/s or more | 52.171 Mb/s (`FIGURE ts_mbps`) | sign-off bench check, r18 |
+| Standard cells | 37,000 planned, 74,000 ceiling | 40,635 after synthesis of the patched RTL, 8,398 registers | sign-off size check, r18 |
+| Starting utilization | 44% | 43.97% in the frozen core of 2,468.36 x 1,645.60 um | project floorplan check, r18 (both ECOs keep r13's placement) |
+| Die area at RTL freeze | 4,100,000 to 4,148,000 um2 | 4,147,858 um2 | sign-off goals check, r18 |
+| Setup, all modes and corners | met | +0.226 ns (+0.242) in func at ss; +3.486 ns (+3.475) in shift at ss | sign-off slack check, r18 |
+| Hold at ss, tt, ff, both modes | met | func +0.257 (+0.258) / +0.138 / +0.057 ns, shift +0.311 (+0.308) / +0.138 / +0.057 ns; SRAM inputs +0.255 ns (+0.190) at ff | sign-off slack check and SRAM report, r18 |
+| clk_core insertion, every corner | 3.5 ns or less | 2.675 to 3.319 ns (3.301) at ss, 1.508 to 1.878 (1.507 to 1.867) tt, 1.024 to 1.266 (1.023 to 1.259) ff | project clock script, r18 |
+| clk_core skew | 0.7 ns or less | 0.644 ns (0.626) at ss, 0.369 (0.360) tt, 0.242 (0.236) ff, both modes | project clock script, r18 |
+| Other clocks' skew | 0.5 ns or less | adc 0.176 (0.175), ring 0.078, ts 0.254 ns at worst | project clock script, r18 |
+| Tree means in shift mode | within 0.3 ns of the core tree | adc +0.110 (+0.113), ring -0.002 (+0.000), ts +0.151 (+0.154) ns at ss | project clock script, r18 |
+| Port registers in shift mode | within 1.2 ns of the clk_scan mean | 0.267 ns (0.249) | sign-off clocks check, r18 |
+| Clock pin slew at tt | 150 ps | 137.4 ps (138.5) | sign-off clocks check, r18 |
+| Slew and load | Liberty's and the SDC's limits | 0 pins over at every corner in both modes | sign-off electrical check, r18 |
+| Buffered SRAM inputs (addr0, addr1, din0, csb0, csb1) | 0.10 ns at every corner (the specification's target) | 0.099 ns (0.734) at ss, 0.058 (0.453) tt, 0.042 (0.310) ff | sign-off electrical check and SRAM report, r18 |
+| Hold buffers | under 8% of standard-cell area | 138 buffers, 0.24% (0.25%) | project hold-buffer script, r18 |
+| Static IR drop | 3% per rail | 0.44% (7.9 mV), each SRAM at 3 mW; an estimate, since the SRAM power rests on that figure | sign-off ir check, r18 |
+| Power, workload run | | 87.6 mW (87.5) at tt, 40.0 mW of it the SRAMs at their stated figure | sign-off power check, r18 |
+| Scan shift through all eight chains | exact length, no loss | 8 chains, 8,398 flops, every chain its exact length on the routed netlist; 55 spare flops left out by name | project scan shift check, r18 |
+| No control output unknown after reset | none | none (Icarus, four-state, 251 checks of the patched RTL) | project reset X check, r18 |
+| RTL coverage by the bench | 90% of lines and branches | 99.2% of lines, 98.6% of branches | sign-off coverage check, r18 |
+| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 (90%), 17 of 20 (85%) | sign-off mutants check, r18 |
+| Timing models against flat timing | within 2% of each port group's clock period | 45 of 45 port groups, modes and corners, at most 28 ps apart | project model check, r18 |
+| Spare cells (the specification's plan) | at least 45 groups; every register within 200 um of each kind in the rows, 450 um in the macro channels | 55 groups of 9 cells; 192.2 um in the rows, 406.2 um in the channels | project spare check, r18 |
+| Size of the tape-out ECO (own goals, set from the plan) | at most 924 cells added, none removed, resized or moved, 8,000 nets rerouted | 779 added, 0 removed, 0 resized, 0 moved, 2,230 nets | sign-off frozen and goals checks, r18 |
 
 ## Building
 
@@ -103,15 +105,14 @@ run, since the flow writes several gigabytes there.
 
 A full `make signoff` from an empty build folder builds the base, release
 1.2's ECO and release 1.3's ECO, with 8 threads for placement and 12 for the
-later stages, and needs about 8 GB of memory. In run r17, on a machine of 15
-cores, the build folder reached release 1.2's final database from empty in
-1 h 35 min; the tape-out ECO then took 12 min, its views 5 min, the whole
-recorded sign-off with 12 jobs 58 min and the project's checks 7 min, part of
-the time beside other runs (`runs/r17_tapeout_eco.rst`). The plan gives the
-tape-out ECO 20 minutes, with one detailed routing pass and its antenna
-rounds, so a release run of release 1.3 should take about 3 hours. Release
-1.2's release run r15 took 4 h 39 min on an earlier machine of the same
-size (`runs/r15_release.rst`).
+later stages, and needs about 8 GB of memory (8.2 GB peak resident in run
+r18). Release run r18, on a machine of 15 cores with no other run beside
+it, took 2 h 29 min: 1 h 16 min to release 1.2's final database, 9 min 30 s
+for the tape-out ECO (the plan gives it 20 minutes, with one detailed
+routing pass and its antenna rounds), 5 min for the views, 51 min for the
+whole sign-off with 12 jobs and 6 min for the project's checks
+(`runs/r18_release.rst`). Release 1.2's release run r15 took 4 h 39 min on
+an earlier machine of the same size (`runs/r15_release.rst`).
 
 CI runs `.ci/run`, which checks the tools, installs numpy in a virtual
 environment in `build/venv` (a distribution's Python may refuse pip), and
@@ -174,7 +175,8 @@ figure.
 
 `views/` holds release 1.3's abstract LEF, the Liberty models of both modes
 at ss, tt and ff, the two SDC files and the scan chain definition of run
-r17; the GDS, netlist and SPEF are rebuilt by `make eco2-handoff`. The
+r17, which release run r18 wrote again byte for byte; the GDS, netlist and
+SPEF are rebuilt by `make eco2-handoff`. The
 functional models carry clock-to-output arcs from clk_core to TS_CLK,
 TS_DATA[7:0], TS_VALID and TS_SYNC, and the shift models a combinational
 arc from clk_scan to TS_CLK (see `views/README.md`). The integration notes
@@ -205,28 +207,30 @@ two.
 
 ## Release
 
-Release 1.3 has a candidate and no release run yet. Run r17 (commit 1749879
-with the records of this commit) built release 1.2's final database from an
-empty build folder, made the tape-out ECO on it and ran `make signoff
-SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`, which wrote the figures of
-`vitrel_dem-eco2` into `runs/signoff.csv` and ended with every project check
-passing (floorplan, power feed points, clock insertion and skew, hold-buffer
-share, scan shift, reset X, the model check and the spare check)::
+Release 1.3 is tagged `v1.3` on the records of release run r18
+(`runs/r18_release.rst`): an uninterrupted `make signoff
+SIGNOFF_ARGS=--release SIGNOFF_JOBS=12` from an empty build folder in a
+fresh clone of commit a61d0a2 (the candidate 1749879 with run r17's
+records), with the locked limits beside it. It rebuilt release 1.1's layout
+and release 1.2's ECO, made the tape-out ECO, wrote the views, and ended
+after 2 h 29 min with every project check passing (floorplan, power feed
+points, clock insertion and skew, hold-buffer share, scan shift, reset X,
+the model check and the spare check). The DEF of every stage is byte for
+byte run r17's, and the views it wrote are the committed ones::
 
     PASS  lock         1 of 1 items passed, 0 s
     PASS  rebuilt      10 of 10 items passed, 0 s
-    PASS  electrical   19 of 19 items passed, 150 s
-    PASS  frozen       6 of 6 items passed, 232 s
-    PASS  equiv        6 of 6 items passed, 952 s
-    PASS  rtl          7 of 7 items passed, 1051 s
+    PASS  electrical   19 of 19 items passed, 116 s
+    PASS  frozen       6 of 6 items passed, 166 s
+    PASS  equiv        6 of 6 items passed, 113 s
+    PASS  rtl          7 of 7 items passed, 547 s
     PASS  goals        8 of 8 items passed, 0 s
-    N/A   record       14 figures were written to runs/signoff.csv, not compared
-    SIGNOFF PASS vitrel_dem-eco2: 31 passed; not applicable: levels, faults, record
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS vitrel_dem-eco2: 32 passed; not applicable: levels, faults
 
-Release 1.3 is signed off once an uninterrupted `make signoff
-SIGNOFF_ARGS=--release` from an empty build folder in a fresh clone gives
-`SIGNOFF PASS` with every project check passing; it will then be tagged
-`v1.3`.
+The figures of `vitrel_dem-eco2` in `runs/signoff.csv`, which the record
+check compared, were written by the recorded sign-off of the candidate run
+r17 on the same layout (`runs/r17_tapeout_eco.rst`).
 
 Release 1.2 is tagged `v1.2` on the records of release run r15
 (`runs/r15_release.rst`): an uninterrupted `make signoff

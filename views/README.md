@@ -2,7 +2,7 @@
 
 This folder holds the hand-off views of release 1.3 of `vitrel_dem` that chip integration reads from the repository. Every file here is generated, so do not edit one by hand. `make eco2-handoff` builds the views in `build/eco2/handoff/`, and `make eco2-views-update` copies the ones below into this folder. The rebuilt check of `signoff/vitrel_dem-eco2.toml` compares each of them with a fresh build.
 
-The copies here were written from run r17 (release 1.2's layout with the tape-out ECO: a buffer beside each switching SRAM input and 55 groups of spare cells), copied from that run's hand-off folder as `make eco2-views-update` copies them. The README's release section gives that layout's sign-off verdict, and `signoff/pending` lists whatever is still open. The views of release 1.2 (run r14) are kept in `release-1.2/`, where its configuration's rebuilt check compares them with `make eco-handoff`'s, and those of release 1.1 (run r13) in `release-1.1/`.
+The copies here were written from run r17 (release 1.2's layout with the tape-out ECO: a buffer beside each switching SRAM input and 55 groups of spare cells), copied from that run's hand-off folder as `make eco2-views-update` copies them. Release run r18 wrote each of them again, byte for byte the same, from an empty build folder. The README's release section gives that layout's sign-off verdict, and `signoff/pending` lists whatever is still open. The views of release 1.2 (run r14) are kept in `release-1.2/`, where its configuration's rebuilt check compares them with `make eco-handoff`'s, and those of release 1.1 (run r13) in `release-1.1/`.
 
 | File | Contents |
 |---|---|
