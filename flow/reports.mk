@@ -4,8 +4,9 @@ HOLD_DIR ?= $(FLOW_OUT)/checks/hold_closure
 HOLD_DOC ?= $(HOLD_DIR)/hold_closure.rst
 HOLD_VIEWS ?= $(FLOW_VIEWS)
 HOLD_TIMEOUT ?= 1800
+EXTRA_SDC ?=
 HOLD_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HOLD_DIR)/$(mode)_$(corner).txt))
-HOLD_RUN = RUN_LABEL=$(RUN_LABEL) HOLD_DIR=$(HOLD_DIR) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(HOLD_VIEWS) \
+HOLD_RUN = RUN_LABEL=$(RUN_LABEL) HOLD_DIR=$(HOLD_DIR) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(HOLD_VIEWS) EXTRA_SDC=$(EXTRA_SDC) \
     timeout $(HOLD_TIMEOUT) $(OPENROAD) -exit -no_init -no_splash scripts/hold_closure.tcl
 
 .PHONY: hold-closure hold-closure-sessions

@@ -12,6 +12,12 @@ if {$mode ni {func shift} || $view ni {sdc sdc_check liberty}} {
     error "views: unknown mode $mode or view $view"
 }
 
+# Return the messages of reading constraints, less the timer's notice of a derate above 2.0
+# The SRAM corner derate is above 2.0 on purpose, and the timer applies it as given.
+proc constraint_problems {messages} {
+    return [lsearch -all -inline -not -regexp $messages {(STA-0469\]|Warning 469:).* derating factor greater than 2\.0}]
+}
+
 # Write the clocks and the slack at each loaded corner, for comparing two readings of the constraints
 proc write_timing_record {file} {
     global corners
@@ -48,6 +54,14 @@ switch $view {
         if {[llength $::sdc_warnings]} {
             error "views: $source_sdc read with warnings"
         }
+        set extra_sdc ""
+        if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+            set extra_sdc $::env(EXTRA_SDC)
+            read_constraints $extra_sdc
+            if {[llength [constraint_problems $::sdc_warnings]]} {
+                error "views: $extra_sdc read with warnings"
+            }
+        }
 
         # Write the constraints as read
         write_sdc -no_timestamp $stage_dir/${mode}_written.sdc
@@ -70,7 +84,35 @@ switch $view {
         }
         set out [open $handoff_sdc w]
         puts $out "# Vitrel-DEM $mode mode constraints for the final layout"
-        puts $out "# Written by make handoff from $source_sdc, whose comments give the reason for each exception."
+        if {$extra_sdc eq ""} {
+            puts $out "# Written by make handoff from $source_sdc, whose comments give the reason for each exception."
+        } else {
+            puts $out "# Written by make handoff from $source_sdc and $extra_sdc, whose comments give the reason for each"
+            puts $out "# exception and derate."
+            foreach line $kept {
+                if {[regexp {^set_timing_derate -cell_(delay|check) -(early|late) ([0-9.]+) \[get_lib_cells \{?[^ ]*sky130_sram} $line -> kind edge value]} {
+                    dict set sram_derate $kind $edge $value
+                }
+            }
+            if {![info exists sram_derate]} {
+                error "views: no SRAM derate in the written constraints"
+            }
+            foreach {kind edge} {delay late delay early check late} {
+                if {![dict exists $sram_derate $kind $edge]} {
+                    error "views: no SRAM $kind derate $edge in the written constraints"
+                }
+            }
+            set factors [lmap {kind edge} {delay late delay early check late check early} {
+                if {![dict exists $sram_derate $kind $edge]} continue
+                format "%s %s %s" $kind $edge [dict get $sram_derate $kind $edge]
+            }]
+            puts $out "# SRAM corner derate at every corner: [join $factors {, }]."
+            set pin_hold [lsort -unique [lmap line [lsearch -all -inline -regexp $kept {^set_clock_uncertainty -hold [0-9.]+ \[get_pins \{[^ ]*macro/clk[01]\}\]$}] {regexp -inline {[0-9.]+} $line}]]
+            if {[llength $pin_hold] != 1} {
+                error "views: no single hold uncertainty at the SRAM clock pins: $pin_hold"
+            }
+            puts $out "# Hold uncertainty at the SRAM clock pins: $pin_hold ns."
+        }
         puts $out "# Port budgets count from the named reference register, chosen on this layout."
         puts $out [join $kept \n]
         close $out
@@ -94,9 +136,9 @@ switch $view {
         }
         sta::redirect_string_begin
         read_sdc $handoff_sdc
-        set messages [string trim [sta::redirect_string_end]]
-        if {$messages ne ""} {
-            puts $messages
+        set messages [constraint_problems [split [string trim [sta::redirect_string_end]] \n]]
+        if {[llength $messages]} {
+            puts [join $messages \n]
             error "views: $handoff_sdc reads back with messages"
         }
         puts "views: $handoff_sdc reads back without messages"
@@ -143,7 +185,7 @@ switch $view {
         puts -nonewline $out [join $kept \n]
         close $out
         read_constraints $view_sdc
-        if {[llength $::sdc_warnings]} {
+        if {[llength [constraint_problems $::sdc_warnings]]} {
             error "views: $view_sdc read with warnings"
         }
         read_spef $final_dir/${design_name}_$corner.spef

@@ -412,17 +412,20 @@ if {$step eq "write"} {
     foreach label [lsort [lmap {label inst x y orientation} $macro_plan {set label}]] {
         foreach corner $corners {
             lassign [record_of func $corner launch $label] - clk0 clk1
-            set launch [record_of func $corner arrival launch.$label]
+            set write_launch [record_of func $corner arrival launch0.$label]
+            set read_launch [record_of func $corner arrival launch1.$label]
             set hold [lindex [record_of func $corner class macro.$label] 2]
             lassign [record_of func $corner read $label] - read_count read_slack
-            lappend rows [list $label $corner [format %.3f $clk0] [format %.3f $clk1] \
-                "[spread $launch] ([lindex $launch 1])" [format %+.3f [expr {$clk0 - [lindex $launch 3]}]] \
+            lappend rows [list $label $corner \
+                [format %.3f $clk0] "[spread $write_launch] ([lindex $write_launch 1])" [format %+.3f [expr {$clk0 - [lindex $write_launch 3]}]] \
+                [format %.3f $clk1] "[spread $read_launch] ([lindex $read_launch 1])" [format %+.3f [expr {$clk1 - [lindex $read_launch 3]}]] \
                 [ns $hold] "[ns $read_slack] ($read_count)"]
         }
     }
     set sram_table [table "SRAM clock pins against their launching registers, func mode, run $run_label" \
-        [list Macro Corner "clk0 (ns)" "clk1 (ns)" "Launching registers, min / mean / max (count)" \
-            "clk0 less their mean (ns)" "Input hold slack (ns)" "dout1 setup slack (ns, endpoints)"] $rows]
+        [list Macro Corner "clk0 (ns)" "Port 0 launching clock pins, min / mean / max (count)" "clk0 less their mean (ns)" \
+            "clk1 (ns)" "Port 1 launching clock pins, min / mean / max (count)" "clk1 less their mean (ns)" \
+            "Input hold slack (ns)" "dout1 setup slack (ns, endpoints)"] $rows]
 
     # Build the ACS loop line
     set rows {}
@@ -450,7 +453,7 @@ if {$step eq "write"} {
         }
         dict for {target found} $values {
             set row [list [expr {$derate_modes eq "both" ? "both" : $mode}] $target]
-            foreach key {"cell early" "cell late" "net early" "net late"} {
+            foreach key {"cell early" "cell late" "check early" "check late" "net early" "net late"} {
                 if {[dict exists $found $key]} {
                     lappend row [format %.2f [dict get $found $key]]
                 } else {
@@ -461,7 +464,7 @@ if {$step eq "write"} {
         }
     }
     set derate_table [table "Derates as read from the constraints, run $run_label" \
-        [list Mode Cells "Cell early" "Cell late" "Net early" "Net late"] $rows]
+        [list Mode Cells "Cell delay early" "Cell delay late" "Cell check early" "Cell check late" "Net early" "Net late"] $rows]
 
     # Join the hand-written introduction and the generated part
     if {![file exists $::env(HOLD_INTRO)]} {
@@ -548,6 +551,9 @@ if {[catch {
     read_corners [list $corner]
     set ::clock_tree_built 1
     read_constraints [dict get [list func $sdc_func shift $sdc_shift] $mode]
+    if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+        read_constraints $::env(EXTRA_SDC)
+    }
     read_spef $spef_file
 } message]} {
     fail "timing setup failed: $message"
@@ -579,7 +585,7 @@ foreach command $constraint_calls {
         }
     } elseif {$name eq "set_timing_derate"} {
         set edge [expr {"-early" in $flags ? "early" : "late"}]
-        set kind [expr {"-net_delay" in $flags ? "net" : "cell"}]
+        set kind [expr {"-net_delay" in $flags ? "net" : ("-cell_check" in $flags ? "check" : "cell")}]
         set target [expr {[llength $objects] ? [lsort -unique [lmap object [concat {*}$objects] {get_name $object}]] : "design"}]
         foreach name $target {
             dict set derates "$edge $kind $name" $values
@@ -780,10 +786,22 @@ foreach path $paths {
     set end [get_full_name [get_property $path endpoint]]
     dict set endpoint_slack $class $end [get_property $path slack]
     if {[string match macro.* $class]} {
-        dict set launch_pins $class $end [get_full_name [get_property $path startpoint]]
+        dict set launch_pins $class $end [get_property $path startpoint]
     }
 }
 puts "hold_closure: [llength $paths] endpoints, other checks left out: $skipped"
+
+# Replace each SRAM input's launching pin by its register's clock pin
+# The path starts at the register's output, whose arrival includes clock-to-output.
+dict for {class ends} $launch_pins {
+    dict for {end start} $ends {
+        set clock_pins [get_pins -quiet -of_objects [get_cells [instance_of [get_full_name $start]]] -filter "is_register_clock"]
+        if {[llength $clock_pins] != 1} {
+            fail "[llength $clock_pins] clock pins on the register that launches into $end"
+        }
+        dict set launch_pins $class $end [get_full_name [lindex $clock_pins 0]]
+    }
+}
 
 # Sum each class: endpoints, worst slack, endpoints within the margin and misses
 proc class_line {key slacks} {
@@ -1084,9 +1102,17 @@ if {$mode eq "func"} {
         if {![dict exists $launch_pins macro.$label]} {
             fail "no register launches into $inst_name ($label)"
         }
-        set starts [lsort -unique [dict values [dict get $launch_pins macro.$label]]]
+        set starts {0 {} 1 {}}
+        dict for {end start} [dict get $launch_pins macro.$label] {
+            if {![regexp {/(?:addr|din|csb|web|wmask)([01])(?:\[[0-9]+\])?$} $end -> port]} {
+                fail "SRAM input $end of no port"
+            }
+            dict lappend starts $port $start
+        }
         lappend lines [list launch $label [clock_arrival $inst_name/clk0 $corner] [clock_arrival $inst_name/clk1 $corner]]
-        lappend lines [arrival_line launch.$label $starts]
+        foreach port {0 1} {
+            lappend lines [arrival_line launch$port.$label [lsort -unique [dict get $starts $port]]]
+        }
     }
 } else {
 

@@ -153,19 +153,19 @@ to = ["sample_i[*]_reg", "sample_q[*]_reg"]
 modes = ["func"]
 reason = "FIFO words are read only after the synchronized Gray write pointer shows them written"
 
-# Committed hand-off views, which make views-update copies from the hand-off that make handoff builds
+# Release 1.3's committed hand-off views, which make eco2-views-update copies from the hand-off that make eco2-handoff builds
 [[rebuilt]]
-committed = "views/vitrel_dem.lef"
+committed = "views/release-1.3/vitrel_dem.lef"
 built = "$eco2_dir/handoff/vitrel_dem.lef"
 
 [[rebuilt]]
-committed = "views/vitrel_dem_*.lib"
+committed = "views/release-1.3/vitrel_dem_*.lib"
 built = "$eco2_dir/handoff/vitrel_dem_*.lib"
 
 [[rebuilt]]
-committed = "views/vitrel_dem_*.sdc"
+committed = "views/release-1.3/vitrel_dem_*.sdc"
 built = "$eco2_dir/handoff/vitrel_dem_*.sdc"
 
 [[rebuilt]]
-committed = "views/vitrel_dem_scan_chains.txt"
+committed = "views/release-1.3/vitrel_dem_scan_chains.txt"
 built = "$eco2_dir/handoff/vitrel_dem_scan_chains.txt"

@@ -1,5 +1,8 @@
 # Vitrel-DEM func mode constraints for the final layout
-# Written by make handoff from constraints/vitrel_dem_func.sdc, whose comments give the reason for each exception.
+# Written by make handoff from constraints/vitrel_dem_func.sdc and constraints/vitrel_dem_sram_derate.sdc, whose comments give the reason for each
+# exception and derate.
+# SRAM corner derate at every corner: delay late 2.0500, delay early 0.6000, check late 2.0500.
+# Hold uncertainty at the SRAM clock pins: 0.0750 ns.
 # Port budgets count from the named reference register, chosen on this layout.
 ###############################################################################
 # Created by write_sdc
@@ -28,6 +31,30 @@ create_clock -name clk_ring -period 50.0000 [get_ports {clk_ring}]
 set_clock_uncertainty -setup 1.5000 clk_ring
 set_clock_uncertainty -hold 0.0500 clk_ring
 set_propagated_clock [get_clocks {clk_ring}]
+set_clock_uncertainty -setup 2.8800 [get_pins {u_carrier_recovery.symbol_buffer.macro/clk0}]
+set_clock_uncertainty -hold 0.0750 [get_pins {u_carrier_recovery.symbol_buffer.macro/clk0}]
+set_clock_uncertainty -setup 2.8800 [get_pins {u_carrier_recovery.symbol_buffer.macro/clk1}]
+set_clock_uncertainty -hold 0.0750 [get_pins {u_carrier_recovery.symbol_buffer.macro/clk1}]
+set_clock_uncertainty -setup 2.8800 [get_pins {u_rs_decoder.codeword_buffer.macro/clk0}]
+set_clock_uncertainty -hold 0.0750 [get_pins {u_rs_decoder.codeword_buffer.macro/clk0}]
+set_clock_uncertainty -setup 2.8800 [get_pins {u_rs_decoder.codeword_buffer.macro/clk1}]
+set_clock_uncertainty -hold 0.0750 [get_pins {u_rs_decoder.codeword_buffer.macro/clk1}]
+set_clock_uncertainty -setup 2.8800 [get_pins {u_traceback.survivor_even.macro/clk0}]
+set_clock_uncertainty -hold 0.0750 [get_pins {u_traceback.survivor_even.macro/clk0}]
+set_clock_uncertainty -setup 2.8800 [get_pins {u_traceback.survivor_even.macro/clk1}]
+set_clock_uncertainty -hold 0.0750 [get_pins {u_traceback.survivor_even.macro/clk1}]
+set_clock_uncertainty -setup 2.8800 [get_pins {u_traceback.survivor_odd.macro/clk0}]
+set_clock_uncertainty -hold 0.0750 [get_pins {u_traceback.survivor_odd.macro/clk0}]
+set_clock_uncertainty -setup 2.8800 [get_pins {u_traceback.survivor_odd.macro/clk1}]
+set_clock_uncertainty -hold 0.0750 [get_pins {u_traceback.survivor_odd.macro/clk1}]
+set_clock_uncertainty -setup 2.8800 [get_pins {u_ts_fifo.packet_buffer_high.macro/clk0}]
+set_clock_uncertainty -hold 0.0750 [get_pins {u_ts_fifo.packet_buffer_high.macro/clk0}]
+set_clock_uncertainty -setup 2.8800 [get_pins {u_ts_fifo.packet_buffer_high.macro/clk1}]
+set_clock_uncertainty -hold 0.0750 [get_pins {u_ts_fifo.packet_buffer_high.macro/clk1}]
+set_clock_uncertainty -setup 2.8800 [get_pins {u_ts_fifo.packet_buffer_low.macro/clk0}]
+set_clock_uncertainty -hold 0.0750 [get_pins {u_ts_fifo.packet_buffer_low.macro/clk0}]
+set_clock_uncertainty -setup 2.8800 [get_pins {u_ts_fifo.packet_buffer_low.macro/clk1}]
+set_clock_uncertainty -hold 0.0750 [get_pins {u_ts_fifo.packet_buffer_low.macro/clk1}]
 set_input_delay 1.2000 -clock [get_clocks {clk_adc}] -min -add_delay [get_ports {ADC_I[0]}]
 set_input_delay 7.0000 -clock [get_clocks {clk_adc}] -max -add_delay [get_ports {ADC_I[0]}]
 set_input_delay 1.2000 -clock [get_clocks {clk_adc}] -min -add_delay [get_ports {ADC_I[1]}]
@@ -530,12 +557,15 @@ set_case_analysis 0 [get_ports {scan_in[7]}]
 set_case_analysis 0 [get_ports {test_mode}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_lib/sky130_sram_1kbyte_1rw1r_32x256_8}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_lib/sky130_sram_1kbyte_1rw1r_32x256_8}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C_lib/sky130_sram_1kbyte_1rw1r_8x1024_8}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C_lib/sky130_sram_1kbyte_1rw1r_8x1024_8}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -cell_delay -early 0.6000 [get_lib_cells {sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_lib/sky130_sram_1kbyte_1rw1r_32x256_8}]
+set_timing_derate -cell_delay -late 2.0500 [get_lib_cells {sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_lib/sky130_sram_1kbyte_1rw1r_32x256_8}]
+set_timing_derate -cell_check -late 2.0500 [get_lib_cells {sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_lib/sky130_sram_1kbyte_1rw1r_32x256_8}]
+set_timing_derate -cell_delay -early 0.6000 [get_lib_cells {sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C_lib/sky130_sram_1kbyte_1rw1r_8x1024_8}]
+set_timing_derate -cell_delay -late 2.0500 [get_lib_cells {sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C_lib/sky130_sram_1kbyte_1rw1r_8x1024_8}]
+set_timing_derate -cell_check -late 2.0500 [get_lib_cells {sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C_lib/sky130_sram_1kbyte_1rw1r_8x1024_8}]
+set_timing_derate -cell_delay -early 0.6000 [get_lib_cells {sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -cell_delay -late 2.0500 [get_lib_cells {sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -cell_check -late 2.0500 [get_lib_cells {sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8}]
 ###############################################################################
 # Design Rules
 ###############################################################################

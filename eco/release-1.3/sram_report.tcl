@@ -31,6 +31,9 @@ link_design vitrel_dem
 read_spef [need_file $final_dir/vitrel_dem_$corner.spef]
 set ::clock_tree_built 1
 source constraints/vitrel_dem_$mode.sdc
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+    source [need_file $::env(EXTRA_SDC)]
+}
 
 # Group the SRAM pins
 set macros [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]

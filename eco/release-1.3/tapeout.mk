@@ -14,7 +14,7 @@ ECO2_SRAM_VIEWS := $(foreach master,$(SRAM_MASTERS),$(ECO2_VIEWS)/$(master).lib)
 SRAM_INPUT_SLEW := 0.10
 
 .PHONY: eco2-source eco2-tapeout eco2-handoff eco2-views-update check-routed-eco2 check-scan-routed-eco2 reset-x-eco2 \
-    check-models-eco2 check-spares check-spares-fault rerouted-nets-fault check-function-eco2 sram-report
+    check-models-eco2 check-spares check-spares-fault rerouted-nets-fault check-function-eco2 sram-report signoff-eco2
 
 eco2-source: $(ECO2_DESIGN)
 eco2-tapeout: $(ECO2_FINAL_GDS)
@@ -83,16 +83,18 @@ eco2-handoff: $(ECO2_FINAL_GDS) $(ECO2_TIMING_VIEWS) $(ECO2_HANDOFF_SDC) $(ECO2_
 
 # Refresh the committed views of release 1.3 from the ECO's hand-off
 eco2-views-update: eco2-handoff
-	cp $(addprefix $(ECO2_HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/
-	@echo "eco2-views-update: copied $(words $(COMMITTED_VIEWS)) views from $(ECO2_FINAL_DIR) into views/"
+	cp $(addprefix $(ECO2_HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/release-1.3/
+	@echo "eco2-views-update: copied $(words $(COMMITTED_VIEWS)) views from $(ECO2_FINAL_DIR) into views/release-1.3/"
 
 # SRAM input slews, clock pin slews and SRAM setup and hold of a final layout, for the run record
 SRAM_REPORT_DIR ?= $(ECO2_OUT)/sram_report
 SRAM_REPORT_FINAL ?= $(ECO2_FINAL_DIR)
+SRAM_REPORT_SDC ?=
 sram-report:
 	@mkdir -p $(SRAM_REPORT_DIR)
 	@for mode in $(MODES); do for corner in $(CORNERS); do \
 	    FINAL_DIR=$(SRAM_REPORT_FINAL) REPORT_MODE=$$mode REPORT_CORNER=$$corner VIEWS_DIR=$(ECO2_VIEWS) SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) \
+	    EXTRA_SDC=$(SRAM_REPORT_SDC) \
 	    $(STA) -exit -no_init -no_splash eco/release-1.3/sram_report.tcl > $(SRAM_REPORT_DIR)/$${mode}_$$corner.log 2>&1 || exit 1; \
 	    grep "^sram_report:" $(SRAM_REPORT_DIR)/$${mode}_$$corner.log; \
 	done; done
@@ -163,10 +165,10 @@ ECO2_SIGNOFF_CONFIG := signoff/vitrel_dem-eco2.toml
 check-function-eco2: eco2-source $(ECO2_SRAM_VIEWS)
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function-eco2
 
-# Build the base, both ECOs and this release's views, run this release's whole sign-off and the project's own checks
-# on the new layout, and fail if any failed
+# Build the base, both ECOs and release 1.3's views, run its whole sign-off as released and the project's own checks
+# on its layout, and fail if any failed
 ECO2_SIGNOFF_OUT := build/signoff/vitrel_dem-eco2
-signoff: eco2-handoff eco2-source
+signoff-eco2: eco2-handoff eco2-source
 	@status=0; \
 	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(ECO2_OUT)/signoff_run.log 2>&1 || status=1; \
 	tail -n 40 $(ECO2_OUT)/signoff_run.log; \
