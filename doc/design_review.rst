@@ -171,8 +171,16 @@ Findings
        of each port 0, clocked from clk0's leaf.
      - floorplan check (``make check-floorplan``), placed timing and hold
        into the macros
-     - floorplan check passes. Hold into survivor_odd misses by up to
-       0.257 ns in run r07 (signoff/pending)
+     - replaced in run r08 by the L floorplan (R33). The floorplan check
+       now holds each macro to its place, orientation and grid in the L
+       entry of the flow settings, a 60 um channel between every pair, the
+       halos, blockages, pins and outline, and passes in run r18. In the L
+       the north row is flipped, so port 0's write data face the north
+       strip, and each wrapper registers its write port from the macro's own
+       leaf. The hold miss into survivor_odd (0.257 ns, run r07) closed with
+       a buffer on each SRAM clock pin (R25): SRAM input hold at ff
+       +0.183 ns in run r09 and +0.242 ns into survivor_odd in run r23
+       (estimates on the typical-only SRAM views)
    * - R12
      - Choosing ACS_WIDTH by cell count could pick 32, which can't sustain
        QPSK 3/4 to 7/8 (58,464 to 68,208 steps a frame against 57,658).
@@ -301,7 +309,12 @@ Findings
      - The block takes 2% (36 mV) of each rail, measured from its feed
        points, and leaves 1% to the chip grid.
      - sign-off IR check against 36 mV
-     - open, needs routing
+     - closed in run r18: 7.94 mV (0.44%) on VPWR and 7.50 mV on VGND from
+       the feed points at the west and east ends of the met5 straps, at
+       87.6 mW (48.7 mA a rail), of which 18 mW is the 3 mW that sign-off adds
+       for each SRAM on top of its Liberty power. That is under a quarter of
+       the 36 mV at 1.8 times the plan's 48 mW (estimates, since the SRAM
+       power rests on their typical-only views)
 
 .. list-table:: Findings of the unit work
    :header-rows: 1
@@ -388,7 +401,12 @@ Findings
        beside the read registers and is balanced like a leaf.
      - insertion and skew script at every corner, sign-off slack check
      - passes in run r09: SRAM input hold at least +0.183 ns at ff, met at
-       every corner in both modes
+       every corner in both modes. Measured at the launching registers'
+       clock pins (R37), clk0 leads its write registers' mean by 0.099 to
+       0.110 ns at ss on five macros and by 0.017 to 0.022 ns at ff, not the
+       0.05 ns stated, and on M5 it trails by 0.003 ns at ss and 0.017 ns at
+       ff. SRAM input hold stays at +0.230 ns or more at ff under the SRAM
+       corner derate (run r23, estimates)
    * - R26
      - After a read that the block answered, a burst shorter than a
        four-byte frame (as a node upstream sends when it is reset in mid
@@ -531,3 +549,149 @@ Findings
        net
      - closed in run r17: 55 groups, 495 cells, every register within
        192.2 um in the rows and 406.2 um in the channels
+
+.. list-table:: Findings of the hand-off review of release 1.3
+   :header-rows: 1
+   :widths: 5 24 7 26 22 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R33
+     - With the plan's floorplan (macros in two rows 100 um inside the north
+       and south core edges, 80 um channels), clk_core insertion at ss came
+       to 3.247 to 5.282 ns once extracted, skew 2.035 ns, and 8,202 of the
+       8,252 clk_core pins lay between 3.2 and 3.9 ns (run r07). The trunk
+       ran 2 mm to a tap whose sinks spread over most of the core. No review
+       row covered the floorplan that replaced it.
+     - high
+     - The L floorplan. M1, M2 and M3 stand in a row along the north edge
+       (MX) and M5, M6 and M4 in a column along the east edge (M5 and M4 R0,
+       M6 MX), 45.54 to 62.18 um from the core edges (105.70 um north of
+       M4), with channels of 60.26 um in the row and 100.26 um in the
+       column, a 10 um halo and soft blockages in the channels. The outline
+       is unchanged. Of three arrangements taken through the clock tree
+       stage on the same netlist, L gave the lowest insertion (3.319 /
+       3.509 / 3.831 ns min / mean / max on the wire estimate, against
+       3.558 and 3.792 ns mean), and with the split tap 2.534 / 2.699 /
+       3.103 ns (run r08).
+     - floorplan check (``make check-floorplan``), seen to fail on the
+       plan's placement; the project clock script at every corner; the unit
+       extents (``make unit-extent``)
+     - passes in run r18 (clk_core 2.675 to 3.319 ns at ss, skew 0.644 ns).
+       With no region set, the ACS array lies mostly in one body of
+       517 x 313 um that holds 81% of its cells (run r20)
+   * - R34
+     - Both SDC files derated the six macros by 10% with ``-cell_delay``
+       only, so the derate reached clock-to-dout but not the macros' setup
+       and hold arcs, and no document gave the basis of the 10%. At ss the
+       layout's standard cells are 1.73 to 2.01 times slower than at tt
+       (run r19), and the kit's smaller SRAM reads 13.2 times TT at 100 C.
+     - medium
+     - The SRAM corner derate of the specification ("SRAM corner derate"):
+       late 2.05 on clock-to-dout and setup, early 0.60 on clock-to-dout,
+       and 0.075 ns hold uncertainty at the macro clock pins for the hold
+       arcs, in ``constraints/vitrel_dem_sram_derate.sdc``, which sign-off
+       configuration ``vitrel_dem-eco2-sram`` reads after each mode's
+       constraints. Release 1.3's layout is unchanged.
+     - the SRAM corner report (``make sram-corners``), which fails when a
+       path misses under the derate that sign-off reads and was seen to fail
+       on a derate of 16.3; sign-off slack and constraint checks of
+       ``vitrel_dem-eco2-sram``
+     - closed in run r23: worst read setup +2.550 ns at ss (M4), zero at
+       8.71 times clock-to-dout (M6); SRAM input hold +0.230 ns at ff
+       (estimates). Open: the kit's 100 C view of the smaller macro, if it
+       were right, would break every read path
+   * - R35
+     - The integration notes' "Hand-off views" built release 1.1's views
+       from release 1.1's database (``make handoff``), so a chip team that
+       followed them got a layout without the ring fix, the SRAM input
+       buffers and the spares, and a netlist without frame_departing_reg,
+       which the committed chain file lists.
+     - high
+     - The section names ``make sram-handoff``, its folder, the release and
+       its release run, and gives the SHA-256 of the DEF, netlist and each
+       SPEF with its date line left out, and of the GDS from byte 35, past
+       the library's dates.
+     - ``make handoff-checksums`` on the release run's build
+     - closed in run r23; the release run must repeat the checksums
+   * - R36
+     - The integration notes gave the chip 48 mW (27 mA) at typical, the
+       specification's estimate before synthesis, while run r18 measured
+       87.6 mW on the workload, 40.0 mW of it on the SRAMs, against an IR
+       plan of 3 mW a macro.
+     - medium
+     - The notes give the sign-off power check's figures by group and by
+       kind, the current of each rail at 1.80 V, how the SRAM figure is made
+       (22.0 mW of Liberty power at the workload's activity plus the 3 mW a
+       macro that sign-off adds) and the power the IR figure rests on.
+     - sign-off power and IR checks
+     - closed in run r18; R20 closed on the same figures
+   * - R37
+     - The hold-closure report took each SRAM path's startpoint, the
+       launching register's output, where its clock pin was meant, so its
+       launching registers read 3.661 to 4.152 ns at ss (run r13), above
+       the 3.5 ns insertion limit and the clock script's 3.301 ns, and clk0
+       seemed 0.83 ns ahead of them. It also filed a check derate under
+       cell delay.
+     - low
+     - ``scripts/hold_closure.tcl`` measures each launching register at its
+       clock pin, splits them by macro port (clk0 and clk1), and lists delay
+       and check derates apart, with any clock pin's own uncertainty.
+     - hold-closure report on release 1.3's layout (``make
+       hold-closure-eco2``)
+     - closed in run r23: the launching clock pins of M2's port 0 read
+       3.138 / 3.285 / 3.319 ns at ss, whose latest is the clock script's
+       latest clk_core sink (3.319 ns)
+   * - R38
+     - In release 1.3's tape-out ECO the router moved 337 nets that the
+       stage had not released (49 of them in the comparison's clock class),
+       while setup at ss fell from +0.242 to +0.226 ns and the latest
+       clk_core sink moved from 3.301 to 3.319 ns, and run r17 traced neither
+       change to a cause.
+     - low
+     - None, traced. Each moved net lies within one routing track of a
+       released net's wire, a new cell or another moved net, or within 10 um
+       of a released net or new cell. The moved clock nets' own wires move
+       the mean arrival at their sinks by 1.1 ps at most. The clock and setup
+       changes come from coupling on clock nets that kept their wires,
+       chiefly clock_core_west_north_b_out (+10.8 fF), which delays the
+       launch clock of the worst setup path by 13 of the 16 ps it lost.
+     - the rerouted-net trace (``make trace-rerouted``), seen failing on a
+       timing file with an unparsed line and on a folder without a layout;
+       func mode at ss (setup) and ff (hold), coupling taken as grounded
+       capacitance
+     - closed in run r21: 286 data, 29 clock, 8 clock gate enable, 12 scan
+       enable and 2 reset nets; 2,868 of 20,963 setup endpoints moved by
+       more than 10 ps at ss (1,335 worse). Open: the ECO's antenna repair
+       added 28 diodes that sign-off's count of 779 added cells leaves out
+   * - R39
+     - The metal-only fix procedure of the integration notes had never been
+       run. Run as written on a scratch copy of release 1.3's layout, with
+       li1 under ``layers`` as the notes' mask list implies, the frozen
+       check fails every fix, because each new pin via carries an li1
+       square. An empty ``layers`` list passes it with no layer compared,
+       and a held wire that moves on a layer the fix may use, or a met1 rail
+       of the grid, passes it too. A scratch run from the database stops on
+       the nets' old guides (DRT-0218, DRT-0155).
+     - medium
+     - The integration notes give the procedure as run: the patch on the
+       database, the scratch OpenROAD run from the patched DEF with every
+       other net held as special wires, the fewest routing layers, the
+       splice and a database built from the DEF. ``layers`` names every
+       layer above the routing layers and leaves out li1. The routing
+       comparison must list released nets alone, the special nets must
+       equal the release's, and the frozen report must hold a layer item for
+       every layer above the routing layers.
+     - ``make metal-only-qualify`` (``eco/metal-only/qualify.sh``): one
+       spare input moved to its tie's high output, with faulted copies for a
+       moved cell, a changed met4 wire, a moved met2 wire of a held net, a
+       shortened met1 rail, an unrouted DEF and an empty ``layers`` list,
+       each seen failing its guard
+     - closed in run r22: two nets rerouted, frozen check 12 of 12 items
+       with via2 to met5 compared; equiv, routing, antenna, drc and lvs pass
+       on the scratch layout. Only a tie move was made, not a cone or a
+       spare flop on a clock leaf

@@ -66,10 +66,57 @@ the block's own IR analysis puts its sources.
 The static IR drop limit is 3% of each rail (54 mV at 1.80 V) from the chip's
 supply to any cell, and the drops of the chip grid and the block add. The
 block takes 2% (36 mV) from its feed points, so the chip grid may drop at most
-1% (18 mV) up to them. The specification estimates the block's power at
-48 mW (27 mA) at typical, with each SRAM counted at 3 mW. The IR drop measured
-on the routed block is given in the table of targets and measured results in
-the Vitrel-DEM README.
+1% (18 mV) up to them.
+
+Plan the chip's supply for 87.6 mW at tt_025C_1v80, which is 48.7 mA in each
+of VPWR and VGND at 1.80 V. This is the sign-off power check's figure for the
+sustained workload of the testbench (the TC8PSK stream at its full rate) on
+release 1.3's routed layout with its extracted parasitics (run r18, equal in
+run r23). The specification's 48 mW (27 mA) was an estimate made before
+synthesis and no longer applies.
+
+.. list-table:: Power on the workload at tt_025C_1v80, run r18
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+     - Kind
+     - Power (mW)
+   * - clock network
+     - 27.06
+     - internal
+     - 50.91
+   * - sequential cells
+     - 11.63
+     - switching
+     - 18.60
+   * - combinational cells
+     - 8.86
+     - leakage
+     - 0.07
+   * - SRAM macros
+     - 40.03
+     - SRAM allowance (3 mW a macro)
+     - 18.00
+   * - Total
+     - 87.59
+     - Total
+     - 87.59
+
+The SRAM figure has two parts. The macros' typical-only Liberty gives
+22.0 mW at the workload's activity (3.13 to 3.20 mW for each 1 kB macro and
+4.60 mW for each 2 kB macro, almost all internal power), and sign-off adds
+the specification's allowance of 3 mW for each macro (18 mW) on top, so the
+40.0 mW counts the SRAMs twice over the plan's 3 mW. Both parts rest on the
+typical-only views and are estimates. The by-kind columns hold the cells'
+and macros' Liberty power, and the allowance is the row that makes up the
+total.
+
+The IR figure rests on the same 87.6 mW. Sign-off's IR check spreads the
+power of every instance, the SRAMs with their allowance, over the grid and
+feeds it at the 30 VPWR and 31 VGND strap ends at the west and east edges.
+The worst static drop is 7.94 mV (0.44%) on VPWR and 7.50 mV on VGND (run
+r18), under a quarter of the block's 36 mV.
 
 Clocks
 ------
@@ -109,9 +156,32 @@ block.
 The block's clk_core tree starts at the clk_core pin. Its insertion to the
 registers and macro clock pins is limited to 3.5 ns and its skew to 0.7 ns
 (the specification's limits), and the skew of every other tree to 0.5 ns. The
-figures measured on the routed block at ss, tt and ff are given in the table
-of targets and measured results in the Vitrel-DEM README and in the
-Vitrel-DEM hold closure notes. The timing models carry the insertion of each
+figures measured on release 1.3's layout are given below, from the
+Vitrel-DEM hold closure notes (run r23, no derates, one corner a session).
+
+.. list-table:: clk_core insertion at the registers, and hold, run r23
+   :header-rows: 1
+
+   * - Corner
+     - Min / mean / max (ns)
+     - Worst hold slack of any class, func mode (ns)
+     - Worst hold slack at the SRAM inputs (ns)
+   * - ss_100C_1v60
+     - 2.675 / 2.869 / 3.319
+     - +0.341
+     - +0.788
+   * - tt_025C_1v80
+     - 1.508 / 1.624 / 1.878
+     - +0.139
+     - +0.380
+   * - ff_n40C_1v95
+     - 1.024 / 1.100 / 1.266
+     - +0.057
+     - +0.230
+
+The hold figures carry the sign-off derates and the SRAM corner derate, and
+leave out the removal checks at the asynchronous resets, which sign-off's
+slack figures in the Vitrel-DEM README include. The timing models carry the insertion of each
 corner as the min_clock_tree_path and max_clock_tree_path arcs of each clock
 pin.
 
@@ -198,8 +268,9 @@ Transport stream
 TS_CLK is the block's clk_ts, clk_core divided by 8, high for four clk_core
 cycles and low for four. It is forwarded from the clk_ts root through two
 clkbuf_2 delay cells and one buffer beside the TS output registers; the
-delay cells, which the shift-mode ECO sizes for TS_CLK's hold in shift mode,
-make TS_CLK about 0.3 ns later against the TS data at ss (run r13). TS_DATA, TS_VALID and TS_SYNC are
+delay cells are sized by the shift-mode ECO for TS_CLK's hold in shift mode.
+At ss the TS data reach the block's pins 0.80 to 1.04 ns after TS_CLK's
+falling edge (release 1.3's layout, run r23). TS_DATA, TS_VALID and TS_SYNC are
 launched by falling-edge registers on the same tree, so they change on the
 falling edge of TS_CLK, half a period (48 ns) before the host samples them
 on the rising edge. At the block's pins this leaves about 28 ns of setup
@@ -209,8 +280,7 @@ root. Keep the chip routes
 of TS_CLK and of the TS data matched and count their difference against
 those margins.
 
-The functional timing models of release 1.2 carry arcs from clk_core to the
-TS ports. TS_CLK
+The functional timing models carry arcs from clk_core to the TS ports. TS_CLK
 has a rising_edge arc, with one delay for its rise and one for its fall,
 since both follow a rising clk_core edge through the divider. TS_DATA,
 TS_VALID and TS_SYNC have falling_edge arcs. Their registers launch on the
@@ -294,38 +364,118 @@ Spare cells and metal-only fixes
 Release 1.3's layout holds groups of spare cells spread over the rows, so
 that a logic fix found after tape-out can be made in the metal layers alone.
 The specification's "Spare cells" gives the groups, their reach and what a
-spare flop loses. No metal-only fix has been made on this layout yet.
+spare flop loses. No metal-only fix has been made on this layout yet. The
+procedure below was run once on a scratch copy of the final layout, with a
+change that leaves the function as it is (run r22), and nothing of that run
+is part of the released layout.
 
-A metal-only fix is made on the final database as follows:
+A metal-only fix starts from release 1.3's final folder
+(``build/eco2/final``) and makes a new layout in a folder of its own. The
+scripts in ``eco/metal-only/`` are the ones that run r22 used, and
+``make metal-only-qualify`` repeats that run. A real fix replaces the patch
+script with its own and keeps the other steps as they are.
 
-#. Synthesise the changed RTL and map each changed cone onto the spares
-   within reach of its registers, by cell kind, and leave every other cell
-   where it is. A spare's inputs are cut from the group's tie net
-   (``spare_NN_low``) and joined to the cone's nets. A spare flop's clock is
-   joined to the nearest leaf net of its clock, and its reset to its
-   domain's reset net, so its tree gains one sink.
-#. Hold every wire that the fix does not change. In a scratch session from
-   the final DEF (not the database, from which it crashed), make each held
-   net special, with its shapes as special wires, route only the changed
-   nets, and splice their wiring into the patched DEF.
-#. Check the fix with its own sign-off configuration, whose ``[frozen]``
-   table keeps ``base_layers``, so that the same cells stand in the same
-   places, fill and taps included, and names under ``layers`` every metal
-   layer that the fix must leave untouched.
+#. Patch the connections on the final database. Synthesise the changed RTL
+   and map each changed cone onto the spares within reach of its registers,
+   by cell kind, and leave every other cell where it is. A spare's inputs
+   are cut from the group's tie net (``spare_NN_low``) and joined to the
+   cone's nets. A constant 1 comes from the HI output of the group's own
+   conb_1, which is open in every group. A spare flop's clock is joined to
+   the nearest leaf net of its clock, and its reset to its domain's reset
+   net, so its tree gains one sink. Destroy the wire of every net whose pins
+   changed, write those nets with a class each to a list, and write the
+   patched DEF with ``write_def``. In run r22 every other net of that DEF was
+   the release's, line for line (``eco/metal-only/spare_patch.tcl``).
+#. Route the changed nets among held wires, in a scratch OpenROAD run that reads
+   the LEF files and the patched DEF. Make every other net special: copy
+   each wire piece and via of its wire into a special wire
+   (``odb::dbSBox_create``), destroy its wire, and mark the net special.
+   Then give ``set_routing_layers`` the fewest layers that reach, and run
+   ``global_route`` and ``detailed_route``, which now route the changed nets
+   alone. The script fails on a changed net left without a wire and on any
+   violation in the router's report (``eco/metal-only/route_changed.tcl``).
+#. Splice the new wiring into the patched DEF. Each changed net's statement
+   is replaced with the one that the scratch run wrote, after a check
+   that its pins are the same and that both files define the same vias
+   (``eco/metal-only/splice_nets.py``). Build the database from the spliced
+   DEF with ``read_lef``, ``read_def`` and ``write_db``, and write its DEF
+   back (``eco/metal-only/build_db.tcl``). In run r22 that DEF equalled the
+   spliced one byte for byte. Stream the GDS from it with ``flow/stream.py``.
+#. Compare the routing with the release's::
 
-The masks that such a fix changes are mcon, met1, via, met2, via2, met3,
-via3 and met4, the layers that carry signals. Every layer below mcon,
-li1 included, stays as it is, and met5 carries only the power grid.
+       python3 eco/release-1.3/rerouted_nets.py build/eco2/final/vitrel_dem.def \
+           build/release-1.3.1/metal_only/vitrel_dem.def --released build/release-1.3.1/metal_only/changed_nets.txt \
+           --report build/release-1.3.1/metal_only/rerouted_nets.rpt
+
+   Every net in the report must be one that step 1 released. The comparison
+   reads the regular nets alone, so the SPECIALNETS section of the new DEF
+   must also equal the release's, which holds the power grid.
+#. Check the fix with its own sign-off configuration, on the model of
+   ``eco/metal-only/vitrel_dem-metal-only.toml``::
+
+       signoff run eco/metal-only/vitrel_dem-metal-only.toml --only frozen \
+           -D metal_dir=build/release-1.3.1/metal_only --out build/release-1.3.1/metal_only/signoff
+
+   Its ``[frozen]`` table keeps ``base_layers``, ``pins``, ``pin_order``,
+   ``outline``, ``ports`` and ``clock_tree``, and names under ``layers``
+   every layer above the highest routing layer of step 2 (``via2``, ``met3``,
+   ``via3``, ``met4``, ``via4`` and ``met5`` for a fix on met1 and met2). The
+   frozen check needs only the database and the start database, and no
+   GDS. After it, run the rest of sign-off on the new layout, with the
+   resynthesised netlist as ``files.synth`` for a change of function.
+
+Two traps were met in run r22. First, a scratch run started from the database,
+rather than from the DEF, keeps every net's old routing guides, and
+``detailed_route`` stops on them: with met1 to met4 it gave DRT-0218
+("Guide is not connected to design") on more than 1,000 held nets, and with
+met1 and met2 DRT-0155 on the first net whose guide uses met3. Second, li1
+can't be listed under ``layers``. Every via that joins a wire to a cell pin
+(L1M1_PR_MR) carries a 0.17 um square of li1, and the frozen check counts
+each new one as a change on li1, although it lies on the cell's own li1 pin
+and leaves the li1 mask as it was. ``base_layers`` keeps the cells and their
+li1. An empty ``layers`` list passes the frozen check with no layer
+compared, while a misspelt layer name fails it, so
+``eco/metal-only/qualify.sh`` requires a ``layer/`` item in the report for
+every layer above the routing layers.
+
+A fix routed on met1 and met2 changes the mcon, met1, via and met2 masks.
+Each further routing layer adds its via and metal masks, up to eight masks
+(mcon to met4) for a fix on every signal layer. Every layer below mcon stays
+as it is, and met5 carries only the power grid.
+
+.. list-table:: Steps of run r22 (spare_27_inv/A moved to spare_27_tie/HI, two nets changed)
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - patch on the final database, patched DEF
+     - 3 s
+   * - scratch run: 48,693 nets held, routing on met1 and met2
+     - 30 s
+   * - splice, database, DEF and GDS
+     - 14 s
+   * - routing comparison
+     - 15 s
+   * - sign-off frozen check
+     - 66 s
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the flow's final database into
-``build/vitrel_dem/handoff/``. With ``FINAL_DIR=<folder>`` it takes another
-run's final folder as it stands. ``make views-update`` runs ``make handoff``
-and copies the small views into ``views/`` in the repository. The GDS, the
-netlist and the SPEF are too large to keep there and stay in the build
-folder.
+The released hand-off is that of release 1.3.1: release 1.3's layout (tag
+``v1.3``, release run r18), unchanged, with timing views and constraints that
+carry the SRAM corner derate of the specification. ``make sram-handoff``
+builds it from a clean checkout into ``build/release-1.3.1/handoff/``. It
+rebuilds release 1.1's layout, release 1.2's functional ECO and release 1.3's
+tape-out ECO on the way (about 1 h 30 min on 15 cores), writes each timing
+model in a session of its own with one corner loaded, and ends with the
+checksums below. ``make sram-views-update`` copies the small views into
+``views/``. The GDS, the netlist and the SPEF are too large to keep in the
+repository and stay in the build folder. Release 1.3's own views, without the
+SRAM corner derate, are kept in ``views/release-1.3/`` (``make
+eco2-handoff``), and those of releases 1.2 and 1.1 in ``views/release-1.2/``
+and ``views/release-1.1/``. Their netlists lack the ring fix or the SRAM
+buffers and spares, so take no view from those folders for the chip.
 
 .. list-table:: Views
    :header-rows: 1
@@ -352,7 +502,7 @@ folder.
    * - Netlist
      - ``vitrel_dem.v``
      - no
-     - the scan-inserted netlist
+     - the scan-inserted netlist, with the SRAM input buffers and spares
    * - Chain definition
      - ``vitrel_dem_scan_chains.txt``
      - yes
@@ -364,11 +514,43 @@ folder.
    * - SDC
      - ``vitrel_dem_func.sdc``, ``vitrel_dem_shift.sdc``
      - yes
-     - the constraints of each mode, self-contained
+     - the constraints of each mode, self-contained, with the SRAM corner
+       derate and the SRAM clock pins' uncertainty named in their header
+
+Check that your copy is the released layout against these SHA-256 sums,
+which ``make handoff-checksums`` writes to
+``build/release-1.3.1/handoff/checksums.sha256``. The DEF and netlist are
+compared as they are. Each SPEF carries the time of writing on its
+``*DATE`` line and the GDS in the dates of its library and structure
+headers, so the SPEF sums leave that line out (``grep -v '^\*DATE '``) and
+the GDS sum is taken with those dates zeroed
+(``eco/release-1.3.1/gds_checksum.py``). KLayout's ``strmcmp`` compares two
+GDS files without their dates as well. The sums are those of release run
+r18's files and of run r23's, which rebuilt the same layout.
+
+.. list-table:: Checksums of the released layout (SHA-256)
+   :header-rows: 1
+
+   * - File
+     - Checksum
+   * - ``vitrel_dem.def``
+     - a02553b856a2df28d505b7444190d0c82b8e1407b6c2ecf7f16fc3eb8f20183a
+   * - ``vitrel_dem.v``
+     - d7ac69929698b7ac36bca596149f28cb5fb23843e4ef497634d6b8a56af0ca90
+   * - ``vitrel_dem_ss_100C_1v60.spef``, without ``*DATE``
+     - ac8fe88c1bbeff774f7f746309676aa6ec2fc650fd9ca11476b10b9647b5243e
+   * - ``vitrel_dem_tt_025C_1v80.spef``, without ``*DATE``
+     - e5e49b17011c2149ec7e1194f50bb0e9dd961672b0b3d460659e2304fc00246b
+   * - ``vitrel_dem_ff_n40C_1v95.spef``, without ``*DATE``
+     - 2d1a665526a7baf967f4b10a612360c0c1189d6647313eae060e1bb5019cce25
+   * - ``vitrel_dem.gds``, dates zeroed
+     - d3b8930574536d3d240c3ac335209fc3932226b4e2ff134cd9f92a66028d5c95
 
 The timing models contain no input driver delay, so the chip supplies its own
 drivers. The SDC files name one register clock pin, the one nearest the mean
 arrival, as the reference of the budgets that count from the mean. The
 README in ``views/`` names the run that the copies there come from. Timing
 through the macros rests on their typical-only Liberty, so every figure
-through them is an estimate.
+through them is an estimate. The SRAMs lie inside the block, so the corner
+derate changes no port arc of the models, and only the SDC files differ
+from release 1.3's.

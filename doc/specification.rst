@@ -497,8 +497,10 @@ names no library cell.
 
 Three places limit the clock. The ACS path-metric exchange is a one-cycle
 loop across all 64 states. Path metrics use modulo arithmetic, so no
-normalization path crosses the array, and the array is placed as one compact
-region. The carrier loop takes 2 core cycles from the registered burst phase
+normalization path crosses the array. No placement region is set for the
+array. On release 1.3's layout the placer put 81% of its cells in one body
+of 517 x 313 um under M2 and M3, which its cells fill to 60% (run r20, see
+"Macros" under "Floorplan"). The carrier loop takes 2 core cycles from the registered burst phase
 error to the derotator's new start phase and slope, within the 8 allowed, and
 the vectoring CORDIC that measures the burst runs for 13 cycles before it.
 Every SRAM read returns its data after the falling clock edge, and the data is
@@ -963,7 +965,8 @@ Memories
 All six macros are sky130 OpenRAM macros with one read-write port (port 0)
 and one read port (port 1). In this design port 0 only writes and port 1 only
 reads. Their Liberty is typical only, so every timing figure through a macro
-is an estimate and carries a 10% derate. The LEF puts port 0 (din0, wmask0,
+is an estimate and carries the corner derate of "SRAM corner derate" under
+"Floorplan". The LEF puts port 0 (din0, wmask0,
 clk0 and part of addr0) on the south and west edges and port 1 (dout1, clk1,
 csb1) mostly on the north and east edges, with some address bits of each port
 on another edge, so every macro needs logic and routing room on all four
@@ -1362,6 +1365,32 @@ the west edge to the east column, and in the gap between M3 and M4 under the
 SM\_ pins. The south-west of the core stays almost empty, because the cells
 follow the macro pins and the port pins (run r08).
 
+The ACS array is placed without a region. On release 1.3's layout its
+11,661 cells (its registers and clock gates, its output registers and the
+logic joined to them by their connections) span x 685 to 1,494 um and
+y 767 to 1,613 um from the core origin, but the 5th to 95th percentiles of
+their places run only from x 909 to 1,426 um and from y 804 to 1,117 um, and
+that box holds 9,414 of them. Ten decision registers and five clones of the
+decision clock gates leave that body for the north strip above M3, beside
+the survivor macros' write data pins (run r20).
+
+The worst setup path at ss in func mode (+0.226 ns at sign-off, run r18)
+starts at the step FIFO's read pointer in branch_metric, at (703, 1,076) um,
+206 um west of the array's body, and ends at the enable of an ACS metric
+clock gate at (1,216, 796) um. The gate enable reaches the array's metric
+clock gates through two serial chains of 11 and 5 buffers, east along the
+north side of the body and back south, 1,283 um from cell to cell. The
+path's 17 buffers take 6.55 of the 9.19 ns from the read pointer to the
+clock gate (run r20, ``runs/unit_extent.png``).
+
+For the next layout revision, the step FIFO's read side (read pointer, read
+multiplexer and gate enable logic) should be placed at the west edge of the
+array's body, with the enable fanned out from there, and the worst path
+measured again against +0.226 ns. A region around the body is not proposed,
+because the body is already compact and such a region would pull the
+decision registers away from the survivor write pins. No placement trial of
+either was run.
+
 Pins
 ~~~~
 
@@ -1746,6 +1775,118 @@ SRAM fell from 7.883 to 7.682 ns at ss, the SRAM input hold at ff rose from
 0.058 ns at tt and 0.042 ns at ff, at the buffer that stands farthest from
 its pin (54.5 um). These figures rest on the typical-only SRAM views and are
 estimates.
+
+SRAM corner derate
+~~~~~~~~~~~~~~~~~~
+
+The kit has only a typical view of the three SRAM macros (1.80 V, 25 C), and
+every corner reads it. Sign-off's slow corner is 1.60 V and 100 C, where this
+layout's own standard cells are about 1.7 to 2.0 times slower than at tt, so
+the macros' delay and check arcs take a derate from those cells. The ratios
+are measured on three named paths of release 1.3's layout in func mode, at
+each corner with its own parasitics (``eco/release-1.3.1/ratio_paths.txt``,
+run r19).
+
+.. list-table:: Ratios of the standard cells to tt, release 1.3's layout, run r19
+   :header-rows: 1
+
+   * - Path
+     - Clock insertion, ss / ff
+     - Data, ss / ff
+   * - acs_setup (branch-metric read pointer to an ACS clock gate)
+     - 1.743 / 0.678
+     - 1.885 / 0.632
+   * - reset_fanout (core reset to SM_WR_DATA[22])
+     - 1.759 / 0.680
+     - 1.728 / 0.669
+   * - sram_address (carrier read pointer to M1's addr1[5])
+     - 1.750 / 0.683
+     - 2.009 / 0.635
+
+Sign-off reads ``constraints/vitrel_dem_sram_derate.sdc`` after each mode's
+constraints. It gives the macros one pair at every corner, the largest slow
+ratio rounded up (2.05) late and the smallest fast ratio rounded down (0.60)
+early, which is pessimistic at tt as well.
+
+.. list-table:: SRAM derate as signed off
+   :header-rows: 1
+
+   * - Arc
+     - Check it serves
+     - Derate
+   * - clock-to-dout
+     - setup of the read registers
+     - late 2.05
+   * - clock-to-dout
+     - hold of the read registers
+     - early 0.60
+   * - setup (addr, din, csb)
+     - setup at the macro
+     - late 2.05
+   * - hold (addr, din, csb)
+     - hold at the macro
+     - typical, with 0.025 ns more hold uncertainty at the macro clock pins
+
+The hold arcs are negative (-0.056 ns), so the pessimistic direction scales
+them toward zero, and 0.60 would tighten them by 0.022 ns. Sign-off's
+constraint check takes any early check derate under 1 as help, so the
+tightening is given as a hold uncertainty of 0.075 ns at the twelve macro
+clock pins instead of 0.05. A pin's uncertainty replaces its clock's for
+setup too, and sign-off holds it to every clock of the mode, so those pins
+also take the mode's largest setup uncertainty (2.88 ns in func mode, 1.2 ns
+in shift mode), which costs only the macros' input setup. The earlier 10% of
+each mode's constraints covered clock-to-dout alone, because OpenSTA derates
+a check arc only by ``-cell_check``.
+
+The kit also holds views of a smaller OpenRAM macro of the same design,
+sram_1rw1r_32_256_8, at SS, FF, 1.7 V, 1.9 V, 0 C and 100 C. Its
+clock-to-dout reads 1.10 times TT at SS, 0.90 at FF, 1.06 at 1.7 V and 0.95
+at 1.9 V, but 0.76 at 0 C and 13.2 at 100 C, and its setup and hold are the
+same in all seven views. The standard cells at tt_100C_1v80 read 0.98 to
+1.01 times tt on the same three paths (run r19), so a 13-fold slowdown from
+25 C to 100 C has no support in the kit, and the two temperature views
+disagree with each other as well. Combined as independent factors, the views
+give 16.3 times TT at ss_100C_1v60 and 0.41 at ff_n40C_1v95, and the
+temperature factor makes up almost all of it. Only the process and voltage
+views are used as a cross-check: together they give 1.23 at ss, well under
+the adopted 2.05.
+
+.. list-table:: SRAM read paths at ss in func mode, release 1.3's layout, run r19 (estimates)
+   :header-rows: 1
+
+   * - Macro
+     - Read setup slack, signed-off 10% (ns)
+     - Read setup slack at 2.05 (ns)
+     - Clock-to-dout multiple at zero slack
+   * - M1 carrier symbol buffer
+     - +4.591
+     - +4.236
+     - 12.76
+   * - M2 survivor even
+     - +3.867
+     - +3.487
+     - 10.74
+   * - M3 survivor odd
+     - +3.793
+     - +3.450
+     - 10.28
+   * - M4 RS codeword buffer
+     - +2.903
+     - +2.550
+     - 8.84
+   * - M5 TS FIFO high
+     - +3.672
+     - +3.276
+     - 9.48
+   * - M6 TS FIFO low
+     - +3.641
+     - +3.218
+     - 8.71
+
+Every read path therefore keeps at least 2.55 ns at the adopted derate, and
+reaches zero only at 8.7 times the macro's typical clock-to-dout. The
+combination with the 100 C view (16.3) would miss on every macro, so that
+view, if it were right, would be the one figure to break the block.
 
 Spare cells
 ~~~~~~~~~~~

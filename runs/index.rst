@@ -222,6 +222,51 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
      - 0
      - clean (sign-off drc and lvs pass); SIGNOFF PASS, 32 passed
      - 570,098
+   * - r19 SRAM timing at the slow and fast corners on release 1.3's layout
+     - b490611 (run r18's layout)
+     - no new layout; SRAM read and input slack under four derates, the standard cells' corner ratios on three named paths, the small macro's corner views, the clock-to-dout multiple at zero slack
+     - +2.550 (worst SRAM read path, ss, adopted derate)
+     - n/a
+     - +0.230 (SRAM inputs, ff, adopted derate)
+     - n/a
+     - n/a
+     - 570,098 (no cell changed)
+   * - r20 unit extents on release 1.3's layout
+     - b490611 (run r18's layout)
+     - no new layout; placed box of each unit, worst setup path at ss in func mode, picture of the ACS array
+     - +0.2245 (this run; +0.226 at sign-off of r18)
+     - not read
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+   * - r21 trace of the nets that release 1.3's router moved without release
+     - b490611 (run r18's layout)
+     - no new layout; release 1.2's and release 1.3's final layouts compared by routing, parasitics and timing at ss (setup) and ff (hold) in func mode
+     - +0.2245 (stage's ss parasitics; +0.2406 on release 1.2's)
+     - n/a
+     - +0.057 (ff, func)
+     - n/a
+     - n/a
+     - n/a
+   * - r22 metal-only fix procedure on a scratch copy of release 1.3's layout
+     - b490611
+     - release 1.3's final layout with one spare input moved to its tie's high output (two tie nets rerouted on met1 and met2), GDS, sign-off frozen, equiv, structure, placement, grid, routing, antenna, drc and lvs checks, six faulted copies; nothing enters release 1.3
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - clean (sign-off drc and lvs pass on the scratch layout)
+     - 570,098 (no cell changed)
+   * - r23 release 1.3.1 candidate, release 1.3's layout under the SRAM corner derate
+     - 021640b
+     - no new layout (every stage's inputs unchanged in the main build folder); hand-off with the derate, whole sign-off of vitrel_dem-eco2-sram with --record, project checks, hold-closure report; 67 min
+     - +0.226 (sign-off, ss); +3.639 at tt on M4's read path
+     - 0
+     - +0.057 (sign-off, ff, both modes)
+     - 0
+     - clean (sign-off drc and lvs pass); SIGNOFF PASS, 31 passed
+     - 570,098
 
 Records
 -------
@@ -247,6 +292,11 @@ Records
    r16_reset_edges
    r17_tapeout_eco
    r18_release
+   r19_sram_corners
+   r20_unit_extent
+   r21_rerouted_trace
+   r22_metal_only_qualification
+   r23_sram_derate_candidate
    own_checks_fail
    hold_closure_check
    mutants

@@ -505,3 +505,24 @@ and printed::
 A file without a COMPONENTS section (``/dev/null``) also failed, with
 ``rerouted_nets: FAIL no COMPONENTS section in /dev/null``. The script is in
 ``make ci`` as ``make rerouted-nets-fault``.
+
+SRAM corner report and GDS checksum
+-----------------------------------
+
+``make sram-corners`` fails when any SRAM path misses under the derate file
+that sign-off reads. ``make sram-corners-fault`` runs it on a copy of
+``constraints/vitrel_dem_sram_derate.sdc`` with 16.3 late on clock-to-dout,
+on release 1.3's layout (run r23), and printed::
+
+    sram_corners: FAIL an SRAM path misses by 2.903 ns under build/release-1.3.1/sram_derate_fault.sdc
+    sram_corners: FAIL an SRAM path misses by 3.771 ns under build/release-1.3.1/sram_derate_fault.sdc
+    ...
+    ok    sram-corners-fault: the check failed as it must
+
+``eco/release-1.3.1/sram_views.py`` stopped with ``sram_views: FAIL no
+minimum pulse width on clk1`` on its first run, on a pattern that missed the
+quoted timing type, and ``eco/release-1.3.1/gds_checksum.py`` on the first
+1,000 bytes of the released GDS printed ``gds_checksum: FAIL
+/tmp/bad.gds: record of length 6 at byte 996 runs past the end``. The unit
+extent report, the rerouted-net trace and the metal-only qualification give
+their own failing cases in runs r20, r21 and r22.

@@ -69,7 +69,7 @@ if {$step eq "write"} {
     # Read every session file, refusing any line that is not a known record
     # Fields are a word (w), a count (i), a number (f) or a slack that may be none (s).
     set record_formats {
-        run w session {w w} uncertainty {w f} derate {w w f w} class {w i s i i} macro {w w i i i s i i}
+        run w session {w w} uncertainty {w f} pin_uncertainty {i f} derate {w w f w} class {w i s i i} macro {w w i i i s i i}
         launch {w f f} buffer {w w f w s} cells f recorded {i i i} band {w f f} arrival {w i f f f}
         read {w i f} acs {f i i} spares i end {}
     }
@@ -441,6 +441,9 @@ if {$step eq "write"} {
     set uncertainty_text {}
     foreach mode $modes {
         set clocks [lmap record [records $mode [lindex $corners 0] uncertainty] {string cat [lindex $record 0] " " [lindex $record 1]}]
+        foreach record [records $mode [lindex $corners 0] pin_uncertainty] {
+            lappend clocks "the [lindex $record 0] SRAM clock pins [lindex $record 1]"
+        }
         lappend uncertainty_text "$mode mode [join $clocks {, }]"
     }
     set derate_modes [expr {[records func [lindex $corners 0] derate] eq [records shift [lindex $corners 0] derate] ? "both" : $modes}]
@@ -485,7 +488,7 @@ if {$step eq "write"} {
     }
     append document "\n" [heading "Run $run_label" -]
     append document "The figures below are from run $run_label. The hold uncertainty as read from the constraints\
-        is [join $uncertainty_text {, and in }] ns. Spare flops (instance names beginning with spare_), which hang on no\
+        is [join $uncertainty_text {, and in }] ns. Spare flops (instance names beginning with ``spare_``), which hang on no\
         clock tree, are left out of the register counts, $spare_count in this layout.\n\n" $derate_table
     append document [heading "Hold by class" ~] $slack_tables
     append document [heading "SRAM inputs" ~] $macro_table
@@ -570,6 +573,7 @@ proc db_name {pin_name} {
 
 # Check the hold uncertainty and the derates against the specification and the sign-off rules
 set hold_uncertainty {}
+set pin_uncertainty {}
 set derates {}
 foreach command $constraint_calls {
     set words [lassign $command name]
@@ -580,8 +584,12 @@ foreach command $constraint_calls {
         fail "unparsed constraint: $command"
     }
     if {$name eq "set_clock_uncertainty" && "-hold" in $flags} {
-        foreach clock [concat {*}$objects] {
-            dict set hold_uncertainty [get_name $clock] $values
+        foreach object [concat {*}$objects] {
+            if {[sta::object_type $object] eq "Pin"} {
+                dict set pin_uncertainty [get_full_name $object] $values
+            } else {
+                dict set hold_uncertainty [get_name $object] $values
+            }
         }
     } elseif {$name eq "set_timing_derate"} {
         set edge [expr {"-early" in $flags ? "early" : "late"}]
@@ -599,6 +607,13 @@ foreach clock [all_clocks] {
     }
     lappend lines "uncertainty $name [dict get $hold_uncertainty $name]"
 }
+if {[dict size $pin_uncertainty]} {
+    set values [lsort -real [dict values $pin_uncertainty]]
+    if {[lindex $values 0] < 0.05} {
+        fail "a clock pin has a hold uncertainty under 0.05 ns"
+    }
+    lappend lines "pin_uncertainty [dict size $pin_uncertainty] [lindex $values 0]"
+}
 set needed [list "early cell design" 0.95 "late cell design" 1.05 "early net design" 0.95 "late net design" 1.05]
 foreach master $sram_masters {
     lappend needed "early cell $master" 0.90 "late cell $master" 1.10
@@ -613,6 +628,12 @@ foreach {key limit} $needed {
         fail "$edge $kind derate $value on $target, where sign-off asks for $limit"
     }
     lappend lines "derate $edge $kind $value $target"
+}
+dict for {key value} $derates {
+    if {![dict exists $needed $key]} {
+        lassign $key edge kind target
+        lappend lines "derate $edge $kind $value $target"
+    }
 }
 
 # Sort every clock pin by tree and find the macros by their planned labels

@@ -7,7 +7,7 @@ patience = 12
 [vars]
 eco_dir = "build/eco"
 eco2_dir = "build/eco2"
-metal_dir = "build/metal_only"
+metal_dir = "build/release-1.3.1/metal_only"
 flow_dir = "build/vitrel_dem"
 
 # The fix changes no function, so release 1.2's patched synthesis still stands for the netlist

@@ -35,11 +35,16 @@ sram-handoff: $(ECO2_FINAL_GDS) $(R131_TIMING_VIEWS) $(R131_HANDOFF_SDC) $(ECO2_
 	@$(MAKE) --no-print-directory handoff-checksums
 
 # Give the checksums of the layout, netlist and parasitics that the hand-off carries
-# The GDS library header holds the time of writing in bytes 11 to 34, so its checksum starts at byte 35.
+# Each SPEF's *DATE line and the dates in the GDS library and structure headers change with the time of writing, so
+# the SPEF checksums leave out that line and the GDS checksum is taken with those dates zeroed.
 handoff-checksums:
 	@mkdir -p $(R131_HANDOFF_DIR)
-	@{ cd $(ECO2_FINAL_DIR) && sha256sum vitrel_dem.def vitrel_dem.v $(foreach corner,$(CORNERS),vitrel_dem_$(corner).spef) && \
-	    echo "$$(tail -c +35 vitrel_dem.gds | sha256sum | cut -d' ' -f1)  vitrel_dem.gds from byte 35"; } > $(R131_HANDOFF_DIR)/checksums.sha256
+	@{ cd $(ECO2_FINAL_DIR) && sha256sum vitrel_dem.def vitrel_dem.v && \
+	    for corner in $(CORNERS); do \
+	        echo "$$(grep -v '^\*DATE ' vitrel_dem_$$corner.spef | sha256sum | cut -d' ' -f1)  vitrel_dem_$$corner.spef without *DATE"; \
+	    done && \
+	    echo "$$($(PYTHON) $(CURDIR)/eco/release-1.3.1/gds_checksum.py vitrel_dem.gds | cut -d' ' -f1)  vitrel_dem.gds with its dates zeroed"; } \
+	    > $(R131_HANDOFF_DIR)/checksums.sha256
 	@sed 's/^/  /' $(R131_HANDOFF_DIR)/checksums.sha256
 
 # Refresh the committed views from this hand-off
@@ -102,7 +107,7 @@ sram-corners-fault:
 
 # Hold figures of release 1.3's layout under this release's constraints, for the hold closure notes
 hold-closure-eco2: $(ECO2_FINAL_GDS) $(ECO2_SRAM_VIEWS)
-	$(MAKE) --no-print-directory hold-closure FINAL_DIR=$(ECO2_FINAL_DIR) HOLD_DIR=$(R131_OUT)/hold_closure \
+	$(MAKE) --no-print-directory hold-closure HOLD_FINAL=$(ECO2_FINAL_DIR) HOLD_DIR=$(R131_OUT)/hold_closure \
 	    HOLD_VIEWS=$(ECO2_VIEWS) EXTRA_SDC=$(SRAM_DERATE_SDC)
 
 # Placed extent of each unit, the worst setup path and a picture of them, for the run record

@@ -11,6 +11,22 @@ one flat level named `vitrel_dem` with clk_core at 83.33 MHz.
 
 ![Routed layout of release 1.3, run r17 (release run r18's is the same)](runs/routed.png)
 
+Release 1.3.1 is release 1.3's layout, unchanged, signed off and handed off
+with an SRAM corner derate that has a stated basis (design review R34): the
+macros' delay and setup arcs take 2.05 late and their delay arcs 0.60 early
+at every corner, the largest and smallest ratios of the layout's own
+standard cells between tt and ss or ff (run r19), and their hold arcs get
+0.025 ns more hold uncertainty at the macro clock pins. Every path meets it,
+the worst SRAM read path with +2.550 ns at ss. Its integration notes build
+and name the released layout with its checksums, give the supply figures and
+the hold figures of this layout, and give the metal-only fix procedure as it
+was run once on a scratch copy (run r22). Its candidate run r23 ended
+`SIGNOFF PASS vitrel_dem-eco2-sram` with `--record` and every project check
+passing. The release run, an uninterrupted `make signoff
+SIGNOFF_ARGS=--release` from an empty build folder in a fresh clone, has not
+been made yet, so release 1.3.1 is not yet signed off or tagged, and release
+1.3 (tag `v1.3`) is the signed-off release.
+
 Release 1.3 is release 1.2's layout with one all-layer tape-out ECO: a buf_6
 beside each of the 284 switching SRAM inputs, which holds their slew to
 0.10 ns (design review R31), and 55 groups of spare cells spread over the
@@ -30,23 +46,25 @@ carry arcs for the TS ports (design review R30).
 
 ## Targets and measured results
 
-Figures marked r18 are from the routed, extracted layout of release run r18
-(release 1.2's layout with the tape-out ECO), read from its whole sign-off
-with `--release` and the project's scripts in one `make signoff`; its layout
-and every figure equal those of the candidate run r17, whose recorded
-sign-off wrote them into `runs/signoff.csv`. Where a figure moved from
-release 1.2's release run r15, r15's follows in parentheses. SRAM timing
-rests on their typical-only Liberty views, so every slack that includes a
-macro path is an estimate.
+Figures marked r23 are from release 1.3.1's candidate run r23: release 1.3's
+routed, extracted layout (release run r18's, rebuilt byte for byte), read
+from the whole sign-off of `signoff/vitrel_dem-eco2-sram.toml` with
+`--record` and the project's scripts in one `make signoff`. Figures marked
+r18 are from release 1.3's release run and do not depend on the SRAM corner
+derate. Where a figure of r23 moved from release 1.3's r18, r18's follows in
+parentheses, and on the rows of r18 the figure in parentheses is release
+1.2's release run r15's. SRAM timing rests on their typical-only Liberty views, so every
+slack that includes a macro path is an estimate.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| TS payload rate, TC8PSK, all slots one stream | 52.0 Mb/s or more | 52.171 Mb/s (`FIGURE ts_mbps`) | sign-off bench check, r18 |
-| Standard cells | 37,000 planned, 74,000 ceiling | 40,635 after synthesis of the patched RTL, 8,398 registers | sign-off size check, r18 |
+| TS payload rate, TC8PSK, all slots one stream | 52.0 Mb/s or more | 52.171 Mb/s (`FIGURE ts_mbps`) | sign-off bench check, r23 |
+| Standard cells | 37,000 planned, 74,000 ceiling | 40,635 after synthesis of the patched RTL, 8,398 registers | sign-off size check, r23 |
 | Starting utilization | 44% | 43.97% in the frozen core of 2,468.36 x 1,645.60 um | project floorplan check, r18 (both ECOs keep r13's placement) |
-| Die area at RTL freeze | 4,100,000 to 4,148,000 um2 | 4,147,858 um2 | sign-off goals check, r18 |
-| Setup, all modes and corners | met | +0.226 ns (+0.242) in func at ss; +3.486 ns (+3.475) in shift at ss | sign-off slack check, r18 |
-| Hold at ss, tt, ff, both modes | met | func +0.257 (+0.258) / +0.138 / +0.057 ns, shift +0.311 (+0.308) / +0.138 / +0.057 ns; SRAM inputs +0.255 ns (+0.190) at ff | sign-off slack check and SRAM report, r18 |
+| Die area at RTL freeze | 4,100,000 to 4,148,000 um2 | 4,147,858 um2 | sign-off goals check, r23 |
+| Setup, all modes and corners | met | +0.226 ns in func at ss, +3.639 (+3.990) at tt, +4.103 (+4.454) at ff, the last two on an SRAM read path; +3.486 ns in shift at ss | sign-off slack check, r23 |
+| Hold at ss, tt, ff, both modes | met | func +0.257 / +0.138 / +0.057 ns, shift +0.311 / +0.138 / +0.057 ns; SRAM inputs +0.230 ns (+0.255) at ff | sign-off slack check and SRAM corner report, r23 |
+| SRAM paths under the corner derate (the specification's "SRAM corner derate") | met at 2.05 late and 0.60 early | worst read setup +2.550 ns at ss (M4); read slack reaches zero at 8.71 to 12.76 times the typical clock-to-dout | SRAM corner report, r19 and r23 |
 | clk_core insertion, every corner | 3.5 ns or less | 2.675 to 3.319 ns (3.301) at ss, 1.508 to 1.878 (1.507 to 1.867) tt, 1.024 to 1.266 (1.023 to 1.259) ff | project clock script, r18 |
 | clk_core skew | 0.7 ns or less | 0.644 ns (0.626) at ss, 0.369 (0.360) tt, 0.242 (0.236) ff, both modes | project clock script, r18 |
 | Other clocks' skew | 0.5 ns or less | adc 0.176 (0.175), ring 0.078, ts 0.254 ns at worst | project clock script, r18 |
@@ -56,8 +74,8 @@ macro path is an estimate.
 | Slew and load | Liberty's and the SDC's limits | 0 pins over at every corner in both modes | sign-off electrical check, r18 |
 | Buffered SRAM inputs (addr0, addr1, din0, csb0, csb1) | 0.10 ns at every corner (the specification's target) | 0.099 ns (0.734) at ss, 0.058 (0.453) tt, 0.042 (0.310) ff | sign-off electrical check and SRAM report, r18 |
 | Hold buffers | under 8% of standard-cell area | 138 buffers, 0.24% (0.25%) | project hold-buffer script, r18 |
-| Static IR drop | 3% per rail | 0.44% (7.9 mV), each SRAM at 3 mW; an estimate, since the SRAM power rests on that figure | sign-off ir check, r18 |
-| Power, workload run | | 87.6 mW (87.5) at tt, 40.0 mW of it the SRAMs at their stated figure | sign-off power check, r18 |
+| Static IR drop | 3% per rail | 0.44% (7.94 mV) on VPWR, 7.50 mV on VGND, at the full 87.6 mW; an estimate, since the SRAM power rests on their typical-only views | sign-off ir check, r23 |
+| Power, workload run | | 87.6 mW at tt (48.7 mA a rail): 40.0 mW SRAMs (22.0 mW of Liberty power and 18 mW that sign-off adds at 3 mW a macro), 27.1 mW clock, 11.6 mW sequential, 8.9 mW combinational | sign-off power check, r23 |
 | Scan shift through all eight chains | exact length, no loss | 8 chains, 8,398 flops, every chain its exact length on the routed netlist; 55 spare flops left out by name | project scan shift check, r18 |
 | No control output unknown after reset | none | none (Icarus, four-state, 251 checks of the patched RTL) | project reset X check, r18 |
 | RTL coverage by the bench | 90% of lines and branches | 99.2% of lines, 98.6% of branches | sign-off coverage check, r18 |
@@ -89,12 +107,18 @@ run, since the flow writes several gigabytes there.
 | `make signoff-eco` | release 1.2's whole sign-off (`signoff/vitrel_dem-eco.toml`) and the project's checks on its layout, with its views |
 | `make eco2-source` | copies `rtl/`, `tb/` and `design.json` to `build/eco2/src/` and applies release 1.2's patches and then those in `eco/release-1.3/`, in name order |
 | `make eco2-tapeout` | release 1.3's tape-out ECO on release 1.2's final database (`eco/release-1.3/tapeout_eco.tcl`): SRAM input buffers, spare groups, legalization among locked start cells, slew repair of the buffers' nets, incremental routing, antennas, fill, extraction and GDS in `build/eco2/final/`, then the comparison of every net's routing with the start (`eco/release-1.3/rerouted_nets.py`) |
-| `make eco2-handoff`, `make eco2-views-update` | release 1.3's hand-off views in `build/eco2/handoff/` and their copy in `views/` |
-| `make signoff` | everything above that release 1.3 needs, from a clean checkout (the base, release 1.2's ECO, release 1.3's ECO and views, but not release 1.2's views), then release 1.3's whole sign-off (`signoff run signoff/vitrel_dem-eco2.toml`, both modes, every corner) and the project's checks on its layout; it fails if any of them fails |
+| `make eco2-handoff`, `make eco2-views-update` | release 1.3's own hand-off views in `build/eco2/handoff/` and their copy in `views/release-1.3/` |
+| `make signoff-eco2` | release 1.3's whole sign-off as released (`signoff/vitrel_dem-eco2.toml`) and the project's checks on its layout, with its own views |
+| `make sram-handoff`, `make sram-views-update` | release 1.3.1's hand-off: release 1.3's layout, netlist, SPEF and chains with timing models and SDC written under the SRAM corner derate (`constraints/vitrel_dem_sram_derate.sdc`), in `build/release-1.3.1/handoff/` with its checksums, and the copy of the small views in `views/` |
+| `make signoff` | everything that release 1.3.1 needs, from a clean checkout (the base, release 1.2's ECO, release 1.3's ECO, release 1.3.1's hand-off), then its whole sign-off (`signoff run signoff/vitrel_dem-eco2-sram.toml`, both modes, every corner) and the project's checks on the layout, the SRAM corner report among them; it fails if any of them fails |
+| `make sram-corners`, `make sram-corners-fault` | SRAM read and input slack under each derate case, the ratios of the standard cells between corners on named paths, the clock-to-dout multiple at which each macro's read paths reach zero, and the small macro's corner views combined; it fails when a path misses under the derate that sign-off reads, and the fault target shows it failing on a derate of 16.3 |
+| `make hold-closure-eco2 RUN_LABEL=r18 HOLD_DOC=doc/hold_closure.rst` | the hold-closure report on release 1.3's layout with the SRAM corner derate |
+| `make unit-extent`, `make trace-rerouted`, `make metal-only-qualify` | the placed extent of each unit with the worst setup path and its picture (run r20); the trace of the nets that release 1.3's router moved without release (run r21); the metal-only fix procedure on a scratch copy of release 1.3's layout with its fault cases (run r22) |
+| `make handoff-checksums` | the SHA-256 of the released DEF, netlist, SPEF (without its date line) and GDS (dates zeroed) |
 | `make sram-report` | the slew of every SRAM input and the setup and hold into the SRAMs of a final layout (`SRAM_REPORT_FINAL`), each mode and corner |
 | `make check-models`, `make check-models-eco2`, `make check-models-fault` | each of release 1.2's or 1.3's timing models against the flat timing of its layout, one mode and corner a session; and the same check on a copy without the TS_SYNC arc, which must fail |
 | `make check-spares`, `make check-spares-fault` | holds release 1.3's spare groups to the plan (reach of every register, count, ties, open outputs); and the spare rules of the scan shift check, the clock script, the hold-closure session and the spare check on good and bad copies of release 1.1's layout |
-| `make hold-closure RUN_LABEL=rNN HOLD_DOC=doc/hold_closure.rst` | the hold-closure report by class of path, from a final layout |
+| `make hold-closure RUN_LABEL=rNN` | the hold-closure report by class of path, from the base flow's final layout (HOLD_FINAL for another) |
 | `make unit-tests` | the unit testbenches in `tests/units/` |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan targets, starting utilization among them |
 | `make check-routed`, `make check-routed-eco`, `make check-routed-eco2` | clock insertion and skew of every tree at ss, tt and ff in both modes, from the extracted parasitics, and the hold-buffer share, on release 1.1's, 1.2's or 1.3's layout |
@@ -104,7 +128,7 @@ run, since the flow writes several gigabytes there.
 | `make power-sources` | copies the grid's feed points into `flow/power_sources.toml`, which sign-off reads |
 
 A full `make signoff` from an empty build folder builds the base, release
-1.2's ECO and release 1.3's ECO, with 8 threads for placement and 12 for the
+1.2's ECO, release 1.3's ECO and release 1.3.1's hand-off, with 8 threads for placement and 12 for the
 later stages, and needs about 8 GB of memory (8.2 GB peak resident in run
 r18). Release run r18, on a machine of 15 cores with no other run beside
 it, took 2 h 29 min: 1 h 16 min to release 1.2's final database, 9 min 30 s
@@ -112,7 +136,11 @@ for the tape-out ECO (the plan gives it 20 minutes, with one detailed
 routing pass and its antenna rounds), 5 min for the views, 51 min for the
 whole sign-off with 12 jobs and 6 min for the project's checks
 (`runs/r18_release.rst`). Release 1.2's release run r15 took 4 h 39 min on
-an earlier machine of the same size (`runs/r15_release.rst`).
+an earlier machine of the same size (`runs/r15_release.rst`). On a build
+folder that already holds release 1.3's layout, `make signoff` builds only
+release 1.3.1's hand-off and took 67 min in run r23: 6 min 30 s for the
+views, 58 min for the whole sign-off with 10 jobs and 9 min for the
+project's checks.
 
 CI runs `.ci/run`, which checks the tools, installs numpy in a virtual
 environment in `build/venv` (a distribution's Python may refuse pip), and
@@ -124,22 +152,32 @@ calls `make ci`.
 |---|---|
 | `rtl/` | SystemVerilog of release 1.1, one module a file; `vitrel_dem.sv` is the top |
 | `tb/` | the self-checking top-level testbench of release 1.1 and its transmitter |
-| `eco/` | release 1.2's functional ECO: the RTL and bench patches, the cone comparison, the ECO script and its make fragment; in `eco/release-1.3/` release 1.3's bench patch, tape-out ECO, rerouted-net comparison, SRAM report and make fragment |
+| `eco/` | release 1.2's functional ECO: the RTL and bench patches, the cone comparison, the ECO script and its make fragment; in `eco/release-1.3/` release 1.3's bench patch, tape-out ECO, rerouted-net comparison and trace, SRAM report and make fragment; in `eco/release-1.3.1/` the SRAM corner report, the small macro's view ratios, the GDS checksum and release 1.3.1's make fragment; in `eco/metal-only/` the metal-only fix procedure's scripts and its scratch sign-off configuration |
 | `model/` | the Python reference model and the measurements quoted in the specification |
-| `constraints/` | SDC for the modes `func` and `shift`, and the constraint sets that only the timing models' sessions read |
+| `constraints/` | SDC for the modes `func` and `shift`, the SRAM corner derate that release 1.3.1's sign-off and views read after them, and the constraint sets that only the timing models' sessions read |
 | `flow/` | Yosys and OpenROAD Tcl, one script a stage, and the make fragments |
-| `scripts/` | the project's own checks (floorplan, clock report, hold share, scan shift, hold closure, timing models, spare cells) |
-| `signoff/` | the sign-off configurations of the base and the two ECOs, the locked limits and the pending list |
-| `views/` | release 1.3's hand-off LEF, Liberty, SDC and scan chain definition, generated by `make eco2-views-update`; release 1.2's in `views/release-1.2/` and release 1.1's in `views/release-1.1/` |
+| `scripts/` | the project's own checks (floorplan, clock report, hold share, scan shift, hold closure, timing models, spare cells) and the unit extent report |
+| `signoff/` | the sign-off configurations of the base, the two ECOs and release 1.3.1, the locked limits and the pending list |
+| `views/` | release 1.3.1's hand-off LEF, Liberty, SDC and scan chain definition, generated by `make sram-views-update`; release 1.3's in `views/release-1.3/`, release 1.2's in `views/release-1.2/` and release 1.1's in `views/release-1.1/` |
 | `doc/` | the specification, interface, integration notes, hold-closure report and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | the reset X check, the unit testbenches, and the faults that the model check and the spare rules must fail on |
 
 ## Sign-off
 
-`signoff run signoff/vitrel_dem-eco2.toml` is the sign-off of release 1.3,
-and only its `SIGNOFF PASS` in a release run signs release 1.3 off. It
-includes the same locked limits as `signoff/vitrel_dem.toml` (release 1.1's
+`signoff run signoff/vitrel_dem-eco2-sram.toml` is the sign-off of release
+1.3.1, and only its `SIGNOFF PASS` in a release run signs release 1.3.1 off.
+It is release 1.3's configuration, `signoff/vitrel_dem-eco2.toml`, with
+`constraints/vitrel_dem_sram_derate.sdc` read after each mode's constraints
+and its rebuilt check on the views in `views/`; release 1.3's own
+configuration stays as released, with its views in `views/release-1.3/`
+(`make signoff-eco2`). The derate takes the SRAMs' delay arcs to 2.05 late
+and 0.60 early and their setup arcs to 2.05 at every corner, the largest and
+smallest ratios of the layout's standard cells between corners, and gives
+the SRAM clock pins 0.075 ns of hold uncertainty for the hold arcs, because
+sign-off's constraint check reads an early check derate under 1 as help
+(the specification's "SRAM corner derate"). Both configurations include the
+same locked limits as `signoff/vitrel_dem.toml` (release 1.1's
 layout) and `signoff/vitrel_dem-eco.toml` (release 1.2's), and its `[frozen]`
 table holds the layout to release 1.2's final database (pins, pin order,
 outline, placement and clock tree), with the spare flops listed, since each
@@ -173,19 +211,21 @@ figure.
 
 ## Hand-off views
 
-`views/` holds release 1.3's abstract LEF, the Liberty models of both modes
-at ss, tt and ff, the two SDC files and the scan chain definition of run
-r17, which release run r18 wrote again byte for byte; the GDS, netlist and
-SPEF are rebuilt by `make eco2-handoff`. The
-functional models carry clock-to-output arcs from clk_core to TS_CLK,
+`views/` holds release 1.3.1's abstract LEF, the Liberty models of both
+modes at ss, tt and ff, the two SDC files and the scan chain definition of
+run r23, on release 1.3's layout; the GDS, netlist and SPEF are rebuilt by
+`make sram-handoff`, and the integration notes give their checksums. Only
+the SDC files differ from release 1.3's, which stay in `views/release-1.3/`.
+The functional models carry clock-to-output arcs from clk_core to TS_CLK,
 TS_DATA[7:0], TS_VALID and TS_SYNC, and the shift models a combinational
 arc from clk_scan to TS_CLK (see `views/README.md`). The integration notes
 (`doc/integration.rst`) give the port budgets, the constraints the chip sets
 on the TS interface, the stream memory the chip must provide, the reset and
 scan sequences, what the block expects of its neighbours, and how a
-metal-only fix is made with the spare cells. Release 1.2's views stay in
-`views/release-1.2/` and release 1.1's in `views/release-1.1/`, where their
-configurations' rebuilt checks compare them.
+metal-only fix is made with the spare cells, as run once on a scratch copy
+(run r22). Release 1.3's views stay in `views/release-1.3/`, release 1.2's
+in `views/release-1.2/` and release 1.1's in `views/release-1.1/`, where
+their configurations' rebuilt checks compare them.
 
 ## RTL freeze
 
@@ -206,6 +246,20 @@ changes no RTL. Its bench adds the reset-edge runs of
 two.
 
 ## Release
+
+Release 1.3.1 has no release run yet. Its candidate run r23
+(`runs/r23_sram_derate_candidate.rst`) ran `make signoff
+SIGNOFF_ARGS=--record` on release 1.3's layout with the SRAM corner derate,
+ended `SIGNOFF PASS vitrel_dem-eco2-sram: 31 passed; not applicable: levels,
+faults, record`, wrote that configuration's figures into
+`runs/signoff.csv`, and passed every project check. Its release run must be
+an uninterrupted `make signoff SIGNOFF_ARGS=--release` from an empty build
+folder in a fresh clone of the commit that holds those figures, and tag
+`v1.3.1` goes on its records.
+
+A clone may come without tags, so each release's commit is given beside its
+tag: `v1.3` is commit b490611, `v1.2` is 2659e01, `v1.1` is bd6916f and
+`v1.0` is c8d1b92.
 
 Release 1.3 is tagged `v1.3` on the records of release run r18
 (`runs/r18_release.rst`): an uninterrupted `make signoff
@@ -282,9 +336,41 @@ check.
   departing frame) is caught only by the modes run, in which the interrupt
   is pending.
 - The router moved 337 nets of release 1.3's layout that the ECO had not
-  released, 49 of them clock nets, and rerouted 18 reset and 16 scan enable
-  nets of the new cells' neighbours (`runs/r17_tapeout_eco.rst`). Setup at
-  ss moved from +0.242 to +0.226 ns; the paths that moved were not traced.
+  released (286 data, 29 clock, 8 clock gate enable, 12 scan enable and 2
+  reset nets), each within one routing track of a released net's wire, a new
+  cell or another moved net, or within 10 um of a released net or new cell
+  (run r21, `runs/r21_rerouted_trace.rst`). Their own wires move clock
+  arrival by about 1 ps at most. The fall of setup at ss from +0.242 to
+  +0.226 ns and the 18 ps of the latest clk_core sink come from coupling that
+  the new wires of released nets put on clock nets that kept their wires,
+  chiefly clock_core_west_north_b_out (+10.8 fF). The trace compares func
+  mode at ss (setup) and ff (hold) only, and the timer takes coupling as
+  grounded capacitance, so crosstalk delay was not looked at.
+- The antenna repair of release 1.3's ECO added 28 diodes (ANTENNA_1939 to
+  ANTENNA_1966), which sign-off's frozen count of 779 added cells leaves out
+  (run r21). Run r17's record says that the repair added none; the cause of
+  the difference was not looked into.
+- The kit's only corner views of an SRAM of this design are those of the
+  smaller sram_1rw1r_32_256_8. Its 100 C view reads 13.2 times the typical
+  clock-to-dout, against 0.98 to 1.01 for this layout's standard cells from
+  25 C to 100 C and 0.76 for its own 0 C view, so it is not used. Combined
+  with the SS and 1.7 V views it gives 16.3 times at ss_100C_1v60, beyond
+  the 8.71 at which the first read path reaches zero (run r19). If that view
+  were right, every macro's reads would miss at ss.
+- Sign-off's constraint check takes any early check derate under 1 as help,
+  whatever the sign of the arc. The SRAM hold arcs are negative, so release
+  1.3.1 tightens them by 0.025 ns of hold uncertainty at the SRAM clock pins
+  instead of a check derate of 0.60, and those pins then repeat the mode's
+  largest setup uncertainty (2.88 ns in func mode, 1.2 ns in shift mode),
+  which is pessimistic for the SRAM input setup alone.
+- The ratios behind the SRAM corner derate come from three named paths of
+  the layout (run r19), not from every cell type. The SRAM's own setup and
+  hold at ss rest on the typical view scaled, since no corner view of these
+  macros exists.
+- Release run r18's record says that its GDS differed from run r17's only
+  at byte 16. The two differ in the dates of all 690 library and structure
+  headers, and are equal with those dates zeroed
+  (`eco/release-1.3.1/gds_checksum.py`, run r23).
 - The model writer gives each arc one table, which a timer reads for both
   setup and hold. The model check finds hold within 28 ps of flat timing,
   but the models carry no separate minimum delays.

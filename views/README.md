@@ -1,8 +1,8 @@
 # Hand-off views
 
-This folder holds the hand-off views of release 1.3 of `vitrel_dem` that chip integration reads from the repository. Every file here is generated, so do not edit one by hand. `make eco2-handoff` builds the views in `build/eco2/handoff/`, and `make eco2-views-update` copies the ones below into this folder. The rebuilt check of `signoff/vitrel_dem-eco2.toml` compares each of them with a fresh build.
+This folder holds the hand-off views of release 1.3.1 of `vitrel_dem` that chip integration reads from the repository: release 1.3's layout with timing views and constraints that carry the SRAM corner derate of the specification. Every file here is generated, so do not edit one by hand. `make sram-handoff` builds the views in `build/release-1.3.1/handoff/`, and `make sram-views-update` copies the ones below into this folder. The rebuilt check of `signoff/vitrel_dem-eco2-sram.toml` compares each of them with a fresh build.
 
-The copies here were written from run r17 (release 1.2's layout with the tape-out ECO: a buffer beside each switching SRAM input and 55 groups of spare cells), copied from that run's hand-off folder as `make eco2-views-update` copies them. Release run r18 wrote each of them again, byte for byte the same, from an empty build folder. The README's release section gives that layout's sign-off verdict, and `signoff/pending` lists whatever is still open. The views of release 1.2 (run r14) are kept in `release-1.2/`, where its configuration's rebuilt check compares them with `make eco-handoff`'s, and those of release 1.1 (run r13) in `release-1.1/`.
+The copies here were written by run r23 on release 1.3's layout (release run r18's, rebuilt byte for byte). Of them only the two SDC files differ from release 1.3's: they read `constraints/vitrel_dem_sram_derate.sdc` after each mode's constraints, and their header names the derate and the SRAM clock pins' hold uncertainty. The LEF, the six timing models and the chain definition are byte for byte release 1.3's, since the SRAMs lie inside the block and no port arc passes through them. The README's release section gives the sign-off verdict, and `signoff/pending` lists whatever is still open. Release 1.3's own views (runs r17 and r18) are kept in `release-1.3/`, where `signoff/vitrel_dem-eco2.toml`'s rebuilt check compares them with `make eco2-handoff`'s, those of release 1.2 (run r14) in `release-1.2/`, and those of release 1.1 (run r13) in `release-1.1/`.
 
 | File | Contents |
 |---|---|
@@ -12,7 +12,7 @@ The copies here were written from run r17 (release 1.2's layout with the tape-ou
 | `vitrel_dem_func.sdc`, `vitrel_dem_shift.sdc` | the constraints of each mode, self-contained |
 | `vitrel_dem_scan_chains.txt` | the eight scan chains of the final netlist |
 
-The GDS, the scan-inserted netlist and the SPEF of each corner are too large to keep here. They are in `build/eco2/handoff/` after `make eco2-handoff`.
+The GDS, the scan-inserted netlist and the SPEF of each corner are too large to keep here. They are in `build/release-1.3.1/handoff/` after `make sram-handoff`, with their checksums in `checksums.sha256`, which the integration notes list.
 
 ## Timing models
 
@@ -22,12 +22,12 @@ The functional models of release 1.2 and 1.3 carry arcs from clk_core to the TS 
 
 In shift mode TS_CLK is clk_scan passed through the TS root mux, so each clk_scan edge moves it one way only. The shift models of release 1.2 give it one combinational arc from clk_scan, rise to rise and fall to fall, through which the chip's timer carries clk_scan onto TS_CLK. They are written the same way as the functional ones, with `constraints/vitrel_dem_models_shift.sdc`, which deletes clk_scan so that the writer times TS_CLK as a path from the clk_scan pin, and only the TS_CLK pin is taken from the second model. The shift models of release 1.1 relate TS_CLK to each clk_scan edge instead, and the writer gives each of those arcs a delay for both transitions. For the transition that an edge doesn't cause it writes a value that it never computed, so the falling_edge arc lets TS_CLK rise 20 ns before the falling edge, at the rising edge itself.
 
-`make check-models` holds every model to flat timing. For each mode and corner, a fresh OpenSTA session times the model in a wrapper, and another times the routed netlist with the parasitics of that corner, both with one corner loaded and the same constraints: in func mode those that the integration notes give for the ADC, stream-memory, TS and ring ports, with the scan ports held as the notes state, and in shift mode every port against clk_scan. Neither side has derates, because the models are written without them, and the stream-memory, ring and shift budgets count from the mean clock arrival that the flat side measures. The check compares the worst setup and hold slack of each port group, and it fails where flat timing times a port that the model has no arc for, or where the two differ by more than 2% of the group's clock period. It writes its table to `build/eco2/check_models/check_models.rpt` (`make check-models-eco2`), and `make check-models` does the same for release 1.2's models in `build/eco/check_models/`. `tests/faults/dropped_ts_arc.sh` shows it failing on a model without its TS_SYNC arc. On release 1.1's layout the release 1.2 models pass every row, and the release 1.1 shift models fail on TS_CLK's hold, which they read 1.2 to 3.4 ns worse than flat timing. On run r14's layout its own models pass every row (`runs/r14_timing_models.rst`).
+`make check-models` holds every model to flat timing. For each mode and corner, a fresh OpenSTA session times the model in a wrapper, and another times the routed netlist with the parasitics of that corner, both with one corner loaded and the same constraints: in func mode those that the integration notes give for the ADC, stream-memory, TS and ring ports, with the scan ports held as the notes state, and in shift mode every port against clk_scan. Neither side has derates, because the models are written without them, and the stream-memory, ring and shift budgets count from the mean clock arrival that the flat side measures. The check compares the worst setup and hold slack of each port group, and it fails where flat timing times a port that the model has no arc for, or where the two differ by more than 2% of the group's clock period. It writes its table to `build/release-1.3.1/check_models/check_models.rpt` (`make check-models-sram`), to `build/eco2/check_models/check_models.rpt` for release 1.3's own models (`make check-models-eco2`), and `make check-models` does the same for release 1.2's models in `build/eco/check_models/`. `tests/faults/dropped_ts_arc.sh` shows it failing on a model without its TS_SYNC arc. On release 1.1's layout the release 1.2 models pass every row, and the release 1.1 shift models fail on TS_CLK's hold, which they read 1.2 to 3.4 ns worse than flat timing. On run r14's layout its own models pass every row (`runs/r14_timing_models.rst`).
 
 ## Constraints
 
-The SDC files are written by OpenROAD's write_sdc after the mode's constraints in `constraints/` are read on the routed layout with all three corners loaded. They source no other file and carry no comments, so the reason for each exception is found in the source file. The budgets of the stream-memory and ring ports, and every port budget in shift mode, count from the mean clock arrival at the block's registers. The written SDC names one register clock pin as the reference (`-reference_pin`), the one nearest the mean at all three corners. The hand-off check reads each file back in a fresh OpenSTA session on the netlist and SPEF and requires the same clocks and the same setup and hold slack at every corner as the source constraints give.
+The SDC files are written by OpenROAD's write_sdc after the mode's constraints in `constraints/` and then the SRAM corner derate are read on the routed layout with all three corners loaded. They source no other file and carry no comments but their header, so the reason for each exception and derate is found in the source files. The timer warns that the late SRAM derate (2.05) is above 2.0 whenever a file is read; that warning is expected. The budgets of the stream-memory and ring ports, and every port budget in shift mode, count from the mean clock arrival at the block's registers. The written SDC names one register clock pin as the reference (`-reference_pin`), the one nearest the mean at all three corners. The hand-off check reads each file back in a fresh OpenSTA session on the netlist and SPEF and requires the same clocks and the same setup and hold slack at every corner as the source constraints give.
 
 ## Scan chains
 
-The chain definition is traced through the final netlist from each scan_in port to its scan_out port, so hold buffers inserted after stitching are passed over. The format is described in the scan section of the specification. The definition of run r17 lists 8,398 flops, the same chains as release 1.2's. It keeps the order written at placement, apart from the register that release 1.2's ECO added (u_ring_interface.frame_departing_reg), which stands ahead of the last flop of the ring chain (116 flops). The 55 spare flops are on no chain.
+The chain definition is traced through the final netlist from each scan_in port to its scan_out port, so hold buffers inserted after stitching are passed over. The format is described in the scan section of the specification. The definition of runs r17 and r23 lists 8,398 flops, the same chains as release 1.2's. It keeps the order written at placement, apart from the register that release 1.2's ECO added (u_ring_interface.frame_departing_reg), which stands ahead of the last flop of the ring chain (116 flops). The 55 spare flops are on no chain.
