@@ -6,8 +6,13 @@ corner derate of run r19, in a configuration of its own,
 ``signoff/vitrel_dem-eco2-sram.toml``, which reads
 ``constraints/vitrel_dem_sram_derate.sdc`` after each mode's constraints.
 Run r23 is its candidate: the new hand-off, the whole sign-off with
-``--record`` and the project's checks, with the hold-closure report made
-again on the same layout.
+``--record`` and the project's checks, with the hold-closure report and the
+SRAM report made again on the same layout. Afterwards the hand-off views of
+releases 1.1, 1.2 and 1.3 were built again with the changed
+``flow/views.tcl`` (``make handoff``, ``make eco-handoff``, ``make
+eco2-handoff``), and ``signoff run CONFIG --only lock,rebuilt`` passed on
+each of the three configurations (``PASS  rebuilt  10 of 10 items passed``),
+so their committed views still stand.
 
 How it was run
 --------------
@@ -101,6 +106,14 @@ the spare check read the layout alone and give release 1.3's figures
 the new models with flat timing in 45 rows, all within 28 ps, as release
 1.3's. The SRAM corner report gives the figures of run r19, and
 ``make sram-corners-fault`` failed it on a derate of 16.3 as it must.
+
+``make sram-report-derated``, the SRAM report of release 1.3 with the
+derate file read after each mode's constraints, gives for every buffered
+input the same slews as run r17 (0 pins over 0.10 ns) and, into the SRAMs,
+setup +5.054 / +7.002 / +7.717 ns at ss / tt / ff and hold +0.788 /
++0.380 / +0.230 ns in func mode, and setup +34.734 / +36.682 / +37.397 ns
+with the same hold in shift mode, all at M6's csb pins (estimates). It ran
+after the records commit, on the same layout.
 
 The hand-off
 ------------

@@ -10,7 +10,7 @@ R131_TIMING_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(R131_
 R131_SIGNOFF_CONFIG := signoff/vitrel_dem-eco2-sram.toml
 R131_SIGNOFF_OUT := build/signoff/vitrel_dem-eco2-sram
 
-.PHONY: sram-handoff sram-views-update check-models-sram sram-corners sram-corners-fault hold-closure-eco2 \
+.PHONY: sram-handoff sram-views-update check-models-sram sram-corners sram-corners-fault sram-report-derated hold-closure-eco2 \
     unit-extent trace-rerouted handoff-checksums metal-only-qualify signoff
 
 # Write each mode's constraints with the derate read after them, and check them read back
@@ -104,6 +104,10 @@ sram-corners-fault:
 	    grep "sram_corners: FAIL" $(R131_OUT)/sram_corners_fault.log | sed 's/^/  /'; \
 	    echo "ok    sram-corners-fault: the check failed as it must"; \
 	fi
+
+# SRAM input slews and the setup and hold into the SRAMs of release 1.3's layout under the SRAM corner derate
+sram-report-derated: $(ECO2_FINAL_GDS) $(ECO2_SRAM_VIEWS)
+	$(MAKE) --no-print-directory sram-report SRAM_REPORT_SDC=$(SRAM_DERATE_SDC) SRAM_REPORT_DIR=$(R131_OUT)/sram_report
 
 # Hold figures of release 1.3's layout under this release's constraints, for the hold closure notes
 hold-closure-eco2: $(ECO2_FINAL_GDS) $(ECO2_SRAM_VIEWS)

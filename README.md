@@ -112,6 +112,7 @@ run, since the flow writes several gigabytes there.
 | `make sram-handoff`, `make sram-views-update` | release 1.3.1's hand-off: release 1.3's layout, netlist, SPEF and chains with timing models and SDC written under the SRAM corner derate (`constraints/vitrel_dem_sram_derate.sdc`), in `build/release-1.3.1/handoff/` with its checksums, and the copy of the small views in `views/` |
 | `make signoff` | everything that release 1.3.1 needs, from a clean checkout (the base, release 1.2's ECO, release 1.3's ECO, release 1.3.1's hand-off), then its whole sign-off (`signoff run signoff/vitrel_dem-eco2-sram.toml`, both modes, every corner) and the project's checks on the layout, the SRAM corner report among them; it fails if any of them fails |
 | `make sram-corners`, `make sram-corners-fault` | SRAM read and input slack under each derate case, the ratios of the standard cells between corners on named paths, the clock-to-dout multiple at which each macro's read paths reach zero, and the small macro's corner views combined; it fails when a path misses under the derate that sign-off reads, and the fault target shows it failing on a derate of 16.3 |
+| `make sram-report-derated` | the SRAM report of release 1.3's layout with the SRAM corner derate read after each mode's constraints |
 | `make hold-closure-eco2 RUN_LABEL=r18 HOLD_DOC=doc/hold_closure.rst` | the hold-closure report on release 1.3's layout with the SRAM corner derate |
 | `make unit-extent`, `make trace-rerouted`, `make metal-only-qualify` | the placed extent of each unit with the worst setup path and its picture (run r20); the trace of the nets that release 1.3's router moved without release (run r21); the metal-only fix procedure on a scratch copy of release 1.3's layout with its fault cases (run r22) |
 | `make handoff-checksums` | the SHA-256 of the released DEF, netlist, SPEF (without its date line) and GDS (dates zeroed) |
