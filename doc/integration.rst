@@ -104,8 +104,8 @@ synthesis and no longer applies.
      - 87.59
 
 The SRAM figure has two parts. The macros' typical-only Liberty gives
-22.0 mW at the workload's activity (3.13 to 3.20 mW for each 1 kB macro and
-4.60 mW for each 2 kB macro, almost all internal power), and sign-off adds
+22.0 mW at the workload's activity (3.14 to 3.22 mW for each 1 kB macro and
+4.62 mW for each 2 kB macro, almost all internal power), and sign-off adds
 the specification's allowance of 3 mW for each macro (18 mW) on top, so the
 40.0 mW counts the SRAMs twice over the plan's 3 mW. Both parts rest on the
 typical-only views and are estimates. The by-kind columns hold the cells'
@@ -114,7 +114,8 @@ total.
 
 The IR figure rests on the same 87.6 mW. Sign-off's IR check spreads the
 power of every instance, the SRAMs with their allowance, over the grid and
-feeds it at the 30 VPWR and 31 VGND strap ends at the west and east edges.
+feeds it at both ends of the 30 VPWR and 31 VGND met5 straps, on the west
+and east edges.
 The worst static drop is 7.94 mV (0.44%) on VPWR and 7.50 mV on VGND (run
 r18), under a quarter of the block's 36 mV.
 
@@ -270,7 +271,7 @@ cycles and low for four. It is forwarded from the clk_ts root through two
 clkbuf_2 delay cells and one buffer beside the TS output registers; the
 delay cells are sized by the shift-mode ECO for TS_CLK's hold in shift mode.
 At ss the TS data reach the block's pins 0.80 to 1.04 ns after TS_CLK's
-falling edge (release 1.3's layout, run r23). TS_DATA, TS_VALID and TS_SYNC are
+falling edge (release 1.3's layout, measured with run r23). TS_DATA, TS_VALID and TS_SYNC are
 launched by falling-edge registers on the same tree, so they change on the
 falling edge of TS_CLK, half a period (48 ns) before the host samples them
 on the rising edge. At the block's pins this leaves about 28 ns of setup

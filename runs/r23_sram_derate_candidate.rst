@@ -115,6 +115,12 @@ setup +5.054 / +7.002 / +7.717 ns at ss / tt / ff and hold +0.788 /
 with the same hold in shift mode, all at M6's csb pins (estimates). It ran
 after the records commit, on the same layout.
 
+A short OpenSTA query on the same layout at ss in func mode, made for the
+integration notes, puts TS_CLK's falling edge at 53.467 ns at its pin and
+TS_DATA, TS_VALID and TS_SYNC at 54.264 to 54.508 ns, so the TS data change
+0.80 to 1.04 ns after it (release 1.1's layout reads within 3 ps of this).
+The query is not part of any make target.
+
 The hand-off
 ------------
 
