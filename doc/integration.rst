@@ -107,8 +107,9 @@ The SRAM figure has two parts. The macros' typical-only Liberty gives
 22.0 mW at the workload's activity (3.14 to 3.22 mW for each 1 kB macro and
 4.62 mW for each 2 kB macro, almost all internal power), and sign-off adds
 the specification's allowance of 3 mW for each macro (18 mW) on top, so the
-40.0 mW counts the SRAMs twice over the plan's 3 mW. Both parts rest on the
-typical-only views and are estimates. The by-kind columns hold the cells'
+40.0 mW holds each SRAM's own Liberty power and the plan's 3 mW as well,
+where the plan counted the 3 mW alone. Both parts rest on the typical-only
+views and are estimates. The by-kind columns hold the cells'
 and macros' Liberty power, and the allowance is the row that makes up the
 total.
 
