@@ -47,7 +47,7 @@ carry arcs for the TS ports (design review R30).
 ## Targets and measured results
 
 Figures marked r23 are from release 1.3.1's candidate run r23: release 1.3's
-routed, extracted layout (release run r18's, rebuilt byte for byte), read
+routed, extracted layout (that of runs r17 and r18, byte for byte the same), read
 from the whole sign-off of `signoff/vitrel_dem-eco2-sram.toml` with
 `--record` and the project's scripts in one `make signoff`. Figures marked
 r18 are from release 1.3's release run and do not depend on the SRAM corner
