@@ -578,9 +578,10 @@ Findings
        3.509 / 3.831 ns min / mean / max on the wire estimate, against
        3.558 and 3.792 ns mean), and with the split tap 2.534 / 2.699 /
        3.103 ns (run r08).
-     - floorplan check (``make check-floorplan``), seen to fail on the
-       plan's placement; the project clock script at every corner; the unit
-       extents (``make unit-extent``)
+     - floorplan check (``make check-floorplan``), seen to fail on a
+       database with a moved macro before it was rewritten for the L; the
+       project clock script at every corner; the unit extents (``make
+       unit-extent``)
      - passes in run r18 (clk_core 2.675 to 3.319 ns at ss, skew 0.644 ns).
        With no region set, the ACS array lies mostly in one body of
        517 x 313 um that holds 81% of its cells (run r20)
