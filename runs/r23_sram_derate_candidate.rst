@@ -190,6 +190,17 @@ is ahead on five macros at every corner, by about 0.10 ns at ss and 0.02 ns
 at ff, and 3 to 19 ps behind on M5. SRAM input hold stays at +0.230 ns or
 more at ff under the SRAM corner derate, so neither difference costs hold.
 
+Empty-build trial
+-----------------
+
+To try the new make rules from nothing, ``make sram-handoff`` ran alone in a
+fresh clone of commit f342669 with an empty build folder and nothing else
+running. It rebuilt release 1.1's layout, release 1.2's ECO and release
+1.3's tape-out ECO and wrote the hand-off in 81 min 31 s. Its DEF is release
+run r18's byte for byte, its checksums file equals the one above line for
+line, and the ten views it wrote equal the committed ones in ``views/``. No
+sign-off ran on it.
+
 What was not run
 ----------------
 
