@@ -603,7 +603,7 @@ Findings
        on a derate of 16.3; sign-off slack and constraint checks of
        ``vitrel_dem-eco2-sram``
      - closed in run r23: worst read setup +2.550 ns at ss (M4), zero at
-       8.71 times clock-to-dout (M6); SRAM input hold +0.230 ns at ff
+       8.71 times clock-to-dout (M5); SRAM input hold +0.230 ns at ff
        (estimates). Open: the kit's 100 C view of the smaller macro, if it
        were right, would break every read path
    * - R35
@@ -615,10 +615,12 @@ Findings
      - high
      - The section names ``make sram-handoff``, its folder, the release and
        its release run, and gives the SHA-256 of the DEF, netlist and each
-       SPEF with its date line left out, and of the GDS from byte 35, past
-       the library's dates.
+       SPEF with its date line left out, and of the GDS with the dates of
+       its library and structure headers zeroed
+       (``eco/release-1.3.1/gds_checksum.py``).
      - ``make handoff-checksums`` on the release run's build
-     - closed in run r23; the release run must repeat the checksums
+     - closed in run r23, and in release run r24, whose build gave the
+       same sums line for line
    * - R36
      - The integration notes gave the chip 48 mW (27 mA) at typical, the
        specification's estimate before synthesis, while run r18 measured

@@ -464,9 +464,10 @@ as it is, and met5 carries only the power grid.
 Hand-off views
 --------------
 
-The released hand-off is that of release 1.3.1: release 1.3's layout (tag
-``v1.3``, release run r18), unchanged, with timing views and constraints that
-carry the SRAM corner derate of the specification. ``make sram-handoff``
+The released hand-off is that of release 1.3.1 (tag ``v1.3.1``, release
+run r24): release 1.3's layout (tag ``v1.3``, release run r18), unchanged,
+with timing views and constraints that carry the SRAM corner derate of the
+specification. ``make sram-handoff``
 builds it from a clean checkout into ``build/release-1.3.1/handoff/``. It
 rebuilds release 1.1's layout, release 1.2's functional ECO and release 1.3's
 tape-out ECO on the way (about 1 h 30 min on 15 cores), writes each timing
@@ -527,8 +528,10 @@ compared as they are. Each SPEF carries the time of writing on its
 headers, so the SPEF sums leave that line out (``grep -v '^\*DATE '``) and
 the GDS sum is taken with those dates zeroed
 (``eco/release-1.3.1/gds_checksum.py``). KLayout's ``strmcmp`` compares two
-GDS files without their dates as well. The sums are those of release run
-r18's files and of run r23's, which rebuilt the same layout.
+GDS files without their dates as well. The sums are those that
+``make handoff-checksums`` wrote in the build of release run r24, release
+1.3.1's release run, and they equal those of release run r18's files and of
+run r23's, which built the same layout.
 
 .. list-table:: Checksums of the released layout (SHA-256)
    :header-rows: 1

@@ -1874,14 +1874,14 @@ the adopted 2.05.
      - +2.903
      - +2.550
      - 8.84
-   * - M5 TS FIFO high
-     - +3.672
-     - +3.276
-     - 9.48
-   * - M6 TS FIFO low
+   * - M5 TS FIFO low
      - +3.641
      - +3.218
      - 8.71
+   * - M6 TS FIFO high
+     - +3.672
+     - +3.276
+     - 9.48
 
 Every read path therefore keeps at least 2.55 ns at the adopted derate, and
 reaches zero only at 8.7 times the macro's typical clock-to-dout. The

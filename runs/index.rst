@@ -267,6 +267,15 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
      - 0
      - clean (sign-off drc and lvs pass); SIGNOFF PASS, 31 passed
      - 570,098
+   * - r24 release run of release 1.3.1
+     - 1e931f0
+     - every stage from an empty build folder in a fresh clone: release 1.1's layout as the base, release 1.2's functional ECO, release 1.3's tape-out ECO, release 1.3.1's hand-off, whole sign-off of vitrel_dem-eco2-sram with --release, project checks; 2 h 18 min; every DEF byte for byte r18's, checksums equal the notes'
+     - +0.226 (sign-off, ss)
+     - 0
+     - +0.057 (sign-off, ff, both modes)
+     - 0
+     - clean (sign-off drc and lvs pass); SIGNOFF PASS, 32 passed
+     - 570,098
 
 Records
 -------
@@ -297,6 +306,7 @@ Records
    r21_rerouted_trace
    r22_metal_only_qualification
    r23_sram_derate_candidate
+   r24_release
    own_checks_fail
    hold_closure_check
    mutants

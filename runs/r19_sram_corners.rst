@@ -90,6 +90,12 @@ confidence. The process and voltage views alone give 1.23 at ss.
 SRAM paths
 ----------
 
+The M5 and M6 rows of the two tables below first carried each other's
+figures: they were filled in the report's order of instance names, in
+which ``u_ts_fifo.packet_buffer_high`` (M6) comes before
+``u_ts_fifo.packet_buffer_low`` (M5). They were put right with release run
+r24's records, against the report's instance names.
+
 .. list-table:: Worst slack at ss (read setup, input setup) and ff (read hold, input hold), ns (estimates)
    :header-rows: 1
 
@@ -119,15 +125,15 @@ SRAM paths
      - -3.335, +9.098, +6.473, +0.285
      - +2.550, +6.470, +6.552, +0.260
    * - M5
-     - +3.672, +7.987, +6.348, +0.269
-     - +3.672, +7.977, +6.348, +0.263
-     - -3.060, +7.987, +6.157, +0.269
-     - +3.276, +5.359, +6.230, +0.244
-   * - M6
      - +3.641, +7.682, +6.350, +0.255
      - +3.641, +7.672, +6.350, +0.250
      - -3.751, +7.682, +6.158, +0.255
      - +3.218, +5.054, +6.232, +0.230
+   * - M6
+     - +3.672, +7.987, +6.348, +0.269
+     - +3.672, +7.977, +6.348, +0.263
+     - -3.060, +7.987, +6.157, +0.269
+     - +3.276, +5.359, +6.230, +0.244
 
 The read paths launch on clk1's falling edge and are captured at the next
 rising edge, so they have about 6 ns less the clock-to-dout, and the
@@ -156,11 +162,11 @@ falls by 0.025 ns, the added hold uncertainty.
      - 8.84
      - dout1[1]
    * - M5
-     - 9.48
-     - dout1[9]
-   * - M6
      - 8.71
      - dout1[23]
+   * - M6
+     - 9.48
+     - dout1[9]
 
 The hold arcs
 -------------

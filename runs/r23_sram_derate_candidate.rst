@@ -112,7 +112,8 @@ derate file read after each mode's constraints, gives for every buffered
 input the same slews as run r17 (0 pins over 0.10 ns) and, into the SRAMs,
 setup +5.054 / +7.002 / +7.717 ns at ss / tt / ff and hold +0.788 /
 +0.380 / +0.230 ns in func mode, and setup +34.734 / +36.682 / +37.397 ns
-with the same hold in shift mode, all at M6's csb pins (estimates). It ran
+with the same hold in shift mode, all at M5's csb pins (estimates; first
+written as M6's, put right with run r24's records). It ran
 after the records commit, on the same layout.
 
 A short OpenSTA query on the same layout at ss in func mode, made for the

@@ -20,12 +20,12 @@ standard cells between tt and ss or ff (run r19), and their hold arcs get
 the worst SRAM read path with +2.550 ns at ss. Its integration notes build
 and name the released layout with its checksums, give the supply figures and
 the hold figures of this layout, and give the metal-only fix procedure as it
-was run once on a scratch copy (run r22). Its candidate run r23 ended
-`SIGNOFF PASS vitrel_dem-eco2-sram` with `--record` and every project check
-passing. The release run, an uninterrupted `make signoff
-SIGNOFF_ARGS=--release` from an empty build folder in a fresh clone, has not
-been made yet, so release 1.3.1 is not yet signed off or tagged, and release
-1.3 (tag `v1.3`) is the signed-off release.
+was run once on a scratch copy (run r22). Release 1.3.1 is signed off and
+tagged `v1.3.1`: its release run r24, an uninterrupted `make signoff
+SIGNOFF_ARGS=--release` from an empty build folder in a fresh clone, ended
+`SIGNOFF PASS vitrel_dem-eco2-sram` with every project check passing (see
+"Release"), on a layout byte for byte that of release run r18, and its
+hand-off checksums equal those that the integration notes list.
 
 Release 1.3 is release 1.2's layout with one all-layer tape-out ECO: a buf_6
 beside each of the 284 switching SRAM inputs, which holds their slew to
@@ -33,7 +33,7 @@ beside each of the 284 switching SRAM inputs, which holds their slew to
 rows, so that a later logic fix can be made in the metal layers alone
 (R32). Its bench adds directed runs at the edges of the ring and core resets
 (run r16), all of which release 1.2's RTL meets, so the RTL is release 1.2's.
-Release 1.3 is signed off and tagged `v1.3`: its release run r18, an
+Release 1.3 was signed off and tagged `v1.3`: its release run r18, an
 uninterrupted `make signoff SIGNOFF_ARGS=--release` from an empty build
 folder in a fresh clone, ended `SIGNOFF PASS vitrel_dem-eco2` with every
 project check passing (see "Release"), on a layout byte for byte that of its
@@ -49,7 +49,10 @@ carry arcs for the TS ports (design review R30).
 Figures marked r23 are from release 1.3.1's candidate run r23: release 1.3's
 routed, extracted layout (that of runs r17 and r18, byte for byte the same), read
 from the whole sign-off of `signoff/vitrel_dem-eco2-sram.toml` with
-`--record` and the project's scripts in one `make signoff`. Figures marked
+`--record` and the project's scripts in one `make signoff`. Release 1.3.1's
+release run r24 rebuilt the same layout byte for byte and its sign-off's
+record check found every recorded figure again, so the rows of r23 stand
+for it. Figures marked
 r18 are from release 1.3's release run and do not depend on the SRAM corner
 derate. Where a figure of r23 moved from release 1.3's r18, r18's follows in
 parentheses, and on the rows of r18 the figure in parentheses is release
@@ -131,8 +134,11 @@ run, since the flow writes several gigabytes there.
 A full `make signoff` from an empty build folder builds the base, release
 1.2's ECO, release 1.3's ECO and release 1.3.1's hand-off, with 8 threads for placement and 12 for the
 later stages, and needs about 8 GB of memory (8.2 GB peak resident in run
-r18). Release run r18, on a machine of 15 cores with no other run beside
-it, took 2 h 29 min: 1 h 16 min to release 1.2's final database, 9 min 30 s
+r18). Release run r24 of release 1.3.1, on a machine of 15 cores with no
+other run beside it, took 2 h 18 min: 1 h 15 min to release 1.3's final
+database, 5 min for the hand-off, 51 min for the whole sign-off with 12 jobs
+and 7 min for the project's checks, the SRAM corner report among them
+(`runs/r24_release.rst`). Release run r18 of release 1.3 took 2 h 29 min: 1 h 16 min to release 1.2's final database, 9 min 30 s
 for the tape-out ECO (the plan gives it 20 minutes, with one detailed
 routing pass and its antenna rounds), 5 min for the views, 51 min for the
 whole sign-off with 12 jobs and 6 min for the project's checks
@@ -248,19 +254,37 @@ two.
 
 ## Release
 
-Release 1.3.1 has no release run yet. Its candidate run r23
-(`runs/r23_sram_derate_candidate.rst`) ran `make signoff
-SIGNOFF_ARGS=--record` on release 1.3's layout with the SRAM corner derate,
-ended `SIGNOFF PASS vitrel_dem-eco2-sram: 31 passed; not applicable: levels,
-faults, record`, wrote that configuration's figures into
-`runs/signoff.csv`, and passed every project check. Its release run must be
-an uninterrupted `make signoff SIGNOFF_ARGS=--release` from an empty build
-folder in a fresh clone of the commit that holds those figures, and tag
-`v1.3.1` goes on its records.
+Release 1.3.1 is tagged `v1.3.1` on the records of release run r24
+(`runs/r24_release.rst`): an uninterrupted `make signoff
+SIGNOFF_ARGS=--release SIGNOFF_JOBS=12` from an empty build folder in a
+fresh clone of commit 1e931f0, which holds the figures that candidate run
+r23 recorded, with the locked limits beside it. It rebuilt release 1.1's
+layout, release 1.2's ECO and release 1.3's tape-out ECO, wrote release
+1.3.1's hand-off, and ended after 2 h 18 min with every project check
+passing (floorplan, power feed points, clock insertion and skew, hold-buffer
+share, scan shift, reset X, the model check, the spare check and the SRAM
+corner report). The DEF of every stage is byte for byte release run r18's,
+the views it wrote are the committed ones, and `make handoff-checksums` in
+its build wrote the sums of the integration notes::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      10 of 10 items passed, 1 s
+    PASS  electrical   19 of 19 items passed, 108 s
+    PASS  slack        48 of 48 items passed, 110 s
+    PASS  frozen       6 of 6 items passed, 172 s
+    PASS  sdc          23 of 23 items passed, 247 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS vitrel_dem-eco2-sram: 32 passed; not applicable: levels, faults
+
+The figures of `vitrel_dem-eco2-sram` in `runs/signoff.csv`, which the
+record check compared, were written by the recorded sign-off of the
+candidate run r23 on the same layout
+(`runs/r23_sram_derate_candidate.rst`).
 
 A clone may come without tags, so each release's commit is given beside its
-tag: `v1.3` is commit b490611, `v1.2` is 2659e01, `v1.1` is bd6916f and
-`v1.0` is c8d1b92.
+tag: `v1.3.1` is the commit that adds `runs/r24_release.rst`, `v1.3` is
+commit b490611, `v1.2` is 2659e01, `v1.1` is bd6916f and `v1.0` is c8d1b92.
 
 Release 1.3 is tagged `v1.3` on the records of release run r18
 (`runs/r18_release.rst`): an uninterrupted `make signoff
