@@ -283,7 +283,7 @@ candidate run r23 on the same layout
 (`runs/r23_sram_derate_candidate.rst`).
 
 A clone may come without tags, so each release's commit is given beside its
-tag: `v1.3.1` is the commit that adds `runs/r24_release.rst`, `v1.3` is
+tag: `v1.3.1` is commit 942e499 (the commit that adds `runs/r24_release.rst`), `v1.3` is
 commit b490611, `v1.2` is 2659e01, `v1.1` is bd6916f and `v1.0` is c8d1b92.
 
 Release 1.3 is tagged `v1.3` on the records of release run r18
