@@ -372,9 +372,16 @@ check.
   mode at ss (setup) and ff (hold) only, and the timer takes coupling as
   grounded capacitance, so crosstalk delay was not looked at.
 - The antenna repair of release 1.3's ECO added 28 diodes (ANTENNA_1939 to
-  ANTENNA_1966), which sign-off's frozen count of 779 added cells leaves out
-  (run r21). Run r17's record says that the repair added none; the cause of
-  the difference was not looked into.
+  ANTENNA_1966; the stage's log reads `GRT-0015 Inserted 28 diodes`), which
+  sign-off's frozen count of 779 added cells leaves out (run r21). Run r17's
+  record says that the repair added none, which is wrong. The frozen check's
+  own cell lists in release run r24's build hold 1,938 diode_2 cells at the
+  start and 1,966 at the end, and fill cells fall from 267,971 to 267,741,
+  while the figures read 779 added and 0 removed, so the figures leave out
+  both antenna diodes and fill; the tool's help does not say so. With the
+  diodes the ECO added 807 cells, still under the goal of 924, which the
+  plan set with room for 60 diodes. No pending row is kept, since no check
+  turns on it.
 - The kit's only corner views of an SRAM of this design are those of the
   smaller sram_1rw1r_32_256_8. Its 100 C view reads 13.2 times the typical
   clock-to-dout, against 0.98 to 1.01 for this layout's standard cells from
