@@ -204,6 +204,14 @@ put the derated SRAM report's worst input at M6's csb pins, where the
 report names packet_buffer_low (M5). They were put right with this
 record. No figure changed, only the macro that it is given to.
 
+The tape-out ECO's log reads ``GRT-0015 Inserted 28 diodes``, where run
+r17's record says that the antenna repair added none. The frozen check's
+cell lists in this build (``frozen/start.txt`` and ``frozen/final.txt`` in
+the sign-off folder) hold 1,938 diode_2 cells at the start and 1,966 at the
+end, and 267,971 and 267,741 fill cells, while its figures read 779 cells
+added and none removed: the figures leave out antenna diodes and fill. With
+the diodes the ECO added 807 cells, under the goal of 924.
+
 Not checked
 -----------
 
