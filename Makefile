@@ -11,10 +11,11 @@ include flow/flow.mk
 -include eco/eco.mk
 -include eco/release-1.3/tapeout.mk
 -include eco/release-1.3.1/release.mk
+-include eco/release-1.4/release.mk
 -include flow/crosstalk.mk
 -include eco/crosstalk/trial.mk
 
-.PHONY: all ci check-function check-function-eco check-early check-scan model-selftest reset-x unit-tests
+.PHONY: all ci check-function check-function-eco check-early check-scan model-selftest model-margins reset-x unit-tests
 
 all: place
 
@@ -38,6 +39,10 @@ check-scan: $(PLACED_ODB)
 model-selftest:
 	$(PYTHON) model/vitrel_model.py --selftest
 
+# Run the bit-level models of the superframe identification margin and the lock frame's header estimate
+model-margins:
+	cd model && $(PYTHON) identification_margin.py && $(PYTHON) header_estimate.py
+
 # Check that no control output is unknown after reset
 reset-x:
 	bash tests/reset_x/run.sh
@@ -49,5 +54,5 @@ unit-tests:
 # Run the sign-off of the RTL and bench beside the flow, which uses four threads
 ci:
 	$(MAKE) model-selftest reset-x unit-tests
-	$(MAKE) reset-x-eco reset-x-eco2 rerouted-nets-fault
-	$(MAKE) -j 4 --output-sync=target check-function check-function-eco check-function-eco2 flow-ci check-early check-scan check-power-sources
+	$(MAKE) reset-x-eco reset-x-eco2 reset-x-r14 rerouted-nets-fault
+	$(MAKE) -j 4 --output-sync=target check-function check-function-eco check-function-eco2 check-function-r14 unit-tests-r14 flow-ci check-early check-scan check-power-sources

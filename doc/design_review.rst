@@ -831,3 +831,64 @@ Findings
      - ``make crosstalk-bound``, which ``make signoff`` runs last, and
        ``make crosstalk-trial``
      - open after three trials (runs r25 and r26)
+
+.. list-table:: Findings against release 1.3.1's RTL
+   :header-rows: 1
+   :widths: 5 24 7 26 22 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R48
+     - At carrier offsets from about 33 kHz to the pull-in limit, frame sync
+       projected the identification symbols on a reference taken from W1
+       of the same frame, 166 symbols earlier and not derotated, so the
+       decision read W2 in frames 1 to 7 and its complement in frames 0,
+       superframe lock came and went, and no TMCC was accepted.
+     - high
+     - The reference follows the carrier through the TMCC and the
+       identification field, decision-directed, as an exponentially
+       weighted mean of the sign-corrected BPSK symbols (frame sync,
+       "Superframe position").
+     - ``superframe_offsets``, clean and at Es/N0 8 dB, and the margin model
+       of ``make model-margins``
+     - passes clean; see R52 for 8 dB
+   * - R49
+     - The header of the frame that declares lock was derotated by the
+       free-running derotator, so at a carrier phase away from its own every
+       BPSK TMCC symbol of that frame could be inverted, the TMCC codeword
+       of the superframe held 8 byte errors before any other, and one more
+       error cost the superframe.
+     - high
+     - The header of a frame opened before any burst since the last
+       restart is derotated from an estimate taken from that frame's own
+       header (carrier recovery, "Derotation").
+     - ``lock_frame_tmcc``, with and without carrier offsets, after reset
+       and after relocks
+     - passes
+   * - R50
+     - A decode of a data codeword that put a root at byte 0, the known
+       sync byte, passed as a correction, and the packet left with another
+       first byte under TS_SYNC and no transport_error_indicator.
+     - high
+     - A root at position 0 of a data codeword fails the decode (the RS
+       decoder unit section).
+     - ``sync_byte_miscorrection``
+     - passes
+   * - R51
+     - The ring reset reached the request fields and the core side's
+       acceptance by two paths in no fixed order, so a write could be
+       performed at a wrong address, with cleared data or twice, and a core
+       reset could leave a read answered 01 with a cleared value.
+     - high
+     - The request fields and the read value have no reset, each rise of
+       the request is taken once by flops that only the core reset clears,
+       the acknowledge rises one cycle after the access, and the ring side
+       places the read value from the response bits that left with the
+       header (registers and ring interface, "Resets").
+     - the unit testbench ``ring_handshake`` (``make unit-tests-r14``), with
+       the two clears of each reset swept in both orders
+     - passes

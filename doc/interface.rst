@@ -367,19 +367,19 @@ edge k + 4, once the status byte has arrived. The header leaves at edge k + 8
 with 01 if the acknowledge from the core side has passed the block's two-flop
 synchronizer by edge k + 7, so the first flop of that synchronizer must take
 it by edge k + 6, 100 ns after the start. In the worst phase the acknowledge
-reaches that flop 60 ns after the start:
+reaches that flop 72 ns after the start:
 
 * up to 12 ns for the request to cross to clk_core,
 * up to one clk_core cycle (12 ns) until the core's synchronizer takes it,
 * one clk_core cycle through the second synchronizer flop,
-* one clk_core cycle in which the core performs the access and raises the
-  acknowledge,
+* one clk_core cycle in which the core performs the access,
+* one clk_core cycle before the core raises the acknowledge,
 * up to 12 ns for the acknowledge to cross back to clk_ring.
 
 The constraints bound each crossing to 12 ns, and in the routed block each
 takes less than 3 ns at the slow corner. At 20 MHz ring and 83.33 MHz core
-there are therefore at least 40 ns to spare, and with the routed delays the
-acknowledge is taken at edge k + 5, a whole cycle early. A write answered 01
+there are therefore at least 28 ns to spare, and with the routed delays the
+acknowledge is taken by edge k + 6, a whole cycle early. A write answered 01
 has been performed exactly once. For frames that keep the minimum spacing, a
 write answered 11 has not been performed, or a core reset has cleared it
 again.
@@ -540,20 +540,21 @@ first clk_ring cycle after the release (sampled at edge r + 1). A frame for
 node 5 whose header was sampled earlier is not performed, and its header leaves with 11 if it leaves
 at all. After either reset, the core performs an access only after it has
 seen the ring side's request idle, so a request raised before the reset is
-never performed after it. A core reset that is asserted after a header has
-left with 01 does not change that frame's data byte, so a read carries the
-value read before the reset.
+never performed after it. A core reset does not change the data byte of a
+read answered 01, also when it is asserted as the header leaves, so the read
+carries the value read before the reset.
 
 A ring reset that cuts a frame for node 5 after its status byte has arrived
 (sampled at edge k + 3 for a header sampled at edge k) leaves a write either
-performed once or not performed, never twice. Nothing of the frame is
-answered, because RING_OUT is silent during the reset. If rst_ring_n is
-asserted before edge k + 4, the access never starts and the write is not
-performed. If it is asserted after edge k + 5, the write has been performed,
-because the core takes the request within 40 ns of edge k + 4 (see the
-handshake budget under "Frames"). If it is asserted between edges k + 4 and
-k + 5, the outcome is free, since it depends on where the assertion falls
-against the core's request synchronizer. A read cut in the same way changes
+performed once, with its own address and data, or not performed, never
+twice. Nothing of the frame is answered, because RING_OUT is silent during
+the reset. If rst_ring_n is asserted before edge k + 4, the access never
+starts and the write is not performed. If it is asserted after edge k + 5,
+the write has been performed, because the core takes the request within
+40 ns of edge k + 4 (see the handshake budget under "Frames"). If it is
+asserted between edges k + 4 and k + 5, the outcome is free, since it
+depends on where the assertion falls against the core's request
+synchronizer. A read cut in the same way changes
 no register, apart from RS_FAILURES and RS_CORRECTED, which are cleared
 under the same rule without their value being returned. A ring reset that
 cuts a frame before its status byte has arrived never starts the access.

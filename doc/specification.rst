@@ -1143,7 +1143,7 @@ interface specification.
        The host must write CONTROL and INTERRUPT_ENABLE again.
    * - rst_ring_n
      - ``ring_interface``, and through the synchronized peer reset the
-       core side of the handshake
+       core side's acknowledge
      - RING_OUT carries nothing (strobe low), so frames passing the block are
        lost. Register contents, interrupt flags and counters in clk_core are
        kept. The data path, the SM\_ ports and the TS port are not affected.

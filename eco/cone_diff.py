@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import os
 import re
 import sys
 
@@ -263,7 +264,7 @@ class Design:
 CONTROL_PINS = {"CLK", "CLK_N", "GATE", "GATE_N", "RESET_B", "SET_B"}
 
 
-def like_register(design, old_registers, register, pin, scopes):
+def like_register(design, old_registers, register, pin, scopes, by_prefix=False):
     """Name an existing register whose pin shares the added register's net, nearest in name first"""
     net = design.cells[register][1][pin]
     candidates = sorted(name for name, (_, pins) in design.cells.items()
@@ -271,6 +272,9 @@ def like_register(design, old_registers, register, pin, scopes):
     scoped = [name for name in candidates if any(name.startswith(scope) for scope in scopes)]
     if not candidates:
         sys.exit(f"cone_diff: no existing register shares {register}/{pin} ({net})")
+    if by_prefix:
+        # Take the register of the same unit, so that the new flop joins a clock leaf near its cone
+        return max(candidates, key=lambda name: (len(os.path.commonprefix([name, register])), -candidates.index(name)))
     return (scoped or candidates)[0]
 
 
@@ -288,6 +292,9 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--liberty", required=True, help="Liberty file that gives the cells' functions")
     parser.add_argument("--vectors", type=int, default=65536, help="random vectors for the functional comparison")
+    parser.add_argument("--name-added-outputs", action="store_true", help="refer to added registers' outputs by net name, so that the patch's order does not matter")
+    parser.add_argument("--tie-dropped-resets", action="store_true", help="tie the reset pin of a kept register whose new cell has none, and stop on any other change of cell")
+    parser.add_argument("--like-by-prefix", action="store_true", help="take an added register's clock and reset from the register nearest in name")
     args = parser.parse_args()
 
     print(f"cone_diff: reading {args.old}")
@@ -377,6 +384,19 @@ def main():
     added_registers = sorted(new_registers - old_registers)
     removed_registers = sorted(old_registers - new_registers)
 
+    # A kept register may lose its asynchronous reset and nothing else: tie the start cell's reset pin inactive
+    dropped_resets = []
+    if args.tie_dropped_resets:
+        for name in sorted(old_registers & new_registers):
+            old_master, new_master = old.cells[name][0], new.cells[name][0]
+            if old_master == new_master or MACRO.match(old_master):
+                continue
+            match = re.match(r"sky130_fd_sc_hd__df([rs])tp_(\d+)$", old_master)
+            if not match or new_master != f"sky130_fd_sc_hd__dfxtp_{match.group(2)}":
+                sys.exit(f"cone_diff: {name} changes from {old_master} to {new_master}, which a patch can't make")
+            dropped_resets.append((name, "RESET_B" if match.group(1) == "r" else "SET_B"))
+        print(f"cone_diff: {len(dropped_resets)} kept registers lose their reset, tied inactive")
+
     # Copy the cones of the changed and added endpoints, sharing gates among them
     # An added register's clock and reset come from an existing register's nets, not from a copied cone
     targets = [key for key in changed + added
@@ -409,6 +429,9 @@ def main():
         if kind == "const":
             return f"const {rest}"
         cell, pin = rest.rsplit("/", 1)
+        if args.name_added_outputs and cell in added_registers:
+            # Refer to an added register's output by its net, which add_register connects later
+            return f"name {tcl_quote(new.cells[cell][1][pin])}"
         return f"pin {tcl_quote(cell)} {pin}"
 
     with open(args.patch, "w") as out:
@@ -420,7 +443,7 @@ def main():
                 if is_output(master, pin):
                     connections.append(f"{pin} {{name {tcl_quote(net)}}}")
                 elif pin in CONTROL_PINS:
-                    connections.append(f"{pin} {{like {tcl_quote(like_register(new, old_registers, register, pin, args.scope))}}}")
+                    connections.append(f"{pin} {{like {tcl_quote(like_register(new, old_registers, register, pin, args.scope, args.like_by_prefix))}}}")
                 else:
                     connections.append(f"{pin} {{{reference(net)}}}")
             out.write(f"add_register {tcl_quote(register)} {master} {{{' '.join(connections)}}}\n")
@@ -436,6 +459,8 @@ def main():
                 if name in added_registers:
                     continue
                 out.write(f"reconnect {tcl_quote(name)} {pin} {{{reference(new.cells[name][1][pin])}}}\n")
+        for register, pin in dropped_resets:
+            out.write(f"reconnect {tcl_quote(register)} {pin} {{const HI}}\n")
         for register in removed_registers:
             out.write(f"remove_register {tcl_quote(register)}\n")
 

@@ -7,6 +7,7 @@ source flow/scan_chains.tcl
 set_thread_count $::env(THREADS)
 set stage_dir $::env(STAGE_DIR)
 set base_dir $::env(BASE_DIR)
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco_ring_"}]
 
 read_db $base_dir/$design_name.odb
 read_corners $corners
@@ -103,7 +104,7 @@ proc patch_net {reference near} {
         }
         const {
             # Give each constant load a tie cell of its own beside it, as the release's tie split did
-            set tie [odb::dbInst_create $block [find_master $tie_cell] eco_ring_tie_$tie_count]
+            set tie [odb::dbInst_create $block [find_master $tie_cell] ${::eco_prefix}tie_$tie_count]
             incr tie_count
             lappend new_cells $tie
             set net [odb::dbNet_create $block [$tie getName]_$name]
@@ -386,6 +387,44 @@ set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_cells $new_cell_names]
 unset_dont_touch [get_nets [dict keys $new_net_names]]
+# Let the repair place buffers ahead of start cells on the nets that new cells drive, and keep it off the nets that
+# start cells drive, so that no start cell is resized
+if {[info exists ::env(ECO_BUFFER_START_LOADS)]} {
+    set new_cell_set {}
+    foreach name $new_cell_names {
+        dict set new_cell_set $name 1
+    }
+    set start_loads {}
+    set start_driven {}
+    foreach net_name [dict keys $new_net_names] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco_func: no net $net_name in the database"
+        }
+        set driver_is_new 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [dict exists $new_cell_set [plain_name [[$iterm getInst] getName]]]} {
+                set driver_is_new 1
+            }
+        }
+        if {!$driver_is_new} {
+            lappend start_driven $net_name
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set name [plain_name [[$iterm getInst] getName]]
+            if {[$iterm isInputSignal] && ![dict exists $new_cell_set $name]} {
+                dict set start_loads $name 1
+            }
+        }
+    }
+    puts "eco_func: [dict size $start_loads] start cells on nets of new drivers may get a buffer ahead of them, [llength $start_driven] nets of start drivers kept"
+    unset_dont_touch [get_cells [dict keys $start_loads]]
+    set_dont_touch [get_nets $start_driven]
+}
 set repair_cells [instances_added {repair_design -slew_margin 20 -cap_margin 20}]
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
@@ -446,6 +485,59 @@ estimate_parasitics -placement
 foreach corner $corners {
     read_spef -corner $corner $base_dir/${design_name}_$corner.spef
 }
+
+# Repair setup on the new cells' paths, touching no start cell and no net that a start cell drives, and legalize
+# what the repair adds
+if {[info exists ::env(ECO_REPAIR_SETUP)]} {
+    set new_cell_set {}
+    foreach inst $new_cells {
+        dict set new_cell_set [plain_name [$inst getName]] 1
+    }
+    set new_driven {}
+    foreach inst $new_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal] && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                dict set new_driven [plain_name [$net getName]] 1
+            }
+        }
+    }
+    set_dont_touch [get_cells *]
+    set_dont_touch [get_nets *]
+    unset_dont_touch [get_cells [dict keys $new_cell_set]]
+    unset_dont_touch [get_nets [dict keys $new_driven]]
+    set setup_cells [instances_added {repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal}]
+    unset_dont_touch [get_cells *]
+    unset_dont_touch [get_nets *]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [[$inst getMaster] getName] ne [lindex [dict get $before $name] 1]} {
+            error "eco_func: setup repair resized the start cell $name"
+        }
+    }
+    foreach name $setup_cells {
+        lappend new_cells [find_inst $name]
+    }
+    puts "eco_func: [llength $setup_cells] buffers added by setup repair on the new cells' paths"
+    set_placement_padding -instances [concat {*}[lmap inst $new_cells {get_cells [plain_name [$inst getName]]}]] -left 1 -right 1
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            $inst setPlacementStatus [lindex [dict get $before $name] 2]
+        }
+    }
+    global_connect
+    estimate_parasitics -placement
+    foreach corner $corners {
+        read_spef -corner $corner $base_dir/${design_name}_$corner.spef
+    }
+}
 set endpoints {}
 foreach inst $new_cells {
     if {[is_flop_master [[$inst getMaster] getName]]} {
@@ -462,8 +554,12 @@ foreach pin $endpoints {
     set worst_hold 1e9
     set worst_setup 1e9
     foreach corner $corners {
-        set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min -corner $corner] 0] slack]
-        set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner $corner] 0] slack]
+        # Read each slack before the next search, which frees the last one's paths. A pin tied to a constant, such
+        # as a dropped reset, has no path.
+        set paths [find_timing_paths -to $pin -path_delay min -corner $corner]
+        set hold [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
+        set paths [find_timing_paths -to $pin -path_delay max -corner $corner]
+        set setup [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
         if {$hold ne ""} {set worst_hold [expr {min($worst_hold, $hold)}]}
         if {$setup ne ""} {set worst_setup [expr {min($worst_setup, $setup)}]}
     }
@@ -477,7 +573,7 @@ foreach pin $endpoints {
         set inst [find_inst [string range $pin_path 0 [expr {$slash - 1}]]]
         set iterm [$inst findITerm [string range $pin_path [expr {$slash + 1}] end]]
         lassign [$inst getLocation] x y
-        set buffer [buffer_pins [list $iterm] sky130_fd_sc_hd__dlygate4sd3_1 eco_ring_hold_[llength $delayed] [list $x $y] SIGNAL]
+        set buffer [buffer_pins [list $iterm] sky130_fd_sc_hd__dlygate4sd3_1 ${eco_prefix}hold_[llength $delayed] [list $x $y] SIGNAL]
         lappend delayed $buffer
         lappend new_cells $buffer
     }

@@ -4,6 +4,7 @@ import numpy as np
 
 FIELD_POLYNOMIAL = 0x11D
 PARITY_BYTES = 16
+DATA_CODEWORD_BYTES = 204
 PRBS_SEED = 0b100101010000000
 GENERATOR_X = 0o171
 GENERATOR_Y = 0o133
@@ -148,6 +149,11 @@ def rs_decode(codeword):
         if _poly_eval(locator, gf_pow(-position)) == 0:
             positions.append(position)
     if len(positions) != degree:
+        return received, 0, False
+
+    # Fail a root at byte 0 of a data codeword. That byte is the sync byte, which the receiver
+    # puts back before decoding, so correcting it can only be a miscorrection.
+    if n == DATA_CODEWORD_BYTES and n - 1 in positions:
         return received, 0, False
 
     # Forney with the first root at a^0

@@ -240,6 +240,15 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
      - 0 (full global route of the released nets)
      - 0 detailed-routing violations in trials 2 and 3; 2 and 1 antenna violations, not repaired; no DRC or LVS run
      - 570,098 (no cell changed)
+   * - r27 release 1.4's RTL mends, their tests and ECO trials
+     - this record's commit
+     - four RTL patches and the bench patch on release 1.3.1's RTL; top-level and unit runs before and after; functional ECO trials on release 1.3's database, none to the end
+     - n/a (no routed layout; every new endpoint met setup on estimated wires in the last trial)
+     - n/a
+     - n/a
+     - n/a (no routing)
+     - n/a; ``superframe_offsets`` at Es/N0 8 dB fails at -68 kHz
+     - n/a
    * - r19 SRAM timing at the slow and fast corners on release 1.3's layout
      - b490611 (run r18's layout)
      - no new layout; SRAM read and input slack under four derates, the standard cells' corner ratios on three named paths, the small macro's corner views, the clock-to-dout multiple at zero slack
@@ -327,6 +336,7 @@ Records
    r24_release
    r25_crosstalk_bound
    r26_clock_spacing_trials
+   r27_release_1_4_mends
    own_checks_fail
    hold_closure_check
    mutants

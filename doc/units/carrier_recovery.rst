@@ -171,8 +171,40 @@ The derotator NCO is loaded at the first data symbol of each block with the
 phase interpolated for that symbol and then advances by the slope s. At the
 first sync symbol of a frame its slope becomes the loop frequency, so the
 header is derotated by extrapolation from the last burst of the previous frame.
-Before frame lock there are no bursts, and the derotator runs freely with its
-last slope (zero after reset, which passes the symbols unrotated).
+
+A frame that opens with no burst measured since the last restart has no burst
+before its header. This is the frame in which frame lock is declared, also
+after a relock. Its header is derotated from its own W1 instead. As the sync
+symbols arrive, they are summed in two halves (symbols 0 to 15 and 16 to 31),
+each negated where its bit of W1 is 1, in the burst sum registers, which are
+13 bits wide. The CORDIC, which is idle during the header and works on 14-bit
+x and y, finds the angle of each half, the second one starting at minus the
+first so that it ends as the difference d. The derotator is loaded at header
+symbol 0 with the first angle less 15d/32, the phase extrapolated to that
+symbol, and advances by d/16 a symbol, limited to 2.8 degrees, until the first
+data symbol loads it. The estimate is ready about 16 cycles after sync symbol
+31, long before header symbol 0 leaves M1. A restart before it is ready
+discards it, and that header is derotated as any other. Until the first frame
+opens, the derotator runs freely with its last slope (zero after reset, which
+passes the symbols unrotated).
+
+.. list-table:: Lock frame estimate, model, offsets from -69.7 to +69.7 kHz at every phase
+   :header-rows: 1
+
+   * - Es/N0
+     - Phase error over the TMCC field
+     - Lock frames with a TMCC byte wrong after the Viterbi decoder
+   * - no noise
+     - 4.7 degrees at most
+     - none
+   * - 8 dB
+     - 33 to 35 degrees rms, 54 to 57 degrees rms at the last TMCC symbol
+     - 10 to 13 %, with 1 to 7 of the frame's 8 bytes wrong
+
+Without noise the error comes from the 8-bit quantization of the sync
+symbols. In noise it comes from the slope that 32 symbols can measure, so it
+does not depend on the offset. RS(64,48) still corrects such a frame when the
+other seven frames of the superframe add few enough byte errors.
 
 The derotator phase is rounded to 1/512 turn (0.70 degrees). A quarter turn is
 removed by exchanging I and Q and negating products, and the rest by a table
@@ -263,8 +295,15 @@ consecutive bursts with larger errors and at a restart.
 
 The phase advance between bursts must stay within half a turn, so the pull-in
 range is +-69.7 kHz, half the burst rate of 139.4 kHz. The model locked at
--68 kHz, -20 kHz, +20 kHz and +60 kHz (Es/N0 = 8 dB). At 75 kHz it locked to
-the alias 139.4 kHz away and reported lock, so offsets beyond the range are not
+-68 kHz, -20 kHz, +20 kHz and +60 kHz (Es/N0 = 8 dB). Near the limit the loop's
+first frequency measurement can wrap in noise. At -68 kHz the advance is 0.488
+turn, and the burst phase noise at 8 dB, about 0.022 turn rms, puts the
+difference of two bursts past the half turn in roughly a third of acquisitions
+from zero frequency, an estimate from the noise alone. The loop then settles on
+the alias 139.4 kHz away, which the bursts cannot tell apart, and the headers
+after the lock frame are derotated about half a turn off. The top-level run
+``superframe_offsets`` at 8 dB shows this at -68 kHz. At 75 kHz the model
+locked to the alias and reported lock, so offsets beyond the range are not
 detected. The +-20 kHz of the tuner is well inside.
 
 Reset and bad input
@@ -273,10 +312,11 @@ Reset and bad input
 After reset both NCOs and the frequency are zero, ``carrier_lock`` is low and
 no output is valid until the buffer is full. A burst of zero amplitude gives an
 arbitrary phase error, which the loop treats as noise. Assertions flag a burst
-that ends while the loop is busy, a correction applied before it is ready, a
-block that reaches the derotator before its burst was measured and a start
-phase and slope written other than 2 cycles after a phase error. The third one
-would fire for a read delay below 13 cycles at one symbol a cycle. Further
+or header sum that ends while the CORDIC is busy, a header that leaves M1 before
+its estimate is ready, a correction applied before it is ready, a block that reaches the
+derotator before its burst was measured and a start phase and slope written
+other than 2 cycles after a phase error. The block assertion would fire for a
+read delay below 13 cycles at one symbol a cycle. Further
 assertions flag a frame that opens or closes again before the read reaches the
 address of the last one, and a code that differs between the first two data
 symbols of a block.
@@ -367,7 +407,9 @@ mismatch and with every checked first sync symbol correct.
      - a tagged first sync symbol whose confirmation fails, then lock
      - 1.08 %
 
-All runs matched the model in every output. The pipeline for timing was also
+All runs matched the model in every output. The derotation of a lock frame's
+header from its own W1 is not covered by these runs or by the comparison
+below. The pipeline for timing was also
 checked against the previous design by running both side by side on all five
 runs, with the stimulus gaps and with a symbol in every cycle. Every output,
 ``carrier_lock`` and the loop registers (input NCO, frequency, start phase,
@@ -387,5 +429,5 @@ frame whose slot map is dropped after its first data symbol, so the second
 symbol's flag never differed from the first's. The unit testbench runs above
 were made with one symbol a word in M1 and have not been repeated since.
 
-A synthesis of the unit alone (Yosys, tt Liberty, before scan) gives 4,894
-cells besides M1, of which 802 are flip-flops, with 19 clock gates.
+A synthesis of the unit alone (Yosys, tt Liberty, before scan) gives 5,322
+cells besides M1, of which 851 are flip-flops, with 19 clock gates.

@@ -69,15 +69,21 @@ one modulation code, counted from the start of the code's run.
 Superframe position
 ^^^^^^^^^^^^^^^^^^^
 
-The superframe identification is detected against W1 of the same frame. The
-unit sums the W1 symbols, weighted by the sync bits, and uses the nearest
-multiple of 45 degrees to that sum as a reference direction. It then sums the
-projections of the 20 identification symbols on that direction, weighted by
-the bits of W2. A positive sum means W2 and therefore frame 0. Between the
-centres of the two fields the carrier turns by at most 42 degrees at 20 kHz,
-so with the 22.5 degrees of the reference at least 44 % of the amplitude
-remains. The decision is used only in frames whose sync word passed the check
-threshold, and it takes effect one symbol after the field.
+The superframe identification is detected coherently, against a reference
+that follows the carrier through the header. The unit sums the W1 symbols,
+weighted by the sync bits, into a reference vector. From the first TMCC symbol
+to the last identification symbol it projects every symbol on the multiple of
+45 degrees nearest to the reference and takes the sign of the projection as
+the symbol's BPSK decision. The symbol, with its sign corrected, then goes into
+the reference as an exponentially weighted mean: at each symbol the reference
+loses one eighth of itself and gains the symbol. The W1 sum has faded after
+about 40 TMCC symbols, and from then on the reference lags the carrier by 10 or
+11 symbols, which is 9.5 degrees at 69.7 kHz, the limit of the pull-in range
+of carrier recovery. The projections of the 20 identification symbols on the
+tracked direction are weighted by the bits of W2 and summed. A positive sum
+means W2 and therefore frame 0. The decision is used only in frames whose sync
+word passed the check threshold, and it takes effect one symbol after the
+field.
 
 .. list-table:: Identification decisions
    :header-rows: 1
@@ -101,14 +107,41 @@ threshold, and it takes effect one symbol after the field.
      - complement
      - none
 
-The reference direction is chosen over the first three TMCC symbols, one
-adder each: the magnitudes of the W1 sums at symbol 0, five times each
-magnitude at symbol 1 and the comparison at symbol 2. The projection of each
-symbol on the reference is formed one pipeline stage before the sum, and the
-sign of the W2 bit is applied there by inversion with a carry in. The bits of
-W1 and W2 and the first-symbol flag of a field are looked up one symbol ahead,
-with the field counter. Each correlation sum therefore takes one 14-bit adder
-in its cycle.
+A bit-true model of this arithmetic gives the margins below over the whole
+pull-in range. It was run with symbols at radius 64 quantised to 8 bits, at
+offsets from -69.7 to +69.7 kHz in steps of 0.5 kHz and carrier phases every 3
+degrees, for W2 and for its complement, with symbols in every cycle and with
+gaps between them. The amplitude fraction is the identification sum divided by
+the sum that symbols lying exactly on the chosen directions would give.
+
+.. list-table:: Identification margin over the pull-in range (model)
+   :header-rows: 1
+
+   * - Input
+     - Decisions
+     - Wrong
+     - Least amplitude fraction
+   * - no noise
+     - 205,200
+     - 0
+     - 0.90
+   * - Es/N0 = 8 dB
+     - 4,104,000
+     - 0
+     - 0.59
+
+The tracking takes one symbol in every cycle, with one adder in each stage and
+none wider than 14 bits. The step of a symbol (the sign-corrected symbol less
+one eighth of the reference) is registered at that symbol and added into the
+reference at the next. The magnitudes of the reference, in ones' complement
+with two bits dropped, and five times each magnitude are registered at the
+following symbol, and the comparison that picks the direction at the one after
+that. A symbol is therefore decided on a reference that holds the symbols up
+to 4 before it, or up to 5 before it when symbols arrive in every cycle. The
+projection of each symbol is formed one pipeline stage before the sums, and
+the sign of the W2 bit is applied there by inversion with a carry in. The bits
+of W1 and W2 and the first-symbol flag of a field are looked up one symbol
+ahead, with the field counter.
 
 The frame position counts the tagged frames and wraps from 7 to 0, when the
 superframe count (modulo 4) advances. A position set by W2 applies to the
@@ -315,5 +348,5 @@ with the TMCC returned as above. Decode begins 8 frames after the first W2 in
 every case, where the unit with the fields on the first sync symbol's own tag
 took 16.
 
-Synthesis with the Yosys command of the RTL rules gives 2,460 cells (tt
-Liberty, before scan), of which 634 are flip-flops, with 11 clock gates.
+Synthesis with the Yosys command of the RTL rules gives 2,433 cells (tt
+Liberty, before scan), of which 651 are flip-flops, with 11 clock gates.

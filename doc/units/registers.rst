@@ -7,10 +7,10 @@ the accesses that the ring interface requests, and drive ``stream_select``,
 ``relock_request`` and ``interrupt``.
 
 ``request`` crosses through a two-flop synchronizer. An access is accepted in
-the cycle in which the synchronized request is high, ``acknowledge`` is low
-and the ring side has been seen idle since the last reset. The write or the
-read takes effect at the end of that cycle, the read value is loaded into
-``response_data`` and ``acknowledge`` rises, all at the same edge. The
+the first cycle in which the synchronized request is high after it has been
+seen low, so each rise of the request is served once. The write or the read
+takes effect at the end of that cycle, when the read value is also loaded
+into ``response_data``, and ``acknowledge`` rises one cycle later. The
 request fields are read only in that cycle, and ``response_data`` then holds
 until the next access. ``acknowledge`` falls once the synchronized request is
 low.
@@ -67,11 +67,22 @@ Resets
 ^^^^^^
 
 A core reset clears every register to the reset values of the map and holds
-``acknowledge`` low. During a ring reset (``peer_rst_n`` low) the handshake
-returns to idle, with ``acknowledge`` low, while the register contents are
-kept. After either reset an access is accepted only once the synchronized
-request has been seen low, so a request left over from before the reset is
-never performed.
+``acknowledge`` low. Because ``acknowledge`` rises one cycle after the access,
+a core reset that reaches some register flops before the accepting edge
+reaches ``acknowledge`` before it can rise (the reset pins are held to one
+clk_core cycle of delay), so a read value taken from partly cleared registers
+is never acknowledged. ``response_data`` has no reset, so the ring side can
+still take the value of an access made before the reset. The request
+synchronizer resets high, so after a core reset an access is accepted only
+once the synchronized request has been seen low, and a request left over from
+before the reset is never performed.
+
+A ring reset (``peer_rst_n`` low) holds ``acknowledge`` low and changes
+nothing else, so the register contents are kept. The decision to accept is
+taken from flops that only the core reset clears, and the request fields
+have no reset on the ring side. A ring reset asserted at any time therefore
+leaves a request that has reached the synchronizer performed once, with its
+own address and data, or not performed at all.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -79,9 +90,10 @@ never performed.
    * - Item
      - Value
    * - Request to access
-     - 2 to 3 clk_core cycles (synchronizer), access at the next edge
+     - 2 to 3 clk_core cycles (synchronizer), access at the next edge,
+       ``acknowledge`` one edge later
    * - Cells (Yosys, tt library)
-     - 163, of which 41 flip-flops and 3 clock gates
+     - 162, of which 42 flip-flops and 3 clock gates
 
 Ports
 ^^^^^
@@ -112,7 +124,8 @@ Ports
    * - ``request_write``, ``request_address``, ``request_data``
      - in
      - 1, 8, 8
-     - access, stable while ``request`` is high
+     - access, held from the rise of ``request`` until the next frame for the
+       block, also across a reset of either side
    * - ``acknowledge``
      - out
      - 1
@@ -120,7 +133,7 @@ Ports
    * - ``response_data``
      - out
      - 8
-     - read value of the last access
+     - read value of the last access, kept across a core reset
    * - ``frame_lock``, ``superframe_lock``, ``map_valid``, ``output_valid``, ``carrier_lock``
      - in
      - 1 each

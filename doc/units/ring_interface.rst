@@ -24,10 +24,13 @@ At edge k + 4, when the whole frame sampled from edge k is in the delay line,
 a frame for node 5 with command 01 (write) or 10 (read) raises ``request``.
 Waiting for the status byte keeps a burst cut short from starting an access.
 ``request_write``, ``request_address`` and ``request_data`` are loaded at the
-same edge and stay unchanged while the request is up. The request and
+same edge. They have no reset and are loaded again only by the next frame for
+node 5, so they stay unchanged for as long as the registers can act on the
+request, also across a reset of either side. The request and
 acknowledge follow a four-phase handshake, and both levels cross through
-two-flop synchronizers. When the synchronized ``acknowledge`` is seen,
-``response_data`` is taken and the request drops.
+two-flop synchronizers. ``response_data`` is taken at every edge while the
+synchronized ``acknowledge`` is high, and the request drops at the first of
+them.
 
 The header leaves at edge k + 8 with response 01 if the synchronized
 acknowledge is high after edge k + 7, also when it arrives only at that edge,
@@ -64,7 +67,9 @@ Resets
 ^^^^^^
 
 During a ring reset RING_OUT is idle with the strobe low, and ``request`` is
-low. The delay line has no reset and keeps sampling RING_IN, so that a frame
+low. The request fields keep their values, so a request cut by the reset is
+performed by the registers once, with its own address and data, or not at
+all. The delay line has no reset and keeps sampling RING_IN, so that a frame
 whose header arrives in the first cycle after the reset ends is served even
 though the reset synchronizer releases the block two cycles later. A frame
 whose header arrived in the last two cycles of the reset is served as well,
@@ -80,6 +85,13 @@ registers. A frame whose header arrives in the last two cycles of the core
 reset is served, as after a ring reset. The registers, in turn, only accept a
 request after they have seen ``request`` low, so a request can't be served
 late after either reset.
+
+The clear reaches the handshake at any time, also at the edge where a header
+leaves. Only the response bits sample it there, and the read value is placed
+from those bits as they left. ``read_data`` is loaded while the synchronized
+acknowledge is high, from ``response_data``, which the core reset does not
+clear. A read answered 01 therefore carries the value read before the reset,
+and a read answered 11 leaves its data byte unchanged.
 
 Ports
 ^^^^^
@@ -118,7 +130,8 @@ Ports
    * - ``request_write``, ``request_address``, ``request_data``
      - out
      - 1, 8, 8
-     - access, stable while ``request`` is high
+     - access, held from the rise of ``request`` until the next frame for
+       node 5, with no reset
    * - ``acknowledge``
      - in
      - 1
@@ -126,7 +139,8 @@ Ports
    * - ``response_data``
      - in
      - 8
-     - read value, stable while ``acknowledge`` is high
+     - read value, held from the rise of ``acknowledge`` until the next
+       access, also across a core reset
    * - ``interrupt``
      - in
      - 1

@@ -30,8 +30,9 @@ byte a cycle:
    result.
 
 A codeword is decodable when the number of roots equals the degree that the
-Berlekamp-Massey algorithm found. A degree above 8 never matches, because the
-locator holds at most eight roots.
+Berlekamp-Massey algorithm found and, in a data codeword, no root falls at
+byte 0. A degree above 8 never matches, because the locator holds at most
+eight roots.
 
 The solver's syndrome bank is free again once the evaluator is formed, so the
 next codeword's syndromes move in while the solver finishes. Up to five
@@ -73,7 +74,7 @@ time.
    * - Sustained input, back-to-back data codewords
      - 0.972 bytes a cycle (measured on 400 codewords)
    * - Cells (Yosys, tt library)
-     - 4,497, of which 1,148 flip-flops and 60 clock gates, and the M4 macro
+     - 4,586, of which 1,149 flip-flops and 60 clock gates, and the M4 macro
 
 Outputs
 ^^^^^^^
@@ -99,8 +100,8 @@ for parity bytes one of the 16 cycles after ``packet_last``. TMCC corrections
 are not counted.
 
 Note that a decode that corrects byte 0 of a data codeword can only be a
-miscorrection, since that byte is known. The decoder sends it as decoded (0x47
-with the correction applied), as every other byte.
+miscorrection, since that byte is known. Such a decode counts as a failure, and
+none of its corrections is applied or counted.
 
 Reset and bad input
 ^^^^^^^^^^^^^^^^^^^

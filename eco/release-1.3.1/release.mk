@@ -11,7 +11,7 @@ R131_SIGNOFF_CONFIG := signoff/vitrel_dem-eco2-sram.toml
 R131_SIGNOFF_OUT := build/signoff/vitrel_dem-eco2-sram
 
 .PHONY: sram-handoff sram-views-update check-models-sram sram-corners sram-corners-fault sram-report-derated hold-closure-eco2 \
-    unit-extent trace-rerouted handoff-checksums metal-only-qualify signoff
+    unit-extent trace-rerouted handoff-checksums metal-only-qualify signoff signoff-sram
 
 # Write each mode's constraints with the derate read after them, and check them read back
 $(R131_HANDOFF_WORK)/vitrel_dem_%.sdc: $(ECO2_FINAL_GDS) $(SRAM_VIEWS) flow/views.tcl flow/config.tcl flow/report.tcl flow/backend.tcl \
@@ -70,6 +70,7 @@ check-models-sram: $(R131_TIMING_VIEWS) $(SRAM_VIEWS)
 # sign-off reads
 SRAM_CORNERS_DIR ?= $(R131_OUT)/sram_corners
 SRAM_CORNERS_DERATE ?= $(SRAM_DERATE_SDC)
+SRAM_CORNERS_FINAL ?= $(ECO2_FINAL_DIR)
 SRAM_CORNERS_CASES := {signed 1.10 0.90 1.0 1.0} {check10 1.10 0.90 1.10 0.90}
 SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 
@@ -81,7 +82,7 @@ sram-corners: $(ECO2_FINAL_GDS) $(ECO2_SRAM_VIEWS)
 	@sed 's/^/  /' $(SRAM_CORNERS_DIR)/views.rpt
 	@status=0; \
 	for corner in $(CORNERS) tt_025C_1v80:tt_100C_1v80; do echo "$$corner"; done | \
-	    FINAL_DIR=$(ECO2_FINAL_DIR) VIEWS_DIR=$(ECO2_VIEWS) REPORT_MODE=func DERATE_CASES="$(SRAM_CORNERS_CASES)" \
+	    FINAL_DIR=$(SRAM_CORNERS_FINAL) VIEWS_DIR=$(ECO2_VIEWS) REPORT_MODE=func DERATE_CASES="$(SRAM_CORNERS_CASES)" \
 	    SMALL_MACRO_FACTORS=$(SRAM_CORNERS_DIR)/factors.tcl RATIO_PATHS=eco/release-1.3.1/ratio_paths.txt \
 	    EXTRA_SDC=$(SRAM_CORNERS_DERATE) OUT_DIR=$(SRAM_CORNERS_DIR) xargs -P 4 -n 1 sh -c \
 	    'corner=$${0%%:*}; cells=$${0#*:}; [ "$$cells" = "$$0" ] && cells=$$corner; zero=0; [ "$$corner" = ss_100C_1v60 ] && zero=1; \
@@ -145,14 +146,15 @@ trace-rerouted: $(ECO_FINAL_GDS) $(ECO2_FINAL_GDS) $(ECO2_SRAM_VIEWS)
 
 # Build the base, both ECOs and this release's hand-off, run its whole sign-off and the project's own checks on the
 # layout, the crosstalk bound last, and fail if any failed
-signoff: sram-handoff eco2-source
+signoff signoff-sram: sram-handoff eco2-source
 	@status=0; \
 	signoff run $(R131_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(R131_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(R131_OUT)/signoff_run.log 2>&1 || status=1; \
 	tail -n 40 $(R131_OUT)/signoff_run.log; \
 	for check in check-floorplan check-power-sources check-routed-eco2 check-scan-routed-eco2 reset-x-eco2 check-models-sram \
-	    check-spares sram-corners crosstalk-bound; do \
+	    check-spares sram-corners; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory crosstalk-bound XT_SIGNOFF=$(R131_SIGNOFF_OUT) || { echo "FAIL  crosstalk-bound"; status=1; }; \
 	exit $$status
 
 # Move one spare input to its tie's high output on a scratch copy of release 1.3's layout, route it among held

@@ -1,13 +1,20 @@
 #!/bin/bash
 # Unit testbenches
 #
-# Usage: tests/units/run.sh [UNIT...]
+# Usage: tests/units/run.sh [--src DIR] [UNIT...]
+# DIR holds the rtl/ and tb/ to build from instead of the project's own, and
+# adds ring_handshake to the default units.
 # An overload run passes only when the RTL's own assertion stops it, which
 # shows that the assertions are compiled in.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/units
+src=
+if [ "${1:-}" = --src ]; then
+    src=$(cd "${2:?--src needs a directory}" && pwd) || exit 1
+    shift 2
+fi
 cd "$root" || exit 1
 
 common=(tests/units/common/kit_cells.sv tests/units/common/unit_pkg.sv)
@@ -17,6 +24,7 @@ sources[branch_metric]="rtl/clock_gate.sv rtl/branch_metric.sv tests/units/branc
 sources[deinterleaver]="rtl/clock_gate.sv rtl/deinterleaver.sv tests/units/deinterleaver/deinterleaver_tb.sv"
 sources[frame_carrier]="rtl/clock_gate.sv rtl/sram_256x32.sv tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv rtl/frame_sync.sv rtl/carrier_recovery.sv tests/units/frame_carrier/frame_carrier_tb.sv"
 sources[front_end]="rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_sync.sv rtl/sync_2ff.sv rtl/clock_reset.sv rtl/adc_capture.sv rtl/sample_fifo.sv rtl/rrc_filter.sv rtl/timing_recovery.sv tests/units/front_end/front_end_tb.sv"
+sources[ring_handshake]="rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/ring_interface.sv rtl/registers.sv tests/units/ring_handshake/ring_handshake_tb.sv"
 
 # Runs: unit, name, expected outcome, plusargs
 runs=(
@@ -35,10 +43,19 @@ runs=(
     "frame_carrier|acquire|pass|+test=acquire +seed=1"
     "frame_carrier|acquire_every_cycle|pass|+test=acquire +spacing=1 +seed=2"
     "frame_carrier|candidate|pass|+test=candidate +seed=3"
+    "ring_handshake|ring_reset|pass|+test=ring_reset"
+    "ring_handshake|ring_reset_slow|pass|+test=ring_reset +crossing=12"
+    "ring_handshake|ring_reset_skew|pass|+test=ring_reset +skew=1 +seed=1"
+    "ring_handshake|core_reset|pass|+test=core_reset"
+    "ring_handshake|core_reset_slow|pass|+test=core_reset +crossing=12"
+    "ring_handshake|core_reset_skew|pass|+test=core_reset +skew=1 +seed=2"
 )
 
 units=("$@")
-[ "${#units[@]}" -eq 0 ] && units=(traceback branch_metric front_end deinterleaver frame_carrier)
+if [ "${#units[@]}" -eq 0 ]; then
+    units=(traceback branch_metric front_end deinterleaver frame_carrier)
+    [ -n "$src" ] && units+=(ring_handshake)
+fi
 
 passed=0
 failed=0
@@ -60,6 +77,7 @@ if ! command -v verilator > /dev/null; then
 fi
 
 echo "units: $(verilator --version)"
+[ -n "$src" ] && echo "units: rtl/ and tb/ from $src"
 
 # Build the testbenches, four at a time with one compile job each
 build_unit() {
@@ -68,10 +86,18 @@ build_unit() {
     rm -rf "$work"
     mkdir -p "$work"
     local start=$SECONDS
+    local files=()
+    local file
     # shellcheck disable=SC2086
+    for file in ${sources[$unit]}; do
+        case $file in
+            rtl/* | tb/*) files+=("${src:+$src/}$file") ;;
+            *) files+=("$file") ;;
+        esac
+    done
     if verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 1 \
             --top-module "${unit}_tb" -Mdir "$work/obj" -o "${unit}_sim" \
-            "${common[@]}" ${sources[$unit]} > "$work/build.log" 2>&1; then
+            "${common[@]}" "${files[@]}" > "$work/build.log" 2>&1; then
         echo "units: $unit: built in $((SECONDS - start)) s"
     else
         grep -m 10 "%Error" "$work/build.log"

@@ -54,6 +54,51 @@ with one functional ECO on the register ring, the short-burst rule of the
 interface specification (design review R26), and hand-off timing models that
 carry arcs for the TS ports (design review R30).
 
+## Release 1.4, in progress
+
+Release 1.4 mends four departures of release 1.3.1's RTL from the
+specification and the interface specification, as one functional ECO on
+release 1.3's routed database (design review R48 to R51):
+
+| Patch in `eco/release-1.4/` | Mend |
+|---|---|
+| `03_superframe_identification.patch` | frame sync tracks the carrier through the header, decision-directed, so the superframe identification holds over the whole pull-in range |
+| `04_lock_frame_derotation.patch` | carrier recovery derotates the header of the frame that declares lock from that frame's own W1 |
+| `05_byte0_miscorrection.patch` | the RS decoder fails a data codeword whose decode puts a root at byte 0 |
+| `06_ring_reset_order.patch` | the ring handshake gives a write once or not at all, and a read answered 01 its register value, whatever the order in which the two sides' resets arrive |
+| `20_bench_acquisition.patch` | the top-level runs `superframe_offsets` (clean and at Es/N0 8 dB), `lock_frame_tmcc` (with and without carrier offsets) and `sync_byte_miscorrection` |
+
+Release 1.4 is not laid out, not signed off and not released. The layout,
+views and sign-off above and below stay release 1.3.1's. What was run and
+what is open (run r27, `runs/r27_release_1_4_mends.rst`):
+
+- Every new top-level run fails on release 1.3.1's RTL, and with the four
+  mends every run passes except `superframe_offsets` at Es/N0 8 dB, which
+  still fails at -68 kHz: the carrier loop, starting from zero frequency,
+  settles on the alias 139.4 kHz away (carrier recovery, "Lock"). That run is
+  a listed miss. A mend that loads the loop frequency from the lock frame's
+  own header, with the identification field as a second anchor, is kept
+  unapplied in `eco/release-1.4/candidate/`; it passes that run but fails the
+  `modes` run (carrier lock one burst early), and two runs were not made on
+  it.
+- The unit testbench `ring_handshake` (`tests/units/run.sh --src DIR
+  ring_handshake`) fails 4 of its 6 runs on release 1.3.1's RTL and passes all
+  6 with the mends. `make unit-tests-r14` and `make reset-x-r14` run in CI.
+- The sign-off of the 1.4 RTL and bench (`make check-function-r14`) is not
+  in CI: its bench holds the failing run above, and its nine runs take about
+  ten minutes, beyond the bench's time guidance.
+- The functional ECO (`make r14-func`, `eco/func_eco.tcl` with the options
+  that `eco/release-1.4/release.mk` sets) copies 2,518 cells with 118
+  registers, removes 2,099 cells of the old cones, repairs slew with 581
+  buffers and setup with 28, but has not run to the end: the last trial
+  stopped on a crash of the timer in the endpoint check, which is mended in
+  the script and not yet rerun. `signoff/vitrel_dem-1.4.toml` has its goals,
+  set from the patch before the ECO ran, but not yet the ECO's lists of
+  removed and added cells under `[frozen]`.
+- `make signoff` still builds and signs off release 1.3.1 (`make
+  signoff-sram` names the same). `make signoff-r14`, which would sign off release
+  1.4, has not been run.
+
 ## Targets and measured results
 
 Figures marked r23 are from release 1.3.1's candidate run r23: release 1.3's
@@ -109,6 +154,8 @@ run, since the flow writes several gigabytes there.
 
 | Command | What it does |
 |---|---|
+| `make r14-source`, `make r14-synth`, `make r14-patch`, `make r14-func` | release 1.4 in progress: the patched RTL in `build/release-1.4/src/`, its synthesis, the cone comparison against release 1.2's patched synthesis, and the functional ECO on release 1.3's final database (has not run to the end) |
+| `make unit-tests-r14`, `make reset-x-r14`, `make check-function-r14`, `make model-margins` | the unit testbenches (with `ring_handshake`) and the reset X check on release 1.4's RTL, the sign-off of its RTL and bench, and the bit-level margin models that the frame sync and carrier recovery sections quote |
 | `make ci` | the test command: model self-test, reset X checks of release 1.1's, 1.2's and 1.3's RTL, unit testbenches, the rerouted-net comparison on its small cases, sign-off of lock, design and bench of release 1.1 and of lock, design, bench, coverage and mutants of releases 1.2 and 1.3, the flow through global placement, the floorplan check, the early sign-off of the placed database, the scan shift check and the power feed points |
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | flow stages of the base (release 1.1's layout), each saved under `build/vitrel_dem/<stage>/` and redone only when its inputs' content changes |
 | `make eco` | the electrical ECO stage on the routed database, from extracted wires in func mode: tie splits, delay cells on early clk_core leaves (before any edit that creates a clock net), clock leaf splits, driver upsizing, a buffer half way along long nets and beside SRAM outputs over their load, last hold misses; it starts again from the routed database, at most three times, when detailed routing stops on a pin without an access point |
