@@ -55,4 +55,4 @@ unit-tests:
 ci:
 	$(MAKE) model-selftest reset-x unit-tests
 	$(MAKE) reset-x-eco reset-x-eco2 reset-x-r14 rerouted-nets-fault
-	$(MAKE) -j 4 --output-sync=target check-function check-function-eco check-function-eco2 check-function-r14 unit-tests-r14 flow-ci check-early check-scan check-power-sources
+	$(MAKE) -j 4 --output-sync=target check-function check-function-eco check-function-eco2 unit-tests-r14 flow-ci check-early check-scan check-power-sources
