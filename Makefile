@@ -39,9 +39,10 @@ check-scan: $(PLACED_ODB)
 model-selftest:
 	$(PYTHON) model/vitrel_model.py --selftest
 
-# Run the bit-level models of the superframe identification margin and the lock frame's header estimate
+# Run the bit-level models of the superframe identification margin and the lock frame's header estimate, and
+# the model of the carrier loop's pull-in in noise
 model-margins:
-	cd model && $(PYTHON) identification_margin.py && $(PYTHON) header_estimate.py
+	cd model && $(PYTHON) identification_margin.py && $(PYTHON) header_estimate.py && $(PYTHON) pull_in.py
 
 # Check that no control output is unknown after reset
 reset-x:

@@ -249,6 +249,15 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
      - n/a (no routing)
      - n/a; ``superframe_offsets`` at Es/N0 8 dB fails at -68 kHz
      - n/a
+   * - r28 the carrier pull-in range at Es/N0 8 dB
+     - this record's commit
+     - a model of the carrier loop's acquisition in noise, and top-level acquisitions at +-50 and +-45 kHz at 8 dB over eight seeds; no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a (no routing)
+     - n/a; every acquisition passed
+     - n/a
    * - r19 SRAM timing at the slow and fast corners on release 1.3's layout
      - b490611 (run r18's layout)
      - no new layout; SRAM read and input slack under four derates, the standard cells' corner ratios on three named paths, the small macro's corner views, the clock-to-dout multiple at zero slack
@@ -337,6 +346,7 @@ Records
    r25_crosstalk_bound
    r26_clock_spacing_trials
    r27_release_1_4_mends
+   r28_pull_in_in_noise
    own_checks_fail
    hold_closure_check
    mutants

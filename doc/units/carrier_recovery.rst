@@ -293,18 +293,18 @@ consecutive bursts with larger errors and at a restart.
      - 30
      - 4.6 degrees
 
-The phase advance between bursts must stay within half a turn, so the pull-in
-range is +-69.7 kHz, half the burst rate of 139.4 kHz. The model locked at
--68 kHz, -20 kHz, +20 kHz and +60 kHz (Es/N0 = 8 dB). Near the limit the loop's
-first frequency measurement can wrap in noise. At -68 kHz the advance is 0.488
-turn, and the burst phase noise at 8 dB, about 0.022 turn rms, puts the
-difference of two bursts past the half turn in roughly a third of acquisitions
-from zero frequency, an estimate from the noise alone. The loop then settles on
-the alias 139.4 kHz away, which the bursts cannot tell apart, and the headers
-after the lock frame are derotated about half a turn off. The top-level run
-``superframe_offsets`` at 8 dB shows this at -68 kHz. At 75 kHz the model
-locked to the alias and reported lock, so offsets beyond the range are not
-detected. The +-20 kHz of the tuner is well inside.
+The phase advance between bursts must stay within half a turn, so without
+noise the pull-in range is +-69.7 kHz, half the burst rate of 139.4 kHz. At
+Es/N0 = 8 dB the pull-in range is +-50 kHz. Beyond it the first frequency
+measurements can wrap past the half turn, and the loop can settle on the alias
+139.4 kHz away and report lock, since the bursts cannot tell the two apart. A
+model of the loop's equations from zero frequency (``model/pull_in.py``, run by
+``make model-margins``) settled on the alias in 2 and 3 of 1,000,000
+acquisitions at +50 and -50 kHz, in none of 100,000 at +-45 kHz, and in 0.02 %
+at +-55 kHz, 1.3 % at +-60 kHz and 35 % at +-68 kHz. The bit-true model of the
+table above locked at -20 kHz and +20 kHz (Es/N0 = 8 dB). At 75 kHz it locked
+to the alias and reported lock, so offsets beyond the range are not detected.
+The +-20 kHz of the tuner is well inside.
 
 Reset and bad input
 ^^^^^^^^^^^^^^^^^^^

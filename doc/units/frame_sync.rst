@@ -78,8 +78,8 @@ the symbol's BPSK decision. The symbol, with its sign corrected, then goes into
 the reference as an exponentially weighted mean: at each symbol the reference
 loses one eighth of itself and gains the symbol. The W1 sum has faded after
 about 40 TMCC symbols, and from then on the reference lags the carrier by 10 or
-11 symbols, which is 9.5 degrees at 69.7 kHz, the limit of the pull-in range
-of carrier recovery. The projections of the 20 identification symbols on the
+11 symbols, which is 9.5 degrees at 69.7 kHz, the noise-free limit of the
+pull-in range of carrier recovery. The projections of the 20 identification symbols on the
 tracked direction are weighted by the bits of W2 and summed. A positive sum
 means W2 and therefore frame 0. The decision is used only in frames whose sync
 word passed the check threshold, and it takes effect one symbol after the
@@ -108,13 +108,13 @@ field.
      - none
 
 A bit-true model of this arithmetic gives the margins below over the whole
-pull-in range. It was run with symbols at radius 64 quantised to 8 bits, at
+noise-free pull-in range. It was run with symbols at radius 64 quantised to 8 bits, at
 offsets from -69.7 to +69.7 kHz in steps of 0.5 kHz and carrier phases every 3
 degrees, for W2 and for its complement, with symbols in every cycle and with
 gaps between them. The amplitude fraction is the identification sum divided by
 the sum that symbols lying exactly on the chosen directions would give.
 
-.. list-table:: Identification margin over the pull-in range (model)
+.. list-table:: Identification margin over the noise-free pull-in range (model)
    :header-rows: 1
 
    * - Input

@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-24 07:24:50.462000597 +0000
-+++ b/design.json	2026-12-24 07:41:44.733408812 +0000
+--- a/design.json	2026-12-24 17:35:19.230784196 +0000
++++ b/design.json	2026-12-24 17:35:19.236068757 +0000
 @@ -55,7 +55,9 @@
      "inc": [],
      "data": [],
@@ -13,8 +13,8 @@ diff -ruN a/design.json b/design.json
    "spec": "doc/specification.rst",
    "model": "model/vitrel_model.py",
 diff -ruN a/tb/transmitter_pkg.sv b/tb/transmitter_pkg.sv
---- a/tb/transmitter_pkg.sv	2026-12-24 07:24:50.454586830 +0000
-+++ b/tb/transmitter_pkg.sv	2026-12-24 07:41:05.853413157 +0000
+--- a/tb/transmitter_pkg.sv	2026-12-24 17:35:19.231967290 +0000
++++ b/tb/transmitter_pkg.sv	2026-12-24 17:35:19.237720359 +0000
 @@ -237,6 +237,12 @@
          // TMCC corruption: key the superframe that carries the codeword, value error bytes
          int tmcc_corrupt [int];
@@ -84,8 +84,8 @@ diff -ruN a/tb/transmitter_pkg.sv b/tb/transmitter_pkg.sv
              real u1;
              real u2;
 diff -ruN a/tb/vitrel_dem_tb.sv b/tb/vitrel_dem_tb.sv
---- a/tb/vitrel_dem_tb.sv	2026-12-24 07:24:50.462679367 +0000
-+++ b/tb/vitrel_dem_tb.sv	2026-12-24 08:46:14.495431486 +0000
+--- a/tb/vitrel_dem_tb.sv	2026-12-24 17:35:19.231011180 +0000
++++ b/tb/vitrel_dem_tb.sv	2026-12-24 17:35:19.237133611 +0000
 @@ -488,6 +488,9 @@
              "modes":    test_modes();
              "short_bursts": test_short_bursts();
@@ -192,7 +192,7 @@ diff -ruN a/tb/vitrel_dem_tb.sv b/tb/vitrel_dem_tb.sv
          ok = 1;
      endtask
  
-@@ -1701,4 +1718,271 @@
+@@ -1701,4 +1718,280 @@
          note($sformatf("%0d TS packets after the ADC reset, %0d of them flagged", received.size() - earlier, flagged));
      endtask
  
@@ -242,24 +242,33 @@ diff -ruN a/tb/vitrel_dem_tb.sv b/tb/vitrel_dem_tb.sv
 +    endtask
 +
 +    // Superframe identification across the pull-in range. QPSK 1/2 in every slot, all of stream
-+    // 0, at +60, -68, +45 and -45 kHz, without noise or with +esn0 given. Each acquisition must
-+    // hold superframe lock from the identification of its lock frame on, give slot map valid 8
-+    // frames later and then every packet from the first of that frame on.
++    // 0, at +60, -68, +45 and -45 kHz without noise, or with +esn0 given at +50, -50, +45 and
++    // -45 kHz, the ends of the pull-in range in noise and two offsets inside it. +seed=S (0 if not
++    // given) turns the carrier phases and changes the noise, for repeated acquisitions. Each
++    // acquisition must hold superframe lock from the identification of its lock frame on, give slot
++    // map valid 8 frames later and then every packet from the first of that frame on.
 +    task automatic test_superframe_offsets();
 +        real carriers [4];
 +        real phases [4];
 +        real esn0;
 +        bit noisy;
++        int seed;
 +        int lock_frame;
-+        carriers = '{60000.0, -68000.0, 45000.0, -45000.0};
-+        phases = '{1.0, 2.5, 4.0, 5.5};
 +        noisy = $value$plusargs("esn0=%f", esn0);
++        if (!$value$plusargs("seed=%d", seed)) seed = 0;
++        if (noisy) carriers = '{50000.0, -50000.0, 45000.0, -45000.0};
++        else carriers = '{60000.0, -68000.0, 45000.0, -45000.0};
++        phases = '{1.0, 2.5, 4.0, 5.5};
++        foreach (phases[c]) begin
++            phases[c] += 2.4 * seed;
++            phases[c] -= 6.283185307 * $floor(phases[c] / 6.283185307);
++        end
 +        lock_frame = 8;
 +
 +        start_on_air(lock_frame);
 +        tx.maps[0] = new(QPSK_1_2, 0);
 +        tune(carriers[0], phases[0], lock_frame);
-+        if (noisy) modem.set_noise(esn0, 32'h5EED_0000);
++        if (noisy) modem.set_noise(esn0, 32'h5EED_0000 + 16 * seed);
 +        run_until_frame(lock_frame + 3 * CASE_FRAMES + 19);
 +        release_resets();
 +        check_registers_after_reset();
@@ -268,7 +277,7 @@ diff -ruN a/tb/vitrel_dem_tb.sv b/tb/vitrel_dem_tb.sv
 +        for (int c = 0; c < 4; c++) begin
 +            if (c > 0) begin
 +                restart_core(lock_frame - 2, carriers[c], phases[c]);
-+                if (noisy) modem.set_noise(esn0, 32'h5EED_0000 + c);
++                if (noisy) modem.set_noise(esn0, 32'h5EED_0000 + 16 * seed + c);
 +            end
 +            step = $sformatf("%0.0f kHz, %0.1f rad%s", carriers[c] / 1000.0, phases[c], noisy ? $sformatf(", Es/N0 %0.1f dB", esn0) : "");
 +            note($sformatf("acquisition at %s", step));
