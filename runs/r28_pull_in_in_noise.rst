@@ -93,7 +93,30 @@ the stated range.
 Sign-off of the bench
 ---------------------
 
-``make check-function-r14`` on the same sources: the bench check passed its
-15 items in 733 s, with the note that the nine runs took 895 s together,
-beyond the 40 s that sign-off's guidance gives for gate-level and mutant
-runs.
+``make check-function-r14`` (lock, design, bench, coverage, mutants, 8 jobs)
+on release 1.4's sources with this bench ended ``SIGNOFF PARTIAL`` with all
+five groups passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - bench
+     - 15 of 15 items; the nine runs took 895 s together, beyond the 40 s
+       that sign-off's guidance gives for gate-level and mutant runs
+     - 733 s
+   * - coverage
+     - 3 of 3 items
+     - 718 s
+   * - mutants
+     - 2 of 2 items: 27 of 30 drawn over all modules caught, 17 of 20 in
+       control logic
+     - 3,060 s
+
+The six survivors are survivors 4, 26 and 28 (all modules) and 91, 99 and
+109 (control), each listed with its outcome in the mutant record
+(``runs/mutants.rst``) for release 1.3.1's RTL. Survivor 15 of that list
+(``reply_read`` never reset) is not among them; that register's logic
+changed with patch 06.

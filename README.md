@@ -84,10 +84,11 @@ what is open (run r27, `runs/r27_release_1_4_mends.rst`):
 - The unit testbench `ring_handshake` (`tests/units/run.sh --src DIR
   ring_handshake`) fails 4 of its 6 runs on release 1.3.1's RTL and passes all
   6 with the mends. `make unit-tests-r14` and `make reset-x-r14` run in CI.
-- The sign-off of the 1.4 RTL and bench (`make check-function-r14`) is not
-  in CI: its nine runs took 895 s together in sign-off's bench check (run
-  r28), far beyond the bench's guidance of 40 s, which makes its gate-level
-  and mutant checks slow.
+- The sign-off of the 1.4 RTL and bench (`make check-function-r14`: lock,
+  design, bench, coverage and mutants) passed in run r28, with the six
+  survivors that release 1.3.1's mutant record lists, less one. It is not in
+  CI: its nine runs took 895 s together in sign-off's bench check, far beyond
+  the bench's guidance of 40 s, and the mutant check took 51 minutes.
 - The functional ECO (`make r14-func`, `eco/func_eco.tcl` with the options
   that `eco/release-1.4/release.mk` sets) copies 2,518 cells with 118
   registers, removes 2,099 cells of the old cones, repairs slew with 581
