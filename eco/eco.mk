@@ -52,7 +52,7 @@ $(ECO_PATCH): $(SYNTH_NETLIST) $(ECO_SYNTH) eco/cone_diff.py
 	@grep -E "^cone_diff:" $(@D)/cone_diff.log | sed 's/^/  /'
 
 # The patch placed and routed on the release's final database, with fill, extraction and GDS
-$(ECO_FINAL_DIR)/inputs.sha256: $(FINAL_ODB) $(ECO_PATCH) $(SCAN_DEFINITION) eco/func_eco.tcl flow/scan_chains.tcl flow/stream.py $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
+$(ECO_FINAL_DIR)/inputs.sha256: $(FINAL_ODB) $(ECO_PATCH) $(SCAN_DEFINITION) eco/func_eco.tcl eco/func_eco_finish.tcl flow/scan_chains.tcl flow/stream.py $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
 	$(call input_stamp,eco_func)
 
 $(ECO_FINAL_ODB): $(ECO_FINAL_DIR)/inputs.sha256

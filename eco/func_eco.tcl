@@ -36,11 +36,16 @@ puts "eco_func: [dict size $before] cells and [llength $fills] fill cells in rel
 # Take the fill out, so that the new cells find free sites
 remove_fillers
 
-# Start incremental global routing ahead of every edit
+# Start incremental global routing ahead of every edit. With ECO_LATE_INCREMENTAL set it starts after the last edit
+# instead, and the nets to reroute are then marked one by one: the router's list of changed nets kept a net that an
+# edit had destroyed and crashed on it at the end of incremental routing (signal 11 in updateDirtyRoutes).
 foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+set late_incremental [info exists ::env(ECO_LATE_INCREMENTAL)]
+if {!$late_incremental} {
+    global_route -start_incremental
+}
 
 # Patch commands that the cone comparison writes
 set new_cells {}
@@ -221,15 +226,33 @@ proc chain_last_flop {register} {
     return [find_inst $last]
 }
 
+# With ECO_DEEP_SWEEP set, the next register's scan input is also found behind buffers on the output, and those
+# buffers are left to the dead-logic sweep, as are clock gates that clock nothing any more. Without it a register
+# whose output reached the next scan input through a buffer left the chain open.
+set deep_sweep [info exists ::env(ECO_DEEP_SWEEP)]
+
 proc remove_register {name} {
-    global old_nets
+    global old_nets deep_sweep
     set inst [find_inst $name]
     set scan_in [[$inst findITerm SCD] getNet]
     set output [[$inst findITerm Q] getNet]
-    foreach iterm [$output getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            $iterm disconnect
-            $iterm connect $scan_in
+    set nets [list $output]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                $iterm disconnect
+                $iterm connect $scan_in
+            } elseif {$deep_sweep && [$iterm getIoType] eq "INPUT" && \
+                    [regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s)_} [[[$iterm getInst] getMaster] getName]]} {
+                foreach out_iterm [[$iterm getInst] getITerms] {
+                    if {[$out_iterm getIoType] eq "OUTPUT" && [$out_iterm getNet] ne "NULL"} {
+                        lappend nets [$out_iterm getNet]
+                        lappend old_nets [$out_iterm getNet]
+                    }
+                }
+            }
         }
     }
     foreach iterm [$inst getITerms] {
@@ -266,8 +289,10 @@ set removed {}
 set removed_nets 0
 set queue [lmap net $old_nets {$net getName}]
 set old_net_names $queue
+set queued_names {}
 while {[llength $queue]} {
     set queue [lassign $queue net_name]
+    lappend queued_names $net_name
     set net [$block findNet $net_name]
     if {$net eq "NULL" || ![net_is_dead $net]} continue
 
@@ -288,7 +313,8 @@ while {[llength $queue]} {
         continue
     }
     set master [$driver getMaster]
-    if {[$master isBlock] || [is_flop_master [$master getName]] || [string match *clkp* [$master getName]]} continue
+    if {[$master isBlock] || [is_flop_master [$master getName]]} continue
+    if {[string match *clkp* [$master getName]] && !$deep_sweep} continue
     set live 0
     foreach iterm [$driver getITerms] {
         set output [$iterm getNet]
@@ -623,7 +649,9 @@ foreach inst $new_cells {
         }
     }
 }
-foreach net_name $old_net_names {
+# With ECO_LATE_INCREMENTAL set, also every net that lost the pin of a removed cell, not only the nets that the
+# patch disconnected
+foreach net_name [expr {$late_incremental ? [lsort -unique $queued_names] : $old_net_names}] {
     set net [$block findNet $net_name]
     if {$net ne "NULL"} {
         dict set touched $net_name $net
@@ -679,100 +707,45 @@ set out [open $stage_dir/rerouted_nets.txt w]
 puts $out [join [lsort [dict keys $touched]] \n]
 close $out
 puts "eco_func: [dict size $touched] nets to reroute, listed in $stage_dir/rerouted_nets.txt"
+if {$late_incremental} {
+    # Every edit is made: start incremental routing on the edited netlist, and mark each net to reroute as changed by
+    # taking one of its pins off and putting it back
+    write_db $stage_dir/edited.odb
+    global_route -start_incremental
+    set marked 0
+    dict for {name net} $touched {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            puts "eco_func: net $name to reroute has fewer than two pins"
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm eq ""} continue
+        $iterm disconnect
+        $iterm connect $net
+        incr marked
+    }
+    puts "eco_func: $marked nets marked for incremental global routing"
+}
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
 # Route in detail and repair antennas
 set route_args [list -output_drc $stage_dir/drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
-for {set round 1} {$round <= 3 && [check_antennas -report_file $stage_dir/antennas_$round.rpt]} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-    global_connect
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $stage_dir/antennas.rpt
-
-# Fail on any net that the incremental routing left open
-set open_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        lappend open_nets [$net getName]
+# With ECO_LATE_INCREMENTAL set, antennas are repaired here by diodes of the ECO's own placing (eco/antenna_diodes.tcl),
+# since repair_antennas stopped on signal 11 (in RepairAntennas::setDiodeLoc) on this database, in this session and
+# in a fresh one. The routed database is then written, and the fill and views follow in a session of their own
+# (eco/func_eco_resume.tcl).
+if {$late_incremental} {
+    source eco/antenna_diodes.tcl
+    for {set round 1} {$round <= 3 && [check_antennas -report_file $stage_dir/antennas_diodes_$round.rpt]} {incr round} {
+        set repaired [repair_antennas_by_diodes $stage_dir/antennas_diodes_$round.rpt ${eco_prefix}antenna_ $route_args]
+        puts "eco_func: antenna round $round, diodes on $repaired nets"
     }
+    write_db $stage_dir/detail.odb
+    set out [open $stage_dir/detail_state.tcl w]
+    puts $out [list set fills $fills]
+    puts $out [list set new_cell_names [lmap inst $new_cells {$inst getName}]]
+    close $out
+    puts "eco_func: detailed routing written to $stage_dir/detail.odb"
+    exit
 }
-if {[llength $open_nets]} {
-    error "eco_func: [llength $open_nets] nets have no wire, among them [lrange $open_nets 0 9]"
-}
-puts "eco_func: every connected net is routed"
-write_db $stage_dir/routed.odb
-
-# Fill the empty sites, keeping the release's fill cell wherever the same cell fills the same site again
-# The filler places the same cells in every gap that the ECO left as it was, and those take their old names back.
-filler_placement -prefix ECO_FILL_ $fill_masters
-set old_fill {}
-foreach entry $fills {
-    lassign $entry name master_name x y orient
-    dict set old_fill $x,$y,$master_name [list $name $orient]
-}
-set kept {}
-set added_fill 0
-foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {$master_name ni $fill_masters} continue
-    lassign [$inst getLocation] x y
-    if {![dict exists $old_fill $x,$y,$master_name]} {
-        incr added_fill
-        continue
-    }
-    lassign [dict get $old_fill $x,$y,$master_name] name orient
-    odb::dbInst_destroy $inst
-    set fill [odb::dbInst_create $block [find_master $master_name] $name]
-    $fill setOrient $orient
-    $fill setLocation $x $y
-    $fill setPlacementStatus PLACED
-    dict set kept $name 1
-}
-set dropped [lmap entry $fills {expr {[dict exists $kept [lindex $entry 0]] ? [continue] : [lindex $entry 0]}}]
-set out [open $stage_dir/removed_fill.txt w]
-puts $out [join $dropped \n]
-close $out
-global_connect
-puts "eco_func: [dict size $kept] fill cells kept, [llength $dropped] removed, $added_fill new ones in the gaps beside new cells"
-
-# Check the placement without the new cells' own padding, which served legalization alone
-set unpadded [lsearch -all -inline -not -regexp [lmap inst $new_cells {list [plain_name [$inst getName]] [[$inst getMaster] getName]}] \
-    "$tie_cell|sky130_fd_sc_hd__and2_0"]
-if {[llength $unpadded]} {
-    set_placement_padding -instances [concat {*}[lmap entry $unpadded {get_cells [lindex $entry 0]}]] -left 0 -right 0
-}
-check_placement -verbose
-
-# Write the database, DEF, netlist and abstract
-write_db $stage_dir/$design_name.odb
-write_def $stage_dir/$design_name.def
-write_verilog -remove_cells [concat $fill_masters $tap_cell] $stage_dir/$design_name.v
-write_abstract_lef -bloat_occupied_layers $stage_dir/$design_name.lef
-
-# Extract and time each corner
-define_process_corner -ext_model_index 0 X
-foreach corner $corners {
-    extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
-    write_spef $stage_dir/${design_name}_$corner.spef
-}
-foreach corner $corners {
-    read_spef -corner $corner $stage_dir/${design_name}_$corner.spef
-}
-write_stage_reports $stage_dir 0
-write_corner_slack $stage_dir/slack_after.rpt
-
-# Fail on any pin over its slew or load limit, with the test ports released as sign-off has them
-unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-report_check_types -max_slew -max_capacitance -violators > $stage_dir/electrical.rpt
-set in [open $stage_dir/electrical.rpt]
-set violations [regexp -all {VIOLATED} [read $in]]
-close $in
-if {$violations} {
-    error "eco_func: $violations slew and load violations after the ECO, listed in $stage_dir/electrical.rpt"
-}
-puts "eco_func: no pin over its slew or load limit at any corner"
-write_layout_image $stage_dir/final.png
+source eco/func_eco_finish.tcl
