@@ -41,6 +41,9 @@ proc place_diodes {report prefix} {
         set box [$inst getBBox]
         if {[[$inst getMaster] isBlock]} {
             lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } elseif {[[$inst getMaster] getName] in {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}} {
+            # these keep a site of padding on each side (flow/backend.tcl), which a diode may not take
+            dict lappend spans [$box yMin] [list [expr {[$box xMin] - $site}] [expr {[$box xMax] + $site}]]
         } else {
             dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
         }
@@ -103,12 +106,12 @@ proc place_diodes {report prefix} {
     return [dict values $nets]
 }
 
-# Place the diodes, legalize nothing else, and reroute the nets that got one
+# Place the diodes, legalize nothing else, and reroute the nets that got one. The placement is checked once the
+# fill is in (eco/func_eco_finish.tcl).
 proc repair_antennas_by_diodes {report prefix route_args} {
     set block [ord::get_db_block]
     set nets [place_diodes $report $prefix]
     global_connect
-    check_placement -verbose
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {

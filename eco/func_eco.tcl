@@ -735,6 +735,12 @@ detailed_route {*}$route_args
 # in a fresh one. The routed database is then written, and the fill and views follow in a session of their own
 # (eco/func_eco_resume.tcl).
 if {$late_incremental} {
+    # The new cells' padding served their legalization alone, as eco/func_eco_finish.tcl says
+    set unpadded [lsearch -all -inline -not -regexp [lmap inst $new_cells {list [plain_name [$inst getName]] [[$inst getMaster] getName]}] \
+        "$tie_cell|sky130_fd_sc_hd__and2_0"]
+    if {[llength $unpadded]} {
+        set_placement_padding -instances [concat {*}[lmap entry $unpadded {get_cells [lindex $entry 0]}]] -left 0 -right 0
+    }
     source eco/antenna_diodes.tcl
     for {set round 1} {$round <= 3 && [check_antennas -report_file $stage_dir/antennas_diodes_$round.rpt]} {incr round} {
         set repaired [repair_antennas_by_diodes $stage_dir/antennas_diodes_$round.rpt ${eco_prefix}antenna_ $route_args]

@@ -258,6 +258,15 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
      - n/a (no routing)
      - n/a; every acquisition passed
      - n/a
+   * - r29 release 1.4's functional ECO trials on release 1.3's database
+     - this record's commit
+     - five trials of ``make r14-func``; the last routed to 1 violation and 0 antenna violations, then 3,126 new nets were found without wires
+     - n/a (not extracted)
+     - n/a
+     - n/a
+     - n/a (incremental)
+     - 1 detailed-routing violation before the antenna round; no DRC or LVS run
+     - n/a
    * - r19 SRAM timing at the slow and fast corners on release 1.3's layout
      - b490611 (run r18's layout)
      - no new layout; SRAM read and input slack under four derates, the standard cells' corner ratios on three named paths, the small macro's corner views, the clock-to-dout multiple at zero slack
@@ -347,6 +356,7 @@ Records
    r26_clock_spacing_trials
    r27_release_1_4_mends
    r28_pull_in_in_noise
+   r29_release_1_4_eco
    own_checks_fail
    hold_closure_check
    mutants

@@ -90,13 +90,17 @@ what is open (run r27, `runs/r27_release_1_4_mends.rst`):
   CI: its nine runs took 895 s together in sign-off's bench check, far beyond
   the bench's guidance of 40 s, and the mutant check took 51 minutes.
 - The functional ECO (`make r14-func`, `eco/func_eco.tcl` with the options
-  that `eco/release-1.4/release.mk` sets) copies 2,518 cells with 118
-  registers, removes 2,099 cells of the old cones, repairs slew with 581
-  buffers and setup with 28, but has not run to the end: the last trial
-  stopped on a crash of the timer in the endpoint check, which is mended in
-  the script and not yet rerun. `signoff/vitrel_dem-1.4.toml` has its goals,
-  set from the patch before the ECO ran, but not yet the ECO's lists of
-  removed and added cells under `[frozen]`.
+  that `eco/release-1.4/release.mk` sets, then `eco/func_eco_resume.tcl`)
+  copies 2,518 cells with 118 registers, removes 46 registers and 2,105
+  cells of the old cones, repairs setup with 28 buffers, routes to one
+  violation and repairs its 17 antenna nets with 25 diodes of its own
+  placing (`eco/antenna_diodes.tcl`), but has not run to the end: in the
+  last trial (run r29) the second session found 3,126 nets without wires or
+  guides; the cause was not traced, and the reroute of the diode nets is the
+  first suspect. There is no
+  routed database, GDS, view or sign-off of release 1.4.
+  `signoff/vitrel_dem-1.4.toml` has its goals and its `[frozen]` list from
+  the ECO's own lists, which no sign-off run has read yet.
 - `make signoff` still builds and signs off release 1.3.1 (`make
   signoff-sram` names the same). `make signoff-r14`, which would sign off release
   1.4, has not been run.
