@@ -21,177 +21,175 @@ start = "$eco2_dir/final/vitrel_dem.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the four mends are a functional ECO on release 1.3's routed layout: no start cell may move or go, apart from the listed ones"
 except = [
-    # the spare flops, whose clock pins are tied and on no tree, each a cell with a clock pin
-    "spare_*_flop",
     # Written by eco/release-1.4/frozen_except.py from the ECO's own lists (eco_func.log and removed_cells.txt in
-    # build/release-1.4/final) of run r29; brackets stand as '?'
+    # build/release-1.4/final) of run r29, names as the frozen check prints them
     # 46 registers that the patch removes
-    "u_frame_sync.held_magnitude_i?11?_reg",
-    "u_frame_sync.held_magnitude_i?12?_reg",
-    "u_frame_sync.held_magnitude_i?13?_reg",
-    "u_frame_sync.held_magnitude_q?11?_reg",
-    "u_frame_sync.held_magnitude_q?12?_reg",
-    "u_frame_sync.held_magnitude_q?13?_reg",
-    "u_frame_sync.identification_pair?0?_reg",
-    "u_frame_sync.identification_pair?1?_reg",
-    "u_frame_sync.identification_pair?2?_reg",
-    "u_frame_sync.identification_pair?3?_reg",
-    "u_frame_sync.identification_pair?4?_reg",
-    "u_frame_sync.identification_pair?5?_reg",
-    "u_frame_sync.identification_pair?6?_reg",
-    "u_frame_sync.identification_pair?7?_reg",
-    "u_frame_sync.identification_pair?8?_reg",
-    "u_frame_sync.magnitude_i?0?_reg",
-    "u_frame_sync.magnitude_q?0?_reg",
-    "u_frame_sync.scaled_magnitude_i?14?_reg",
-    "u_frame_sync.scaled_magnitude_q?14?_reg",
-    "u_frame_sync.sync_i?10?_reg",
-    "u_frame_sync.sync_i?11?_reg",
-    "u_frame_sync.sync_i?12?_reg",
-    "u_frame_sync.sync_i?13?_reg",
-    "u_frame_sync.sync_i?1?_reg",
-    "u_frame_sync.sync_i?2?_reg",
-    "u_frame_sync.sync_i?3?_reg",
-    "u_frame_sync.sync_i?4?_reg",
-    "u_frame_sync.sync_i?5?_reg",
-    "u_frame_sync.sync_i?6?_reg",
-    "u_frame_sync.sync_i?7?_reg",
-    "u_frame_sync.sync_i?8?_reg",
-    "u_frame_sync.sync_i?9?_reg",
-    "u_frame_sync.sync_q?10?_reg",
-    "u_frame_sync.sync_q?11?_reg",
-    "u_frame_sync.sync_q?12?_reg",
-    "u_frame_sync.sync_q?13?_reg",
-    "u_frame_sync.sync_q?1?_reg",
-    "u_frame_sync.sync_q?2?_reg",
-    "u_frame_sync.sync_q?3?_reg",
-    "u_frame_sync.sync_q?4?_reg",
-    "u_frame_sync.sync_q?5?_reg",
-    "u_frame_sync.sync_q?6?_reg",
-    "u_frame_sync.sync_q?7?_reg",
-    "u_frame_sync.sync_q?8?_reg",
-    "u_frame_sync.sync_q?9?_reg",
+    "u_frame_sync.held_magnitude_i[11]_reg",
+    "u_frame_sync.held_magnitude_i[12]_reg",
+    "u_frame_sync.held_magnitude_i[13]_reg",
+    "u_frame_sync.held_magnitude_q[11]_reg",
+    "u_frame_sync.held_magnitude_q[12]_reg",
+    "u_frame_sync.held_magnitude_q[13]_reg",
+    "u_frame_sync.identification_pair[0]_reg",
+    "u_frame_sync.identification_pair[1]_reg",
+    "u_frame_sync.identification_pair[2]_reg",
+    "u_frame_sync.identification_pair[3]_reg",
+    "u_frame_sync.identification_pair[4]_reg",
+    "u_frame_sync.identification_pair[5]_reg",
+    "u_frame_sync.identification_pair[6]_reg",
+    "u_frame_sync.identification_pair[7]_reg",
+    "u_frame_sync.identification_pair[8]_reg",
+    "u_frame_sync.magnitude_i[0]_reg",
+    "u_frame_sync.magnitude_q[0]_reg",
+    "u_frame_sync.scaled_magnitude_i[14]_reg",
+    "u_frame_sync.scaled_magnitude_q[14]_reg",
+    "u_frame_sync.sync_i[10]_reg",
+    "u_frame_sync.sync_i[11]_reg",
+    "u_frame_sync.sync_i[12]_reg",
+    "u_frame_sync.sync_i[13]_reg",
+    "u_frame_sync.sync_i[1]_reg",
+    "u_frame_sync.sync_i[2]_reg",
+    "u_frame_sync.sync_i[3]_reg",
+    "u_frame_sync.sync_i[4]_reg",
+    "u_frame_sync.sync_i[5]_reg",
+    "u_frame_sync.sync_i[6]_reg",
+    "u_frame_sync.sync_i[7]_reg",
+    "u_frame_sync.sync_i[8]_reg",
+    "u_frame_sync.sync_i[9]_reg",
+    "u_frame_sync.sync_q[10]_reg",
+    "u_frame_sync.sync_q[11]_reg",
+    "u_frame_sync.sync_q[12]_reg",
+    "u_frame_sync.sync_q[13]_reg",
+    "u_frame_sync.sync_q[1]_reg",
+    "u_frame_sync.sync_q[2]_reg",
+    "u_frame_sync.sync_q[3]_reg",
+    "u_frame_sync.sync_q[4]_reg",
+    "u_frame_sync.sync_q[5]_reg",
+    "u_frame_sync.sync_q[6]_reg",
+    "u_frame_sync.sync_q[7]_reg",
+    "u_frame_sync.sync_q[8]_reg",
+    "u_frame_sync.sync_q[9]_reg",
     "u_registers.ring_idle_seen_reg",
     # 118 registers that the patch adds, on the clock trees
-    "u_carrier_recovery.burst_i?11?_reg",
-    "u_carrier_recovery.burst_i?12?_reg",
+    "u_carrier_recovery.burst_i[11]_reg",
+    "u_carrier_recovery.burst_i[12]_reg",
     "u_carrier_recovery.burst_measured_reg",
-    "u_carrier_recovery.burst_q?11?_reg",
-    "u_carrier_recovery.burst_q?12?_reg",
+    "u_carrier_recovery.burst_q[11]_reg",
+    "u_carrier_recovery.burst_q[12]_reg",
     "u_carrier_recovery.cordic_header_reg",
     "u_carrier_recovery.cordic_second_reg",
-    "u_carrier_recovery.cordic_x?12?_reg",
-    "u_carrier_recovery.cordic_x?13?_reg",
-    "u_carrier_recovery.cordic_y?12?_reg",
-    "u_carrier_recovery.cordic_y?13?_reg",
+    "u_carrier_recovery.cordic_x[12]_reg",
+    "u_carrier_recovery.cordic_x[13]_reg",
+    "u_carrier_recovery.cordic_y[12]_reg",
+    "u_carrier_recovery.cordic_y[13]_reg",
     "u_carrier_recovery.header_angle_reg",
     "u_carrier_recovery.header_correct_reg",
-    "u_carrier_recovery.header_difference?0?_reg",
-    "u_carrier_recovery.header_difference?10?_reg",
-    "u_carrier_recovery.header_difference?11?_reg",
-    "u_carrier_recovery.header_difference?12?_reg",
-    "u_carrier_recovery.header_difference?13?_reg",
-    "u_carrier_recovery.header_difference?1?_reg",
-    "u_carrier_recovery.header_difference?2?_reg",
-    "u_carrier_recovery.header_difference?3?_reg",
-    "u_carrier_recovery.header_difference?4?_reg",
-    "u_carrier_recovery.header_difference?5?_reg",
-    "u_carrier_recovery.header_difference?6?_reg",
-    "u_carrier_recovery.header_difference?7?_reg",
-    "u_carrier_recovery.header_difference?8?_reg",
-    "u_carrier_recovery.header_difference?9?_reg",
+    "u_carrier_recovery.header_difference[0]_reg",
+    "u_carrier_recovery.header_difference[10]_reg",
+    "u_carrier_recovery.header_difference[11]_reg",
+    "u_carrier_recovery.header_difference[12]_reg",
+    "u_carrier_recovery.header_difference[13]_reg",
+    "u_carrier_recovery.header_difference[1]_reg",
+    "u_carrier_recovery.header_difference[2]_reg",
+    "u_carrier_recovery.header_difference[3]_reg",
+    "u_carrier_recovery.header_difference[4]_reg",
+    "u_carrier_recovery.header_difference[5]_reg",
+    "u_carrier_recovery.header_difference[6]_reg",
+    "u_carrier_recovery.header_difference[7]_reg",
+    "u_carrier_recovery.header_difference[8]_reg",
+    "u_carrier_recovery.header_difference[9]_reg",
     "u_carrier_recovery.header_pending_reg",
-    "u_carrier_recovery.header_phase?0?_reg",
-    "u_carrier_recovery.header_phase?10?_reg",
-    "u_carrier_recovery.header_phase?11?_reg",
-    "u_carrier_recovery.header_phase?12?_reg",
-    "u_carrier_recovery.header_phase?13?_reg",
-    "u_carrier_recovery.header_phase?1?_reg",
-    "u_carrier_recovery.header_phase?2?_reg",
-    "u_carrier_recovery.header_phase?3?_reg",
-    "u_carrier_recovery.header_phase?4?_reg",
-    "u_carrier_recovery.header_phase?5?_reg",
-    "u_carrier_recovery.header_phase?6?_reg",
-    "u_carrier_recovery.header_phase?7?_reg",
-    "u_carrier_recovery.header_phase?8?_reg",
-    "u_carrier_recovery.header_phase?9?_reg",
+    "u_carrier_recovery.header_phase[0]_reg",
+    "u_carrier_recovery.header_phase[10]_reg",
+    "u_carrier_recovery.header_phase[11]_reg",
+    "u_carrier_recovery.header_phase[12]_reg",
+    "u_carrier_recovery.header_phase[13]_reg",
+    "u_carrier_recovery.header_phase[1]_reg",
+    "u_carrier_recovery.header_phase[2]_reg",
+    "u_carrier_recovery.header_phase[3]_reg",
+    "u_carrier_recovery.header_phase[4]_reg",
+    "u_carrier_recovery.header_phase[5]_reg",
+    "u_carrier_recovery.header_phase[6]_reg",
+    "u_carrier_recovery.header_phase[7]_reg",
+    "u_carrier_recovery.header_phase[8]_reg",
+    "u_carrier_recovery.header_phase[9]_reg",
     "u_carrier_recovery.header_ready_reg",
     "u_carrier_recovery.header_subtract_reg",
-    "u_carrier_recovery.sync_count?0?_reg",
-    "u_carrier_recovery.sync_count?1?_reg",
-    "u_carrier_recovery.sync_count?2?_reg",
-    "u_carrier_recovery.sync_count?3?_reg",
-    "u_carrier_recovery.sync_count?4?_reg",
+    "u_carrier_recovery.sync_count[0]_reg",
+    "u_carrier_recovery.sync_count[1]_reg",
+    "u_carrier_recovery.sync_count[2]_reg",
+    "u_carrier_recovery.sync_count[3]_reg",
+    "u_carrier_recovery.sync_count[4]_reg",
     "u_frame_sync.held_negative_i_reg",
     "u_frame_sync.held_negative_q_reg",
-    "u_frame_sync.projection?0?_reg",
-    "u_frame_sync.projection?1?_reg",
-    "u_frame_sync.projection?2?_reg",
-    "u_frame_sync.projection?3?_reg",
-    "u_frame_sync.projection?4?_reg",
-    "u_frame_sync.projection?5?_reg",
-    "u_frame_sync.projection?6?_reg",
-    "u_frame_sync.projection?7?_reg",
-    "u_frame_sync.projection?8?_reg",
+    "u_frame_sync.projection[0]_reg",
+    "u_frame_sync.projection[1]_reg",
+    "u_frame_sync.projection[2]_reg",
+    "u_frame_sync.projection[3]_reg",
+    "u_frame_sync.projection[4]_reg",
+    "u_frame_sync.projection[5]_reg",
+    "u_frame_sync.projection[6]_reg",
+    "u_frame_sync.projection[7]_reg",
+    "u_frame_sync.projection[8]_reg",
     "u_frame_sync.projection_carry_reg",
-    "u_frame_sync.reference_i?0?_reg",
-    "u_frame_sync.reference_i?10?_reg",
-    "u_frame_sync.reference_i?11?_reg",
-    "u_frame_sync.reference_i?12?_reg",
-    "u_frame_sync.reference_i?13?_reg",
-    "u_frame_sync.reference_i?1?_reg",
-    "u_frame_sync.reference_i?2?_reg",
-    "u_frame_sync.reference_i?3?_reg",
-    "u_frame_sync.reference_i?4?_reg",
-    "u_frame_sync.reference_i?5?_reg",
-    "u_frame_sync.reference_i?6?_reg",
-    "u_frame_sync.reference_i?7?_reg",
-    "u_frame_sync.reference_i?8?_reg",
-    "u_frame_sync.reference_i?9?_reg",
-    "u_frame_sync.reference_q?0?_reg",
-    "u_frame_sync.reference_q?10?_reg",
-    "u_frame_sync.reference_q?11?_reg",
-    "u_frame_sync.reference_q?12?_reg",
-    "u_frame_sync.reference_q?13?_reg",
-    "u_frame_sync.reference_q?1?_reg",
-    "u_frame_sync.reference_q?2?_reg",
-    "u_frame_sync.reference_q?3?_reg",
-    "u_frame_sync.reference_q?4?_reg",
-    "u_frame_sync.reference_q?5?_reg",
-    "u_frame_sync.reference_q?6?_reg",
-    "u_frame_sync.reference_q?7?_reg",
-    "u_frame_sync.reference_q?8?_reg",
-    "u_frame_sync.reference_q?9?_reg",
-    "u_frame_sync.step_i?0?_reg",
-    "u_frame_sync.step_i?10?_reg",
-    "u_frame_sync.step_i?11?_reg",
-    "u_frame_sync.step_i?1?_reg",
-    "u_frame_sync.step_i?2?_reg",
-    "u_frame_sync.step_i?3?_reg",
-    "u_frame_sync.step_i?4?_reg",
-    "u_frame_sync.step_i?5?_reg",
-    "u_frame_sync.step_i?6?_reg",
-    "u_frame_sync.step_i?7?_reg",
-    "u_frame_sync.step_i?8?_reg",
-    "u_frame_sync.step_i?9?_reg",
-    "u_frame_sync.step_q?0?_reg",
-    "u_frame_sync.step_q?10?_reg",
-    "u_frame_sync.step_q?11?_reg",
-    "u_frame_sync.step_q?1?_reg",
-    "u_frame_sync.step_q?2?_reg",
-    "u_frame_sync.step_q?3?_reg",
-    "u_frame_sync.step_q?4?_reg",
-    "u_frame_sync.step_q?5?_reg",
-    "u_frame_sync.step_q?6?_reg",
-    "u_frame_sync.step_q?7?_reg",
-    "u_frame_sync.step_q?8?_reg",
-    "u_frame_sync.step_q?9?_reg",
+    "u_frame_sync.reference_i[0]_reg",
+    "u_frame_sync.reference_i[10]_reg",
+    "u_frame_sync.reference_i[11]_reg",
+    "u_frame_sync.reference_i[12]_reg",
+    "u_frame_sync.reference_i[13]_reg",
+    "u_frame_sync.reference_i[1]_reg",
+    "u_frame_sync.reference_i[2]_reg",
+    "u_frame_sync.reference_i[3]_reg",
+    "u_frame_sync.reference_i[4]_reg",
+    "u_frame_sync.reference_i[5]_reg",
+    "u_frame_sync.reference_i[6]_reg",
+    "u_frame_sync.reference_i[7]_reg",
+    "u_frame_sync.reference_i[8]_reg",
+    "u_frame_sync.reference_i[9]_reg",
+    "u_frame_sync.reference_q[0]_reg",
+    "u_frame_sync.reference_q[10]_reg",
+    "u_frame_sync.reference_q[11]_reg",
+    "u_frame_sync.reference_q[12]_reg",
+    "u_frame_sync.reference_q[13]_reg",
+    "u_frame_sync.reference_q[1]_reg",
+    "u_frame_sync.reference_q[2]_reg",
+    "u_frame_sync.reference_q[3]_reg",
+    "u_frame_sync.reference_q[4]_reg",
+    "u_frame_sync.reference_q[5]_reg",
+    "u_frame_sync.reference_q[6]_reg",
+    "u_frame_sync.reference_q[7]_reg",
+    "u_frame_sync.reference_q[8]_reg",
+    "u_frame_sync.reference_q[9]_reg",
+    "u_frame_sync.step_i[0]_reg",
+    "u_frame_sync.step_i[10]_reg",
+    "u_frame_sync.step_i[11]_reg",
+    "u_frame_sync.step_i[1]_reg",
+    "u_frame_sync.step_i[2]_reg",
+    "u_frame_sync.step_i[3]_reg",
+    "u_frame_sync.step_i[4]_reg",
+    "u_frame_sync.step_i[5]_reg",
+    "u_frame_sync.step_i[6]_reg",
+    "u_frame_sync.step_i[7]_reg",
+    "u_frame_sync.step_i[8]_reg",
+    "u_frame_sync.step_i[9]_reg",
+    "u_frame_sync.step_q[0]_reg",
+    "u_frame_sync.step_q[10]_reg",
+    "u_frame_sync.step_q[11]_reg",
+    "u_frame_sync.step_q[1]_reg",
+    "u_frame_sync.step_q[2]_reg",
+    "u_frame_sync.step_q[3]_reg",
+    "u_frame_sync.step_q[4]_reg",
+    "u_frame_sync.step_q[5]_reg",
+    "u_frame_sync.step_q[6]_reg",
+    "u_frame_sync.step_q[7]_reg",
+    "u_frame_sync.step_q[8]_reg",
+    "u_frame_sync.step_q[9]_reg",
     "u_registers.accepted_reg",
     "u_registers.request_seen_reg",
-    "u_registers.sync_filled?0?_reg",
-    "u_registers.sync_filled?1?_reg",
+    "u_registers.sync_filled[0]_reg",
+    "u_registers.sync_filled[1]_reg",
     "u_rs_decoder.chien_forney.sync_root_reg",
-    # 2105 cells of the old cones that the dead-logic sweep removes
+    # 2103 cells of the old cones that the dead-logic sweep removes
     "_56616_",
     "_59948_",
     "_56605_",
@@ -922,7 +920,6 @@ except = [
     "_33580_",
     "_33579_",
     "_62448_",
-    "ANTENNA_191",
     "_33578_",
     "load_slew342",
     "_62441_",
@@ -2294,7 +2291,6 @@ except = [
     "_31333_",
     "_33521_",
     "wire930",
-    "ANTENNA_1890",
     "wire1398",
     "_59743_",
 ]

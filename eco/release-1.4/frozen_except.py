@@ -2,15 +2,16 @@
 """Print the [frozen] except entries of release 1.4's sign-off configuration from the ECO's own lists.
 
 Reads the stage folder of the functional ECO (build/release-1.4/final): eco_func.log for the registers that the
-patch removed and added, removed_cells.txt for the cells that the dead-logic sweep removed. Brackets become '?',
-since the entries are patterns. The output replaces the generated part of signoff/vitrel_dem-1.4.toml by hand.
+patch removed and added, removed_cells.txt for the cells that the dead-logic sweep removed. Names are written as the
+sign-off's frozen check prints them, brackets unescaped: in run r29 the form with '?' for each bracket matched none of
+them. The output replaces the generated part of signoff/vitrel_dem-1.4.toml by hand.
 """
 import re
 import sys
 
 
 def pattern(name):
-    return name.replace("\\", "").replace("[", "?").replace("]", "?")
+    return name.replace("\\", "")
 
 
 def main():
@@ -25,7 +26,10 @@ def main():
             if found:
                 added_registers.append(found.group(1))
     with open(stage + "/removed_cells.txt") as listing:
-        removed_cells = [line.split()[0] for line in listing if line.strip()]
+        # The frozen check leaves antenna diodes out of the placement it compares: listed, the two that the sweep
+        # removed matched no change (run r29)
+        removed_cells = [line.split()[0] for line in listing
+                         if line.strip() and line.split()[1] != "sky130_fd_sc_hd__diode_2"]
     if not removed_registers or not added_registers or not removed_cells:
         sys.exit("frozen_except: a list is empty (%d removed registers, %d added, %d removed cells)"
                  % (len(removed_registers), len(added_registers), len(removed_cells)))
