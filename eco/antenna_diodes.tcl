@@ -1,7 +1,8 @@
 # Vitrel-DEM functional ECO: antenna repair by diodes placed beside each violating gate pin, on a routed database
 # check_antennas writes the report that repair_antennas_by_diodes reads. Each diode goes on the nearest free sites of
-# the gate's own row, to its right or left, inside a row and clear of every cell and macro; the nets that got one are
-# rerouted by incremental global routing and detailed routing. Nothing else moves.
+# the gate's own row, to its right or left, inside a row and clear of every cell and macro. The nets that got one keep
+# their guides, which gain li1 and met1 boxes over the gcells from the gate to the diode, and are routed again in
+# detail. Nothing else moves.
 
 set ::antenna_diode_count 0
 
@@ -94,6 +95,7 @@ proc place_diodes {report prefix} {
                 [$diode findITerm DIODE] connect $net
                 dict lappend spans $y [list $x [expr {$x + $width}]]
                 dict set nets $net_name $net
+                lappend ::antenna_diode_pairs [list $net $inst $diode]
                 puts "eco_func: diode [$diode getName] for $pin_name at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
                 set placed 1
                 break
@@ -106,25 +108,53 @@ proc place_diodes {report prefix} {
     return [dict values $nets]
 }
 
-# Place the diodes, legalize nothing else, and reroute the nets that got one. The placement is checked once the
-# fill is in (eco/func_eco_finish.tcl).
-proc repair_antennas_by_diodes {report prefix route_args} {
+# Add guides that reach a diode from the gcells of its gate: li1 (with a via to met1) and met1 boxes over the gcells
+# that hold the gate and the diode. A second global routing would route the whole list of nets again.
+proc add_diode_guides {net gate diode} {
     set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        error "eco_func: no gcell grid in the database"
+    }
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    set x0 [lindex $xs 0]
+    set y0 [lindex $ys 0]
+    set a [$gate getBBox]
+    set b [$diode getBBox]
+    set lx [expr {$x0 + (min([$a xMin], [$b xMin]) - $x0) / $step_x * $step_x}]
+    set ly [expr {$y0 + (min([$a yMin], [$b yMin]) - $y0) / $step_y * $step_y}]
+    set ux [expr {$x0 + (max([$a xMax], [$b xMax]) - $x0 + $step_x - 1) / $step_x * $step_x}]
+    set uy [expr {$y0 + (max([$a yMax], [$b yMax]) - $y0 + $step_y - 1) / $step_y * $step_y}]
+    set tech [ord::get_db_tech]
+    set li1 [$tech findLayer li1]
+    set met1 [$tech findLayer met1]
+    odb::dbGuide_create $net $li1 $met1 [odb::new_Rect $lx $ly $ux $uy] 0
+    odb::dbGuide_create $net $met1 $met1 [odb::new_Rect $lx $ly $ux $uy] 0
+}
+
+# Place the diodes, legalize nothing else, and route the nets that got one again in detail. The placement is checked
+# once the fill is in (eco/func_eco_finish.tcl).
+proc repair_antennas_by_diodes {report prefix route_args} {
+    set ::antenna_diode_pairs {}
     set nets [place_diodes $report $prefix]
     global_connect
+    foreach pair $::antenna_diode_pairs {
+        add_diode_guides {*}$pair
+    }
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
-    global_route -start_incremental
-    foreach net $nets {
-        set iterm [lindex [$net getITerms] 0]
-        $iterm disconnect
-        $iterm connect $net
-    }
-    global_route -end_incremental
     detailed_route {*}$route_args
+    foreach net $nets {
+        if {[$net getWire] eq "NULL"} {
+            error "eco_func: net [$net getName] has no wire after its diode"
+        }
+    }
     return [llength $nets]
 }

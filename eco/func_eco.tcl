@@ -469,7 +469,12 @@ puts "eco_func: [llength $repair_cells] buffers added on the new cells' nets by 
 
 # Legalize the new cells around the locked start cells
 set_npc_padding
-set_placement_padding -instances [concat {*}[lmap inst $new_cells {get_cells [plain_name [$inst getName]]}]] -left 1 -right 1
+# ECO_NEW_CELL_PADDING (sites on each side, 1 if unset) spreads the new cells: packed at one site, they took parts of
+# the carrier recovery to 0.93 of the area in 25 um squares, where detailed routing kept 3,473 of its 4,335 violations
+# after six iterations (run r29, trial 8)
+set new_padding [expr {[info exists ::env(ECO_NEW_CELL_PADDING)] ? $::env(ECO_NEW_CELL_PADDING) : 1}]
+set_placement_padding -instances [concat {*}[lmap inst $new_cells {get_cells [plain_name [$inst getName]]}]] \
+    -left $new_padding -right $new_padding
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus LOCKED
@@ -545,7 +550,8 @@ if {[info exists ::env(ECO_REPAIR_SETUP)]} {
         lappend new_cells [find_inst $name]
     }
     puts "eco_func: [llength $setup_cells] buffers added by setup repair on the new cells' paths"
-    set_placement_padding -instances [concat {*}[lmap inst $new_cells {get_cells [plain_name [$inst getName]]}]] -left 1 -right 1
+    set_placement_padding -instances [concat {*}[lmap inst $new_cells {get_cells [plain_name [$inst getName]]}]] \
+        -left $new_padding -right $new_padding
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
             $inst setPlacementStatus LOCKED
@@ -697,6 +703,75 @@ foreach other [$block getInsts] {
         break
     }
 }
+# With ECO_LATE_INCREMENTAL set, also every net, clock nets among them, whose wires on li1, met1 or met2, or vias
+# between them, come within 2 um of a new cell. Release 1.3's wires ran over the fill that the new cells replaced;
+# with them kept and the new nets routed, detailed routing began at 17,539 violations and still had 4,873 after five
+# iterations (run r29, trial 6), and these wires are the first suspect.
+if {$late_incremental} {
+    set reach [expr {2 * $dbu}]
+    set bucket [expr {10 * $dbu}]
+    set cell_boxes {}
+    foreach inst $new_cells {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        for {set gx [expr {$x0 / $bucket}]} {$gx <= $x1 / $bucket} {incr gx} {
+            for {set gy [expr {$y0 / $bucket}]} {$gy <= $y1 / $bucket} {incr gy} {
+                dict lappend cell_boxes "$gx $gy" [list $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+    set low_layers {li1 met1 met2}
+    set crossing 0
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[dict exists $touched [$net getName]] || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set itr [odb::dbWirePathItr]
+        $itr begin $wire
+        set near 0
+        while {!$near && [$itr getNextPath $path]} {
+            while {!$near && [$itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {li1 met1}} continue
+                } elseif {[[$shape getTechLayer] getName] ni $low_layers} {
+                    continue
+                }
+                set box [$shape getBox]
+                set sx0 [$box xMin]
+                set sy0 [$box yMin]
+                set sx1 [$box xMax]
+                set sy1 [$box yMax]
+                for {set gx [expr {$sx0 / $bucket}]} {!$near && $gx <= $sx1 / $bucket} {incr gx} {
+                    for {set gy [expr {$sy0 / $bucket}]} {!$near && $gy <= $sy1 / $bucket} {incr gy} {
+                        if {![dict exists $cell_boxes "$gx $gy"]} continue
+                        foreach cell_box [dict get $cell_boxes "$gx $gy"] {
+                            lassign $cell_box x0 y0 x1 y1
+                            if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+                                set near 1
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {$near} {
+            dict set touched [$net getName] $net
+            incr crossing
+        }
+    }
+    puts "eco_func: $crossing more nets to reroute, whose wires come within 2 um of a new cell"
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -708,24 +783,33 @@ puts $out [join [lsort [dict keys $touched]] \n]
 close $out
 puts "eco_func: [dict size $touched] nets to reroute, listed in $stage_dir/rerouted_nets.txt"
 if {$late_incremental} {
-    # Every edit is made: start incremental routing on the edited netlist, and mark each net to reroute as changed by
-    # taking one of its pins off and putting it back
+    # Every edit is made: route the nets to reroute, and those alone, globally. Incremental routing started this late
+    # rerouted none of them (GRT-0009: "rerouting 0 nets"): the old nets kept release 1.3's guides and the nets of
+    # the new cells got none, so that detailed routing left 3,126 nets without a wire (run r29, trial 5). The wires
+    # of the other nets stay, and the global router counts them as obstructions. Routing globally only the nets that
+    # had no guide or a pin on a new cell, around the wires of the others, began detailed routing at 20,552
+    # violations, against 17,539 with all of them (trials 7 and 6).
     write_db $stage_dir/edited.odb
-    global_route -start_incremental
-    set marked 0
     dict for {name net} $touched {
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
             puts "eco_func: net $name to reroute has fewer than two pins"
         }
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm eq ""} continue
-        $iterm disconnect
-        $iterm connect $net
-        incr marked
+        grt::add_net_to_route $net
     }
-    puts "eco_func: $marked nets marked for incremental global routing"
+    global_route -allow_congestion -verbose -congestion_report_file $stage_dir/congestion.rpt
+    set unguided {}
+    dict for {name net} $touched {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
+            lappend unguided $name
+        }
+    }
+    if {[llength $unguided]} {
+        error "eco_func: [llength $unguided] nets to reroute have no guide, among them [lrange $unguided 0 9]"
+    }
+    puts "eco_func: [dict size $touched] nets routed globally, each with guides"
+} else {
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 }
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
 # Route in detail and repair antennas
 set route_args [list -output_drc $stage_dir/drc.rpt -drc_report_iter_step 5 -verbose 1]
@@ -735,11 +819,28 @@ detailed_route {*}$route_args
 # in a fresh one. The routed database is then written, and the fill and views follow in a session of their own
 # (eco/func_eco_resume.tcl).
 if {$late_incremental} {
+    write_db $stage_dir/routed_first.odb
+    set open_nets {}
+    dict for {name net} $touched {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+            lappend open_nets $name
+        }
+    }
+    if {[llength $open_nets]} {
+        error "eco_func: [llength $open_nets] rerouted nets have no wire after detailed routing, among them [lrange $open_nets 0 9]"
+    }
+    puts "eco_func: every rerouted net has a wire"
     # The new cells' padding served their legalization alone, as eco/func_eco_finish.tcl says
     set unpadded [lsearch -all -inline -not -regexp [lmap inst $new_cells {list [plain_name [$inst getName]] [[$inst getMaster] getName]}] \
         "$tie_cell|sky130_fd_sc_hd__and2_0"]
     if {[llength $unpadded]} {
         set_placement_padding -instances [concat {*}[lmap entry $unpadded {get_cells [lindex $entry 0]}]] -left 0 -right 0
+    }
+    # tie and and2_0 cells keep the one site that flow/backend.tcl gives them, which eco/antenna_diodes.tcl expects
+    set padded [lsearch -all -inline -regexp [lmap inst $new_cells {list [plain_name [$inst getName]] [[$inst getMaster] getName]}] \
+        "$tie_cell|sky130_fd_sc_hd__and2_0"]
+    if {[llength $padded]} {
+        set_placement_padding -instances [concat {*}[lmap entry $padded {get_cells [lindex $entry 0]}]] -left 1 -right 1
     }
     source eco/antenna_diodes.tcl
     for {set round 1} {$round <= 3 && [check_antennas -report_file $stage_dir/antennas_diodes_$round.rpt]} {incr round} {

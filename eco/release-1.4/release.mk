@@ -56,7 +56,7 @@ $(R14_FINAL_DIR)/inputs.sha256: $(ECO2_FINAL_ODB) $(R14_PATCH) $(ECO2_SCAN_DEFIN
 
 # Edits, routing and antenna diodes in one session, written as detail.odb
 $(R14_FINAL_DIR)/detail.odb: $(R14_FINAL_DIR)/inputs.sha256
-	$(call run_stage,eco_func,BASE_DIR=$(ECO2_FINAL_DIR) ECO_PATCH=$(R14_PATCH) ECO_PREFIX=eco14_ ECO_BUFFER_START_LOADS=1 ECO_REPAIR_SETUP=1 ECO_LATE_INCREMENTAL=1 ECO_DEEP_SWEEP=1 SCAN_CHAINS=$(ECO2_SCAN_DEFINITION) THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen VIEWS_DIR=$(ECO2_VIEWS) STAGE_DIR=$(@D) $(OPENROAD) -exit -no_init -no_splash eco/func_eco.tcl)
+	$(call run_stage,eco_func,BASE_DIR=$(ECO2_FINAL_DIR) ECO_PATCH=$(R14_PATCH) ECO_PREFIX=eco14_ ECO_BUFFER_START_LOADS=1 ECO_REPAIR_SETUP=1 ECO_LATE_INCREMENTAL=1 ECO_DEEP_SWEEP=1 ECO_NEW_CELL_PADDING=3 SCAN_CHAINS=$(ECO2_SCAN_DEFINITION) THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen VIEWS_DIR=$(ECO2_VIEWS) STAGE_DIR=$(@D) $(OPENROAD) -exit -no_init -no_splash eco/func_eco.tcl)
 	@grep "^eco_func:" $(@D)/eco_func.log | grep -v " moved from \| added on \|register .* removed\|endpoint \|: diode " | sed "s/^/  /"
 
 # Fill, database, netlist, abstract, extraction and checks in a session of their own
