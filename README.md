@@ -92,15 +92,23 @@ what is open (run r27, `runs/r27_release_1_4_mends.rst`):
 - The functional ECO (`make r14-func`, `eco/func_eco.tcl` with the options
   that `eco/release-1.4/release.mk` sets, then `eco/func_eco_resume.tcl`)
   copies 2,518 cells with 118 registers, removes 46 registers and 2,105
-  cells of the old cones, repairs setup with 28 buffers, routes to one
-  violation and repairs its 17 antenna nets with 25 diodes of its own
-  placing (`eco/antenna_diodes.tcl`), but has not run to the end: in the
-  last trial (run r29) the second session found 3,126 nets without wires or
-  guides; the cause was not traced, and the reroute of the diode nets is the
-  first suspect. There is no
-  routed database, GDS, view or sign-off of release 1.4.
+  cells of the old cones, spreads the new cells by three sites of padding
+  on each side, repairs setup with 30 buffers, routes the 12,255 nets to
+  reroute globally and then in detail, and then repairs antennas with diodes
+  of its own placing (`eco/antenna_diodes.tcl`), but has not yet run to the
+  end (run r29, nine trials). Trial 5 failed because incremental global
+  routing, started after the edits, rerouted no net, so that the new cells'
+  3,126 nets had no guide and no wire; the nets to reroute now get their
+  guides from a global routing of those nets alone. With the new cells
+  packed at one site of padding, detailed routing stalled above 4,000
+  violations in the carrier recovery's CORDIC and in frame sync; with three
+  sites (trial 9) it came down to 195 after 13 iterations, in the same two
+  places, and stayed there for three more; that run had not ended when this
+  was written, and `make r14-func` has not built its result. There is no
+  routed database, GDS, view or sign-off of release 1.4 yet.
   `signoff/vitrel_dem-1.4.toml` has its goals and its `[frozen]` list from
-  the ECO's own lists, which no sign-off run has read yet.
+  the ECO's own lists; `signoff run --only frozen` passed on the edited
+  database of trial 8 (6 of 6 items), which is not the final one.
 - `make signoff` still builds and signs off release 1.3.1 (`make
   signoff-sram` names the same). `make signoff-r14`, which would sign off release
   1.4, has not been run.
@@ -160,7 +168,7 @@ run, since the flow writes several gigabytes there.
 
 | Command | What it does |
 |---|---|
-| `make r14-source`, `make r14-synth`, `make r14-patch`, `make r14-func` | release 1.4 in progress: the patched RTL in `build/release-1.4/src/`, its synthesis, the cone comparison against release 1.2's patched synthesis, and the functional ECO on release 1.3's final database (has not run to the end) |
+| `make r14-source`, `make r14-synth`, `make r14-patch`, `make r14-func` | release 1.4 in progress: the patched RTL in `build/release-1.4/src/`, its synthesis, the cone comparison against release 1.2's patched synthesis, and the functional ECO on release 1.3's final database (has not yet run to the end) |
 | `make unit-tests-r14`, `make reset-x-r14`, `make check-function-r14`, `make model-margins` | the unit testbenches (with `ring_handshake`) and the reset X check on release 1.4's RTL, the sign-off of its RTL and bench, and the bit-level margin models that the frame sync and carrier recovery sections quote |
 | `make ci` | the test command: model self-test, reset X checks of release 1.1's, 1.2's and 1.3's RTL, unit testbenches, the rerouted-net comparison on its small cases, sign-off of lock, design and bench of release 1.1 and of lock, design, bench, coverage and mutants of releases 1.2 and 1.3, the flow through global placement, the floorplan check, the early sign-off of the placed database, the scan shift check and the power feed points |
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | flow stages of the base (release 1.1's layout), each saved under `build/vitrel_dem/<stage>/` and redone only when its inputs' content changes |
