@@ -130,11 +130,13 @@ Trials
    * - 9
      - overflow on 118 edges; detailed routing began at 14,733 and had 4,667,
        3,890, 1,837, 1,229 and 1,057 after five iterations, 195 after the
-       thirteenth and the same after the sixteenth, when this record was
-       written (the run goes on). Of the 195, 99 lie in x 725 to 750 um, y 900
-       to 950 um (frame sync, where those 25 um squares hold 0.64 to 0.91 of
-       their area in cells) and 95 in x 25 to 75 um, y 1,125 to 1,175 um,
-       under the carrier recovery's symbol buffer
+       thirteenth and the same after the sixteenth, 464 after the
+       seventeenth (a full rip-up), and 51 after the twenty-sixth, when this
+       record was written (the run goes on). Of the 195 in the report of the
+       fifteenth, 99 lie in x 725 to 750 um, y 900 to 950 um (frame sync,
+       where those 25 um squares hold 0.64 to 0.91 of their area in cells)
+       and 95 in x 25 to 75 um, y 1,125 to 1,175 um, under the carrier
+       recovery's symbol buffer
      - not made in this run: see below
 
 Where it stands

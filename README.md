@@ -103,8 +103,8 @@ what is open (run r27, `runs/r27_release_1_4_mends.rst`):
   packed at one site of padding, detailed routing stalled above 4,000
   violations in the carrier recovery's CORDIC and in frame sync; with three
   sites (trial 9) it came down to 195 after 13 iterations, in the same two
-  places, and stayed there for three more; that run had not ended when this
-  was written, and `make r14-func` has not built its result. There is no
+  places, and to 51 after 26; that run had not ended when this was
+  written, and `make r14-func` has not built its result. There is no
   routed database, GDS, view or sign-off of release 1.4 yet.
   `signoff/vitrel_dem-1.4.toml` has its goals and its `[frozen]` list from
   the ECO's own lists; `signoff run --only frozen` passed on the edited
