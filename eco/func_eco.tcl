@@ -814,12 +814,11 @@ if {$late_incremental} {
 # Route in detail and repair antennas
 set route_args [list -output_drc $stage_dir/drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
-# With ECO_LATE_INCREMENTAL set, antennas are repaired here by diodes of the ECO's own placing (eco/antenna_diodes.tcl),
-# since repair_antennas stopped on signal 11 (in RepairAntennas::setDiodeLoc) on this database, in this session and
-# in a fresh one. The routed database is then written, and the fill and views follow in a session of their own
-# (eco/func_eco_resume.tcl).
+# With ECO_LATE_INCREMENTAL set, the routed database is written here with the list of the release's fill cells and
+# of the new cells, and antennas are repaired in a session of its own (eco/func_eco_diodes.tcl), by diodes of the
+# ECO's own placing, since repair_antennas stopped on signal 11 (in RepairAntennas::setDiodeLoc) on this database, in
+# this session and in a fresh one. The fill and views follow in a third session (eco/func_eco_resume.tcl).
 if {$late_incremental} {
-    write_db $stage_dir/routed_first.odb
     set open_nets {}
     dict for {name net} $touched {
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
@@ -830,29 +829,12 @@ if {$late_incremental} {
         error "eco_func: [llength $open_nets] rerouted nets have no wire after detailed routing, among them [lrange $open_nets 0 9]"
     }
     puts "eco_func: every rerouted net has a wire"
-    # The new cells' padding served their legalization alone, as eco/func_eco_finish.tcl says
-    set unpadded [lsearch -all -inline -not -regexp [lmap inst $new_cells {list [plain_name [$inst getName]] [[$inst getMaster] getName]}] \
-        "$tie_cell|sky130_fd_sc_hd__and2_0"]
-    if {[llength $unpadded]} {
-        set_placement_padding -instances [concat {*}[lmap entry $unpadded {get_cells [lindex $entry 0]}]] -left 0 -right 0
-    }
-    # tie and and2_0 cells keep the one site that flow/backend.tcl gives them, which eco/antenna_diodes.tcl expects
-    set padded [lsearch -all -inline -regexp [lmap inst $new_cells {list [plain_name [$inst getName]] [[$inst getMaster] getName]}] \
-        "$tie_cell|sky130_fd_sc_hd__and2_0"]
-    if {[llength $padded]} {
-        set_placement_padding -instances [concat {*}[lmap entry $padded {get_cells [lindex $entry 0]}]] -left 1 -right 1
-    }
-    source eco/antenna_diodes.tcl
-    for {set round 1} {$round <= 3 && [check_antennas -report_file $stage_dir/antennas_diodes_$round.rpt]} {incr round} {
-        set repaired [repair_antennas_by_diodes $stage_dir/antennas_diodes_$round.rpt ${eco_prefix}antenna_ $route_args]
-        puts "eco_func: antenna round $round, diodes on $repaired nets"
-    }
-    write_db $stage_dir/detail.odb
-    set out [open $stage_dir/detail_state.tcl w]
+    set out [open $stage_dir/routed_state.tcl w]
     puts $out [list set fills $fills]
     puts $out [list set new_cell_names [lmap inst $new_cells {$inst getName}]]
     close $out
-    puts "eco_func: detailed routing written to $stage_dir/detail.odb"
+    write_db $stage_dir/routed_first.odb
+    puts "eco_func: detailed routing written to $stage_dir/routed_first.odb"
     exit
 }
 source eco/func_eco_finish.tcl

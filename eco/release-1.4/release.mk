@@ -51,13 +51,21 @@ $(R14_PATCH): $(ECO_SYNTH) $(R14_SYNTH) eco/cone_diff.py
 
 # The patch placed and routed on release 1.3's final database, with fill, extraction and GDS
 $(R14_FINAL_DIR)/inputs.sha256: $(ECO2_FINAL_ODB) $(R14_PATCH) $(ECO2_SCAN_DEFINITION) $(ECO2_SRAM_VIEWS) eco/func_eco.tcl \
-    eco/antenna_diodes.tcl flow/scan_chains.tcl $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
+    flow/scan_chains.tcl $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
 	$(call input_stamp,eco_func)
 
-# Edits, routing and antenna diodes in one session, written as detail.odb
-$(R14_FINAL_DIR)/detail.odb: $(R14_FINAL_DIR)/inputs.sha256
+# Edits, global and detailed routing in one session, written as routed_first.odb
+$(R14_FINAL_DIR)/routed_first.odb: $(R14_FINAL_DIR)/inputs.sha256
 	$(call run_stage,eco_func,BASE_DIR=$(ECO2_FINAL_DIR) ECO_PATCH=$(R14_PATCH) ECO_PREFIX=eco14_ ECO_BUFFER_START_LOADS=1 ECO_REPAIR_SETUP=1 ECO_LATE_INCREMENTAL=1 ECO_DEEP_SWEEP=1 ECO_NEW_CELL_PADDING=3 SCAN_CHAINS=$(ECO2_SCAN_DEFINITION) THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen VIEWS_DIR=$(ECO2_VIEWS) STAGE_DIR=$(@D) $(OPENROAD) -exit -no_init -no_splash eco/func_eco.tcl)
-	@grep "^eco_func:" $(@D)/eco_func.log | grep -v " moved from \| added on \|register .* removed\|endpoint \|: diode " | sed "s/^/  /"
+	@grep "^eco_func:" $(@D)/eco_func.log | grep -v " moved from \| added on \|register .* removed\|endpoint " | sed "s/^/  /"
+
+# Antenna diodes and their routing in a session of their own, written as detail.odb
+$(R14_FINAL_DIR)/diodes_inputs.sha256: $(R14_FINAL_DIR)/routed_first.odb eco/func_eco_diodes.tcl eco/antenna_diodes.tcl FORCE
+	$(call input_stamp,eco_diodes)
+
+$(R14_FINAL_DIR)/detail.odb: $(R14_FINAL_DIR)/diodes_inputs.sha256
+	$(call run_stage,eco_diodes,ECO_PREFIX=eco14_ THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen VIEWS_DIR=$(ECO2_VIEWS) STAGE_DIR=$(@D) $(OPENROAD) -exit -no_init -no_splash eco/func_eco_diodes.tcl)
+	@grep "^eco_func:" $(@D)/eco_diodes.log | grep -v ": diode " | sed "s/^/  /"
 
 # Fill, database, netlist, abstract, extraction and checks in a session of their own
 $(R14_FINAL_DIR)/finish_inputs.sha256: $(R14_FINAL_DIR)/detail.odb eco/func_eco_resume.tcl eco/func_eco_finish.tcl flow/stream.py FORCE
