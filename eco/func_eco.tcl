@@ -39,10 +39,16 @@ remove_fillers
 # Start incremental global routing ahead of every edit. With ECO_LATE_INCREMENTAL set it starts after the last edit
 # instead, and the nets to reroute are then marked one by one: the router's list of changed nets kept a net that an
 # edit had destroyed and crashed on it at the end of incremental routing (signal 11 in updateDirtyRoutes).
-foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.1 met4 0.1} {
+# With ECO_LATE_INCREMENTAL set, the global routing of the nets to reroute takes every other net's wires as
+# obstructions, which already hold the detailed router's margin on their tracks. With the flow's adjustments on top,
+# it saw the congested windows as full and sent 167 nets round detours of up to 4 mm, whose slew reached 24 ns
+# (run r30, trial 9's database). With the adjustments halved, the same edits routed globally with no overflow and no
+# net's guides more than 260 um beyond its pins' box.
+set late_incremental [info exists ::env(ECO_LATE_INCREMENTAL)]
+set adjustments [expr {$late_incremental ? {met1 0.2 met2 0.15 met3 0.05 met4 0.05} : {met1 0.45 met2 0.35 met3 0.1 met4 0.1}}]
+foreach {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set late_incremental [info exists ::env(ECO_LATE_INCREMENTAL)]
 if {!$late_incremental} {
     global_route -start_incremental
 }
@@ -807,6 +813,33 @@ if {$late_incremental} {
         error "eco_func: [llength $unguided] nets to reroute have no guide, among them [lrange $unguided 0 9]"
     }
     puts "eco_func: [dict size $touched] nets routed globally, each with guides"
+    # How far each signal net's guides reach beyond its pins' box, as a measure of detours
+    set reach {}
+    dict for {name net} $touched {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
+        set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+        set boxes [concat $boxes [lmap guide [$net getGuides] {$guide getBox}]]
+        set pins [lrange $boxes 0 [llength [$net getITerms]]-1]
+        set span {}
+        foreach group [list $pins $boxes] {
+            lappend span [expr {[tcl::mathfunc::max {*}[lmap b $group {$b xMax}]] - [tcl::mathfunc::min {*}[lmap b $group {$b xMin}]] \
+                + [tcl::mathfunc::max {*}[lmap b $group {$b yMax}]] - [tcl::mathfunc::min {*}[lmap b $group {$b yMin}]]}]
+        }
+        lappend reach [list $name [expr {([lindex $span 1] - [lindex $span 0]) / double($dbu)}]]
+    }
+    set reach [lsort -real -decreasing -index 1 $reach]
+    set out [open $stage_dir/guide_reach.txt w]
+    foreach entry $reach {
+        puts $out [format "%-60s %8.1f" {*}$entry]
+    }
+    close $out
+    set far 0
+    foreach entry $reach {
+        if {[lindex $entry 1] > 60.0} {
+            incr far
+        }
+    }
+    puts "eco_func: $far nets with guides more than 60 um beyond their pins' box, at most [lindex $reach 0 1] um, listed in $stage_dir/guide_reach.txt"
 } else {
     global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 }

@@ -1,5 +1,6 @@
-# Vitrel-DEM functional ECO, second session: loads the routed database that eco/func_eco.tcl wrote with
-# ECO_LATE_INCREMENTAL set, and runs the antenna repair, fill and views of eco/func_eco_finish.tcl on it
+# Vitrel-DEM functional ECO, last session: loads the routed database with its antenna diodes, which
+# eco/func_eco_diodes.tcl wrote after eco/func_eco.tcl (with ECO_LATE_INCREMENTAL set), and runs the fill and views of
+# eco/func_eco_finish.tcl on it
 
 source flow/config.tcl
 source flow/report.tcl

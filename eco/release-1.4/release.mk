@@ -50,18 +50,21 @@ $(R14_PATCH): $(ECO_SYNTH) $(R14_SYNTH) eco/cone_diff.py
 	@grep -E "^cone_diff:" $(@D)/cone_diff.log | sed 's/^/  /'
 
 # The patch placed and routed on release 1.3's final database, with fill, extraction and GDS
+# The stage's settings are part of its input stamp, so that a change of one reruns it
+R14_ECO_SETTINGS := ECO_PREFIX=eco14_ ECO_BUFFER_START_LOADS=1 ECO_REPAIR_SETUP=1 ECO_LATE_INCREMENTAL=1 ECO_DEEP_SWEEP=1 \
+    ECO_NEW_CELL_PADDING=3 THREADS=$(BACKEND_THREADS)
 $(R14_FINAL_DIR)/inputs.sha256: $(ECO2_FINAL_ODB) $(R14_PATCH) $(ECO2_SCAN_DEFINITION) $(ECO2_SRAM_VIEWS) eco/func_eco.tcl \
     flow/scan_chains.tcl $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
-	$(call input_stamp,eco_func)
+	$(call input_stamp,eco_func $(R14_ECO_SETTINGS))
 
 # Edits, global and detailed routing in one session, written as routed_first.odb
 $(R14_FINAL_DIR)/routed_first.odb: $(R14_FINAL_DIR)/inputs.sha256
-	$(call run_stage,eco_func,BASE_DIR=$(ECO2_FINAL_DIR) ECO_PATCH=$(R14_PATCH) ECO_PREFIX=eco14_ ECO_BUFFER_START_LOADS=1 ECO_REPAIR_SETUP=1 ECO_LATE_INCREMENTAL=1 ECO_DEEP_SWEEP=1 ECO_NEW_CELL_PADDING=3 SCAN_CHAINS=$(ECO2_SCAN_DEFINITION) THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen VIEWS_DIR=$(ECO2_VIEWS) STAGE_DIR=$(@D) $(OPENROAD) -exit -no_init -no_splash eco/func_eco.tcl)
+	$(call run_stage,eco_func,BASE_DIR=$(ECO2_FINAL_DIR) ECO_PATCH=$(R14_PATCH) $(R14_ECO_SETTINGS) SCAN_CHAINS=$(ECO2_SCAN_DEFINITION) QT_QPA_PLATFORM=offscreen VIEWS_DIR=$(ECO2_VIEWS) STAGE_DIR=$(@D) $(OPENROAD) -exit -no_init -no_splash eco/func_eco.tcl)
 	@grep "^eco_func:" $(@D)/eco_func.log | grep -v " moved from \| added on \|register .* removed\|endpoint " | sed "s/^/  /"
 
 # Antenna diodes and their routing in a session of their own, written as detail.odb
 $(R14_FINAL_DIR)/diodes_inputs.sha256: $(R14_FINAL_DIR)/routed_first.odb eco/func_eco_diodes.tcl eco/antenna_diodes.tcl FORCE
-	$(call input_stamp,eco_diodes)
+	$(call input_stamp,eco_diodes ECO_PREFIX=eco14_ THREADS=$(BACKEND_THREADS))
 
 $(R14_FINAL_DIR)/detail.odb: $(R14_FINAL_DIR)/diodes_inputs.sha256
 	$(call run_stage,eco_diodes,ECO_PREFIX=eco14_ THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen VIEWS_DIR=$(ECO2_VIEWS) STAGE_DIR=$(@D) $(OPENROAD) -exit -no_init -no_splash eco/func_eco_diodes.tcl)
