@@ -40,10 +40,8 @@ remove_fillers
 # instead, and the nets to reroute are then marked one by one: the router's list of changed nets kept a net that an
 # edit had destroyed and crashed on it at the end of incremental routing (signal 11 in updateDirtyRoutes).
 # With ECO_LATE_INCREMENTAL set, the global routing of the nets to reroute takes every other net's wires as
-# obstructions, which already hold the detailed router's margin on their tracks. With the flow's adjustments on top,
-# it saw the congested windows as full and sent 167 nets round detours of up to 4 mm, whose slew reached 24 ns
-# (run r30, trial 9's database). With the adjustments halved, the same edits routed globally with no overflow and no
-# net's guides more than 260 um beyond its pins' box.
+# obstructions, which already hold the detailed router's margin on their tracks, so the adjustments are halved: with
+# the flow's, it sent nets of the carrier recovery and frame sync round detours of millimetres (run r30).
 set late_incremental [info exists ::env(ECO_LATE_INCREMENTAL)]
 set adjustments [expr {$late_incremental ? {met1 0.2 met2 0.15 met3 0.05 met4 0.05} : {met1 0.45 met2 0.35 met3 0.1 met4 0.1}}]
 foreach {layer adjustment} $adjustments {

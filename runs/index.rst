@@ -267,6 +267,15 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
      - n/a (incremental)
      - 1 detailed-routing violation before the antenna round; no DRC or LVS run
      - n/a
+   * - r30 release 1.4: the ECO's antenna stage and slew failure, global routing trials, a new layout
+     - this record's commit
+     - trial 9's ECO database through antenna diodes (0 violations) to the finish stage, stopped on 3,801 pins over slew or load; trial 10 stopped in detailed routing; the base flow on release 1.4's RTL to the finished, extracted database
+     - ECO trial 9: -82.678 (extracted); new layout: +0.369 (extracted)
+     - ECO trial 9: -1,438.634; new layout: 0.000
+     - ECO trial 9: -2.073 at ff; new layout: +0.291 at ss, clk_ts alone misses at tt and ff in the multi-corner session
+     - ECO: 118 edges (trial 9), 0 (trial 10); new layout: 0
+     - ECO trial 10: 8,761 after six iterations; new layout: 0 detailed-routing violations, 51 pins over their slew limit; no DRC or LVS run
+     - new layout: 564,597 finished (flow summary)
    * - r19 SRAM timing at the slow and fast corners on release 1.3's layout
      - b490611 (run r18's layout)
      - no new layout; SRAM read and input slack under four derates, the standard cells' corner ratios on three named paths, the small macro's corner views, the clock-to-dout multiple at zero slack
@@ -357,6 +366,7 @@ Records
    r27_release_1_4_mends
    r28_pull_in_in_noise
    r29_release_1_4_eco
+   r30_release_1_4_routing
    own_checks_fail
    hold_closure_check
    mutants

@@ -13,7 +13,7 @@ R14_FINAL_ODB := $(R14_FINAL_DIR)/vitrel_dem.odb
 R14_FINAL_GDS := $(R14_FINAL_DIR)/vitrel_dem.gds
 R14_SCOPE := u_frame_sync. u_carrier_recovery. u_rs_decoder. u_registers. u_ring_interface. RING_ request_ acknowledge_ response_data carrier_lock_ tmcc_ok_ relock_request_ stream_select
 
-.PHONY: r14-source r14-synth r14-patch r14-func r14-handoff r14-views-update check-routed-r14 check-scan-routed-r14 \
+.PHONY: r14-source r14-synth r14-patch r14-func r14-layout r14-handoff r14-views-update check-routed-r14 check-scan-routed-r14 \
     reset-x-r14 check-models-r14 check-spares-r14 sram-corners-r14 unit-tests-r14 check-function-r14 signoff-r14
 
 r14-source: $(R14_DESIGN)
@@ -80,6 +80,11 @@ $(R14_FINAL_ODB): $(R14_FINAL_DIR)/finish_inputs.sha256
 
 $(R14_FINAL_GDS): $(R14_FINAL_ODB)
 	$(call run_stage,stream,DESIGN_NAME=vitrel_dem DEF_FILE=$(<D)/vitrel_dem.def GDS_FILE=$@ LEF_FILES="$(KIT_LEFS) $(SRAM_ANTENNA_LEFS)" CELL_GDS="$(KIT_GDS)" KLAYOUT_TECH=$(KLAYOUT_TECH) $(PYTHON_EXE) flow/stream.py)
+
+# Release 1.4 as a new layout instead: the base flow, from synthesis to the finished database, on this release's RTL
+R14_LAYOUT_OUT := $(R14_OUT)/layout
+r14-layout: $(R14_DESIGN)
+	$(MAKE) --no-print-directory finish FLOW_OUT=$(R14_LAYOUT_OUT) RTL_FILES="$(R14_RTL_FILES)"
 
 # Hand-off views under the SRAM corner derate, one mode and corner a session
 R14_HANDOFF_WORK := $(R14_OUT)/handoff_work

@@ -57,8 +57,9 @@ carry arcs for the TS ports (design review R30).
 ## Release 1.4, in progress
 
 Release 1.4 mends four departures of release 1.3.1's RTL from the
-specification and the interface specification, as one functional ECO on
-release 1.3's routed database (design review R48 to R51):
+specification and the interface specification (design review R48 to R51),
+as one change of the laid-out block: a functional ECO on release 1.3's
+routed database, or a new layout of the patched RTL, both tried below:
 
 | Patch in `eco/release-1.4/` | Mend |
 |---|---|
@@ -68,9 +69,10 @@ release 1.3's routed database (design review R48 to R51):
 | `06_ring_reset_order.patch` | the ring handshake gives a write once or not at all, and a read answered 01 its register value, whatever the order in which the two sides' resets arrive |
 | `20_bench_acquisition.patch` | the top-level runs `superframe_offsets` (clean, and at Es/N0 8 dB at the ends of the pull-in range in noise), `lock_frame_tmcc` (with and without carrier offsets) and `sync_byte_miscorrection` |
 
-Release 1.4 is not laid out, not signed off and not released. The layout,
-views and sign-off above and below stay release 1.3.1's. What was run and
-what is open (run r27, `runs/r27_release_1_4_mends.rst`):
+Release 1.4 has no layout that passes its checks, and is not signed off
+and not released. The layout, views and sign-off above and below stay
+release 1.3.1's. What was run and what is open (runs r27 to r30,
+`runs/r27_release_1_4_mends.rst` to `runs/r30_release_1_4_routing.rst`):
 
 - Every new top-level run fails on release 1.3.1's RTL, and with the four
   mends every run passes. `superframe_offsets` acquires at +60, -68, +45 and
@@ -89,29 +91,41 @@ what is open (run r27, `runs/r27_release_1_4_mends.rst`):
   survivors that release 1.3.1's mutant record lists, less one. It is not in
   CI: its nine runs took 895 s together in sign-off's bench check, far beyond
   the bench's guidance of 40 s, and the mutant check took 51 minutes.
-- The functional ECO (`make r14-func`, `eco/func_eco.tcl` with the options
-  that `eco/release-1.4/release.mk` sets, then `eco/func_eco_resume.tcl`)
-  copies 2,518 cells with 118 registers, removes 46 registers and 2,105
-  cells of the old cones, spreads the new cells by three sites of padding
-  on each side, repairs setup with 30 buffers, routes the 12,255 nets to
-  reroute globally and then in detail, and then repairs antennas with diodes
-  of its own placing (`eco/antenna_diodes.tcl`), but has not yet run to the
-  end (run r29, nine trials). Trial 5 failed because incremental global
-  routing, started after the edits, rerouted no net, so that the new cells'
-  3,126 nets had no guide and no wire; the nets to reroute now get their
-  guides from a global routing of those nets alone. With the new cells
-  packed at one site of padding, detailed routing stalled above 4,000
-  violations in the carrier recovery's CORDIC and in frame sync; with three
-  sites (trial 9) it came down to 195 after 13 iterations, in the same two
-  places, and to 51 after 26; that run had not ended when this was
-  written, and `make r14-func` has not built its result. There is no
-  routed database, GDS, view or sign-off of release 1.4 yet.
-  `signoff/vitrel_dem-1.4.toml` has its goals and its `[frozen]` list from
-  the ECO's own lists; `signoff run --only frozen` passed on the edited
-  database of trial 8 (6 of 6 items), which is not the final one.
+- The functional ECO on release 1.3's routed database (`make r14-func`:
+  `eco/func_eco.tcl` with the options that `eco/release-1.4/release.mk`
+  sets, `eco/func_eco_diodes.tcl` for the antenna diodes, then
+  `eco/func_eco_resume.tcl` for fill, extraction and checks) has given no
+  database that passes its own checks in ten trials (runs r29 and r30). It
+  copies 2,518 cells with 118 registers, removes 2,105 cells of the old
+  cones, and reroutes 12,255 nets around the kept wires. In the carrier
+  recovery below its symbol buffer and in frame sync, where the new cells
+  go, release 1.3's placement leaves them too little room. With the flow's
+  global routing adjustments, detailed routing came down to 0 violations and
+  338 antenna diodes went in (trial 9), but global routing had sent 167 nets
+  round detours of up to 4 mm, and the finish stage stopped on 3,801 pins over
+  their slew or load limit, the worst at 24.4 ns. With the adjustments halved,
+  no net detoured at global routing, but detailed routing still had 8,761
+  violations after six iterations (trial 10, stopped). Five sites of padding
+  instead of three raised global routing's overflow from 118 to 2,738 edges.
+  `signoff/vitrel_dem-1.4.toml` and its `[frozen]` list belong to this ECO.
+- A new layout of release 1.4 (`make r14-layout`: the base flow from
+  synthesis to the finished database, on the release's RTL, in
+  `build/release-1.4/layout/`) was tried in run r30 instead, and ran to the
+  end in 55 minutes: 40,955 cells, 44.08% utilization in release 1.1's
+  outline, global routing with no overflow, detailed routing and three
+  antenna rounds to 0 violations, setup +0.369 ns at ss after extraction
+  (release 1.1's base: +0.241), and hold met on every clock but clk_ts,
+  whose misses at tt and ff are those of a session with several corners
+  loaded (see "Open items"). Its electrical ECO leaves 51 pins on six long
+  nets with many antenna diodes over the 0.75 ns slew limit, up to 0.81 ns,
+  which release 1.1's layout does not have. Release 1.3's tape-out ECO
+  (SRAM input buffers and spare groups) has not been run on it, and no
+  configuration, view, sign-off or project check exists for it yet
+  (`runs/r30_release_1_4_layout.png`).
 - `make signoff` still builds and signs off release 1.3.1 (`make
-  signoff-sram` names the same). `make signoff-r14`, which would sign off release
-  1.4, has not been run.
+  signoff-sram` names the same). `make signoff-r14`, which would sign off the
+  functional ECO's layout, has not been run, since that layout does not
+  exist.
 
 ## Targets and measured results
 
@@ -168,7 +182,8 @@ run, since the flow writes several gigabytes there.
 
 | Command | What it does |
 |---|---|
-| `make r14-source`, `make r14-synth`, `make r14-patch`, `make r14-func` | release 1.4 in progress: the patched RTL in `build/release-1.4/src/`, its synthesis, the cone comparison against release 1.2's patched synthesis, and the functional ECO on release 1.3's final database (has not yet run to the end) |
+| `make r14-source`, `make r14-synth`, `make r14-patch`, `make r14-func` | release 1.4 in progress: the patched RTL in `build/release-1.4/src/`, its synthesis, the cone comparison against release 1.2's patched synthesis, and the functional ECO on release 1.3's final database (no result that passes its checks, runs r29 and r30) |
+| `make r14-layout` | release 1.4 as a new layout: the base flow's stages from synthesis to `finish` on the release's RTL, each saved under `build/release-1.4/layout/<stage>/` |
 | `make unit-tests-r14`, `make reset-x-r14`, `make check-function-r14`, `make model-margins` | the unit testbenches (with `ring_handshake`) and the reset X check on release 1.4's RTL, the sign-off of its RTL and bench, and the bit-level margin models that the frame sync and carrier recovery sections quote |
 | `make ci` | the test command: model self-test, reset X checks of release 1.1's, 1.2's and 1.3's RTL, unit testbenches, the rerouted-net comparison on its small cases, sign-off of lock, design and bench of release 1.1 and of lock, design, bench, coverage and mutants of releases 1.2 and 1.3, the flow through global placement, the floorplan check, the early sign-off of the placed database, the scan shift check and the power feed points |
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | flow stages of the base (release 1.1's layout), each saved under `build/vitrel_dem/<stage>/` and redone only when its inputs' content changes |
@@ -234,7 +249,7 @@ calls `make ci`.
 |---|---|
 | `rtl/` | SystemVerilog of release 1.1, one module a file; `vitrel_dem.sv` is the top |
 | `tb/` | the self-checking top-level testbench of release 1.1 and its transmitter |
-| `eco/` | release 1.2's functional ECO: the RTL and bench patches, the cone comparison, the ECO script and its make fragment; in `eco/release-1.3/` release 1.3's bench patch, tape-out ECO, rerouted-net comparison and trace, SRAM report and make fragment; in `eco/release-1.3.1/` the SRAM corner report, the small macro's view ratios, the GDS checksum and release 1.3.1's make fragment; in `eco/metal-only/` the metal-only fix procedure's scripts and its scratch sign-off configuration; in `eco/crosstalk/` the clock spacing trials (reroute, extraction as sign-off does, make fragment) |
+| `eco/` | release 1.2's functional ECO: the RTL and bench patches, the cone comparison, the ECO script and its make fragment; in `eco/release-1.3/` release 1.3's bench patch, tape-out ECO, rerouted-net comparison and trace, SRAM report and make fragment; in `eco/release-1.3.1/` the SRAM corner report, the small macro's view ratios, the GDS checksum and release 1.3.1's make fragment; in `eco/release-1.4/` release 1.4's RTL and bench patches, its `[frozen]` list writer, an unapplied candidate mend and its make fragment (the ECO's own stages are `eco/func_eco.tcl`, `eco/func_eco_diodes.tcl`, `eco/antenna_diodes.tcl` and `eco/func_eco_resume.tcl`); in `eco/metal-only/` the metal-only fix procedure's scripts and its scratch sign-off configuration; in `eco/crosstalk/` the clock spacing trials (reroute, extraction as sign-off does, make fragment) |
 | `model/` | the Python reference model and the measurements quoted in the specification |
 | `constraints/` | SDC for the modes `func` and `shift`, the SRAM corner derate that release 1.3.1's sign-off and views read after them, and the constraint sets that only the timing models' sessions read |
 | `flow/` | Yosys and OpenROAD Tcl, one script a stage, and the make fragments |
