@@ -225,8 +225,17 @@ split 5 other long nets. Release 1.1's layout has no such pin, and the flow's
 scripts stay as release 1.1 built them, so a repair of these belongs to a
 stage of this release's own.
 
-Not run on the new layout: release 1.3's tape-out ECO (SRAM input buffers,
-spare groups), which its specification and design review R31 and R32 ask
-for; single-corner timing; hand-off views; any sign-off check; the project's
-checks. No configuration signs it off yet. Its picture is
+Release 1.3's tape-out ECO (SRAM input buffers, spare groups, design review
+R31 and R32) was tried once on the new layout's final database, with
+``eco/release-1.3/tapeout_eco.tcl`` as release 1.3's make fragment runs it
+(``BASE_DIR`` the new layout's final folder, the release 1.3 SRAM views, 8
+threads), in a scratch folder. It added 284 SRAM input buffers and 57 spare
+groups of 9 cells, legalized them at most 95.6 um from their starts, and then
+stopped on its own check: after legalization every register lies within
+207.1 um of a spare of each kind in the rows (412.4 um in the channels),
+beyond the plan's 200 um. The script plans the groups with a reach of
+170 um; on release 1.2's database it placed 55 groups, legalized them at most
+109.1 um from their starts and came to 192.2 um (``build/eco2/final``'s log
+in the same build folder). Not run on the new layout: single-corner timing,
+hand-off views, any sign-off check, the project's checks. No configuration signs it off yet. Its picture is
 ``runs/r30_release_1_4_layout.png``, from the finish stage's ``final.png``.

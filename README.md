@@ -119,9 +119,10 @@ release 1.3.1's. What was run and what is open (runs r27 to r30,
   loaded (see "Open items"). Its electrical ECO leaves 51 pins on six long
   nets with many antenna diodes over the 0.75 ns slew limit, up to 0.81 ns,
   which release 1.1's layout does not have. Release 1.3's tape-out ECO
-  (SRAM input buffers and spare groups) has not been run on it, and no
-  configuration, view, sign-off or project check exists for it yet
-  (`runs/r30_release_1_4_layout.png`).
+  (SRAM input buffers and spare groups), tried once on it, stopped on its
+  own spare-reach check (207.1 um in the rows against the plan's 200 um). No
+  configuration, view, sign-off or project check exists for the new layout
+  yet (`runs/r30_release_1_4_layout.png`).
 - `make signoff` still builds and signs off release 1.3.1 (`make
   signoff-sram` names the same). `make signoff-r14`, which would sign off the
   functional ECO's layout, has not been run, since that layout does not
