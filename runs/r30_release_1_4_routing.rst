@@ -236,6 +236,11 @@ stopped on its own check: after legalization every register lies within
 beyond the plan's 200 um. The script plans the groups with a reach of
 170 um; on release 1.2's database it placed 55 groups, legalized them at most
 109.1 um from their starts and came to 192.2 um (``build/eco2/final``'s log
-in the same build folder). Not run on the new layout: single-corner timing,
+in the same build folder). Two more tries with the planning reach changed in
+a scratch copy of the script: at 160 um it needed 64 groups, more than the
+plan's 60, and stopped; at 165 um it placed 57 groups again and came to
+213.3 um after legalization. The groups move from their planned sites in
+legalization far enough that a smaller planning reach does not bring the
+registers within 200 um. Not run on the new layout: single-corner timing,
 hand-off views, any sign-off check, the project's checks. No configuration signs it off yet. Its picture is
 ``runs/r30_release_1_4_layout.png``, from the finish stage's ``final.png``.
