@@ -116,11 +116,12 @@ release 1.3.1's. What was run and what is open (runs r27 to r30,
   antenna rounds to 0 violations, setup +0.369 ns at ss after extraction
   (release 1.1's base: +0.241), and hold met on every clock but clk_ts,
   whose misses at tt and ff are those of a session with several corners
-  loaded (see "Open items"). Its electrical ECO leaves 51 pins on six long
-  nets with many antenna diodes over the 0.75 ns slew limit, up to 0.81 ns,
-  which release 1.1's layout does not have. Release 1.3's tape-out ECO
-  (SRAM input buffers and spare groups), tried once on it, stopped on its
-  own spare-reach check (207.1 um in the rows against the plan's 200 um). No
+  loaded (see "Open items"). Its electrical ECO leaves 51 pins on six nets,
+  most of them long with many antenna diodes, over the 0.75 ns slew limit,
+  up to 0.81 ns, which release 1.1's layout does not have. Release 1.3's
+  tape-out ECO (SRAM input buffers and spare groups) stopped on its own
+  spare-reach check on it: 207.1 um in the rows against the plan's 200 um,
+  and no better with a smaller planning reach in a scratch copy. No
   configuration, view, sign-off or project check exists for the new layout
   yet (`runs/r30_release_1_4_layout.png`).
 - `make signoff` still builds and signs off release 1.3.1 (`make
