@@ -223,7 +223,11 @@ with 10, a 220 um net from an sdfxtp_1 and an SRAM output net of 109 um. The
 electrical ECO's second upsizing pass upsized none of its 9 drivers, and it
 split 5 other long nets. Release 1.1's layout has no such pin, and the flow's
 scripts stay as release 1.1 built them, so a repair of these belongs to a
-stage of this release's own.
+stage of this release's own. A second pass of ``flow/eco.tcl`` on the
+electrical ECO's database, in a scratch folder with its own extraction,
+found the same 51 pins, upsized 5 of 10 drivers, and stopped in its far-load
+buffering on a Tcl error (``eco.tcl, 419 invalid command name "NULL"``); the
+cause was not looked into.
 
 Release 1.3's tape-out ECO (SRAM input buffers, spare groups, design review
 R31 and R32) was tried once on the new layout's final database, with
