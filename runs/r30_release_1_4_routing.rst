@@ -4,7 +4,7 @@ Run r30: release 1.4's ECO to the slew check, and a new layout
 Release 1.4's functional ECO (``make r14-func``, 12 threads) continued from
 run r29. Trial 9 of that run had ended its first detailed routing at 0
 violations after 40 iterations and written ``routed_first.odb``; its diode
-round was cut off with the session that ran it. This run split the stage,
+round did not end: the run was stopped with the machine it ran on. This run split the stage,
 carried trial 9's database through the antenna diodes and the finish stage,
 found it fails the slew check, traced the cause to global routing, ran trial
 10 with lower routing adjustments, which did not route, and then ran the base
@@ -163,8 +163,8 @@ pushes the new cells into neighbours as full.
 A new layout
 ------------
 
-The issue allows the four mends as a new layout run instead of the ECO. The
-base flow's stages were run on release 1.4's RTL (``build/release-1.4/src``,
+The four mends may go in as a new layout of the block instead of the ECO.
+The base flow's stages were run on release 1.4's RTL (``build/release-1.4/src``,
 release 1.2's, 1.3's and this release's patches applied), in a folder of its
 own, with the command that ``make r14-layout`` now runs::
 
