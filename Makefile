@@ -10,6 +10,7 @@ include flow/flow.mk
 -include flow/reports.mk
 -include eco/eco.mk
 -include eco/release-1.3/tapeout.mk
+-include eco/release-1.3.2/antenna.mk
 -include eco/release-1.3.1/release.mk
 -include eco/release-1.4/release.mk
 -include flow/crosstalk.mk
@@ -55,5 +56,5 @@ unit-tests:
 # Run the sign-off of the RTL and bench beside the flow, which uses four threads
 ci:
 	$(MAKE) model-selftest reset-x unit-tests
-	$(MAKE) reset-x-eco reset-x-eco2 reset-x-r14 rerouted-nets-fault
+	$(MAKE) reset-x-eco reset-x-eco2 reset-x-r14 rerouted-nets-fault antenna-gds-fault
 	$(MAKE) -j 4 --output-sync=target check-function check-function-eco check-function-eco2 unit-tests-r14 flow-ci check-early check-scan check-power-sources

@@ -12,8 +12,8 @@ eco2_dir = "build/eco2"
 # Release 1.2's patched synthesis: this ECO changes no function, and its buffers and spares are not in it
 [files]
 synth = "$eco_dir/synth/vitrel_dem.v"
-odb = "$eco2_dir/final/vitrel_dem.odb"
-gds = "$eco2_dir/final/vitrel_dem.gds"
+odb = "$eco2_dir/tapeout/vitrel_dem.odb"
+gds = "$eco2_dir/tapeout/vitrel_dem.gds"
 
 # The ECO starts from release 1.2's final layout, which make builds from the unchanged flow and release 1.2's ECO
 [frozen]

@@ -129,17 +129,17 @@ unit-extent: $(ECO2_FINAL_GDS) $(ECO2_SRAM_VIEWS)
 
 # Trace the nets that the tape-out ECO's router moved without release, with both layouts timed at ss and ff
 TRACE_REROUTED_DIR ?= $(R131_OUT)/trace_rerouted
-trace-rerouted: $(ECO_FINAL_GDS) $(ECO2_FINAL_GDS) $(ECO2_SRAM_VIEWS)
+trace-rerouted: $(ECO_FINAL_GDS) $(ECO2_TAPEOUT_GDS) $(ECO2_SRAM_VIEWS)
 	@echo "== trace-rerouted"
 	@rm -rf $(TRACE_REROUTED_DIR) && mkdir -p $(TRACE_REROUTED_DIR)
-	@printf '%s\n' "before $(ECO_FINAL_DIR) ss_100C_1v60 max setup" "after $(ECO2_FINAL_DIR) ss_100C_1v60 max setup" \
-	    "before $(ECO_FINAL_DIR) ff_n40C_1v95 min hold" "after $(ECO2_FINAL_DIR) ff_n40C_1v95 min hold" | \
+	@printf '%s\n' "before $(ECO_FINAL_DIR) ss_100C_1v60 max setup" "after $(ECO2_TAPEOUT_DIR) ss_100C_1v60 max setup" \
+	    "before $(ECO_FINAL_DIR) ff_n40C_1v95 min hold" "after $(ECO2_TAPEOUT_DIR) ff_n40C_1v95 min hold" | \
 	    TRACE_MODE=func TRACE_DIR=$(TRACE_REROUTED_DIR) VIEWS_DIR=$(ECO2_VIEWS) xargs -P 2 -L 1 sh -c \
 	    'FINAL_DIR=$$1 TRACE_CORNER=$$2 TRACE_SIDE=$$3 TRACE_OUTPUT=$$TRACE_DIR/$${0}_$$4.tsv \
 	    $(STA) -exit -no_init -no_splash eco/release-1.3/trace_rerouted.tcl > $$TRACE_DIR/$${0}_$$4.log 2>&1 || \
 	    { grep "FAIL" $$TRACE_DIR/$${0}_$$4.log; echo "trace_rerouted: FAIL timing of $$1 at $$2, see $$TRACE_DIR/$${0}_$$4.log"; exit 1; }'
 	@cd $(TRACE_REROUTED_DIR) && grep "^trace_rerouted: worst" *.log | sed 's/^/  /'
-	$(PYTHON) eco/release-1.3/trace_rerouted.py $(ECO_FINAL_DIR) $(ECO2_FINAL_DIR) $(addprefix --lef ,$(KIT_LEFS)) \
+	$(PYTHON) eco/release-1.3/trace_rerouted.py $(ECO_FINAL_DIR) $(ECO2_TAPEOUT_DIR) $(addprefix --lef ,$(KIT_LEFS)) \
 	    --setup-before $(TRACE_REROUTED_DIR)/before_setup.tsv --setup-after $(TRACE_REROUTED_DIR)/after_setup.tsv \
 	    --hold-before $(TRACE_REROUTED_DIR)/before_hold.tsv --hold-after $(TRACE_REROUTED_DIR)/after_hold.tsv \
 	    --report $(TRACE_REROUTED_DIR)/trace_rerouted.rpt
@@ -151,7 +151,7 @@ signoff signoff-sram: sram-handoff eco2-source
 	signoff run $(R131_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(R131_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(R131_OUT)/signoff_run.log 2>&1 || status=1; \
 	tail -n 40 $(R131_OUT)/signoff_run.log; \
 	for check in check-floorplan check-power-sources check-routed-eco2 check-scan-routed-eco2 reset-x-eco2 check-models-sram \
-	    check-spares sram-corners; do \
+	    check-spares sram-corners antenna-gds; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory crosstalk-bound XT_SIGNOFF=$(R131_SIGNOFF_OUT) || { echo "FAIL  crosstalk-bound"; status=1; }; \

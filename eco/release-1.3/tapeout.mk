@@ -4,6 +4,11 @@ ECO2_OUT := build/eco2
 ECO2_SRC := $(ECO2_OUT)/src
 ECO2_PATCHES := $(sort $(wildcard eco/release-1.3/*.patch))
 ECO2_DESIGN := $(ECO2_OUT)/design.json
+# The tape-out ECO writes release 1.3's layout into ECO2_TAPEOUT_DIR; the antenna ECO of release 1.3.2
+# (eco/release-1.3.2/antenna.mk) makes the final layout from it, which every later step reads
+ECO2_TAPEOUT_DIR := $(ECO2_OUT)/tapeout
+ECO2_TAPEOUT_ODB := $(ECO2_TAPEOUT_DIR)/vitrel_dem.odb
+ECO2_TAPEOUT_GDS := $(ECO2_TAPEOUT_DIR)/vitrel_dem.gds
 ECO2_FINAL_DIR := $(ECO2_OUT)/final
 ECO2_FINAL_ODB := $(ECO2_FINAL_DIR)/vitrel_dem.odb
 ECO2_FINAL_GDS := $(ECO2_FINAL_DIR)/vitrel_dem.gds
@@ -17,7 +22,7 @@ SRAM_INPUT_SLEW := 0.10
     check-models-eco2 check-spares check-spares-fault rerouted-nets-fault check-function-eco2 sram-report signoff-eco2
 
 eco2-source: $(ECO2_DESIGN)
-eco2-tapeout: $(ECO2_FINAL_GDS)
+eco2-tapeout: $(ECO2_TAPEOUT_GDS)
 
 # Copy the release's RTL and bench, apply release 1.2's patches and then this release's, in name order
 $(ECO2_DESIGN): $(ECO_PATCHES) $(ECO2_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv) eco/release-1.3/tapeout.mk
@@ -40,19 +45,20 @@ $(ECO2_VIEWS)/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p
 	@echo "  $(notdir $@): $$(grep -c 'max_transition : $(SRAM_INPUT_SLEW) ;' $@) buffered inputs held to $(SRAM_INPUT_SLEW) ns"
 
 # The buffers and spares placed and routed on release 1.2's final database, with fill, extraction and GDS
-$(ECO2_FINAL_DIR)/inputs.sha256: $(ECO_FINAL_ODB) $(ECO2_SRAM_VIEWS) eco/release-1.3/tapeout_eco.tcl eco/release-1.3/rerouted_nets.py flow/scan_chains.tcl flow/stream.py $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
+$(ECO2_TAPEOUT_DIR)/inputs.sha256: $(ECO_FINAL_ODB) $(ECO2_SRAM_VIEWS) eco/release-1.3/tapeout_eco.tcl eco/release-1.3/rerouted_nets.py flow/scan_chains.tcl flow/stream.py $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
 	$(call input_stamp,eco_tapeout)
 
-$(ECO2_FINAL_ODB): $(ECO2_FINAL_DIR)/inputs.sha256
+$(ECO2_TAPEOUT_ODB): $(ECO2_TAPEOUT_DIR)/inputs.sha256
 	$(call run_stage,eco_tapeout,BASE_DIR=$(ECO_FINAL_DIR) THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen VIEWS_DIR=$(ECO2_VIEWS) STAGE_DIR=$(@D) $(OPENROAD) -exit -no_init -no_splash eco/release-1.3/tapeout_eco.tcl)
 	@grep "^eco_tapeout:" $(@D)/eco_tapeout.log | sed "s/^/  /"
 	$(call run_stage,rerouted_nets,$(PYTHON) eco/release-1.3/rerouted_nets.py $(ECO_FINAL_DIR)/vitrel_dem.def $(@D)/vitrel_dem.def --released $(@D)/released_nets.txt --report $(@D)/rerouted_nets.rpt)
 	@grep "^rerouted_nets:" $(@D)/rerouted_nets.log | grep -v "rerouted_nets: reading" | sed "s/^/  /"
 
-$(ECO2_FINAL_GDS): $(ECO2_FINAL_ODB)
+$(ECO2_TAPEOUT_GDS): $(ECO2_TAPEOUT_ODB)
 	$(call run_stage,stream,DESIGN_NAME=vitrel_dem DEF_FILE=$(<D)/vitrel_dem.def GDS_FILE=$@ LEF_FILES="$(KIT_LEFS) $(SRAM_ANTENNA_LEFS)" CELL_GDS="$(KIT_GDS)" KLAYOUT_TECH=$(KLAYOUT_TECH) $(PYTHON_EXE) flow/stream.py)
 
-# Hand-off views of the new layout, one mode and corner a session
+# Hand-off views of release 1.3's layout, one mode and corner a session; the scan chains, which the antenna ECO
+# leaves as they are, are traced on the final layout that release 1.3.1's hand-off also reads
 ECO2_HANDOFF_WORK := $(ECO2_OUT)/handoff_work
 ECO2_HANDOFF_DIR := $(ECO2_OUT)/handoff
 ECO2_HANDOFF_SDC := $(foreach mode,$(MODES),$(ECO2_HANDOFF_WORK)/vitrel_dem_$(mode).sdc)
@@ -60,31 +66,31 @@ ECO2_TIMING_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(ECO2_
 ECO2_SCAN_DEFINITION := $(ECO2_HANDOFF_WORK)/vitrel_dem_scan_chains.txt
 ECO2_CHECK_DIR := $(ECO2_OUT)/checks
 
-$(ECO2_HANDOFF_WORK)/vitrel_dem_%.sdc: $(ECO2_FINAL_GDS) $(SRAM_VIEWS) flow/views.tcl flow/config.tcl flow/report.tcl flow/backend.tcl constraints/vitrel_dem_%.sdc
+$(ECO2_HANDOFF_WORK)/vitrel_dem_%.sdc: $(ECO2_TAPEOUT_GDS) $(SRAM_VIEWS) flow/views.tcl flow/config.tcl flow/report.tcl flow/backend.tcl constraints/vitrel_dem_%.sdc
 	@mkdir -p $(@D)
-	$(call run_stage,sdc_$*,FINAL_DIR=$(ECO2_FINAL_DIR) VIEW=sdc VIEW_MODE=$* $(OPENROAD_RUN) flow/views.tcl)
-	$(call run_stage,sdc_check_$*,FINAL_DIR=$(ECO2_FINAL_DIR) VIEW=sdc_check VIEW_MODE=$* VIEWS_DIR=$(FLOW_VIEWS) STAGE_DIR=$(@D) $(STA) -exit -no_init -no_splash flow/views.tcl)
+	$(call run_stage,sdc_$*,FINAL_DIR=$(ECO2_TAPEOUT_DIR) VIEW=sdc VIEW_MODE=$* $(OPENROAD_RUN) flow/views.tcl)
+	$(call run_stage,sdc_check_$*,FINAL_DIR=$(ECO2_TAPEOUT_DIR) VIEW=sdc_check VIEW_MODE=$* VIEWS_DIR=$(FLOW_VIEWS) STAGE_DIR=$(@D) $(STA) -exit -no_init -no_splash flow/views.tcl)
 	@grep -E "^views: (wrote|same|source|readback|.*reads back)" $(@D)/sdc_$*.log $(@D)/sdc_check_$*.log | sed 's/^[^:]*:/  /'
 
 $(ECO2_HANDOFF_WORK)/vitrel_dem_%.lib: $(ECO2_HANDOFF_SDC) flow/views.tcl $(MODEL_SDC_FUNC) $(MODEL_SDC_SHIFT)
-	$(call run_stage,$*,FINAL_DIR=$(ECO2_FINAL_DIR) VIEW=liberty VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(patsubst $(word 1,$(subst _, ,$*))_%,%,$*) MODEL_SDC=$(if $(filter func_%,$*),$(MODEL_SDC_FUNC),$(MODEL_SDC_SHIFT)) $(OPENROAD_RUN) flow/views.tcl)
+	$(call run_stage,$*,FINAL_DIR=$(ECO2_TAPEOUT_DIR) VIEW=liberty VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(patsubst $(word 1,$(subst _, ,$*))_%,%,$*) MODEL_SDC=$(if $(filter func_%,$*),$(MODEL_SDC_FUNC),$(MODEL_SDC_SHIFT)) $(OPENROAD_RUN) flow/views.tcl)
 
 $(ECO2_SCAN_DEFINITION): $(ECO2_FINAL_GDS) $(SCAN_DEFINITION) flow/scan_trace.tcl flow/config.tcl
 	@mkdir -p $(@D)
 	$(call run_stage,scan_trace,INPUT_ODB=$(ECO2_FINAL_ODB) PLACED_CHAINS=$(SCAN_DEFINITION) SCAN_CHAIN_FILE=$@ $(OPENROAD_RUN) flow/scan_trace.tcl)
 	@grep "^scan:" $(@D)/scan_trace.log | sed 's/^/  /'
 
-eco2-handoff: $(ECO2_FINAL_GDS) $(ECO2_TIMING_VIEWS) $(ECO2_HANDOFF_SDC) $(ECO2_SCAN_DEFINITION)
+eco2-handoff: $(ECO2_TAPEOUT_GDS) $(ECO2_TIMING_VIEWS) $(ECO2_HANDOFF_SDC) $(ECO2_SCAN_DEFINITION)
 	@rm -rf $(ECO2_HANDOFF_DIR) && mkdir -p $(ECO2_HANDOFF_DIR)
-	cp $(ECO2_FINAL_DIR)/vitrel_dem.gds $(ECO2_FINAL_DIR)/vitrel_dem.lef $(ECO2_FINAL_DIR)/vitrel_dem.v $(ECO2_HANDOFF_DIR)/
-	cp $(foreach corner,$(CORNERS),$(ECO2_FINAL_DIR)/vitrel_dem_$(corner).spef) $(ECO2_HANDOFF_DIR)/
+	cp $(ECO2_TAPEOUT_DIR)/vitrel_dem.gds $(ECO2_TAPEOUT_DIR)/vitrel_dem.lef $(ECO2_TAPEOUT_DIR)/vitrel_dem.v $(ECO2_HANDOFF_DIR)/
+	cp $(foreach corner,$(CORNERS),$(ECO2_TAPEOUT_DIR)/vitrel_dem_$(corner).spef) $(ECO2_HANDOFF_DIR)/
 	cp $(ECO2_TIMING_VIEWS) $(ECO2_HANDOFF_SDC) $(ECO2_SCAN_DEFINITION) $(ECO2_HANDOFF_DIR)/
 	@ls -l $(ECO2_HANDOFF_DIR) | tail -n +2 | awk '{printf "  %-40s %12d\n", $$9, $$5}'
 
 # Refresh the committed views of release 1.3 from the ECO's hand-off
 eco2-views-update: eco2-handoff
 	cp $(addprefix $(ECO2_HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/release-1.3/
-	@echo "eco2-views-update: copied $(words $(COMMITTED_VIEWS)) views from $(ECO2_FINAL_DIR) into views/release-1.3/"
+	@echo "eco2-views-update: copied $(words $(COMMITTED_VIEWS)) views from $(ECO2_TAPEOUT_DIR) into views/release-1.3/"
 
 # SRAM input slews, clock pin slews and SRAM setup and hold of a final layout, for the run record
 SRAM_REPORT_DIR ?= $(ECO2_OUT)/sram_report
@@ -148,7 +154,7 @@ check-spares-fault: $(FINAL_GDS) $(SRAM_VIEWS)
 
 # Time each model of release 1.3 against the flat timing of its layout, one mode and corner a session, four at once
 CHECK_MODELS2_DIR := $(ECO2_OUT)/check_models
-CHECK_MODELS2_RUN = CHECK_DIR=$(CHECK_MODELS2_DIR) FINAL_DIR=$(ECO2_FINAL_DIR) MODEL_DIR=$(ECO2_HANDOFF_WORK) VIEWS_DIR=$(FLOW_VIEWS)
+CHECK_MODELS2_RUN = CHECK_DIR=$(CHECK_MODELS2_DIR) FINAL_DIR=$(ECO2_TAPEOUT_DIR) MODEL_DIR=$(ECO2_HANDOFF_WORK) VIEWS_DIR=$(FLOW_VIEWS)
 
 check-models-eco2: $(ECO2_TIMING_VIEWS) $(SRAM_VIEWS)
 	@echo "== check-models-eco2"
