@@ -276,6 +276,15 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
      - ECO: 118 edges (trial 9), 0 (trial 10); new layout: 0
      - ECO trial 10: 8,761 after six iterations; new layout: 0 detailed-routing violations, 51 pins over their slew limit; no DRC or LVS run
      - new layout: 564,597 finished (flow summary)
+   * - r31 release 1.3.2: antenna breaches in release 1.3.1's GDS and the antenna ECO
+     - 5be3403 (layout rebuilt), ECO at 54a4e17
+     - release 1.3's layout rebuilt from an empty folder, the GDS antenna check, the antenna ECO (24 buffers), hand-off and the whole sign-off with ``--record``
+     - +0.227 (sign-off)
+     - 0.000
+     - +0.057 at ff (sign-off)
+     - n/a (incremental)
+     - 0 in sign-off's drc, lvs and routing; GDS antenna check: 0 nets over their limit (18 before)
+     - 570,329 (sign-off)
    * - r19 SRAM timing at the slow and fast corners on release 1.3's layout
      - b490611 (run r18's layout)
      - no new layout; SRAM read and input slack under four derates, the standard cells' corner ratios on three named paths, the small macro's corner views, the clock-to-dout multiple at zero slack
@@ -367,6 +376,7 @@ Records
    r28_pull_in_in_noise
    r29_release_1_4_eco
    r30_release_1_4_routing
+   r31_antenna_eco
    own_checks_fail
    hold_closure_check
    mutants

@@ -42,16 +42,16 @@ vitrel_dem-eco2,synth_cells,40635
 vitrel_dem-eco2,timed_endpoints,41924
 vitrel_dem-eco2,wire_length_um,2.0595e+06
 vitrel_dem-eco2-sram,bench_ts_mbps,52.171
-vitrel_dem-eco2-sram,cell_area_um2,570098
+vitrel_dem-eco2-sram,cell_area_um2,570329
 vitrel_dem-eco2-sram,core_area_um2,4.06193e+06
 vitrel_dem-eco2-sram,die_area_um2,4.14786e+06
 vitrel_dem-eco2-sram,excepted_endpoints,222
 vitrel_dem-eco2-sram,exceptions,14
-vitrel_dem-eco2-sram,hold_slack_ns,0.056752
+vitrel_dem-eco2-sram,hold_slack_ns,0.056753
 vitrel_dem-eco2-sram,max_delays_ns,12
 vitrel_dem-eco2-sram,period_ns,12
-vitrel_dem-eco2-sram,power_mw,87.5894
-vitrel_dem-eco2-sram,setup_slack_ns,0.225767
+vitrel_dem-eco2-sram,power_mw,87.5891
+vitrel_dem-eco2-sram,setup_slack_ns,0.227361
 vitrel_dem-eco2-sram,synth_cells,40635
 vitrel_dem-eco2-sram,timed_endpoints,41924
-vitrel_dem-eco2-sram,wire_length_um,2.0595e+06
+vitrel_dem-eco2-sram,wire_length_um,2.05969e+06

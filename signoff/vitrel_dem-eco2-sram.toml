@@ -1,4 +1,5 @@
-# Release 1.3.1: release 1.3's layout with the SRAM corner derate read after each mode's constraints
+# Release 1.3.1's configuration: the SRAM corner derate read after each mode's constraints. It reads the final layout
+# that make builds, which is now release 1.3.2's: release 1.3's layout with the antenna ECO of eco/release-1.3.2/.
 include = ["signoff/vitrel_dem.limits.toml", "flow/power_sources.toml"]
 name = "vitrel_dem-eco2-sram"
 design = "$eco2_dir/design.json"
@@ -16,7 +17,8 @@ synth = "$eco_dir/synth/vitrel_dem.v"
 odb = "$eco2_dir/final/vitrel_dem.odb"
 gds = "$eco2_dir/final/vitrel_dem.gds"
 
-# The ECO starts from release 1.2's final layout, which make builds from the unchanged flow and release 1.2's ECO
+# The tape-out ECO, and the antenna ECO after it, start from release 1.2's final layout, which make builds from the
+# unchanged flow and release 1.2's ECO
 [frozen]
 start = "$eco_dir/final/vitrel_dem.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -26,7 +28,8 @@ except = [
     "spare_*_flop",
 ]
 
-# Bounds on the ECO, set from the plan before it ran
+# Bounds on the ECO, set from the plan before the tape-out ECO ran; they hold the tape-out and antenna ECOs together,
+# whose 24 antenna buffers fit in the room left for repair buffers
 # Added: 284 SRAM input buffers, at most 60 spare groups of 9 cells, up to 40 repair buffers and 60 antenna diodes.
 # Rerouted: the buffers' and ties' own nets, the 284 nets that lose their SRAM pin, and the data nets of every cell
 # within 2 um of a new cell, about eight for each of the 824 new cells at most.

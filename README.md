@@ -11,6 +11,63 @@ one flat level named `vitrel_dem` with clk_core at 83.33 MHz.
 
 ![Routed layout of release 1.3, run r17 (release run r18's is the same)](runs/routed.png)
 
+## Release 1.3.2, antenna repair, not released
+
+The GDS of release 1.3.1's layout breaks the technology LEF's antenna rules
+on 18 nets (run r31, `runs/r31_antenna_eco.rst`). On each, a long met3 or
+met4 wire ends at one or two small gates, register D pins of 0.159 um2 for
+the most part, with a ratio of side area to gate area of up to 7,564 against
+limits of 2,774 to 5,657. Sign-off's antenna check and the flow's own repair
+read the database, where the kit's LEF gives the antenna diode's pin a gate
+area of 0.4347 um2 as well as its diffusion: each diode then raises the
+limit and also lowers the ratio, which the layout's diode does not. On
+net572 the database reads 243 where the GDS gives 7,564, and the flow's
+repair stopped at 11 diodes. The SRAM inputs get their gate area of 0.06 um2
+from the LEF copies that the flow already uses; none of them is among the 18.
+
+The project's own antenna check (`scripts/antenna_gds.py`, `make
+antenna-gds`) reads the GDS with every cell's and macro's drawn layers: gate
+area is poly over diffusion, a net's diffusion is the contacted source and
+drain area, and each metal's side area is its perimeter times the technology
+LEF's thickness. For each metal and cut it forms the nets that exist when
+that layer is made, so that a driver or diode counts only from the layer
+that joins it, and holds each net to the technology LEF's limit for its
+diffusion. It also lists the nets above 90% of their limit.
+
+Release 1.3.2 is release 1.3's layout with one more ECO, the antenna ECO
+(`make eco2-antenna`, `eco/release-1.3.2/antenna_eco.tcl`). A diode adds
+0.43 um2 to a net's diffusion, which raises the limit by about 174, so the
+worst net would need 15 more. The ECO instead puts a buffer in front of the
+pins at risk of each net that the check finds over its limit or above 90%
+of it: the long wire then ends at the buffer's input, whose gate is 1.6 to
+3.1 times a D pin's, chosen to bring the ratio under the limit with a
+margin of 1.3. On release 1.3.1's layout it added 24 buffers (13 buf_4 and
+11 buf_6) on 23 nets and rerouted 186 nets, and moved no start cell. The
+GDS check then finds no net over its limit and one above 90%:
+clock_scan_1_out, the clk_scan net into the ts tree's delay cell, at 90.2% on
+met4, which the ECO leaves without a buffer, since a buffer there would
+change the tree. The buffered pins keep at least 3.65 ns of setup slack at
+ss.
+
+`make signoff` now builds release 1.3.2's layout and signs it off with
+release 1.3.1's configuration (`signoff/vitrel_dem-eco2-sram.toml`), whose
+`[frozen]` start and goals then cover the tape-out ECO and the antenna ECO
+together, and it runs the GDS antenna check among the project's checks.
+In run r31 the whole sign-off ended `SIGNOFF PASS vitrel_dem-eco2-sram` (31
+checks passed, `--record` in place of the record check), with the two ECOs
+together at 803 cells added and 2,353 nets rerouted against goals of 924
+and 8,000, setup +0.227 ns and hold +0.057 ns at worst, and every project
+check passed, the GDS antenna check among them; `make signoff` then failed
+on the crosstalk bound as before (hold -1.000 ns at ss, 277 to 420 nets a
+corner below zero to ground). The figures in "Targets and measured results"
+are run r23's on release 1.3.1's layout; run r31's differ by 2 ps or less
+in slack and are listed in its record. Release 1.3.2 is not released: a release run
+(`--release`) allows no open item, and the crosstalk bound stays open.
+Release 1.3.1 (tag `v1.3.1`) stays the released hand-off, and its layout
+has the 18 breaches. Release 1.3's own configuration
+(`signoff/vitrel_dem-eco2.toml`, `make signoff-eco2`) reads the tape-out
+ECO's layout, which make now writes into `build/eco2/tapeout/`.
+
 Release 1.3.1 is release 1.3's layout, unchanged, signed off and handed off
 with an SRAM corner derate that has a stated basis (design review R34): the
 macros' delay and setup arcs take 2.05 late and their delay arcs 0.60 early
@@ -187,7 +244,7 @@ run, since the flow writes several gigabytes there.
 | `make r14-source`, `make r14-synth`, `make r14-patch`, `make r14-func` | release 1.4 in progress: the patched RTL in `build/release-1.4/src/`, its synthesis, the cone comparison against release 1.2's patched synthesis, and the functional ECO on release 1.3's final database (no result that passes its checks, runs r29 and r30) |
 | `make r14-layout` | release 1.4 as a new layout: the base flow's stages from synthesis to `finish` on the release's RTL, each saved under `build/release-1.4/layout/<stage>/` |
 | `make unit-tests-r14`, `make reset-x-r14`, `make check-function-r14`, `make model-margins` | the unit testbenches (with `ring_handshake`) and the reset X check on release 1.4's RTL, the sign-off of its RTL and bench, and the bit-level margin models that the frame sync and carrier recovery sections quote |
-| `make ci` | the test command: model self-test, reset X checks of release 1.1's, 1.2's and 1.3's RTL, unit testbenches, the rerouted-net comparison on its small cases, sign-off of lock, design and bench of release 1.1 and of lock, design, bench, coverage and mutants of releases 1.2 and 1.3, the flow through global placement, the floorplan check, the early sign-off of the placed database, the scan shift check and the power feed points |
+| `make ci` | the test command: model self-test, reset X checks of release 1.1's, 1.2's and 1.3's RTL, unit testbenches, the rerouted-net comparison on its small cases, the GDS antenna check on its small cases, sign-off of lock, design and bench of release 1.1 and of lock, design, bench, coverage and mutants of releases 1.2 and 1.3, the flow through global placement, the floorplan check, the early sign-off of the placed database, the scan shift check and the power feed points |
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | flow stages of the base (release 1.1's layout), each saved under `build/vitrel_dem/<stage>/` and redone only when its inputs' content changes |
 | `make eco` | the electrical ECO stage on the routed database, from extracted wires in func mode: tie splits, delay cells on early clk_core leaves (before any edit that creates a clock net), clock leaf splits, driver upsizing, a buffer half way along long nets and beside SRAM outputs over their load, last hold misses; it starts again from the routed database, at most three times, when detailed routing stops on a pin without an access point |
 | `make eco-shift` | the shift-mode ECO after it, one corner a session: delay cells off the ts tree's clk_scan input and onto TS_CLK alone, for the tree means in shift mode and TS_CLK's shift hold |
@@ -199,11 +256,13 @@ run, since the flow writes several gigabytes there.
 | `make eco-handoff`, `make eco-views-update` | release 1.2's hand-off views in `build/eco/handoff/`, with the TS arcs of the model constraint sets, and their copy in `views/release-1.2/` |
 | `make signoff-eco` | release 1.2's whole sign-off (`signoff/vitrel_dem-eco.toml`) and the project's checks on its layout, with its views |
 | `make eco2-source` | copies `rtl/`, `tb/` and `design.json` to `build/eco2/src/` and applies release 1.2's patches and then those in `eco/release-1.3/`, in name order |
-| `make eco2-tapeout` | release 1.3's tape-out ECO on release 1.2's final database (`eco/release-1.3/tapeout_eco.tcl`): SRAM input buffers, spare groups, legalization among locked start cells, slew repair of the buffers' nets, incremental routing, antennas, fill, extraction and GDS in `build/eco2/final/`, then the comparison of every net's routing with the start (`eco/release-1.3/rerouted_nets.py`) |
-| `make eco2-handoff`, `make eco2-views-update` | release 1.3's own hand-off views in `build/eco2/handoff/` and their copy in `views/release-1.3/` |
+| `make eco2-tapeout` | release 1.3's tape-out ECO on release 1.2's final database (`eco/release-1.3/tapeout_eco.tcl`): SRAM input buffers, spare groups, legalization among locked start cells, slew repair of the buffers' nets, incremental routing, antennas, fill, extraction and GDS in `build/eco2/tapeout/`, then the comparison of every net's routing with the start (`eco/release-1.3/rerouted_nets.py`) |
+| `make eco2-antenna` | release 1.3.2's antenna ECO on the tape-out's layout (`eco/release-1.3.2/antenna_eco.tcl`): the GDS antenna check of the tape-out's GDS (`build/eco2/tapeout/antenna_gds/`), a buffer in front of the pins at risk of each net over its limit or above 90% of it, legalization among locked start cells, the touched nets and their neighbours rerouted, antennas, fill, extraction and GDS in `build/eco2/final/`, then the comparison of every net's routing with the tape-out's |
+| `make antenna-gds`, `make antenna-gds-fault` | the GDS antenna check of the final layout (`scripts/antenna_gds.sh`: `scripts/antenna_gds.py` on the GDS, `scripts/antenna_gds_names.py` on the database for the names), which fails on any net over its limit, in `build/eco2/final/antenna_gds/` (about 4 minutes); and the check on two small layouts and a missing GDS, of which the bad layout and the missing GDS must fail |
+| `make eco2-handoff`, `make eco2-views-update` | release 1.3's own hand-off views of the tape-out's layout in `build/eco2/handoff/` and their copy in `views/release-1.3/` |
 | `make signoff-eco2` | release 1.3's whole sign-off as released (`signoff/vitrel_dem-eco2.toml`) and the project's checks on its layout, with its own views |
 | `make sram-handoff`, `make sram-views-update` | release 1.3.1's hand-off: release 1.3's layout, netlist, SPEF and chains with timing models and SDC written under the SRAM corner derate (`constraints/vitrel_dem_sram_derate.sdc`), in `build/release-1.3.1/handoff/` with its checksums, and the copy of the small views in `views/` |
-| `make signoff` | everything that release 1.3.1 needs, from a clean checkout (the base, release 1.2's ECO, release 1.3's ECO, release 1.3.1's hand-off), then its whole sign-off (`signoff run signoff/vitrel_dem-eco2-sram.toml`, both modes, every corner) and the project's checks on the layout, the SRAM corner report among them and the crosstalk bound last; it fails if any of them fails, and fails now on the crosstalk bound |
+| `make signoff` | everything that release 1.3.2's layout needs, from a clean checkout (the base, release 1.2's ECO, release 1.3's ECO, the antenna ECO, the hand-off with release 1.3.1's constraints), then its whole sign-off (`signoff run signoff/vitrel_dem-eco2-sram.toml`, both modes, every corner) and the project's checks on the layout, the SRAM corner report and the GDS antenna check among them and the crosstalk bound last; it fails if any of them fails, and fails now on the crosstalk bound |
 | `make crosstalk-trial TRIAL=upper71` | a trial of release 1.3's layout with chosen clock nets rerouted at twice the default spacing (`TRIAL_NETS`, `TRIAL_SCOPE`, `TRIAL_LAYERS`, `TRIAL_AFTER_GLOBAL`), extracted as sign-off does and timed under the crosstalk bound, in `build/crosstalk-trials/` (26 to 37 minutes in run r26); nothing enters a release |
 | `make crosstalk-bound`, `make crosstalk-bound-fault` | the coupling exposure and the timing under the crosstalk bound of the last sign-off run's layout, in `build/crosstalk/`, which fails on a hold miss or a net below zero to ground (about 3 minutes); and the SPEF copy writer on four bad inputs, each of which must stop it |
 | `make sram-corners`, `make sram-corners-fault` | SRAM read and input slack under each derate case, the ratios of the standard cells between corners on named paths, the clock-to-dout multiple at which each macro's read paths reach zero, and the small macro's corner views combined; it fails when a path misses under the derate that sign-off reads, and the fault target shows it failing on a derate of 16.3 |
@@ -224,7 +283,8 @@ run, since the flow writes several gigabytes there.
 | `make power-sources` | copies the grid's feed points into `flow/power_sources.toml`, which sign-off reads |
 
 A full `make signoff` from an empty build folder builds the base, release
-1.2's ECO, release 1.3's ECO and release 1.3.1's hand-off, with 8 threads for placement and 12 for the
+1.2's ECO, release 1.3's ECO, the antenna ECO (about 22 minutes with its two
+GDS checks in run r31) and the hand-off, with 8 threads for placement and 12 for the
 later stages, and needs about 8 GB of memory (8.2 GB peak resident in run
 r18). Release run r24 of release 1.3.1, on a machine of 15 cores with no
 other run beside it, took 2 h 18 min: 1 h 15 min to release 1.3's final
@@ -251,16 +311,16 @@ calls `make ci`.
 |---|---|
 | `rtl/` | SystemVerilog of release 1.1, one module a file; `vitrel_dem.sv` is the top |
 | `tb/` | the self-checking top-level testbench of release 1.1 and its transmitter |
-| `eco/` | release 1.2's functional ECO: the RTL and bench patches, the cone comparison, the ECO script and its make fragment; in `eco/release-1.3/` release 1.3's bench patch, tape-out ECO, rerouted-net comparison and trace, SRAM report and make fragment; in `eco/release-1.3.1/` the SRAM corner report, the small macro's view ratios, the GDS checksum and release 1.3.1's make fragment; in `eco/release-1.4/` release 1.4's RTL and bench patches, its `[frozen]` list writer, an unapplied candidate mend and its make fragment (the ECO's own stages are `eco/func_eco.tcl`, `eco/func_eco_diodes.tcl`, `eco/antenna_diodes.tcl` and `eco/func_eco_resume.tcl`); in `eco/metal-only/` the metal-only fix procedure's scripts and its scratch sign-off configuration; in `eco/crosstalk/` the clock spacing trials (reroute, extraction as sign-off does, make fragment) |
+| `eco/` | release 1.2's functional ECO: the RTL and bench patches, the cone comparison, the ECO script and its make fragment; in `eco/release-1.3/` release 1.3's bench patch, tape-out ECO, rerouted-net comparison and trace, SRAM report and make fragment; in `eco/release-1.3.1/` the SRAM corner report, the small macro's view ratios, the GDS checksum and release 1.3.1's make fragment; in `eco/release-1.3.2/` the antenna ECO and its make fragment; in `eco/release-1.4/` release 1.4's RTL and bench patches, its `[frozen]` list writer, an unapplied candidate mend and its make fragment (the ECO's own stages are `eco/func_eco.tcl`, `eco/func_eco_diodes.tcl`, `eco/antenna_diodes.tcl` and `eco/func_eco_resume.tcl`); in `eco/metal-only/` the metal-only fix procedure's scripts and its scratch sign-off configuration; in `eco/crosstalk/` the clock spacing trials (reroute, extraction as sign-off does, make fragment) |
 | `model/` | the Python reference model and the measurements quoted in the specification |
 | `constraints/` | SDC for the modes `func` and `shift`, the SRAM corner derate that release 1.3.1's sign-off and views read after them, and the constraint sets that only the timing models' sessions read |
 | `flow/` | Yosys and OpenROAD Tcl, one script a stage, and the make fragments |
-| `scripts/` | the project's own checks (floorplan, clock report, hold share, scan shift, hold closure, timing models, spare cells, and in `scripts/crosstalk/` the crosstalk bound and exposure) and the unit extent report |
+| `scripts/` | the project's own checks (floorplan, clock report, hold share, scan shift, hold closure, timing models, spare cells, the antenna check on the GDS, and in `scripts/crosstalk/` the crosstalk bound and exposure) and the unit extent report |
 | `signoff/` | the sign-off configurations of the base, the two ECOs and release 1.3.1, the locked limits and the pending list |
 | `views/` | release 1.3.1's hand-off LEF, Liberty, SDC and scan chain definition, generated by `make sram-views-update`; release 1.3's in `views/release-1.3/`, release 1.2's in `views/release-1.2/` and release 1.1's in `views/release-1.1/` |
 | `doc/` | the specification, interface, integration notes, hold-closure report and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | the reset X check, the unit testbenches, and the faults that the model check and the spare rules must fail on |
+| `tests/` | the reset X check, the unit testbenches, and the faults that the model check, the spare rules and the GDS antenna check must fail on |
 
 ## Sign-off
 
@@ -298,8 +358,14 @@ insertion and skew of each tree at ss, tt and ff (`scripts/clock_report.tcl`),
 the hold-buffer share (`scripts/hold_share.tcl`), a shift through all eight
 scan chains of the routed netlist (`scripts/scan_shift_check.py`), the
 four-state reset check (`tests/reset_x/run.sh`), the timing models against
-flat timing (`scripts/check_models.tcl`) and the spare groups against their
-plan (`scripts/check_spares.tcl`). The scan shift check, the clock script and
+flat timing (`scripts/check_models.tcl`), the spare groups against their
+plan (`scripts/check_spares.tcl`) and the antenna rules on the GDS
+(`scripts/antenna_gds.py`). Sign-off's antenna check reads the database,
+where the kit's antenna diode counts as a gate, and passes the 18 nets of
+release 1.3.1's layout that break the rules in the GDS (run r31), so the
+GDS check stands in for it. A pending row would have no failing item under
+it, so none is kept; `make antenna-gds-fault`, which CI runs, shows the GDS
+check failing on a bad layout and on a missing GDS. The scan shift check, the clock script and
 the hold-closure report leave out the flops named `spare_`, print how many
 they left out, and fail on any other flop off a chain or a tree and on a
 spare flop whose clock is on a clock net. Each script fails when it cannot
@@ -458,6 +524,22 @@ check.
 
 ## Open items
 
+- The flow's antenna repair, in the route stage and in each ECO, still
+  reads the database, in which the kit's antenna diode counts as a gate. Only
+  release 1.3.2's antenna ECO works from the GDS, so release 1.1's and 1.2's
+  layouts and the tape-out's keep their breaches: release 1.1's final GDS
+  has the same 18 nets over their limit as release 1.3.1's (run r31).
+  Taking the diode's gate area out of the flow's reading would change every
+  stage of the base and both earlier ECOs.
+- A reading of release 1.3.1's GDS made outside this project gave ratios
+  0.2% to 1.3% higher than the project's check on the same nets, against the
+  same limits, and named 14 nets where the check finds 18. The cause of the
+  difference was not found. The antenna ECO treats the nets above 90% of
+  their limit as breaches, so that such a difference leaves room.
+- The GDS check holds the technology LEF's rules alone: each metal's side
+  area and each cut's area against the PWL of the net's diffusion, on the
+  partial nets. The LEF has no cumulative and no poly rule, and the kit's
+  Magic rules (a poly sidewall ratio of 50 among them) are not checked.
 - Release 1.3.1's layout misses the crosstalk bound's bar (run r25,
   `signoff/pending` row `own:crosstalk_hold`): hold under the bound is
   -1.012 ns at ss, -0.786 ns at tt and -0.550 ns at ff in both modes, the

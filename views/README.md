@@ -1,8 +1,8 @@
 # Hand-off views
 
-This folder holds the hand-off views of release 1.3.1 of `vitrel_dem` that chip integration reads from the repository: release 1.3's layout with timing views and constraints that carry the SRAM corner derate of the specification. Every file here is generated, so do not edit one by hand. `make sram-handoff` builds the views in `build/release-1.3.1/handoff/`, and `make sram-views-update` copies the ones below into this folder. The rebuilt check of `signoff/vitrel_dem-eco2-sram.toml` compares each of them with a fresh build.
+This folder holds the hand-off views of `vitrel_dem` that chip integration reads from the repository, as the repository's head builds them: release 1.3.2's layout, which is release 1.3's with the antenna ECO of `eco/release-1.3.2/antenna_eco.tcl`, with timing views and constraints that carry the SRAM corner derate of the specification. Release 1.3.2 is not released; the released views are release 1.3.1's, at tag `v1.3.1`. Every file here is generated, so do not edit one by hand. `make sram-handoff` builds the views in `build/release-1.3.1/handoff/` (the folder keeps release 1.3.1's name), and `make sram-views-update` copies the ones below into this folder. The rebuilt check of `signoff/vitrel_dem-eco2-sram.toml` compares each of them with a fresh build.
 
-The copies here were written by run r23 on release 1.3's layout (release run r18's, rebuilt byte for byte), and release 1.3.1's release run r24 wrote the same files byte for byte from an empty build folder. Of them only the two SDC files differ from release 1.3's: they read `constraints/vitrel_dem_sram_derate.sdc` after each mode's constraints, and their header names the derate and the SRAM clock pins' hold uncertainty. The LEF, the six timing models and the chain definition are byte for byte release 1.3's, since the SRAMs lie inside the block and no port arc passes through them. The README's release section gives the sign-off verdict, and `signoff/pending` lists whatever is still open. Release 1.3's own views (runs r17 and r18) are kept in `release-1.3/`, where `signoff/vitrel_dem-eco2.toml`'s rebuilt check compares them with `make eco2-handoff`'s, those of release 1.2 (run r14) in `release-1.2/`, and those of release 1.1 (run r13) in `release-1.1/`.
+The copies here were written by run r31 on release 1.3.2's layout. Against release 1.3.1's (runs r23 and r24), the six timing models differ by a few hundredths of a picosecond in their values and in the area, and the functional SDC names another register clock pin as the reference of the budgets that count from the mean clock arrival, since the antenna ECO's buffers and rerouted nets moved that mean slightly; the LEF, the shift SDC and the chain definition are the same. The two SDC files read `constraints/vitrel_dem_sram_derate.sdc` after each mode's constraints, and their header names the derate and the SRAM clock pins' hold uncertainty. The README's release sections give the sign-off verdict, and `signoff/pending` lists whatever is still open. Release 1.3's own views (runs r17 and r18) are kept in `release-1.3/`, where `signoff/vitrel_dem-eco2.toml`'s rebuilt check compares them with `make eco2-handoff`'s, those of release 1.2 (run r14) in `release-1.2/`, and those of release 1.1 (run r13) in `release-1.1/`.
 
 | File | Contents |
 |---|---|
