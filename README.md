@@ -391,11 +391,15 @@ bound is not in CI, since it needs a sign-off run.
 
 ## Hand-off views
 
-`views/` holds release 1.3.1's abstract LEF, the Liberty models of both
-modes at ss, tt and ff, the two SDC files and the scan chain definition of
-run r23, on release 1.3's layout; the GDS, netlist and SPEF are rebuilt by
-`make sram-handoff`, and the integration notes give their checksums. Only
-the SDC files differ from release 1.3's, which stay in `views/release-1.3/`.
+`views/` holds the abstract LEF, the Liberty models of both modes at ss,
+tt and ff, the two SDC files and the scan chain definition of run r31, on
+release 1.3.2's layout (not released), with release 1.3.1's constraints; the
+GDS, netlist and SPEF are rebuilt by `make sram-handoff`. The integration
+notes give the checksums of release 1.3.1's released layout, and run r31's
+record those of release 1.3.2's. Against release 1.3.1's views, the timing
+models moved by hundredths of a picosecond and the functional SDC names
+another reference register; the LEF, the shift SDC and the chains are the
+same. Release 1.3.1's views are those at tag `v1.3.1`.
 The functional models carry clock-to-output arcs from clk_core to TS_CLK,
 TS_DATA[7:0], TS_VALID and TS_SYNC, and the shift models a combinational
 arc from clk_scan to TS_CLK (see `views/README.md`). The integration notes
