@@ -161,7 +161,7 @@ Sign-off
 ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` built release
 1.3.2's hand-off (already made, so nothing ran again) and ran the whole
 sign-off of ``signoff/vitrel_dem-eco2-sram.toml`` on release 1.3.2's layout
-in about 62 min (its last check ended 3,725 s after the start). Every check passed, and ``--record`` wrote the figures into
+in about 62 min (its last check ended 3,725 s after the start). Every check that ran passed, and ``--record`` wrote the figures into
 ``runs/signoff.csv`` in place of run r23's::
 
     PASS  lock         1 of 1 items passed, 0 s
