@@ -18,7 +18,7 @@ include flow/flow.mk
 
 .PHONY: all ci check-function check-function-eco check-early check-scan model-selftest model-margins reset-x unit-tests
 
-all: place
+all: r14-handoff
 
 # Check release 1.1's RTL and bench with the sign-off tool
 check-function:
@@ -29,8 +29,9 @@ check-function-eco: eco-source
 	signoff run signoff/vitrel_dem-eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function-eco
 
 # Hold the placed design's constraints and taps to the limits
+SIGNOFF_EARLY_OUT ?= build/signoff/early
 check-early: $(PLACED_ODB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j 8 --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j 8 --out $(SIGNOFF_EARLY_OUT)
 
 # Shift a pattern through every chain of the placed netlist
 check-scan: $(PLACED_ODB)
@@ -53,8 +54,9 @@ reset-x:
 unit-tests:
 	bash tests/units/run.sh
 
-# Run the sign-off of the RTL and bench beside the flow, which uses four threads
+# Check release 1.4's RTL and bench with the sign-off tool while the flow places the new layout, then run the early
+# checks on that placement in one make of the flow's own, so that no two makes write one stage's stamp
 ci:
-	$(MAKE) model-selftest reset-x unit-tests
-	$(MAKE) reset-x-eco reset-x-eco2 reset-x-r14 rerouted-nets-fault antenna-gds-fault
-	$(MAKE) -j 4 --output-sync=target check-function check-function-eco check-function-eco2 unit-tests-r14 flow-ci check-early check-scan check-power-sources
+	$(MAKE) model-selftest reset-x-r14 unit-tests-r14 rerouted-nets-fault antenna-gds-fault
+	$(MAKE) -j 2 --output-sync=target check-function-r14-ci r14-place
+	$(MAKE) --no-print-directory r14-early-checks

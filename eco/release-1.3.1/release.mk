@@ -11,7 +11,7 @@ R131_SIGNOFF_CONFIG := signoff/vitrel_dem-eco2-sram.toml
 R131_SIGNOFF_OUT := build/signoff/vitrel_dem-eco2-sram
 
 .PHONY: sram-handoff sram-views-update check-models-sram sram-corners sram-corners-fault sram-report-derated hold-closure-eco2 \
-    unit-extent trace-rerouted handoff-checksums metal-only-qualify signoff signoff-sram
+    unit-extent trace-rerouted handoff-checksums metal-only-qualify signoff-sram
 
 # Write each mode's constraints with the derate read after them, and check them read back
 $(R131_HANDOFF_WORK)/vitrel_dem_%.sdc: $(ECO2_FINAL_GDS) $(SRAM_VIEWS) flow/views.tcl flow/config.tcl flow/report.tcl flow/backend.tcl \
@@ -71,10 +71,11 @@ check-models-sram: $(R131_TIMING_VIEWS) $(SRAM_VIEWS)
 SRAM_CORNERS_DIR ?= $(R131_OUT)/sram_corners
 SRAM_CORNERS_DERATE ?= $(SRAM_DERATE_SDC)
 SRAM_CORNERS_FINAL ?= $(ECO2_FINAL_DIR)
+SRAM_CORNERS_GDS ?= $(ECO2_FINAL_GDS)
 SRAM_CORNERS_CASES := {signed 1.10 0.90 1.0 1.0} {check10 1.10 0.90 1.10 0.90}
 SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 
-sram-corners: $(ECO2_FINAL_GDS) $(ECO2_SRAM_VIEWS)
+sram-corners: $(SRAM_CORNERS_GDS) $(ECO2_SRAM_VIEWS)
 	@echo "== sram-corners, derate from $(SRAM_CORNERS_DERATE)"
 	@rm -rf $(SRAM_CORNERS_DIR) && mkdir -p $(SRAM_CORNERS_DIR)
 	@$(PYTHON) eco/release-1.3.1/sram_views.py $(SRAM_LIB_DIR) --report $(SRAM_CORNERS_DIR)/views.rpt \
@@ -145,8 +146,9 @@ trace-rerouted: $(ECO_FINAL_GDS) $(ECO2_TAPEOUT_GDS) $(ECO2_SRAM_VIEWS)
 	    --report $(TRACE_REROUTED_DIR)/trace_rerouted.rpt
 
 # Build the base, both ECOs and this release's hand-off, run its whole sign-off and the project's own checks on the
-# layout, the crosstalk bound last, and fail if any failed
-signoff signoff-sram: sram-handoff eco2-source
+# layout, the crosstalk bound last, and fail if any failed (release 1.3.2's sign-off, which make signoff ran up to
+# commit 6eae008)
+signoff-sram: sram-handoff eco2-source
 	@status=0; \
 	signoff run $(R131_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(R131_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(R131_OUT)/signoff_run.log 2>&1 || status=1; \
 	tail -n 40 $(R131_OUT)/signoff_run.log; \

@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
     }
     dict set before [$inst getName] [list [$inst getLocation] $master [$inst getPlacementStatus]]
 }
-puts "eco_tapeout: [dict size $before] cells and [llength $fills] fill cells in release 1.2"
+puts "eco_tapeout: [dict size $before] cells and [llength $fills] fill cells in the start layout"
 set start_nets {}
 foreach net [$block getNets] {
     dict set start_nets [$net getName] 1
@@ -201,6 +201,125 @@ proc free_area {x y} {
     return $free
 }
 
+# With SPARE_FREE_SITES set to 1, a site must have free row spans for all nine cells of a group within 15 um of its
+# centre, and each cell of a group goes to the free row span nearest its place in the group's three rows, two sites clear of
+# every placed cell, SRAM buffer and earlier spare, and outside the keep-outs, so that legalization has no reason to
+# move it: on a layout with fuller rows than release 1.2's, legalization moved spares out of the plan's reach (run
+# r30).
+set free_sites [expr {[info exists ::env(SPARE_FREE_SITES)] && $::env(SPARE_FREE_SITES)}]
+if {$free_sites} {
+    set site_dbu [expr {round($site_width * $dbu)}]
+    set clear [expr {2 * $site_dbu}]
+    set row_spans {}
+    set row_starts {}
+    foreach row_obj [$block getRows] {
+        set box [$row_obj getBBox]
+        dict set row_spans [$box yMin] {}
+        dict lappend row_starts [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set row_ys [lsort -integer [dict keys $row_spans]]
+    # Rows stand one row height apart from the lowest; a span is noted in each row that it overlaps
+    set row_first [lindex $row_ys 0]
+    proc take_span {x0 y0 x1 y1} {
+        global row_spans row_first row
+        set index [expr {max(0, ($y0 - $row_first) / $row)}]
+        for {set ry [expr {$row_first + $index * $row}]} {$ry < $y1} {incr ry $row} {
+            if {$ry + $row <= $y0 || ![dict exists $row_spans $ry]} continue
+            dict lappend row_spans $ry [list $x0 $x1]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE"} continue
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            take_span [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+        } else {
+            take_span [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+    foreach keepout $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        take_span [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    }
+    # The nearest free place in a row for a cell of this width, or {} if there is none within reach of x; rows at one
+    # height may stand in several pieces between macros
+    proc free_in_row {ry x width reach} {
+        global row_spans row_starts site_dbu clear
+        set spans [lsort -integer -index 0 [dict get $row_spans $ry]]
+        set best {}
+        foreach piece [dict get $row_starts $ry] {
+            lassign $piece rx0 rx1
+            set gap_start $rx0
+            foreach span [concat $spans [list [list $rx1 $rx1]]] {
+                lassign $span sx0 sx1
+                if {$sx1 <= $rx0 && $sx0 < $rx1} continue
+                set sx0 [expr {min($sx0, $rx1)}]
+                set lo [expr {$gap_start + ($gap_start > $rx0 ? $clear : 0)}]
+                set hi [expr {$sx0 - ($sx0 < $rx1 ? $clear : 0) - $width}]
+                if {$hi >= $lo} {
+                    set want [expr {min(max($x, $lo), $hi)}]
+                    set want [expr {$rx0 + (($want - $rx0 + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+                    if {$want > $hi} {
+                        set want [expr {$rx0 + (($hi - $rx0) / $site_dbu) * $site_dbu}]
+                    }
+                    if {$want >= $lo && abs($want - $x) <= $reach && ($best eq "" || abs($want - $x) < abs($best - $x))} {
+                        set best $want
+                    }
+                }
+                set gap_start [expr {max($gap_start, $sx1)}]
+                if {$gap_start >= $rx1} break
+            }
+        }
+        return $best
+    }
+    # Whether all nine cells of a group find free spans within 15 um and four rows of a site, taken in turn
+    proc group_fits {x y} {
+        global row_spans spare_kinds tie_cell row
+        set saved $row_spans
+        set fits 1
+        foreach master_name [concat [dict values $spare_kinds] $tie_cell] {
+            set width [[[ord::get_db] findMaster $master_name] getWidth]
+            if {[catch {free_spot $x $y $width 15.0 4} spot]} {
+                set fits 0
+                break
+            }
+            lassign $spot fx fy
+            take_span $fx $fy [expr {$fx + $width}] [expr {$fy + $row}]
+        }
+        set row_spans $saved
+        return $fits
+    }
+    proc free_spot {x y width reach_um rows} {
+        global row_ys row
+        set reach [expr {round($reach_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+        set best {}
+        set best_cost 0
+        foreach ry $row_ys {
+            if {abs($ry - $y) > $rows * $row} continue
+            set fx [free_in_row $ry $x $width $reach]
+            if {$fx eq ""} continue
+            set cost [expr {abs($fx - $x) + abs($ry - $y)}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best [list $fx $ry]
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} {
+            error "eco_tapeout: no free row span near ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um for a spare cell"
+        }
+        return $best
+    }
+}
+set spare_kinds {
+    flop  sky130_fd_sc_hd__dfrtp_2
+    inv   sky130_fd_sc_hd__inv_2
+    nand2 sky130_fd_sc_hd__nand2_2
+    mux   sky130_fd_sc_hd__mux2_2
+    xor   sky130_fd_sc_hd__xor2_2
+    nor2  sky130_fd_sc_hd__nor2_2
+    aoi   sky130_fd_sc_hd__a21oi_2
+    buf   sky130_fd_sc_hd__buf_4
+}
 # A group of nine cells takes about 82 um2, and a site wants twice that free around it
 set group_room 164.0
 set candidates {}
@@ -219,6 +338,10 @@ for {set y $y_first} {$y <= [um [$core yMax]] - $footprint_y} {set y [expr {$y +
         }
         if {!$clear} continue
         if {[free_area $x $y] < $group_room} {
+            incr crowded
+            continue
+        }
+        if {$free_sites && ![group_fits [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]} {
             incr crowded
             continue
         }
@@ -304,16 +427,6 @@ puts "eco_tapeout: $covering spare groups reach every register, [expr {[llength 
 
 # Place a group of spares at each site in three rows of three, every input on the group's tie cell
 # The flop's clock is tied too, so that no clock tree gains a sink. Outputs stay open.
-set spare_kinds {
-    flop  sky130_fd_sc_hd__dfrtp_2
-    inv   sky130_fd_sc_hd__inv_2
-    nand2 sky130_fd_sc_hd__nand2_2
-    mux   sky130_fd_sc_hd__mux2_2
-    xor   sky130_fd_sc_hd__xor2_2
-    nor2  sky130_fd_sc_hd__nor2_2
-    aoi   sky130_fd_sc_hd__a21oi_2
-    buf   sky130_fd_sc_hd__buf_4
-}
 set spares {}
 set sites [lsort -real -index 0 [lsort -real -index 1 $sites]]
 set out [open $stage_dir/spare_groups.txt w]
@@ -339,7 +452,14 @@ foreach site $sites {
             set cursor [expr {round(($x - $footprint_x + 1.0) * $dbu)}]
             set row_y [expr {round(($y - $footprint_y + 1.0 + ($index / 3) * $row_height) * $dbu)}]
         }
-        $inst setLocation $cursor $row_y
+        if {$free_sites} {
+            set width [[$inst getMaster] getWidth]
+            lassign [free_spot $cursor $row_y $width 80.0 16] fx fy
+            $inst setLocation $fx $fy
+            take_span $fx $fy [expr {$fx + $width}] [expr {$fy + $row}]
+        } else {
+            $inst setLocation $cursor $row_y
+        }
         $inst setPlacementStatus PLACED
         set cursor [expr {$cursor + [[$inst getMaster] getWidth] + round(2 * $site_width * $dbu)}]
         lappend spares $inst

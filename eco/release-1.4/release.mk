@@ -1,25 +1,42 @@
 # Vitrel-DEM release 1.4
 
-# Release 1.3.1's RTL with this release's patches, as a functional ECO on release 1.3's routed database
+# Release 1.3.1's RTL with this release's patches, laid out anew by the base flow and repaired for slew and load by a
+# stage of this release's own; release 1.3's tape-out ECO (SRAM input buffers and spare groups) and release 1.3.2's
+# antenna ECO then run on that layout, as they ran on release 1.2's. The functional ECO that was tried first is in
+# eco/release-1.4/functional.mk, which make does not read.
 R14_OUT := build/release-1.4
 R14_SRC := $(R14_OUT)/src
 R14_PATCHES := $(sort $(wildcard eco/release-1.4/*.patch))
 R14_DESIGN := $(R14_OUT)/design.json
 R14_RTL_FILES := $(addprefix $(R14_SRC)/,$(RTL_FILES))
-R14_SYNTH := $(R14_OUT)/synth/vitrel_dem.v
-R14_PATCH := $(R14_OUT)/patch/eco_patch.tcl
+R14_LAYOUT_OUT := $(R14_OUT)/layout
+R14_LAYOUT_DIR := $(R14_LAYOUT_OUT)/final
+R14_LAYOUT_ODB := $(R14_LAYOUT_DIR)/vitrel_dem.odb
+R14_SLEW_DIR := $(R14_OUT)/slew
+R14_SLEW_ODB := $(R14_SLEW_DIR)/vitrel_dem.odb
+R14_TAPEOUT_DIR := $(R14_OUT)/tapeout
+R14_TAPEOUT_ODB := $(R14_TAPEOUT_DIR)/vitrel_dem.odb
+R14_TAPEOUT_GDS := $(R14_TAPEOUT_DIR)/vitrel_dem.gds
+R14_TAPEOUT_ANTENNA := $(R14_TAPEOUT_DIR)/antenna_gds
 R14_FINAL_DIR := $(R14_OUT)/final
 R14_FINAL_ODB := $(R14_FINAL_DIR)/vitrel_dem.odb
 R14_FINAL_GDS := $(R14_FINAL_DIR)/vitrel_dem.gds
-R14_SCOPE := u_frame_sync. u_carrier_recovery. u_rs_decoder. u_registers. u_ring_interface. RING_ request_ acknowledge_ response_data carrier_lock_ tmcc_ok_ relock_request_ stream_select
+R14_FINAL_ANTENNA := $(R14_FINAL_DIR)/antenna_gds
+R14_SIGNOFF_CONFIG := signoff/vitrel_dem-1.4.toml
+R14_SIGNOFF_OUT := build/signoff/vitrel_dem-1.4
+# The base flow's make on this release's RTL, with its stages in R14_LAYOUT_OUT
+R14_FLOW = $(MAKE) --no-print-directory FLOW_OUT=$(R14_LAYOUT_OUT) RTL_FILES="$(R14_RTL_FILES)"
 
-.PHONY: r14-source r14-synth r14-patch r14-func r14-layout r14-handoff r14-views-update check-routed-r14 check-scan-routed-r14 \
-    reset-x-r14 check-models-r14 check-spares-r14 sram-corners-r14 unit-tests-r14 check-function-r14 signoff-r14
+.PHONY: r14-source r14-layout r14-slew r14-tapeout r14-antenna antenna-gds-r14 r14-handoff r14-views-update check-routed-r14 \
+    check-scan-routed-r14 reset-x-r14 check-models-r14 check-spares-r14 sram-corners-r14 unit-tests-r14 \
+    check-function-r14 check-function-r14-ci r14-place r14-early-checks check-floorplan-r14 check-power-sources-r14 flow-ci-r14 check-early-r14 \
+    check-scan-r14 signoff signoff-r14
 
 r14-source: $(R14_DESIGN)
-r14-synth: $(R14_SYNTH)
-r14-patch: $(R14_PATCH)
-r14-func: $(R14_FINAL_GDS)
+r14-layout: $(R14_LAYOUT_ODB)
+r14-slew: $(R14_SLEW_ODB)
+r14-tapeout: $(R14_TAPEOUT_GDS)
+r14-antenna: $(R14_FINAL_GDS)
 
 # Copy the release's RTL and bench, apply release 1.2's and 1.3's patches and then this release's, in name order
 $(R14_DESIGN): $(ECO_PATCHES) $(ECO2_PATCHES) $(R14_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv) eco/release-1.4/release.mk
@@ -34,57 +51,62 @@ $(R14_DESIGN): $(ECO_PATCHES) $(ECO2_PATCHES) $(R14_PATCHES) design.json $(RTL_F
 
 $(R14_RTL_FILES): $(R14_DESIGN)
 
-# Synthesis of the patched RTL with the release's script and settings
-$(R14_OUT)/synth/inputs.sha256: $(R14_RTL_FILES) flow/synth.tcl flow/config.tcl FORCE
-	$(call input_stamp,ACS_WIDTH=$(ACS_WIDTH) $(RTL_FILES))
+# The base flow, from synthesis to the finished database, on this release's RTL; its own stamps decide what reruns
+# In the flow's own make, whose FLOW_OUT is the layout's folder, this target is the flow's finish stage
+ifneq ($(FLOW_OUT),$(R14_LAYOUT_OUT))
+$(R14_LAYOUT_ODB): $(R14_DESIGN) FORCE
+	@$(R14_FLOW) finish
+endif
 
-$(R14_SYNTH): $(R14_OUT)/synth/inputs.sha256
-	$(call run_stage,synth,STAGE_DIR=$(@D) RTL_FILES="$(R14_RTL_FILES)" ACS_WIDTH=$(ACS_WIDTH) $(YOSYS) -c flow/synth.tcl)
-	@grep -E "Chip area|cells$$" $(@D)/cells.rpt | sed 's/^ */  /'
+# The new layout's nets with a pin over its slew or load limit, each with a buffer that takes its far pins
+$(R14_SLEW_DIR)/inputs.sha256: $(R14_LAYOUT_ODB) eco/release-1.4/slew_eco.tcl $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
+	$(call input_stamp,slew_eco THREADS=$(BACKEND_THREADS))
 
-# The registers whose cones differ in function between release 1.2's patched synthesis, which release 1.3's layout
-# carries, and this release's
-$(R14_PATCH): $(ECO_SYNTH) $(R14_SYNTH) eco/cone_diff.py
-	@mkdir -p $(@D)
-	$(call run_stage,cone_diff,$(PYTHON) eco/cone_diff.py $(ECO_SYNTH) $(R14_SYNTH) $(addprefix --scope ,$(R14_SCOPE)) --prefix eco14_ --like-by-prefix --name-added-outputs --tie-dropped-resets --liberty $(CELL_LIBERTY) --patch $@ --report $(@D)/cone_diff.rpt)
-	@grep -E "^cone_diff:" $(@D)/cone_diff.log | sed 's/^/  /'
+$(R14_SLEW_ODB): $(R14_SLEW_DIR)/inputs.sha256
+	$(call run_stage,slew_eco,BASE_DIR=$(R14_LAYOUT_DIR) THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen VIEWS_DIR=$(FLOW_VIEWS) STAGE_DIR=$(@D) $(OPENROAD) -exit -no_init -no_splash eco/release-1.4/slew_eco.tcl)
+	@grep "^slew_eco:" $(@D)/slew_eco.log | sed "s/^/  /"
 
-# The patch placed and routed on release 1.3's final database, with fill, extraction and GDS
-# The stage's settings are part of its input stamp, so that a change of one reruns it
-R14_ECO_SETTINGS := ECO_PREFIX=eco14_ ECO_BUFFER_START_LOADS=1 ECO_REPAIR_SETUP=1 ECO_LATE_INCREMENTAL=1 ECO_DEEP_SWEEP=1 \
-    ECO_NEW_CELL_PADDING=3 THREADS=$(BACKEND_THREADS)
-$(R14_FINAL_DIR)/inputs.sha256: $(ECO2_FINAL_ODB) $(R14_PATCH) $(ECO2_SCAN_DEFINITION) $(ECO2_SRAM_VIEWS) eco/func_eco.tcl \
-    flow/scan_chains.tcl $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
-	$(call input_stamp,eco_func $(R14_ECO_SETTINGS))
+# Release 1.3's tape-out ECO on the repaired layout: SRAM input buffers and spare groups in free sites, no start cell moved
+# Each spare cell goes to a free row span near its group's site, and a site needs room for the whole group: on this
+# layout legalization otherwise moved groups out of the plan's reach (run r30)
+R14_TAPEOUT_SETTINGS := SPARE_FREE_SITES=1
+$(R14_TAPEOUT_DIR)/inputs.sha256: $(R14_SLEW_ODB) $(ECO2_SRAM_VIEWS) eco/release-1.3/tapeout_eco.tcl eco/release-1.3/rerouted_nets.py \
+    flow/scan_chains.tcl flow/stream.py $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
+	$(call input_stamp,eco_tapeout $(R14_TAPEOUT_SETTINGS) THREADS=$(BACKEND_THREADS))
 
-# Edits, global and detailed routing in one session, written as routed_first.odb
-$(R14_FINAL_DIR)/routed_first.odb: $(R14_FINAL_DIR)/inputs.sha256
-	$(call run_stage,eco_func,BASE_DIR=$(ECO2_FINAL_DIR) ECO_PATCH=$(R14_PATCH) $(R14_ECO_SETTINGS) SCAN_CHAINS=$(ECO2_SCAN_DEFINITION) QT_QPA_PLATFORM=offscreen VIEWS_DIR=$(ECO2_VIEWS) STAGE_DIR=$(@D) $(OPENROAD) -exit -no_init -no_splash eco/func_eco.tcl)
-	@grep "^eco_func:" $(@D)/eco_func.log | grep -v " moved from \| added on \|register .* removed\|endpoint " | sed "s/^/  /"
+$(R14_TAPEOUT_ODB): $(R14_TAPEOUT_DIR)/inputs.sha256
+	$(call run_stage,eco_tapeout,BASE_DIR=$(R14_SLEW_DIR) $(R14_TAPEOUT_SETTINGS) THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen VIEWS_DIR=$(ECO2_VIEWS) STAGE_DIR=$(@D) $(OPENROAD) -exit -no_init -no_splash eco/release-1.3/tapeout_eco.tcl)
+	@grep "^eco_tapeout:" $(@D)/eco_tapeout.log | sed "s/^/  /"
+	$(call run_stage,rerouted_nets,$(PYTHON) eco/release-1.3/rerouted_nets.py $(R14_SLEW_DIR)/vitrel_dem.def $(@D)/vitrel_dem.def --released $(@D)/released_nets.txt --report $(@D)/rerouted_nets.rpt)
+	@grep "^rerouted_nets:" $(@D)/rerouted_nets.log | grep -v "rerouted_nets: reading" | sed "s/^/  /"
 
-# Antenna diodes and their routing in a session of their own, written as detail.odb
-$(R14_FINAL_DIR)/diodes_inputs.sha256: $(R14_FINAL_DIR)/routed_first.odb eco/func_eco_diodes.tcl eco/antenna_diodes.tcl FORCE
-	$(call input_stamp,eco_diodes ECO_PREFIX=eco14_ THREADS=$(BACKEND_THREADS))
+$(R14_TAPEOUT_GDS): $(R14_TAPEOUT_ODB)
+	$(call run_stage,stream,DESIGN_NAME=vitrel_dem DEF_FILE=$(<D)/vitrel_dem.def GDS_FILE=$@ LEF_FILES="$(KIT_LEFS) $(SRAM_ANTENNA_LEFS)" CELL_GDS="$(KIT_GDS)" KLAYOUT_TECH=$(KLAYOUT_TECH) $(PYTHON_EXE) flow/stream.py)
 
-$(R14_FINAL_DIR)/detail.odb: $(R14_FINAL_DIR)/diodes_inputs.sha256
-	$(call run_stage,eco_diodes,ECO_PREFIX=eco14_ THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen VIEWS_DIR=$(ECO2_VIEWS) STAGE_DIR=$(@D) $(OPENROAD) -exit -no_init -no_splash eco/func_eco_diodes.tcl)
-	@grep "^eco_func:" $(@D)/eco_diodes.log | grep -v ": diode " | sed "s/^/  /"
+# The GDS antenna check of the tape-out ECO's layout: its breaches, named, are the antenna ECO's input, so a breach
+# does not stop make here
+$(R14_TAPEOUT_ANTENNA)/antenna_gds_named.json: $(R14_TAPEOUT_GDS) $(ANTENNA_GDS_SCRIPTS)
+	@echo "== antenna_gds of $(R14_TAPEOUT_DIR)"
+	@$(ANTENNA_GDS_RUN) $(R14_TAPEOUT_DIR) $(@D); status=$$?; [ $$status -le 1 ] || { rm -f $@; exit 1; }
 
-# Fill, database, netlist, abstract, extraction and checks in a session of their own
-$(R14_FINAL_DIR)/finish_inputs.sha256: $(R14_FINAL_DIR)/detail.odb eco/func_eco_resume.tcl eco/func_eco_finish.tcl flow/stream.py FORCE
-	$(call input_stamp,eco_finish)
+# Release 1.3.2's antenna ECO on it: a buffer before the pins at risk of each breach, with its settings
+$(R14_FINAL_DIR)/inputs.sha256: $(R14_TAPEOUT_ODB) $(R14_TAPEOUT_ANTENNA)/antenna_gds_named.json $(ECO2_SRAM_VIEWS) \
+    eco/release-1.3.2/antenna_eco.tcl eco/release-1.3/rerouted_nets.py flow/stream.py $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
+	$(call input_stamp,eco_antenna $(ANTENNA_ECO_SETTINGS) THREADS=$(BACKEND_THREADS))
 
-$(R14_FINAL_ODB): $(R14_FINAL_DIR)/finish_inputs.sha256
-	$(call run_stage,eco_finish,THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen VIEWS_DIR=$(ECO2_VIEWS) STAGE_DIR=$(@D) $(OPENROAD) -exit -no_init -no_splash eco/func_eco_resume.tcl)
-	@grep "^eco_func:" $(@D)/eco_finish.log | sed "s/^/  /"
+$(R14_FINAL_ODB): $(R14_FINAL_DIR)/inputs.sha256
+	$(call run_stage,eco_antenna,BASE_DIR=$(R14_TAPEOUT_DIR) BREACHES=$(R14_TAPEOUT_ANTENNA)/antenna_gds_named.json $(ANTENNA_ECO_SETTINGS) THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen VIEWS_DIR=$(ECO2_VIEWS) STAGE_DIR=$(@D) $(OPENROAD) -exit -no_init -no_splash eco/release-1.3.2/antenna_eco.tcl)
+	@grep "^antenna_eco:" $(@D)/eco_antenna.log | sed "s/^/  /"
+	$(call run_stage,rerouted_nets,$(PYTHON) eco/release-1.3/rerouted_nets.py $(R14_TAPEOUT_DIR)/vitrel_dem.def $(@D)/vitrel_dem.def --released $(@D)/released_nets.txt --report $(@D)/rerouted_nets.rpt)
+	@grep "^rerouted_nets:" $(@D)/rerouted_nets.log | grep -v "rerouted_nets: reading" | sed "s/^/  /"
 
 $(R14_FINAL_GDS): $(R14_FINAL_ODB)
 	$(call run_stage,stream,DESIGN_NAME=vitrel_dem DEF_FILE=$(<D)/vitrel_dem.def GDS_FILE=$@ LEF_FILES="$(KIT_LEFS) $(SRAM_ANTENNA_LEFS)" CELL_GDS="$(KIT_GDS)" KLAYOUT_TECH=$(KLAYOUT_TECH) $(PYTHON_EXE) flow/stream.py)
 
-# Release 1.4 as a new layout instead: the base flow, from synthesis to the finished database, on this release's RTL
-R14_LAYOUT_OUT := $(R14_OUT)/layout
-r14-layout: $(R14_DESIGN)
-	$(MAKE) --no-print-directory finish FLOW_OUT=$(R14_LAYOUT_OUT) RTL_FILES="$(R14_RTL_FILES)"
+# The GDS antenna check of the final layout, which fails on any breach
+antenna-gds-r14: $(R14_FINAL_GDS)
+	@echo "== antenna-gds of $(R14_FINAL_DIR)"
+	@$(ANTENNA_GDS_RUN) $(R14_FINAL_DIR) $(R14_FINAL_ANTENNA)
 
 # Hand-off views under the SRAM corner derate, one mode and corner a session
 R14_HANDOFF_WORK := $(R14_OUT)/handoff_work
@@ -104,11 +126,13 @@ $(R14_HANDOFF_WORK)/vitrel_dem_%.sdc: $(R14_FINAL_GDS) $(SRAM_VIEWS) flow/views.
 $(R14_HANDOFF_WORK)/vitrel_dem_%.lib: $(R14_HANDOFF_SDC) flow/views.tcl $(MODEL_SDC_FUNC) $(MODEL_SDC_SHIFT)
 	$(call run_stage,$*,FINAL_DIR=$(R14_FINAL_DIR) VIEW=liberty VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(patsubst $(word 1,$(subst _, ,$*))_%,%,$*) MODEL_SDC=$(if $(filter func_%,$*),$(MODEL_SDC_FUNC),$(MODEL_SDC_SHIFT)) $(OPENROAD_RUN) flow/views.tcl)
 
-$(R14_SCAN_DEFINITION): $(R14_FINAL_GDS) $(ECO2_SCAN_DEFINITION) flow/scan_trace.tcl flow/config.tcl
+# The scan chains traced through the final netlist, in the order that the new layout's placement stitched them
+$(R14_SCAN_DEFINITION): $(R14_FINAL_GDS) flow/scan_trace.tcl flow/config.tcl
 	@mkdir -p $(@D)
-	$(call run_stage,scan_trace,INPUT_ODB=$(R14_FINAL_ODB) PLACED_CHAINS=$(ECO2_SCAN_DEFINITION) SCAN_CHAIN_FILE=$@ $(OPENROAD_RUN) flow/scan_trace.tcl)
+	$(call run_stage,scan_trace,INPUT_ODB=$(R14_FINAL_ODB) PLACED_CHAINS=$(R14_LAYOUT_OUT)/place/scan_chains.txt SCAN_CHAIN_FILE=$@ $(OPENROAD_RUN) flow/scan_trace.tcl)
 	@grep "^scan:" $(@D)/scan_trace.log | sed 's/^/  /'
 
+# Collect the hand-off and give the checksums of its layout, netlist and parasitics, the dates left out
 r14-handoff: $(R14_FINAL_GDS) $(R14_TIMING_VIEWS) $(R14_HANDOFF_SDC) $(R14_SCAN_DEFINITION)
 	@rm -rf $(R14_HANDOFF_DIR) && mkdir -p $(R14_HANDOFF_DIR)
 	cp $(R14_FINAL_DIR)/vitrel_dem.gds $(R14_FINAL_DIR)/vitrel_dem.lef $(R14_FINAL_DIR)/vitrel_dem.v $(R14_HANDOFF_DIR)/
@@ -123,11 +147,10 @@ r14-handoff: $(R14_FINAL_GDS) $(R14_TIMING_VIEWS) $(R14_HANDOFF_SDC) $(R14_SCAN_
 	    > $(R14_HANDOFF_DIR)/checksums.sha256
 	@sed 's/^/  /' $(R14_HANDOFF_DIR)/checksums.sha256
 
-# Refresh the committed views of release 1.4 from this hand-off
+# Refresh the committed views from this hand-off
 r14-views-update: r14-handoff
-	@mkdir -p views/release-1.4
-	cp $(addprefix $(R14_HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/release-1.4/
-	@echo "r14-views-update: copied $(words $(COMMITTED_VIEWS)) views from $(R14_HANDOFF_DIR) into views/release-1.4/"
+	cp $(addprefix $(R14_HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/
+	@echo "r14-views-update: copied $(words $(COMMITTED_VIEWS)) views from $(R14_HANDOFF_DIR) into views/"
 
 # Hold the new layout to the clock and hold-buffer targets
 check-routed-r14: $(R14_FINAL_GDS)
@@ -182,22 +205,37 @@ check-models-r14: $(R14_TIMING_VIEWS) $(SRAM_VIEWS)
 
 # SRAM read and input slack of the new layout under each derate case
 sram-corners-r14: $(R14_FINAL_GDS) $(ECO2_SRAM_VIEWS)
-	$(MAKE) --no-print-directory sram-corners SRAM_CORNERS_FINAL=$(R14_FINAL_DIR) SRAM_CORNERS_DIR=$(R14_OUT)/sram_corners
+	$(MAKE) --no-print-directory sram-corners SRAM_CORNERS_FINAL=$(R14_FINAL_DIR) SRAM_CORNERS_DIR=$(R14_OUT)/sram_corners \
+	    SRAM_CORNERS_GDS=$(R14_FINAL_GDS)
 
 # Check this release's RTL and bench with the sign-off tool, with coverage and mutants
-R14_SIGNOFF_CONFIG := signoff/vitrel_dem-1.4.toml
-R14_SIGNOFF_OUT := build/signoff/vitrel_dem-1.4
 check-function-r14: r14-source $(ECO2_SRAM_VIEWS)
 	signoff run $(R14_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function-r14
 
-# Build the base, the three ECOs and this release's hand-off, run its whole sign-off and the project's own checks on
-# its layout, the crosstalk bound last, and fail if any failed
-signoff-r14: r14-handoff r14-source
+# The same without coverage and mutants, beside the flow in CI
+check-function-r14-ci: r14-source $(ECO2_SRAM_VIEWS)
+	signoff run $(R14_SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/function-r14-ci
+
+# The base flow's placement and early checks on the new layout, each in the flow's make; r14-early-checks runs four of
+# them in one make, so that no two makes write one stage's stamp at once
+R14_FLOW_CHECKS = $(R14_FLOW) SIGNOFF_CONFIG=$(R14_SIGNOFF_CONFIG) SIGNOFF_EARLY_OUT=build/signoff/early-r14
+r14-place: r14-source
+	@$(R14_FLOW) place
+
+check-floorplan-r14 check-power-sources-r14 flow-ci-r14 check-early-r14 check-scan-r14: r14-source
+	@$(R14_FLOW_CHECKS) $(patsubst %-r14,%,$@)
+
+r14-early-checks: r14-source
+	@$(R14_FLOW_CHECKS) -j 4 --output-sync=target flow-ci check-early check-scan check-power-sources
+
+# Build the new layout, both ECOs on it and the hand-off, run the whole sign-off and the project's own checks on the
+# final layout, the crosstalk bound last, and fail if any failed
+signoff signoff-r14: r14-handoff r14-source
 	@status=0; \
 	signoff run $(R14_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(R14_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(R14_OUT)/signoff_run.log 2>&1 || status=1; \
 	tail -n 40 $(R14_OUT)/signoff_run.log; \
-	for check in check-floorplan check-power-sources check-routed-r14 check-scan-routed-r14 reset-x-r14 unit-tests-r14 \
-	    check-models-r14 check-spares-r14 sram-corners-r14; do \
+	for check in check-floorplan-r14 check-power-sources-r14 check-routed-r14 check-scan-routed-r14 reset-x-r14 unit-tests-r14 \
+	    check-models-r14 check-spares-r14 sram-corners-r14 antenna-gds-r14; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory crosstalk-bound XT_SIGNOFF=$(R14_SIGNOFF_OUT) XT_DEF=$(R14_FINAL_DIR)/vitrel_dem.def || \
