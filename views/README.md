@@ -1,8 +1,8 @@
 # Hand-off views
 
-This folder holds the hand-off views of `vitrel_dem` that chip integration reads from the repository, as the repository's head builds them: release 1.3.2's layout, which is release 1.3's with the antenna ECO of `eco/release-1.3.2/antenna_eco.tcl`, with timing views and constraints that carry the SRAM corner derate of the specification. Release 1.3.2 is not released; the released views are release 1.3.1's, at tag `v1.3.1`. Every file here is generated, so do not edit one by hand. `make sram-handoff` builds the views in `build/release-1.3.1/handoff/` (the folder keeps release 1.3.1's name), and `make sram-views-update` copies the ones below into this folder. The rebuilt check of `signoff/vitrel_dem-eco2-sram.toml` compares each of them with a fresh build.
+This folder holds the hand-off views of `vitrel_dem` that chip integration reads from the repository, as the repository's head builds them: release 1.4's layout, a new layout of the RTL with release 1.4's four mends, with release 1.3's tape-out ECO and release 1.3.2's antenna ECO on it, with timing views and constraints that carry the SRAM corner derate of the specification. Release 1.4 is not released; the released views are release 1.3.1's, at tag `v1.3.1`. Every file here is generated, so do not edit one by hand. `make r14-handoff` builds the views in `build/release-1.4/handoff/`, and `make r14-views-update` copies the ones below into this folder. The rebuilt check of `signoff/vitrel_dem-1.4.toml` compares each of them with a fresh build.
 
-The copies here were written by run r31 on release 1.3.2's layout. Against release 1.3.1's (runs r23 and r24), the six timing models differ by a few hundredths of a picosecond in their values and in the area, and the functional SDC names another register clock pin as the reference of the budgets that count from the mean clock arrival, since the antenna ECO's buffers and rerouted nets moved that mean slightly; the LEF, the shift SDC and the chain definition are the same. The two SDC files read `constraints/vitrel_dem_sram_derate.sdc` after each mode's constraints, and their header names the derate and the SRAM clock pins' hold uncertainty. The README's release sections give the sign-off verdict, and `signoff/pending` lists whatever is still open. Release 1.3's own views (runs r17 and r18) are kept in `release-1.3/`, where `signoff/vitrel_dem-eco2.toml`'s rebuilt check compares them with `make eco2-handoff`'s, those of release 1.2 (run r14) in `release-1.2/`, and those of release 1.1 (run r13) in `release-1.1/`.
+The copies here were written by run r32 on release 1.4's layout. The layout is new, so the models, the LEF and the chains differ from release 1.3.2's (run r31) throughout: the chains hold 8,470 flops in the order that the new placement stitched them, and the functional SDC names the register clock pin nearest the mean clock arrival of this layout as the reference of the budgets that count from it. The two SDC files read `constraints/vitrel_dem_sram_derate.sdc` after each mode's constraints, and their header names the derate and the SRAM clock pins' hold uncertainty. The README's release sections give the sign-off verdict, and `signoff/pending` lists whatever is still open. Release 1.3's own views (runs r17 and r18) are kept in `release-1.3/`, where `signoff/vitrel_dem-eco2.toml`'s rebuilt check compares them with `make eco2-handoff`'s, those of release 1.2 (run r14) in `release-1.2/`, and those of release 1.1 (run r13) in `release-1.1/`. Release 1.3.1's and 1.3.2's views are those at tag `v1.3.1` and at commit 6eae008.
 
 | File | Contents |
 |---|---|
@@ -12,7 +12,7 @@ The copies here were written by run r31 on release 1.3.2's layout. Against relea
 | `vitrel_dem_func.sdc`, `vitrel_dem_shift.sdc` | the constraints of each mode, self-contained |
 | `vitrel_dem_scan_chains.txt` | the eight scan chains of the final netlist |
 
-The GDS, the scan-inserted netlist and the SPEF of each corner are too large to keep here. They are in `build/release-1.3.1/handoff/` after `make sram-handoff`, with their checksums in `checksums.sha256`, which the integration notes list.
+The GDS, the scan-inserted netlist and the SPEF of each corner are too large to keep here. They are in `build/release-1.4/handoff/` after `make r14-handoff`, with their checksums in `checksums.sha256`, which run r32's record lists.
 
 ## Timing models
 
@@ -22,7 +22,7 @@ The functional models of release 1.2 and 1.3 carry arcs from clk_core to the TS 
 
 In shift mode TS_CLK is clk_scan passed through the TS root mux, so each clk_scan edge moves it one way only. The shift models of release 1.2 give it one combinational arc from clk_scan, rise to rise and fall to fall, through which the chip's timer carries clk_scan onto TS_CLK. They are written the same way as the functional ones, with `constraints/vitrel_dem_models_shift.sdc`, which deletes clk_scan so that the writer times TS_CLK as a path from the clk_scan pin, and only the TS_CLK pin is taken from the second model. The shift models of release 1.1 relate TS_CLK to each clk_scan edge instead, and the writer gives each of those arcs a delay for both transitions. For the transition that an edge doesn't cause it writes a value that it never computed, so the falling_edge arc lets TS_CLK rise 20 ns before the falling edge, at the rising edge itself.
 
-`make check-models` holds every model to flat timing. For each mode and corner, a fresh OpenSTA session times the model in a wrapper, and another times the routed netlist with the parasitics of that corner, both with one corner loaded and the same constraints: in func mode those that the integration notes give for the ADC, stream-memory, TS and ring ports, with the scan ports held as the notes state, and in shift mode every port against clk_scan. Neither side has derates, because the models are written without them, and the stream-memory, ring and shift budgets count from the mean clock arrival that the flat side measures. The check compares the worst setup and hold slack of each port group, and it fails where flat timing times a port that the model has no arc for, or where the two differ by more than 2% of the group's clock period. It writes its table to `build/release-1.3.1/check_models/check_models.rpt` (`make check-models-sram`), to `build/eco2/check_models/check_models.rpt` for release 1.3's own models (`make check-models-eco2`), and `make check-models` does the same for release 1.2's models in `build/eco/check_models/`. `tests/faults/dropped_ts_arc.sh` shows it failing on a model without its TS_SYNC arc. On release 1.1's layout the release 1.2 models pass every row, and the release 1.1 shift models fail on TS_CLK's hold, which they read 1.2 to 3.4 ns worse than flat timing. On run r14's layout its own models pass every row (`runs/r14_timing_models.rst`).
+`make check-models` holds every model to flat timing. For each mode and corner, a fresh OpenSTA session times the model in a wrapper, and another times the routed netlist with the parasitics of that corner, both with one corner loaded and the same constraints: in func mode those that the integration notes give for the ADC, stream-memory, TS and ring ports, with the scan ports held as the notes state, and in shift mode every port against clk_scan. Neither side has derates, because the models are written without them, and the stream-memory, ring and shift budgets count from the mean clock arrival that the flat side measures. The check compares the worst setup and hold slack of each port group, and it fails where flat timing times a port that the model has no arc for, or where the two differ by more than 2% of the group's clock period. It writes its table to `build/release-1.4/check_models/check_models.rpt` for the models here (`make check-models-r14`), to `build/release-1.3.1/check_models/check_models.rpt` for release 1.3.2's (`make check-models-sram`), to `build/eco2/check_models/check_models.rpt` for release 1.3's own models (`make check-models-eco2`), and `make check-models` does the same for release 1.2's models in `build/eco/check_models/`. `tests/faults/dropped_ts_arc.sh` shows it failing on a model without its TS_SYNC arc. On release 1.1's layout the release 1.2 models pass every row, and the release 1.1 shift models fail on TS_CLK's hold, which they read 1.2 to 3.4 ns worse than flat timing. On run r14's layout its own models pass every row (`runs/r14_timing_models.rst`).
 
 ## Constraints
 
@@ -30,4 +30,4 @@ The SDC files are written by OpenROAD's write_sdc after the mode's constraints i
 
 ## Scan chains
 
-The chain definition is traced through the final netlist from each scan_in port to its scan_out port, so hold buffers inserted after stitching are passed over. The format is described in the scan section of the specification. The definition of runs r17 and r23 lists 8,398 flops, the same chains as release 1.2's. It keeps the order written at placement, apart from the register that release 1.2's ECO added (u_ring_interface.frame_departing_reg), which stands ahead of the last flop of the ring chain (116 flops). The 55 spare flops are on no chain.
+The chain definition is traced through the final netlist from each scan_in port to its scan_out port, so hold buffers inserted after stitching are passed over. The format is described in the scan section of the specification. The definition of run r32 lists 8,470 flops in the order that the new layout's placement stitched them; the scan shift check (`make check-scan-routed-r14`) shifts a pattern through each chain of the final netlist. The 60 spare flops are on no chain.
