@@ -58,13 +58,22 @@ $(R14_LAYOUT_ODB): $(R14_DESIGN) FORCE
 	@$(R14_FLOW) finish
 endif
 
-# The new layout's nets with a pin over its slew or load limit, each with a buffer that takes its far pins
-$(R14_SLEW_DIR)/inputs.sha256: $(R14_LAYOUT_ODB) eco/release-1.4/slew_eco.tcl $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
-	$(call input_stamp,slew_eco THREADS=$(BACKEND_THREADS))
+# The new layout's nets with a pin over its slew or load limit, each with a buffer that takes its far pins, and the
+# clock leaf drivers whose register clock pins are over R14_CLOCK_SLEW at tt, each one size larger; the stage fails
+# when a register clock pin is still over it. R14_CLOCK_SLEW leaves 5 ps under the specification's 150 ps at tt for
+# the later ECOs' rerouting.
+R14_CLOCK_SLEW := 0.145
+R14_SLEW_SCRIPTS := eco/release-1.4/slew_eco.tcl eco/release-1.4/clock_slew.tcl flow/scan_chains.tcl
+$(R14_SLEW_DIR)/inputs.sha256: $(R14_LAYOUT_ODB) $(R14_SLEW_SCRIPTS) $(SRAM_ANTENNA_LEFS) $(BACKEND_COMMON) FORCE
+	$(call input_stamp,slew_eco R14_CLOCK_SLEW=$(R14_CLOCK_SLEW) THREADS=$(BACKEND_THREADS))
 
 $(R14_SLEW_ODB): $(R14_SLEW_DIR)/inputs.sha256
-	$(call run_stage,slew_eco,BASE_DIR=$(R14_LAYOUT_DIR) THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen VIEWS_DIR=$(FLOW_VIEWS) STAGE_DIR=$(@D) $(OPENROAD) -exit -no_init -no_splash eco/release-1.4/slew_eco.tcl)
+	$(call run_stage,clock_slew_start,INPUT_DIR=$(R14_LAYOUT_DIR) CLOCK_SLEW_BOUND=$(R14_CLOCK_SLEW) CLOCK_SLEW_LIST=$(@D)/clock_slew_start.txt VIEWS_DIR=$(FLOW_VIEWS) $(OPENROAD) -exit -no_init -no_splash eco/release-1.4/clock_slew.tcl)
+	@grep "^clock_slew:" $(@D)/clock_slew_start.log | sed "s/^/  /"
+	$(call run_stage,slew_eco,BASE_DIR=$(R14_LAYOUT_DIR) CLOCK_SLEW_LIST=$(@D)/clock_slew_start.txt THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen VIEWS_DIR=$(FLOW_VIEWS) STAGE_DIR=$(@D) $(OPENROAD) -exit -no_init -no_splash eco/release-1.4/slew_eco.tcl)
 	@grep "^slew_eco:" $(@D)/slew_eco.log | sed "s/^/  /"
+	$(call run_stage,clock_slew,INPUT_DIR=$(@D) CLOCK_SLEW_BOUND=$(R14_CLOCK_SLEW) CLOCK_SLEW_FAIL=1 CLOCK_SLEW_LIST=$(@D)/clock_slew.txt VIEWS_DIR=$(FLOW_VIEWS) $(OPENROAD) -exit -no_init -no_splash eco/release-1.4/clock_slew.tcl)
+	@grep "^clock_slew:" $(@D)/clock_slew.log | sed "s/^/  /"
 
 # Release 1.3's tape-out ECO on the repaired layout: SRAM input buffers and spare groups in free sites, no start cell moved
 # Each spare cell goes to a free row span near its group's site, and a site needs room for the whole group: on this

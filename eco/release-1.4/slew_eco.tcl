@@ -4,10 +4,11 @@
 # (run r30: 51 pins on six nets, up to 0.81 ns against 0.75), which release 1.1's layout does not have. The flow's
 # scripts stay as release 1.1 built them, so the repair is this stage of the release's own. It reads the finished
 # layout with its extracted parasitics, takes every net with a pin over its slew or load limit at any corner, with
-# the test ports released as sign-off has them, and buffers those nets alone. No other cell is sized or moved. The
-# new cells are legalized among the locked start cells, the touched nets and their neighbours rerouted, and fill,
-# parasitics and the checks written as the antenna ECO writes them. The stage fails when a pin is still over its
-# limit.
+# the test ports released as sign-off has them, and buffers those nets alone. It also gives each clock leaf driver
+# that CLOCK_SLEW_LIST names (register clock pins over a bound at tt, from clock_slew.tcl) the next larger clock
+# buffer. No other cell is sized or moved. The new cells and the resized drivers are legalized among the locked
+# start cells, the touched nets and their neighbours rerouted, and fill, parasitics and the checks written as the
+# antenna ECO writes them. The stage fails when a pin is still over its limit.
 
 source flow/config.tcl
 source flow/report.tcl
@@ -198,6 +199,36 @@ dict for {name pins} $repair_nets {
     puts [format "slew_eco: net %s: %d of its %d loads moved to %s (%s) at (%.1f, %.1f) um" [plain_name $name] \
         [llength $far] $load_count [$buffer getName] $master_name [um [lindex $location 0]] [um [lindex $location 1]]]
 }
+# Give each clock leaf driver whose register clock pins are over the bound at tt (CLOCK_SLEW_LIST, written by
+# clock_slew.tcl in a session of that corner alone) the next larger clock buffer of its family
+set resized {}
+set in [open $::env(CLOCK_SLEW_LIST)]
+set leaf_drivers {}
+foreach line [split [read $in] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 5} {
+        error "slew_eco: cannot read the line '$line' of $::env(CLOCK_SLEW_LIST)"
+    }
+    dict set leaf_drivers [lindex $line 3] [lindex $line 4]
+}
+close $in
+set clock_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16}
+dict for {name master_name} $leaf_drivers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "slew_eco: no cell $name"
+    }
+    set index [lsearch -exact $clock_sizes $master_name]
+    if {$index < 0 || $index == [llength $clock_sizes] - 1} {
+        error "slew_eco: the clock leaf driver $name is a $master_name, which has no larger clock buffer"
+    }
+    set larger [lindex $clock_sizes [expr {$index + 1}]]
+    $inst swapMaster [find_master $larger]
+    lappend resized $inst
+    puts "slew_eco: clock leaf driver [plain_name $name] resized from $master_name to $larger"
+}
+
 set out [open $stage_dir/slew_buffers.txt w]
 foreach inst $new_cells {
     puts $out "[plain_name [$inst getName]] [[$inst getMaster] getName] [plain_name [[[$inst findITerm A] getNet] getName]]"
@@ -210,18 +241,19 @@ set_npc_padding
 if {[llength $new_cells]} {
     set_placement_padding -instances [concat {*}[lmap inst $new_cells {get_cells [plain_name [$inst getName]]}]] -left 1 -right 1
 }
+set resized_names [lmap inst $resized {$inst getName}]
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock] && [$inst getName] ni $resized_names} {
         $inst setPlacementStatus LOCKED
     }
 }
 set targets {}
-foreach inst $new_cells {
+foreach inst [concat $new_cells $resized] {
     dict set targets [$inst getName] [$inst getLocation]
 }
 detailed_placement
 set worst 0
-foreach inst $new_cells {
+foreach inst [concat $new_cells $resized] {
     lassign [dict get $targets [$inst getName]] x0 y0
     lassign [$inst getLocation] x1 y1
     set worst [expr {max($worst, abs($x1 - $x0) + abs($y1 - $y0))}]
@@ -237,7 +269,7 @@ global_connect
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getLocation] ne [lindex [dict get $before $name] 0]} {
+    if {[dict exists $before $name] && $name ni $resized_names && [$inst getLocation] ne [lindex [dict get $before $name] 0]} {
         puts "slew_eco: start cell $name moved"
         incr moved
     }
@@ -253,7 +285,7 @@ dict for {name pins} $repair_nets {
     dict set touched $name [$block findNet $name]
     dict set classes $name repaired
 }
-foreach inst $new_cells {
+foreach inst [concat $new_cells $resized] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -265,7 +297,7 @@ foreach inst $new_cells {
     }
 }
 set halo [expr {2 * $dbu}]
-set windows [lmap inst $new_cells {
+set windows [lmap inst [concat $new_cells $resized] {
     set box [$inst getBBox]
     list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }]
