@@ -72,6 +72,7 @@ SRAM_CORNERS_DIR ?= $(R131_OUT)/sram_corners
 SRAM_CORNERS_DERATE ?= $(SRAM_DERATE_SDC)
 SRAM_CORNERS_FINAL ?= $(ECO2_FINAL_DIR)
 SRAM_CORNERS_GDS ?= $(ECO2_FINAL_GDS)
+SRAM_CORNERS_RATIO_PATHS ?= eco/release-1.3.1/ratio_paths.txt
 SRAM_CORNERS_CASES := {signed 1.10 0.90 1.0 1.0} {check10 1.10 0.90 1.10 0.90}
 SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 
@@ -84,7 +85,7 @@ sram-corners: $(SRAM_CORNERS_GDS) $(ECO2_SRAM_VIEWS)
 	@status=0; \
 	for corner in $(CORNERS) tt_025C_1v80:tt_100C_1v80; do echo "$$corner"; done | \
 	    FINAL_DIR=$(SRAM_CORNERS_FINAL) VIEWS_DIR=$(ECO2_VIEWS) REPORT_MODE=func DERATE_CASES="$(SRAM_CORNERS_CASES)" \
-	    SMALL_MACRO_FACTORS=$(SRAM_CORNERS_DIR)/factors.tcl RATIO_PATHS=eco/release-1.3.1/ratio_paths.txt \
+	    SMALL_MACRO_FACTORS=$(SRAM_CORNERS_DIR)/factors.tcl RATIO_PATHS=$(SRAM_CORNERS_RATIO_PATHS) \
 	    EXTRA_SDC=$(SRAM_CORNERS_DERATE) OUT_DIR=$(SRAM_CORNERS_DIR) xargs -P 4 -n 1 sh -c \
 	    'corner=$${0%%:*}; cells=$${0#*:}; [ "$$cells" = "$$0" ] && cells=$$corner; zero=0; [ "$$corner" = ss_100C_1v60 ] && zero=1; \
 	    REPORT_CORNER=$$corner CELL_CORNER=$$cells ZERO_SLACK=$$zero REPORT_FILE=$$OUT_DIR/func_$$cells.txt \

@@ -212,10 +212,11 @@ check-models-r14: $(R14_TIMING_VIEWS) $(SRAM_VIEWS)
 	$(CHECK_MODELS_R14_RUN) CHECK_STEP=compare $(STA) -exit -no_init -no_splash scripts/check_models.tcl || status=1; \
 	exit $$status
 
-# SRAM read and input slack of the new layout under each derate case
+# SRAM read and input slack of the new layout under each derate case, with release 1.3.1's named paths for the corner
+# ratios as they stand in this layout
 sram-corners-r14: $(R14_FINAL_GDS) $(ECO2_SRAM_VIEWS)
 	$(MAKE) --no-print-directory sram-corners SRAM_CORNERS_FINAL=$(R14_FINAL_DIR) SRAM_CORNERS_DIR=$(R14_OUT)/sram_corners \
-	    SRAM_CORNERS_GDS=$(R14_FINAL_GDS)
+	    SRAM_CORNERS_GDS=$(R14_FINAL_GDS) SRAM_CORNERS_RATIO_PATHS=eco/release-1.4/ratio_paths.txt
 
 # Check this release's RTL and bench with the sign-off tool, with coverage and mutants
 check-function-r14: r14-source $(ECO2_SRAM_VIEWS)
