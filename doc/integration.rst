@@ -521,11 +521,13 @@ LEF's antenna rules on 18 nets, by up to 50% on met4, where a long wire ends
 at a register's D pin or another small gate (run r31). The sign-off's
 antenna check reads the database, in which the kit's antenna diode counts
 as a gate, and does not show them; the project's GDS check
-(``make antenna-gds``) does. Release 1.3.2, which the repository now builds
-and which is not released, mends them with a buffer in front of each pin at
-risk (the antenna ECO, ``eco/release-1.3.2/antenna_eco.tcl``) and leaves no
-net above 90% of its limit. Take release 1.3.2's layout for the chip once it
-is released; release 1.3.1's GDS is not fit for tape-out as it stands.
+(``make antenna-gds``) does. Release 1.4, which the repository now builds
+and which is not released, runs the same antenna ECO
+(``eco/release-1.3.2/antenna_eco.tcl``, a buffer in front of each pin at
+risk) on its own layout, whose tape-out ECO left 11 nets over their limit,
+and its final GDS has no net over its limit and none above 90% of it (run
+r32, ``make antenna-gds-r14``). Release 1.3.1's GDS is not fit for tape-out
+as it stands; take release 1.4's layout for the chip once it is released.
 
 Hand-off views
 --------------
@@ -534,13 +536,15 @@ The released hand-off is that of release 1.3.1 (tag ``v1.3.1``, release
 run r24): release 1.3's layout (tag ``v1.3``, release run r18), unchanged,
 with timing views and constraints that carry the SRAM corner derate of the
 specification. At that tag, ``make sram-handoff`` builds it from a clean
-checkout into ``build/release-1.3.1/handoff/``. The repository's head builds
-release 1.3.2's layout instead, the same with the antenna ECO, into the same
-folder. Either rebuilds release 1.1's layout, release 1.2's functional ECO and
-release 1.3's tape-out ECO on the way (about 1 h 30 min on 15 cores), writes
-each timing model in a session of its own with one corner loaded, and ends
-with the checksums below. ``make sram-views-update`` copies the small views into
-``views/``. The GDS, the netlist and the SPEF are too large to keep in the
+checkout into ``build/release-1.3.1/handoff/``, rebuilding release 1.1's
+layout, release 1.2's functional ECO and release 1.3's tape-out ECO on the
+way (about 1 h 30 min on 15 cores), and ends with the checksums below. The
+repository's head builds release 1.4 instead, a new layout of the RTL with
+release 1.4's four mends (not released): ``make r14-handoff`` writes its
+hand-off into ``build/release-1.4/handoff/`` with its checksums, which run
+r32's record lists, and ``make r14-views-update`` copies its small views
+into ``views/``. Each timing model is written in a session of its own with
+one corner loaded. The GDS, the netlist and the SPEF are too large to keep in the
 repository and stay in the build folder. Release 1.3's own views, without the
 SRAM corner derate, are kept in ``views/release-1.3/`` (``make
 eco2-handoff``), and those of releases 1.2 and 1.1 in ``views/release-1.2/``
@@ -600,8 +604,8 @@ GDS files without their dates as well. The sums are those that
 1.3.1's release run, and they equal those of release run r18's files and of
 run r23's, which built the same layout. Run r31 rebuilt the tape-out ECO's
 layout in ``build/eco2/tapeout/`` with the same six sums. Release 1.3.2's
-layout has sums of its own, which ``make handoff-checksums`` writes for
-the head's build (run r31's are in ``runs/r31_antenna_eco.rst``).
+layout (run r31) and release 1.4's (run r32) have sums of their own, which
+their run records list.
 
 .. list-table:: Checksums of the released layout (SHA-256)
    :header-rows: 1

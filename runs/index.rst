@@ -276,6 +276,15 @@ cells after scan replacement, 1,344,487.8 um2 of macros) is:
      - ECO: 118 edges (trial 9), 0 (trial 10); new layout: 0
      - ECO trial 10: 8,761 after six iterations; new layout: 0 detailed-routing violations, 51 pins over their slew limit; no DRC or LVS run
      - new layout: 564,597 finished (flow summary)
+   * - r32 release 1.4: the four mends as a new layout, with the slew stage and the tape-out and antenna ECOs on it
+     - release 1.4's patches as at 5be3403; layout and ECOs at 2848159, sign-off at 5587c0d
+     - the base flow on release 1.4's RTL, the slew stage (6 buffers, one clock leaf resized), the tape-out ECO (284 SRAM buffers, 60 spare groups), the antenna ECO (15 buffers), hand-off and the whole sign-off with ``--record``
+     - +0.368 (sign-off)
+     - 0.000
+     - +0.051 (sign-off)
+     - none at global routing
+     - 0 in sign-off's drc, lvs and routing; GDS antenna check: 0 nets over their limit (11 after the tape-out ECO)
+     - 573,451 (sign-off)
    * - r31 release 1.3.2: antenna breaches in release 1.3.1's GDS and the antenna ECO
      - 5be3403 (layout rebuilt), ECO at 54a4e17
      - release 1.3's layout rebuilt from an empty folder, the GDS antenna check, the antenna ECO (24 buffers), hand-off and the whole sign-off with ``--record``
@@ -377,6 +386,7 @@ Records
    r29_release_1_4_eco
    r30_release_1_4_routing
    r31_antenna_eco
+   r32_release_1_4_layout
    own_checks_fail
    hold_closure_check
    mutants

@@ -13,6 +13,20 @@ vitrel_dem,setup_slack_ns,0.242063
 vitrel_dem,synth_cells,40726
 vitrel_dem,timed_endpoints,41918
 vitrel_dem,wire_length_um,2.05154e+06
+vitrel_dem-1.4,bench_ts_mbps,52.171
+vitrel_dem-1.4,cell_area_um2,573451
+vitrel_dem-1.4,core_area_um2,4.06193e+06
+vitrel_dem-1.4,die_area_um2,4.14786e+06
+vitrel_dem-1.4,excepted_endpoints,194
+vitrel_dem-1.4,exceptions,14
+vitrel_dem-1.4,hold_slack_ns,0.050745
+vitrel_dem-1.4,max_delays_ns,12
+vitrel_dem-1.4,period_ns,12
+vitrel_dem-1.4,power_mw,85.4732
+vitrel_dem-1.4,setup_slack_ns,0.367885
+vitrel_dem-1.4,synth_cells,40949
+vitrel_dem-1.4,timed_endpoints,42010
+vitrel_dem-1.4,wire_length_um,2.14012e+06
 vitrel_dem-eco,bench_ts_mbps,52.171
 vitrel_dem-eco,cell_area_um2,561875
 vitrel_dem-eco,core_area_um2,4.06193e+06
